@@ -1,0 +1,82 @@
+# udc_remap build
+
+SHELL := bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+THREADS ?= 4
+BUILD ?= build
+RTL_LIST ?= rtl/files.f
+FLOW_SDC ?= constraints/udc_remap_func.sdc
+CHECKED_DEF ?= $(BUILD)/place/udc_remap.def
+
+include tools/tools.mk
+
+RTL_FILES := $(shell sed -e 's/\#.*//' $(RTL_LIST))
+SDC_FILES := $(wildcard constraints/*.sdc)
+FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/supplies.tcl flow/report.tcl
+STAMPS := $(BUILD)/stamps
+LOGS := $(BUILD)/logs
+
+.PHONY: synth floorplan place check-floorplan check-floorplan-bad early picture clean FORCE
+
+synth: $(BUILD)/synth/udc_remap.v
+floorplan: $(BUILD)/floorplan/udc_remap.def
+place: $(BUILD)/place/udc_remap.def
+
+# Record the content of a stage's inputs; the stamp changes only when they do
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@F) changed"; fi
+endef
+
+$(STAMPS)/synth: $(RTL_LIST) $(RTL_FILES) tools/synth.tcl $(SDC_FILES) FORCE
+	$(stamp)
+
+$(STAMPS)/floorplan: $(BUILD)/synth/udc_remap.v $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl flow/power.tcl $(SDC_FILES) FORCE
+	$(stamp)
+
+$(STAMPS)/place: $(BUILD)/floorplan/udc_remap.def $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/reserves.tcl $(SDC_FILES) FORCE
+	$(stamp)
+
+# Synthesize at the slow corner
+$(BUILD)/synth/udc_remap.v: $(STAMPS)/synth
+	@mkdir -p $(LOGS)
+	$(SYNTHESIS_RUN) $(RTL_LIST) $(FLOW_SDC) $@ $(BUILD)/synth $(THREADS) 2>&1 | tee $(LOGS)/synth.log
+
+# Floorplan, pins, scan flops and power grid
+$(BUILD)/floorplan/udc_remap.def: $(STAMPS)/floorplan
+	@mkdir -p $(LOGS)
+	FLOW_BUILD=$(BUILD) FLOW_NETLIST=$(BUILD)/synth/udc_remap.v FLOW_SDC=$(FLOW_SDC) \
+	  $(LAYOUT_RUN) flow/floorplan.tcl 2>&1 | tee $(LOGS)/floorplan.log
+
+# Global placement, scan chains, repair and detailed placement
+$(BUILD)/place/udc_remap.def: $(STAMPS)/place
+	@mkdir -p $(LOGS)
+	FLOW_BUILD=$(BUILD) FLOW_DEF=$(BUILD)/floorplan/udc_remap.def FLOW_SDC=$(FLOW_SDC) \
+	  $(LAYOUT_RUN) flow/place.tcl 2>&1 | tee $(LOGS)/place.log
+
+# Hold the placed design to the floorplan and scan targets
+check-floorplan: $(CHECKED_DEF)
+	@mkdir -p $(LOGS)
+	FLOW_BUILD=$(BUILD) CHECKED_DEF=$(CHECKED_DEF) $(VIEWER_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+
+# Show the check failing on a damaged copy of the placed design
+check-floorplan-bad: $(BUILD)/place/udc_remap.def
+	FLOW_BUILD=$(BUILD) CHECKED_DEF=$(BUILD)/place/udc_remap.def $(VIEWER_RUN) scripts/damage_floorplan.tcl
+	! $(MAKE) --no-print-directory check-floorplan CHECKED_DEF=$(BUILD)/damaged.def
+
+# Early sign-off of constraints and placement
+early: $(BUILD)/place/udc_remap.def
+	signoff run signoff/udc_remap.toml --early $(BUILD)/place/udc_remap.def
+
+# Picture of the placed design
+picture: $(BUILD)/place/udc_remap.png
+
+$(BUILD)/place/udc_remap.png: $(BUILD)/place/udc_remap.def flow/picture.tcl
+	@mkdir -p $(LOGS)
+	FLOW_BUILD=$(BUILD) PICTURE_DEF=$(BUILD)/place/udc_remap.def PICTURE=$@ $(VIEWER_RUN) flow/picture.tcl 2>&1 | tee $(LOGS)/picture.log
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/stamps $(BUILD)/logs $(BUILD)/damaged.def

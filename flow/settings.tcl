@@ -1,0 +1,93 @@
+# Flow settings of udc_remap
+
+# Setup
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set build $::env(FLOW_BUILD)
+set macro_masters {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+
+# Take each view from the platform where it has one, else from the kit, as sign-off does
+proc view_path {folder name} {
+  set platform_view $::platform/$folder/$name
+  if {[file exists $platform_view]} { return $platform_view }
+  return $::kit/sg13g2_sram/$folder/$name
+}
+set slow_libraries [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set macro_lefs {}
+foreach master $macro_masters {
+  lappend slow_libraries [view_path lib ${master}_slow_1p08V_125C.lib]
+  lappend macro_lefs [view_path lef $master.lef]
+}
+
+# Floorplan: the core is re-derived at RTL freeze from the scan netlist's area at 48%
+set core_width 2360.16
+set core_height 1572.48
+set core_margin_x 10.08
+set core_margin_y 11.34
+set spine_width 60.0
+set macro_halo 10.0
+set back_to_back_gap 10.08
+
+# Macro columns, north to south: instance pattern and orientation (R0 pins south, MX pins north)
+set west_column {
+  *u_lbuf_bank?u_lbuf_0?u_mem R0
+  *u_lbuf_bank?u_lbuf_1?u_mem MX
+  *u_lbuf_bank?u_lbuf_2?u_mem R0
+  *u_lbuf_bank?u_lbuf_3?u_mem MX
+  *u_lbuf_bank?u_lbuf_4?u_mem R0
+  *u_lattice_seq?u_tile_0?u_mem MX
+  *u_lattice_seq?u_tile_1?u_mem R0
+}
+set east_column {
+  *u_coef_bank_0?u_coef_0_lo?u_mem R0
+  *u_coef_bank_0?u_coef_0_hi?u_mem MX
+  *u_lattice_seq?u_outline_0?u_mem R0
+  *u_lattice_seq?u_outline_1?u_mem MX
+  *u_coef_bank_1?u_coef_1_lo?u_mem R0
+  *u_coef_bank_1?u_coef_1_hi?u_mem MX
+}
+
+# Pins
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+set south_pin_span 600.0
+
+# Power grid
+set rail_width 0.44
+set top_strap_width 2.2
+set top_strap_pitch 75.6
+set top_strap_offset 13.6
+set macro_strap_width 2.0
+set macro_strap_pitch 20.0
+set macro_strap_offset 8.0
+
+# Routing layers
+set signal_layers Metal1-Metal5
+set clock_layers Metal2-Metal5
+
+# Scan
+set scan_swaps {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+set scan_chains_pixel 7
+set scan_chain_apb 7
+set scan_band_height 40.0
+set scan_out_buffer sg13g2_buf_2
+set synchronizer_patterns {*u_sync*.* *u_rst_pix.* *u_rst_apb.*}
+
+# ECO reserves: cells that get free sites beside them, and the share kept free; out_kernel is the normalize register
+set reserve_groups {
+  normalize_0 {*u_lane_0.out_kernel*}
+  normalize_1 {*u_lane_1.out_kernel*}
+  final_0 {*u_emit_0.*}
+  final_1 {*u_emit_1.*}
+  apb_registers {*u_apb_regs.*}
+}
+set reserve_share 0.20
+
+# Placement
+set placement_density 0.60
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1 sg13g2_antennanp sg13g2_fill* sg13g2_decap*}

@@ -1,0 +1,36 @@
+# Design setup
+
+source flow/settings.tcl
+
+# Read the technology, cells and macros
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach lef $macro_lefs {
+  read_lef $lef
+}
+foreach library $slow_libraries {
+  read_liberty $library
+}
+
+# Read the design from the netlist or from an earlier stage
+if {[info exists ::env(FLOW_NETLIST)]} {
+  puts "setup: netlist $::env(FLOW_NETLIST)"
+  read_verilog $::env(FLOW_NETLIST)
+  link_design udc_remap
+} else {
+  puts "setup: layout $::env(FLOW_DEF)"
+  read_def $::env(FLOW_DEF)
+}
+
+# Read the constraints, and stop at any name that matches nothing
+set ::clock_tree_built 0
+puts "setup: constraints $::env(FLOW_SDC)"
+with_output_to_variable sdc_messages { read_sdc $::env(FLOW_SDC) }
+puts $sdc_messages
+if {[regexp -nocase {not found|matched no|no objects|STA-} $sdc_messages]} {
+  error "setup: the constraints name objects that do not exist"
+}
+
+# Set wire values and the cells to leave out
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
