@@ -2,6 +2,9 @@
 
 module coef_bank
   import udc_pkg::*;
+#(
+  parameter int LANE = 0
+)
 (
   input  logic                  clk,
   input  logic                  rst_sync_n,
@@ -22,10 +25,173 @@ module coef_bank
   input  logic                  tbl_req,
   input  logic                  tbl_write,
   input  logic                  tbl_select,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [8:0]            tbl_index,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [63:0]           tbl_wdata,
   output logic                  tbl_done,
   output logic [63:0]           tbl_rdata
 );
+
+  // macro pins
+  logic        read_low;
+  logic        read_high;
+  logic        write_low;
+  logic        write_high;
+  logic [7:0]  address;
+  logic [63:0] write_data;
+  logic [63:0] read_data_low;
+  logic [63:0] read_data_high;
+
+  // datapath valid beside the read
+  logic valid_stage [3];
+
+  // table access state
+  logic table_busy;
+  logic table_issued;
+  logic table_sampled;
+  logic table_start;
+
+  // A table access takes the address flops only in a clock without an
+  // emitter, so the datapath never waits for it.
+  assign table_start = tbl_req && !table_busy && !in_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      read_low <= 1'b0;
+      read_high <= 1'b0;
+      write_low <= 1'b0;
+      write_high <= 1'b0;
+      address <= '0;
+      table_busy <= 1'b0;
+      table_issued <= 1'b0;
+      table_sampled <= 1'b0;
+      tbl_done <= 1'b0;
+    end else begin
+      read_low <= in_valid || (table_start && !tbl_write && !tbl_select);
+      read_high <= in_valid || (table_start && !tbl_write && tbl_select);
+      write_low <= table_start && tbl_write && !tbl_select;
+      write_high <= table_start && tbl_write && tbl_select;
+      if (in_valid) begin
+        address <= {in_emitter.bank, in_direction, in_emitter.phase_y, in_emitter.phase_x};
+      end else begin
+        address <= tbl_index[8:1];
+      end
+      table_busy <= table_start || (table_busy && !tbl_done);
+      table_issued <= table_start;
+      table_sampled <= table_issued;
+      tbl_done <= table_sampled;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_data <= tbl_wdata;
+  end
+
+  // datapath read never given up
+  always_ff @(posedge clk) begin
+    if (rst_sync_n && valid_stage[0]) begin
+      assert (read_low && read_high && !write_low && !write_high);
+    end
+  end
+
+  // memories
+  if (LANE == 0) begin : g_lane_0
+    sram_256x64 u_coef_0_lo (
+      .clk       (clk),
+      .scan_mode (scan_mode),
+      .read_en   (read_low),
+      .write_en  (write_low),
+      .addr      (address),
+      .wdata     (write_data),
+      .rdata     (read_data_low)
+    );
+
+    sram_256x64 u_coef_0_hi (
+      .clk       (clk),
+      .scan_mode (scan_mode),
+      .read_en   (read_high),
+      .write_en  (write_high),
+      .addr      (address),
+      .wdata     (write_data),
+      .rdata     (read_data_high)
+    );
+  end else begin : g_lane_1
+    sram_256x64 u_coef_1_lo (
+      .clk       (clk),
+      .scan_mode (scan_mode),
+      .read_en   (read_low),
+      .write_en  (write_low),
+      .addr      (address),
+      .wdata     (write_data),
+      .rdata     (read_data_low)
+    );
+
+    sram_256x64 u_coef_1_hi (
+      .clk       (clk),
+      .scan_mode (scan_mode),
+      .read_en   (read_high),
+      .write_en  (write_high),
+      .addr      (address),
+      .wdata     (write_data),
+      .rdata     (read_data_high)
+    );
+  end
+
+  // capture at the pins
+  // The read data arrives late in the cycle, so it goes into these flops
+  // with no logic in between.
+  logic [63:0] capture_low;
+  logic [63:0] capture_high;
+
+  always_ff @(posedge clk) begin
+    capture_low <= read_data_low;
+    capture_high <= read_data_high;
+  end
+
+  assign tbl_rdata = tbl_select ? capture_high : capture_low;
+
+  // transfer to the lane
+  logic [TAPS*CW-1:0] coef_word;
+
+  assign coef_word = (TAPS*CW)'({capture_high, capture_low});
+
+  always_ff @(posedge clk) begin
+    out_coefs <= coef_word;
+  end
+
+  // attributes beside the read
+  emitter_t              emitter_stage [3];
+  logic [TAPS*PIX_W-1:0] taps_stage [3];
+  logic [PIX_W-1:0]      nearest_stage [3];
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      valid_stage[0] <= 1'b0;
+      valid_stage[1] <= 1'b0;
+      valid_stage[2] <= 1'b0;
+      out_valid <= 1'b0;
+    end else begin
+      valid_stage[0] <= in_valid;
+      valid_stage[1] <= valid_stage[0];
+      valid_stage[2] <= valid_stage[1];
+      out_valid <= valid_stage[2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    emitter_stage[0] <= in_emitter;
+    emitter_stage[1] <= emitter_stage[0];
+    emitter_stage[2] <= emitter_stage[1];
+    out_emitter <= emitter_stage[2];
+    taps_stage[0] <= in_taps;
+    taps_stage[1] <= taps_stage[0];
+    taps_stage[2] <= taps_stage[1];
+    out_taps <= taps_stage[2];
+    nearest_stage[0] <= in_nearest;
+    nearest_stage[1] <= nearest_stage[0];
+    nearest_stage[2] <= nearest_stage[1];
+    out_nearest <= nearest_stage[2];
+  end
 
 endmodule

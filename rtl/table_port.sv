@@ -37,7 +37,9 @@ module table_port (
   output logic [8:0]  seq_tbl_index,
   output logic [63:0] seq_tbl_wdata,
   input  logic        seq_tbl_done,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0] seq_tbl_rdata,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // coefficients, one port a lane
   output logic [1:0]  coef_tbl_req,
@@ -50,5 +52,181 @@ module table_port (
   input  logic [63:0] coef_tbl_rdata_1,
   output logic [1:0]  coef_waiting
 );
+
+  import udc_pkg::*;
+
+  // synchronizers
+  logic cfg_req_synced;
+  logic tbl_req_synced;
+  logic apb_running;
+
+  sync_2ff u_sync_cfg_req (
+    .clk (clk_pix),
+    .d   (cfg_req),
+    .q   (cfg_req_synced)
+  );
+
+  sync_2ff u_sync_tbl_req (
+    .clk (clk_pix),
+    .d   (tbl_req),
+    .q   (tbl_req_synced)
+  );
+
+  sync_2ff u_sync_apb_reset (
+    .clk (clk_pix),
+    .d   (rst_apb_n),
+    .q   (apb_running)
+  );
+
+  // configuration handshake
+  logic cfg_copy;
+
+  assign cfg_copy = cfg_req_synced && !cfg_ack;
+
+  always_ff @(posedge clk_pix) begin
+    if (!rst_sync_n) begin
+      cfg_ack <= 1'b0;
+    end else begin
+      cfg_ack <= cfg_req_synced;
+    end
+  end
+
+  // configuration copy
+  // The copy is kept through a pixel reset. ENABLE alone is cleared, and
+  // only by the APB reset, so a frame started after it is discarded.
+  always_ff @(posedge clk_pix) begin
+    if (!apb_running) begin
+      cfg_enable <= 1'b0;
+    end else if (cfg_copy) begin
+      cfg_enable <= cfg_snap_enable;
+    end
+  end
+
+  always_ff @(posedge clk_pix) begin
+    if (cfg_copy) begin
+      cfg_bank <= cfg_snap_bank;
+      cfg_beats_m1 <= cfg_snap_beats_m1;
+      cfg_lines_m1 <= cfg_snap_lines_m1;
+      cfg_tile_shift <= cfg_snap_tile_shift;
+    end
+  end
+
+  // table access engine
+  // After a pixel reset the engine takes no request until it has seen the
+  // request low. A request still high then is one that the APB side ends
+  // with an error, and its acknowledge would close the next access.
+  // The APB side lowers such a request within about 15 clk_pix of the end
+  // of the reset. One still high after 64 clocks is an access whose reset
+  // it never saw, as after a reset shorter than a clk_apb period, and the
+  // engine carries it out.
+  logic        armed;
+  logic [5:0]  disarmed_clocks;
+  logic        access_loaded;
+  logic        access_start;
+  logic        access_write;
+  logic [1:0]  access_table;
+  logic [8:0]  access_index;
+  logic [63:0] access_wdata;
+  logic        owner_done;
+  logic [63:0] owner_rdata;
+
+  assign access_start = tbl_req_synced && armed && !access_loaded && !seq_tbl_req
+                        && coef_tbl_req == 2'b00 && !tbl_ack;
+
+  always_comb begin
+    case (access_table)
+      TABLE_TILE: begin
+        owner_done = seq_tbl_done;
+        owner_rdata = {16'd0, seq_tbl_rdata[47:0]};
+      end
+      TABLE_OUTLINE: begin
+        owner_done = seq_tbl_done;
+        owner_rdata = {32'd0, seq_tbl_rdata[31:0]};
+      end
+      TABLE_COEF_0: begin
+        owner_done = coef_tbl_done[0];
+        owner_rdata = coef_tbl_rdata_0;
+      end
+      default: begin
+        owner_done = coef_tbl_done[1];
+        owner_rdata = coef_tbl_rdata_1;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk_pix) begin
+    if (!rst_sync_n) begin
+      armed <= 1'b0;
+      disarmed_clocks <= '0;
+      access_loaded <= 1'b0;
+      seq_tbl_req <= 1'b0;
+      coef_tbl_req <= 2'b00;
+      tbl_ack <= 1'b0;
+    end else begin
+      if (!tbl_req_synced || disarmed_clocks == '1) begin
+        armed <= 1'b1;
+      end
+
+      if (!armed) begin
+        disarmed_clocks <= disarmed_clocks + 6'd1;
+      end
+
+      access_loaded <= access_start;
+
+      if (access_loaded) begin
+        seq_tbl_req <= !access_table[1];
+        coef_tbl_req[0] <= access_table == TABLE_COEF_0;
+        coef_tbl_req[1] <= access_table == TABLE_COEF_1;
+      end else if (owner_done) begin
+        seq_tbl_req <= 1'b0;
+        coef_tbl_req <= 2'b00;
+      end
+
+      if ((seq_tbl_req || coef_tbl_req != 2'b00) && owner_done) begin
+        tbl_ack <= 1'b1;
+      end else if (!tbl_req_synced) begin
+        tbl_ack <= 1'b0;
+      end
+    end
+  end
+
+  // owner handshake checks
+  always_ff @(posedge clk_pix) begin
+    if (rst_sync_n) begin
+      assert (!(seq_tbl_req && coef_tbl_req != 2'b00) && coef_tbl_req != 2'b11);
+      assert (!seq_tbl_done || seq_tbl_req);
+      assert ((coef_tbl_done & ~coef_tbl_req) == 2'b00);
+    end
+  end
+
+  // access copy
+  // The held address and data are stable while the request is high, so
+  // they are copied once, in the clock the request is seen.
+  always_ff @(posedge clk_pix) begin
+    if (access_start) begin
+      access_write <= tbl_hold_write;
+      access_table <= tbl_hold_table;
+      access_index <= tbl_hold_index;
+      access_wdata <= tbl_hold_wdata;
+    end
+  end
+
+  // read data, held for the APB side
+  always_ff @(posedge clk_pix) begin
+    if ((seq_tbl_req || coef_tbl_req != 2'b00) && owner_done) begin
+      tbl_hold_rdata <= owner_rdata;
+    end
+  end
+
+  // owner ports
+  assign seq_tbl_write = access_write;
+  assign seq_tbl_select = access_table[0];
+  assign seq_tbl_index = access_index;
+  assign seq_tbl_wdata = access_wdata;
+  assign coef_tbl_write = access_write;
+  assign coef_tbl_select = access_index[0];
+  assign coef_tbl_index = access_index;
+  assign coef_tbl_wdata = access_wdata;
+  assign coef_waiting = coef_tbl_req;
 
 endmodule

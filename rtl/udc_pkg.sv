@@ -2,13 +2,13 @@
 
 package udc_pkg;
 
-  // kernel size
-  parameter int TAPS = 12;
+  // kernel size, chosen at trial synthesis
+  parameter int TAPS = 8;
   parameter int CW = (TAPS <= 12) ? 10 : (128 / TAPS);
 
-  // tap positions, nearest first
-  parameter int TAP_DY [16] = '{0, 0, 1, 1, -1, -1, 0, 1, 0, 1, 2, 2, -1, -1, 2, 2};
-  parameter int TAP_DX [16] = '{0, 1, 0, 1, 0, 1, -1, -1, 2, 2, 0, 1, -1, 2, -1, 2};
+  // tap positions, nearest first, in pairs opposite the kernel centre
+  parameter int TAP_DY [16] = '{0, 0, 1, 1, -1, 2, 0, 1, -1, 2, 1, 0, -1, 2, -1, 2};
+  parameter int TAP_DX [16] = '{0, 1, 0, 1, 0, 1, -1, 2, 1, 0, -1, 2, -1, 2, 2, -1};
 
   // widths
   parameter int PIX_W = 10;
@@ -40,5 +40,15 @@ package udc_pkg;
     logic [ALPHA_W-1:0] alpha;
     logic bank;
   } emitter_t;
+
+  // window columns of an issued emitter's four tap columns
+  typedef logic [3:0][2:0] tap_columns_t;
+
+  // issued emitter, one a lane
+  typedef struct packed {
+    logic valid;
+    emitter_t emitter;
+    tap_columns_t columns;
+  } issue_t;
 
 endpackage

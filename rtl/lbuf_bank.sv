@@ -1,0 +1,87 @@
+// Five line buffers
+
+module lbuf_bank (
+  input  logic             clk,
+  input  logic             scan_mode,
+
+  // write from the input stream
+  input  logic             wr_en,
+  input  logic [2:0]       wr_buffer,
+  input  logic [7:0]       wr_addr,
+  input  logic [63:0]      wr_data,
+
+  // sweep read
+  input  logic [4:0]       rd_en,
+  input  logic [7:0]       rd_addr,
+  output logic [4:0][63:0] rd_data
+);
+
+  logic [4:0]       write_select;
+  logic [4:0][7:0]  address;
+  logic [4:0][63:0] macro_rdata;
+
+  // write wins the address; the write guard keeps the two apart
+  always_comb begin
+    for (int i = 0; i < 5; i++) begin
+      write_select[i] = wr_en & (wr_buffer == 3'(i));
+      address[i] = write_select[i] ? wr_addr : rd_addr;
+    end
+  end
+
+  sram_256x64 u_lbuf_0 (
+    .clk       (clk),
+    .scan_mode (scan_mode),
+    .read_en   (rd_en[0]),
+    .write_en  (write_select[0]),
+    .addr      (address[0]),
+    .wdata     (wr_data),
+    .rdata     (macro_rdata[0])
+  );
+
+  sram_256x64 u_lbuf_1 (
+    .clk       (clk),
+    .scan_mode (scan_mode),
+    .read_en   (rd_en[1]),
+    .write_en  (write_select[1]),
+    .addr      (address[1]),
+    .wdata     (wr_data),
+    .rdata     (macro_rdata[1])
+  );
+
+  sram_256x64 u_lbuf_2 (
+    .clk       (clk),
+    .scan_mode (scan_mode),
+    .read_en   (rd_en[2]),
+    .write_en  (write_select[2]),
+    .addr      (address[2]),
+    .wdata     (wr_data),
+    .rdata     (macro_rdata[2])
+  );
+
+  sram_256x64 u_lbuf_3 (
+    .clk       (clk),
+    .scan_mode (scan_mode),
+    .read_en   (rd_en[3]),
+    .write_en  (write_select[3]),
+    .addr      (address[3]),
+    .wdata     (wr_data),
+    .rdata     (macro_rdata[3])
+  );
+
+  sram_256x64 u_lbuf_4 (
+    .clk       (clk),
+    .scan_mode (scan_mode),
+    .read_en   (rd_en[4]),
+    .write_en  (write_select[4]),
+    .addr      (address[4]),
+    .wdata     (wr_data),
+    .rdata     (macro_rdata[4])
+  );
+
+  // The macro's clock-to-output leaves no room for logic, so read data goes
+  // straight from the pins into these capture registers.
+  always_ff @(posedge clk) begin
+    rd_data <= macro_rdata;
+  end
+
+endmodule
