@@ -18,7 +18,7 @@ FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/supplies.tcl flow/report.tc
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 
-.PHONY: synth floorplan place check-floorplan check-floorplan-bad early picture clean FORCE
+.PHONY: synth floorplan place check-floorplan check-floorplan-bad check-memory-resets equivalence early picture clean FORCE
 
 synth: $(BUILD)/synth/udc_remap.v
 floorplan: $(BUILD)/floorplan/udc_remap.def
@@ -66,6 +66,14 @@ check-floorplan: $(CHECKED_DEF)
 check-floorplan-bad: $(BUILD)/place/udc_remap.def
 	FLOW_BUILD=$(BUILD) CHECKED_DEF=$(BUILD)/place/udc_remap.def $(VIEWER_RUN) scripts/damage_floorplan.tcl
 	! $(MAKE) --no-print-directory check-floorplan CHECKED_DEF=$(BUILD)/damaged.def
+
+# Prove the placed netlist equal to the RTL
+equivalence: $(BUILD)/place/udc_remap.def
+	$(call equivalence_run,$(BUILD)/equivalence,$(BUILD)/place/udc_remap.v)
+
+# No register in a memory's input cone may clear asynchronously
+check-memory-resets: $(BUILD)/synth/udc_remap.v
+	python3 scripts/check_memory_resets.py $(BUILD)/synth/udc_remap.v --lib $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
 # Early sign-off of constraints and placement
 early: $(BUILD)/place/udc_remap.def

@@ -73,7 +73,8 @@ only at the first beat of a line, while the line buffer that the line will
 overwrite is still needed by an unfinished row (see Throughput). When you
 send lines of the configured length back to back, with a tile that meets
 the lattice rule and one configuration throughout, ``pix_ready`` stays
-high and each line takes LINE_BEATS clocks.
+high and each line takes LINE_BEATS clocks, for LINE_BEATS of 16 or
+more.
 
 Malformed input is handled as follows. The sticky flags are in STATUS.
 
@@ -96,8 +97,10 @@ disabled
 The line buffers are five, and the lines of the stream are written to them
 in turn: the n-th line written since ``rst_pix_n`` was released goes to
 buffer n mod 5. Only lines of processed frames count, and a dropped
-partial line does not. A missing word of a short line therefore reads as
-the word at that address of the last line written to the same buffer.
+partial line does not, although the words it wrote stay in its buffer. A
+missing word of a short line therefore reads as the word last written at
+that address of the same buffer. The flags are raised only in processed
+frames.
 
 Processing
 ----------
@@ -117,7 +120,7 @@ Row r is processed once rows r-1 to r+2 are in the line buffers: the
 sweep for row r starts when line r+3 starts, and the last three rows are
 swept at once after the frame's last line, under the configuration of the
 frame they belong to, while the next frame starts. A row whose outline is
-empty is not swept.
+empty is swept without emitters.
 
 Emitters of a row
 ~~~~~~~~~~~~~~~~~
@@ -152,9 +155,12 @@ Pixel values below are of the emitter's colour unless luma is named.
 
 1. Taps. Tap t of the kernel, for t from 0 to TAPS-1, is the pixel at
    (r + dy_t, c + dx_t), with (dy_t, dx_t) taken in order from this list:
-   (0,0), (0,1), (1,0), (1,1), (-1,0), (-1,1), (0,-1), (1,-1), (0,2),
-   (1,2), (2,0), (2,1), (-1,-1), (-1,2), (2,-1), (2,2). At TAPS = 12 the
-   kernel is the 4 x 4 neighbourhood less its corners.
+   (0,0), (0,1), (1,0), (1,1), (-1,0), (2,1), (0,-1), (1,2), (-1,1),
+   (2,0), (1,-1), (0,2), (-1,-1), (2,2), (-1,2), (2,-1). After the 2 x 2
+   core the list goes in pairs that lie opposite each other about the
+   kernel's centre. At TAPS = 8 the kernel is the core and one neighbour
+   on each side, and at TAPS = 12 it is the 4 x 4 neighbourhood less its
+   corners. The block is built with TAPS = 8.
 2. Direction. L[y][x] is the luma at (r - 1 + y, c - 1 + x) for y and x
    from 0 to 3. For each direction d from 0 to 7, with the step v_d from
    the table below, G_d is the sum over the four points P = (1,1), (1,2),
@@ -208,8 +214,8 @@ Throughput
 ----------
 
 A line of the full 256 beats takes 256 clocks and the block keeps up with
-back-to-back lines, frames included, provided the tile meets the lattice
-rule:
+back-to-back lines of 16 beats or more, frames included, provided the tile
+meets the lattice rule:
 
 * each source row carries at most one lattice row (this is built in), and
 * the emitters of any lattice row complete at most four windows on any two
@@ -222,7 +228,10 @@ Store each tile row from an even entry with an even number of entries,
 padding a row of odd length with an entry of colour code 3. A tile that
 breaks the rule is still processed correctly and in order: the row's
 sweep waits, ``pix_ready`` then drops at a later line start, and the
-20-clock bound no longer holds.
+20-clock bound no longer holds. Lines of fewer than 16 beats are processed
+correctly too, but a row's tile entries take about eight clocks to fetch,
+so such lines may take up to 10 clocks each and the 20-clock bound is not
+promised for them.
 
 Registers
 ---------
@@ -369,8 +378,12 @@ Resets
 ------
 
 Each clock domain has its own reset. Both are asserted asynchronously and
-released through a synchronizer, so each domain stays in reset for two of
-its clocks after its reset input rises.
+released through a synchronizer. The APB domain leaves reset on the second
+clk_apb edge after ``rst_apb_n`` rises. The pixel domain leaves reset on
+the fourth clk_pix edge after ``rst_pix_n`` rises, since its memory-driving
+flip-flops take a clocked copy of the released reset, and ``pix_ready``
+rises on the fifth. Hold each reset low for at least four cycles of its
+clock, with the clock running.
 
 ==================  ==============================================  ==========================================
 Event               Pixel domain                                    APB domain

@@ -107,8 +107,8 @@ configuration while the next frame starts.
 
 Sweeps are started by "previous sweep done, and the next line's first
 write or the frame's end". After a frame's last line the three remaining
-sweeps are queued at once. ``lattice_seq`` keeps the running sweep and up
-to three waiting ones, and gives ``pix_in`` the set of buffers that any
+sweeps are queued at once. ``lattice_seq`` keeps the running sweep and the
+waiting ones, and gives ``pix_in`` the set of buffers that any
 of them still reads. ``pix_in`` holds a line's first beat (``pix_ready``
 low) while the buffer it would write is in that set. That write guard is
 the only place where the input waits.
@@ -150,8 +150,10 @@ and pair count, so the wrap back to the row's first pair is known before
 the read and costs no clock. The prefetch reads a pair every clock while
 the queue has room, stops without reading once the tile repetition's
 first column lies beyond the row's end, and discards entries that the
-filter finds skipped or past the end. The outline word of the next row is
-read when the current row's sweep starts.
+filter finds skipped or past the end. Line n announces row n-2, one line
+before that row's sweep can start, and the row's outline word is read
+then. A row is marked complete at its first entry past its end, and a tile
+repetition that starts past the row's end is not read.
 
 Internal interfaces
 -------------------
@@ -253,8 +255,8 @@ the clock. Flip-flops that drive a macro pin, and every register in their
 fan-in that has a reset, clear synchronously from the second, so a reset
 can't change a macro's address, enable or data inside its setup and hold
 window. Pipeline data registers have no reset. Only registers outside
-that fan-in take the first: ``pix_ready``, the output registers of
-``emit_stage`` and the APB side. With ``scan_mode`` high both outputs
+that fan-in take the first: ``pix_ready``, the valid bits of
+``kernel_lane`` and ``emit_stage``, and the APB side. With ``scan_mode`` high both outputs
 follow the reset input.
 
 ================================  ===============  =====================================

@@ -39,12 +39,12 @@ set west_column {
   *u_lattice_seq?u_tile_1?u_mem R0
 }
 set east_column {
-  *u_coef_bank_0?u_coef_0_lo?u_mem R0
-  *u_coef_bank_0?u_coef_0_hi?u_mem MX
+  *u_coef_bank_0?*u_coef_0_lo?u_mem R0
+  *u_coef_bank_0?*u_coef_0_hi?u_mem MX
   *u_lattice_seq?u_outline_0?u_mem R0
   *u_lattice_seq?u_outline_1?u_mem MX
-  *u_coef_bank_1?u_coef_1_lo?u_mem R0
-  *u_coef_bank_1?u_coef_1_hi?u_mem MX
+  *u_coef_bank_1?*u_coef_1_lo?u_mem R0
+  *u_coef_bank_1?*u_coef_1_hi?u_mem MX
 }
 
 # Pins

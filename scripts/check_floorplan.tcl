@@ -239,7 +239,7 @@ proc scan_successor {net port depth} {
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getName] eq "SCD"} { return [list flop [$iterm getInst]] }
   }
-  if {$depth >= 8} { return {} }
+  if {$depth >= 32} { return {} }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} continue

@@ -1,0 +1,105 @@
+Design review
+=============
+
+The plan was reviewed twice before the RTL was written, by reading it
+against the statement of work and working concrete cases through it. The
+table keeps every finding that held: the failing case, its severity, the
+fix now in the specification or the plan, and the test, assertion or flow
+run that covers it. Bench runs are named as in the testbench's list of
+runs (``+test=NAME``).
+
+First review
+------------
+
+=====  ========  ==========================================  ==========================================  ==========================================
+Id     Severity  Failing case                                Fix                                         Covered by
+=====  ========  ==========================================  ==========================================  ==========================================
+R1     high      In a 512-line frame the last three lattice  The frame height is configured. A sweep     Bench runs ``edges`` (smallest height,
+                 rows need lines 512 to 514, which belong    starts on "previous sweep done, and the     every emitter of the last three rows out
+                 to the next frame or never come.            next line's first write or the frame's      before the next ``pix_sof``) and
+                                                             end". Rows beyond the edges are             ``workload`` (frames back to back).
+                                                             replicated, and the buffer rotation runs
+                                                             across ``pix_sof``.
+R2     high      Window gates opened by the undelayed        The shift enable is the read strobe         Bench run ``edges``: full and narrow lines
+                 advance drop the last three words of every  delayed through read, capture and           with blanking, emitters at the last
+                 line.                                       rotation, duplicated per row.               columns checked against the model.
+R3     high      Issue only in the completing read's clock   Emitters issue in the completing clock or   Bench run ``workload`` on that lattice:
+                 fails the common quarter-density lattice    the next, from a queue, to either lane.     ``FIGURE line_cycles`` at most 256. RTL
+                 (three emitters on one read, none on the    The tile rule is "at most four completions  assertion on the issue age.
+                 next).                                      on two consecutive reads".
+R4     high      A forced issue slot for table access        No slot is forced. An access waits for a    Bench run ``workload``: a coefficient load
+                 breaks the zero-slack line schedule.        clock in which its memory is idle.          runs, line_cycles stays 256.
+R5     high      ``rst_pix_n`` alone in mid-frame leaves     After the reset and while disabled,         Bench run ``resets``: the reset in
+                 ``pix_ready`` low until a ``pix_sof`` that  ``pix_ready`` is high and beats are         mid-traffic, the next frame checked
+                 can't be delivered.                         discarded until a ``pix_sof`` beat.         against the model, a beat in the first
+                                                                                                         cycle after the reset.
+R6     medium    A sweep started at line start meets the     The sweep starts in the clock of the next   Assertion in every SRAM wrapper that read
+                 newest buffer's last writes.                line's first write, counted from the write  and write strobes never meet, active in
+                                                             path's own counter.                         every run.
+R7     medium    Tile reads two emitters ahead supply only   In-order prefetch of one pair a clock into  Bench run ``workload``: line_cycles.
+                 1.33 emitters a clock.                      an eight-entry queue.
+R8     medium    ``rst_apb_n`` after an even number of       The enable crosses by handshake as a        Bench run ``resets``: APB reset after an
+                 writes is invisible to the pixel side, and  level. The pixel side clears its ENABLE on  even and an odd number of writes and
+                 a reset in flight writes default data.      the synchronized APB reset. Table data is   during a table write, every table read
+                                                             held in registers without reset.            back.
+R9     medium    An asynchronous pixel reset inside a        Flops that drive macro pins, and their      Bench run ``resets`` (a reset at several
+                 macro's setup and hold window can corrupt   fan-in, clear synchronously from a fully    phases of a table write, tables read
+                 a kept table.                               synchronous reset.                          back), and the netlist reset check in the
+                                                                                                         flow.
+R10    medium    With 128/TAPS-bit coefficients TAPS hardly  Coefficients are 10 bits up to 12 taps.     Trial synthesis at two TAPS values,
+                 moves the size.                                                                         recorded in the run table.
+R11    low       ECO room is missing at the normalize stage  About 20% free sites beside each normalize  Floorplan check script (reserves), and
+                 and the clock leaves are full.              stage, the final stage and the APB          the ECO runs' count of moved and resized
+                                                             registers, and a free sink in those leaves. instances.
+R12    low       The plan said the macro enables have        Plan text corrected: the enables need up    Placed timing at the macro pins.
+                 negative setup.                             to 0.97 ns.
+=====  ========  ==========================================  ==========================================  ==========================================
+
+Proposals not adopted
+
+=========================================  ==================================================================
+Proposal                                   Reason
+=========================================  ==================================================================
+Hold the planned size as a locked cell     Synthesis settings alone move the count by half, so the lock
+count                                      holds a ceiling of twice the estimate. TAPS is chosen at trial
+                                           synthesis to come near 32,000 cells, and the count is reported.
+Lock a latency goal measured by the bench  The completing read is internal and the bench may not reach inside
+                                           the design. An RTL assertion bounds the latency instead.
+A round-enable bit for the first change    The statement of work defines two revisions, the base and the one
+order                                      with both change orders. A bit it doesn't ask for would change the
+                                           first order's function.
+=========================================  ==================================================================
+
+Second review
+-------------
+
+=====  ========  ==========================================  ==========================================  ==========================================
+Id     Severity  Failing case                                Fix                                         Covered by
+=====  ========  ==========================================  ==========================================  ==========================================
+S1     high      A tile completing four emitters on every    Table accesses are posted: the transfer     Bench run ``tables`` (a coefficient access
+                 two reads, with lines and frames back to    completes at once and TBL_BUSY reports      at the full rate of two emitters a clock
+                 back, leaves no idle clock for a            completion. The specification states that  waits for blanking while APB transfers
+                 coefficient access, so a waiting APB        such a frame defers the access to           go on).
+                 transfer would never complete and the       blanking, and that the sequencer sends a
+                 enable could not be cleared.                lone emitter away from a lane with an
+                                                             access waiting.
+S2     high      ``rst_apb_n`` clears the held address and   Held table address and data have no reset.  Bench run ``resets`` (APB reset during a
+                 data of a table write whose request is      The configuration crosses by handshake      table write, tables read back; a frame
+                 still in the synchronizer, so entry 0 is    into the pixel domain, so a frame started   started right after ``rst_apb_n`` falls).
+                 written with 0; a frame started just after  just after the reset copies the old
+                 the reset copies defaults.                  configuration whole.
+S3     medium    A configuration written while enabled is    The configuration reaches the pixel domain  Structure check of the crossings in
+                 copied at ``pix_sof`` half old and half     by request and acknowledge into a           sign-off, and bench run ``malformed``
+                 new, since nine bits change on one          pixel-side register, which ``pix_sof``      (FORMAT changed between frames while
+                 ``clk_apb`` edge.                           copies.                                     enabled).
+S4     high      A synchronous clear taken from the reset    The pixel reset synchronizer also gives a   Bench run ``resets``, and the netlist reset
+                 synchronizer still changes macro address    fully synchronous reset, used by every      check in the flow (no flop that drives a
+                 and enable flops asynchronously when the    flop that drives a macro pin and by the     macro pin has an asynchronous reset).
+                 reset asserts, so a write can land at a     registers in its fan-in.
+                 mixed address.
+S5     high      The end-of-row mark is seen only after the  The outline word gives each row's pair      Bench run ``workload`` (a tile period of
+                 tile read, so each tile repeat loses a      count, so the wrap is known before the      four columns, two pairs a repeat) and
+                 read, and odd rows share one macro for two  read. Rows are stored as whole pairs from   ``edges`` (padded odd rows).
+                 entries, so the prefetch falls behind.      an even entry, odd rows padded with an
+                                                             empty entry.
+=====  ========  ==========================================  ==========================================  ==========================================
