@@ -47,7 +47,7 @@ puts "synthesis: constraints $sdc_file"
 read_sdc -read_dir /opt/signoff $sdc_file
 
 puts "synthesis: building"
-synthesize
+synthesize -stages $report_dir/stages
 report_results
 
 # Write the netlist and the reports
