@@ -11,6 +11,7 @@ FLOW_SDC ?= constraints/udc_remap_func.sdc
 CHECKED_DEF ?= $(BUILD)/place/udc_remap.def
 
 include tools/tools.mk
+-include flow/backend.mk
 
 RTL_FILES := $(shell sed -e 's/\#.*//' $(RTL_LIST))
 SDC_FILES := $(wildcard constraints/*.sdc)
@@ -18,7 +19,7 @@ FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/supplies.tcl flow/report.tc
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 
-.PHONY: synth floorplan place check-floorplan check-floorplan-bad check-memory-resets equivalence early picture clean FORCE
+.PHONY: synth floorplan place check-floorplan check-floorplan-bad check-memory-resets check-memory-resets-bad equivalence early ci picture record-picture clean FORCE
 
 synth: $(BUILD)/synth/udc_remap.v
 floorplan: $(BUILD)/floorplan/udc_remap.def
@@ -75,6 +76,11 @@ equivalence: $(BUILD)/place/udc_remap.def
 check-memory-resets: $(BUILD)/synth/udc_remap.v
 	python3 scripts/check_memory_resets.py $(BUILD)/synth/udc_remap.v --lib $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
+# Show the reset check failing on a netlist with one memory-driving flop on the asynchronous reset
+check-memory-resets-bad: $(BUILD)/synth/udc_remap.v
+	python3 scripts/damage_memory_resets.py $(BUILD)/synth/udc_remap.v $(BUILD)/damaged_resets.v
+	python3 scripts/check_memory_resets.py $(BUILD)/damaged_resets.v --lib $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
 # Early sign-off of constraints and placement
 early: $(BUILD)/place/udc_remap.def
 	signoff run signoff/udc_remap.toml --early $(BUILD)/place/udc_remap.def
@@ -86,5 +92,13 @@ $(BUILD)/place/udc_remap.png: $(BUILD)/place/udc_remap.def flow/picture.tcl
 	@mkdir -p $(LOGS)
 	FLOW_BUILD=$(BUILD) PICTURE_DEF=$(BUILD)/place/udc_remap.def PICTURE=$@ $(VIEWER_RUN) flow/picture.tcl 2>&1 | tee $(LOGS)/picture.log
 
+# Small copy of the picture for the run records
+record-picture: $(BUILD)/place/udc_remap.png
+	convert $< -resize 800x -colors 64 runs/img/place.png
+
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/stamps $(BUILD)/logs $(BUILD)/damaged.def
+
+# Checks run on every landing
+ci:
+	THREADS=$(THREADS) BUILD=$(BUILD) MUTANTS=$(MUTANTS) scripts/ci_checks.sh

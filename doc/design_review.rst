@@ -50,7 +50,8 @@ R10    medium    With 128/TAPS-bit coefficients TAPS hardly  Coefficients are 10
                  moves the size.                                                                         recorded in the run table.
 R11    low       ECO room is missing at the normalize stage  About 20% free sites beside each normalize  Floorplan check script (reserves), and
                  and the clock leaves are full.              stage, the final stage and the APB          the ECO runs' count of moved and resized
-                                                             registers, and a free sink in those leaves. instances.
+                                                             registers, and a free sink in those         instances.
+                                                             leaves.
 R12    low       The plan said the macro enables have        Plan text corrected: the enables need up    Placed timing at the macro pins.
                  negative setup.                             to 0.97 ns.
 =====  ========  ==========================================  ==========================================  ==========================================
@@ -78,16 +79,16 @@ Id     Severity  Failing case                                Fix                
 =====  ========  ==========================================  ==========================================  ==========================================
 S1     high      A tile completing four emitters on every    Table accesses are posted: the transfer     Bench run ``tables`` (a coefficient access
                  two reads, with lines and frames back to    completes at once and TBL_BUSY reports      at the full rate of two emitters a clock
-                 back, leaves no idle clock for a            completion. The specification states that  waits for blanking while APB transfers
-                 coefficient access, so a waiting APB        such a frame defers the access to           go on).
+                 back, leaves no idle clock for a            completion. The specification states        waits for blanking while APB transfers
+                 coefficient access, so a waiting APB        that such a frame defers the access to      go on).
                  transfer would never complete and the       blanking, and that the sequencer sends a
                  enable could not be cleared.                lone emitter away from a lane with an
                                                              access waiting.
-S2     high      ``rst_apb_n`` clears the held address and   Held table address and data have no reset.  Bench run ``resets`` (APB reset during a
-                 data of a table write whose request is      The configuration crosses by handshake      table write, tables read back; a frame
-                 still in the synchronizer, so entry 0 is    into the pixel domain, so a frame started   started right after ``rst_apb_n`` falls).
-                 written with 0; a frame started just after  just after the reset copies the old
-                 the reset copies defaults.                  configuration whole.
+S2     high      ``rst_apb_n`` clears the held address and   The held table address and data have no     Bench run ``resets`` (APB reset during a
+                 data of a table write whose request is      reset. The configuration crosses by         table write, tables read back; a frame
+                 still in the synchronizer, so entry 0 is    handshake into the pixel domain, so a       started right after ``rst_apb_n`` falls).
+                 written with 0; a frame started just after  frame started just after the reset copies
+                 the reset copies defaults.                  the old configuration whole.
 S3     medium    A configuration written while enabled is    The configuration reaches the pixel domain  Structure check of the crossings in
                  copied at ``pix_sof`` half old and half     by request and acknowledge into a           sign-off, and bench run ``malformed``
                  new, since nine bits change on one          pixel-side register, which ``pix_sof``      (FORMAT changed between frames while

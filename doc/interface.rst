@@ -385,20 +385,29 @@ flip-flops take a clocked copy of the released reset, and ``pix_ready``
 rises on the fifth. Hold each reset low for at least four cycles of its
 clock, with the clock running.
 
-==================  ==============================================  ==========================================
-Event               Pixel domain                                    APB domain
-==================  ==============================================  ==========================================
-``rst_pix_n`` alone stream, sweeps, datapath and table port reset;   registers kept; PIX_RESET is 1; a
-                    ``pix_ready`` and ``emit_valid`` low; the       table access in progress ends with
-                    configuration copy and table contents kept.     TBL_ERROR set (the entry then holds its
-                    After release ``pix_ready`` is high and beats   old or its new value, never another
-                    are discarded until a beat with ``pix_sof``.    entry's), and a TBL_CMD write is refused
-                    The next line goes to buffer 0.                 until PIX_RESET falls
-``rst_apb_n`` alone the frame in progress finishes on its copy,     registers to their reset values;
-                    then frames are discarded until ENABLE is       ``apb_pready`` low; a table access in
-                    written 1 again                                 progress is carried out with its own
-                                                                    address and data, or not at all
-==================  ==============================================  ==========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Event
+     - Pixel domain
+     - APB domain
+   * - ``rst_pix_n`` alone
+     - Stream, sweeps, datapath and table port reset. ``pix_ready`` and
+       ``emit_valid`` are low. The configuration copy and table contents
+       are kept. After release ``pix_ready`` is high and beats are
+       discarded until a beat with ``pix_sof``. The next line goes to
+       buffer 0.
+     - Registers are kept and PIX_RESET is 1. A table access in progress
+       ends with TBL_ERROR set (the entry then holds its old or its new
+       value, never another entry's), and a TBL_CMD write is refused
+       until PIX_RESET falls.
+   * - ``rst_apb_n`` alone
+     - The frame in progress finishes on its copy, then frames are
+       discarded until ENABLE is written 1 again.
+     - Registers go to their reset values and ``apb_pready`` is low. A
+       table access in progress is carried out with its own address and
+       data, or not at all.
 
 No port accepts a transfer while the logic behind it is in reset. A beat
 offered in the first clock after the pixel domain leaves reset is accepted

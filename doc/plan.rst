@@ -294,3 +294,98 @@ every read data bit goes from the macro pin straight into a capture flop
 beside the pin. The address has negative setup, and the enables need up
 to 0.97 ns. Hold into the macros is 0.85 to 1.2 ns at the slow corner and
 is met by the clock tree and hold repair.
+
+Floorplan
+---------
+
+The macros block Metal1 to Metal4 and have every signal pin on one long
+edge, so they stand unrotated in two columns of face-to-face pairs, with
+a logic channel between the pins of each pair. Metal5 runs horizontally,
+so the channels open east and west and data flows from west to east.
+
+======================  ===========================================  ==========
+Region                  Contents                                     Width
+======================  ===========================================  ==========
+west spine              input registers and the write data to the    60 um
+                        channels
+west column             LB0, channel A, LB1 and LB2 back to back,    784.5 um
+                        channel B, LB3 and LB4, channel C, TILE0
+                        and TILE1, channel D along the south edge
+middle                  window, classifiers, both lanes, sequencer,  the rest
+                        APB registers and table port
+east column             COEF0_LO, channel E, COEF0_HI and OUTLINE0,  784.5 um
+                        channel F, OUTLINE1 and COEF1_LO, channel
+                        G, COEF1_HI
+======================  ===========================================  ==========
+
+A macro with its pins to the south stands in R0, one with its pins to the
+north in MX. Back-to-back pairs are 13.5 um apart, enough for the Metal5
+supply straps over both, and every macro has a 10 um placement halo. The
+stream pins sit on the west edge at the mouth of channel B, the emitter
+pins on the east edge at the mouth of channel F, and the APB, scan, clock
+and reset pins in the middle of the south edge. Lane 0 faces channel E
+and lane 1 channel G, so each lane's 128 coefficient bits travel one
+short hop from the capture flops at the pins.
+
+Sizes
+~~~~~
+
+The thirteen macros cover 1.079 mm2: nine 256x64 of 784.48 x 118.78 um,
+two 256x48 of 596.48 x 118.78 um and two 256x32 of 416.64 x 118.78 um.
+The west column's seven macros stand 831.5 um high, and the core height
+left over is shared among its four channels.
+
+The core is sized so that the scan netlist's cells and the macros fill
+48% of it, 1.5:1 wide. It is derived at RTL freeze from the standard-cell
+area of the netlist as it enters the floorplan, scan flops in. Until then
+the flow uses the first estimate of 0.70 mm2 of cells, a core of
+2,360.16 x 1,572.48 um. The placed design of the run table's run 4 has
+1.012 mm2 of cells, which would give a core of 4.36 mm2, about
+2,556 x 1,704 um.
+
+Power
+-----
+
+The grid has Metal1 rails under the rows, Metal5 straps and TopMetal1
+straps. Every macro has Metal5 straps across its Metal4 supply pins
+(VDD!, VDDARRAY! and VSS!). The block's supply pins are its upright
+TopMetal1 straps, and TopMetal2 belongs to the chip: the chip's straps
+cross the block's TopMetal1 straps, and the static drop is judged with
+the supply fed at those crossings. The limit is 2% of the supply on each
+rail.
+
+Scan
+----
+
+After the floorplan every flip-flop is swapped for its scan twin. After a
+first global placement the flops are stitched by location into eight
+chains, 0 to 6 on ``clk_pix`` and 7 on ``clk_apb``, so no chain mixes
+clocks. No chain ends on a synchronizer's first stage. ``scan_en`` has
+its own buffer tree and is the test enable of every clock gate, and
+``scan_mode`` bypasses both reset synchronizers and holds the memories
+disabled.
+
+Change orders
+-------------
+
+Two functional change orders follow netlist freeze, as scripts on the
+routed base. The first adds a round-half-up increment ahead of the
+truncation in each lane's normalize stage, so that stage keeps at least
+1.5 ns of slack in the base. The second adds an exposure-force bit in the
+reserved bit 2 of CTRL, a two-flop synchronizer into ``clk_pix`` and an
+AND on each value bit ahead of the output register, which keeps at least
+0.5 ns of slack. About 20% of the sites stay free beside each lane's
+normalize stage, the final stages and the APB registers, and the clock
+leaves there keep a free sink below the fanout limit of 8.
+
+Verification
+------------
+
+The reference model (``model/udc_model.py``) follows the interface
+document bit for bit, and the testbench checks every emitter word against
+it. The bench's runs and what each covers are listed in its own README,
+and the design review table names the run that covers each finding. RTL
+assertions check that no memory is read and written in one cycle, that
+an emitter is issued at most one read after its window completes, and
+that each lane's output follows its lane bundle by exactly 14 clocks, so
+every emitter leaves 18 or 19 clocks after its completing read.

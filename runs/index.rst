@@ -1,0 +1,33 @@
+Runs
+====
+
+Each row is a run that decided something. Timing is at the slow corner
+(1.08 V, 125 C) with 5% derates and the specification's uncertainty;
+placement timing has ideal clocks, so its hold figure is before any clock
+tree. Cell counts are the synthesized netlist's, scan flops not yet in.
+Area is the standard-cell area of the placed design (scan flops, repair
+buffers) beside 1.079 mm2 of macros.
+
+===  ======================  =========  =======  ========  ========  ========  =========  =====  ==========
+No.  Run                     Stage      WNS ns   TNS ns    Hold ns   Overflow  DRC        Cells  Cell area
+                                                                               markers           mm2
+===  ======================  =========  =======  ========  ========  ========  =========  =====  ==========
+1    Trial synthesis,        synthesis  -1.02    -70.2     n/a       n/a       n/a        57601  0.941
+     TAPS = 12
+2    Trial synthesis,        synthesis  -1.02    n/a       n/a       n/a       n/a        48773  0.812
+     TAPS = 8
+3    First placement         placement  -0.018   -0.018    -0.676    n/a       n/a        48760  1.014
+4    Placement with the      placement  -0.086   -0.127    -0.709    n/a       n/a        48621  1.012
+     clocked ready twin
+===  ======================  =========  =======  ========  ========  ========  =========  =====  ==========
+
+Synthesis slack is the synthesis tool's own estimate with ideal clocks and
+wires by fan-out. The global placer's final overflow, 0.099 in runs 3 and
+4, is a density figure and not routing overflow; no run has reached global
+routing yet.
+
+Records
+-------
+
+* Trial synthesis and the choice of TAPS (runs 1 and 2): ``001_trial_synthesis.rst``
+* First placement of the whole design (runs 3 and 4): ``002_first_placement.rst``

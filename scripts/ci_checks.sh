@@ -1,0 +1,45 @@
+#!/bin/bash
+# Project checks
+
+set -u
+threads=${THREADS:-8}
+build=${BUILD:-build}
+passed=0
+failed=0
+failures=()
+
+# Run one named step and count it
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  local started=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: passed in $((SECONDS - started)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name: FAILED in $((SECONDS - started)) s"
+  fi
+}
+
+# Expect a command to fail, for a check shown a bad input
+fails() {
+  ! "$@"
+}
+
+step "sign-off lock, design, bench${MUTANTS:+, mutants}" \
+  signoff run signoff/udc_remap.toml --only "lock,design,bench${MUTANTS:+,mutants}" --out "$build/ci/function"
+step "model examples" python3 tests/test_model.py
+step "flow through placement" make --no-print-directory place BUILD="$build" THREADS="$threads"
+step "memory reset check" make --no-print-directory check-memory-resets BUILD="$build"
+step "memory reset check on a damaged netlist" fails make --no-print-directory check-memory-resets-bad BUILD="$build"
+step "floorplan and scan check" make --no-print-directory check-floorplan BUILD="$build" THREADS="$threads"
+step "floorplan check on a damaged layout" make --no-print-directory check-floorplan-bad BUILD="$build" THREADS="$threads"
+step "equivalence of the placed netlist" make --no-print-directory equivalence BUILD="$build" THREADS="$threads"
+step "early sign-off of the placed layout" make --no-print-directory early BUILD="$build"
+
+echo "ci: ${failures[*]:+failed: ${failures[*]}}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
