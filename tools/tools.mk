@@ -28,7 +28,9 @@ define equivalence_run
 	python3 scripts/drop_ports.py $(2) $(1)/in/net.v scan_out
 	cp -r $(BUILD)/synth/stages $(1)/in/stages
 	printf '%s\n' \
-	  "input_paths: [['in/ref.v', 'in/ref.v.boxes'], ['in/net.v', 'in/ref.v.boxes']]" \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/net.v', 'in/ref.v.boxes']" \
 	  "verilog_design1_top: udc_remap" \
 	  "verilog_design2_top: udc_remap" \
 	  "liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQUIVALENCE_LIBS)))]" \
@@ -48,3 +50,10 @@ endef
 comma := ,
 empty :=
 space := $(empty) $(empty)
+
+# Tools that the build needs on the machine
+tools-check:
+	@for tool in $(SYNTHESIS) $(LAYOUT) $(SIMULATOR) $(EQUIVALENCE) $(VIEWER) signoff verilator; do \
+	  command -v $$tool >/dev/null || { echo "tools: $$tool is not installed"; exit 1; }; \
+	  echo "tools: $$tool found"; \
+	done
