@@ -12,6 +12,7 @@ CHECKED_DEF ?= $(BUILD)/place/udc_remap.def
 
 include tools/tools.mk
 -include flow/backend.mk
+-include tools/checks.mk
 
 RTL_FILES := $(shell sed -e 's/\#.*//' $(RTL_LIST))
 SDC_FILES := $(wildcard constraints/*.sdc)
