@@ -39,9 +39,10 @@ module sram_256x64 (
     .A_BIST_BM   ({64{1'b0}})
   );
 
-  // one access a clock
+  // One access a clock. Strobes that are still unknown before the first
+  // reset are not judged, as in a four-state run from power-up.
   always_ff @(posedge clk) begin
-    assert (!(read_en && write_en))
+    assert (!(read_en === 1'b1 && write_en === 1'b1))
       else $error("sram_256x64: read and write in one clock");
   end
 

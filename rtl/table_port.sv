@@ -112,13 +112,10 @@ module table_port (
   end
 
   // table access engine
-  // After a pixel reset the engine takes no request until it has seen the
-  // request low. A request still high then is one that the APB side ends
-  // with an error, and its acknowledge would close the next access.
-  // The APB side lowers such a request within about 15 clk_pix of the end
-  // of the reset. One still high after 64 clocks is an access whose reset
-  // it never saw, as after a reset shorter than a clk_apb period, and the
-  // engine carries it out.
+  // After a pixel reset the engine waits to see the request low, since a
+  // request still high may be one that the APB side is ending with an
+  // error. That takes at most about 15 clk_pix, so a request still high
+  // after 64 clocks is one whose reset the APB side never saw.
   logic        armed;
   logic [5:0]  disarmed_clocks;
   logic        access_loaded;
