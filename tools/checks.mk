@@ -1,0 +1,96 @@
+# Simulation checks
+
+CHECKS ?= $(BUILD)/checks
+NETLIST ?= $(BUILD)/place/udc_remap.v
+FOUR_STATE_NETLISTS ?= $(BUILD)/synth/udc_remap.v $(BUILD)/place/udc_remap.v
+LATENCY_BOUND ?= 20
+SCAN_RUN ?= shift
+LATENCY_RUN ?= workload
+
+# Chains 0 to 6 shift on clk_pix and chain 7 on clk_apb (Interface of udc_remap, Test mode)
+SCAN_CLOCKS ?= clk_pix clk_pix clk_pix clk_pix clk_pix clk_pix clk_pix clk_apb
+
+# kit models, used in place
+SIM_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SIM_MEMORIES := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SIM_MODELS := $(SIM_CELLS)/sg13g2_udp.v $(SIM_CELLS)/sg13g2_stdcell.v \
+  $(SIM_MEMORIES)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(foreach size,256x64 256x48 256x32,$(SIM_MEMORIES)/RM_IHPSG13_1P_$(size)_c2_bm_bist.v)
+
+# gate-level runs, four states from X
+SIM_GATES = $(SIMULATOR) sim -DFUNCTIONAL -nospecify --threads $(THREADS)
+
+# RTL runs, four states from X
+SIM_RTL = $(SIMULATOR) sim -DFUNCTIONAL -nospecify --threads $(THREADS)
+
+# Stop on a missing input, so that a check that can't run fails
+need = @for file in $(1); do test -f $$file || { echo "checks: $$file is missing"; exit 1; }; done
+
+.PHONY: check-scan-shift check-scan-shift-bad check-four-state check-four-state-bad check-latency check-latency-bad
+
+# Shift a sequence through every chain of a netlist
+check-scan-shift:
+	$(call need,$(NETLIST) $(SIM_MODELS))
+	@mkdir -p $(CHECKS)/scan
+	python3 scripts/scan_chains.py $(NETLIST) --cells $(SIM_CELLS)/sg13g2_stdcell.v --clocks "$(SCAN_CLOCKS)" \
+	  --json $(CHECKS)/scan/$(SCAN_RUN).json --plusargs $(CHECKS)/scan/$(SCAN_RUN).f
+	$(SIM_GATES) --top scan_shift_tb $(SIM_MODELS) $(NETLIST) tests/harness/scan_shift_tb.sv \
+	  -f $(CHECKS)/scan/$(SCAN_RUN).f > $(CHECKS)/scan/$(SCAN_RUN).log 2>&1 \
+	  || { tail -20 $(CHECKS)/scan/$(SCAN_RUN).log; exit 1; }
+	python3 scripts/scan_verdict.py $(CHECKS)/scan/$(SCAN_RUN).json $(CHECKS)/scan/$(SCAN_RUN).log \
+	  | tee $(CHECKS)/scan/$(SCAN_RUN).verdict
+
+# Show the shift check failing on two chain links swapped, and on one flop that doesn't shift
+check-scan-shift-bad:
+	$(call need,$(NETLIST))
+	@mkdir -p $(CHECKS)/scan
+	python3 scripts/damage_scan_chain.py $(NETLIST) $(CHECKS)/scan/damaged_swap.v \
+	  --cells $(SIM_CELLS)/sg13g2_stdcell.v --fault swap --chain 1
+	! $(MAKE) --no-print-directory check-scan-shift NETLIST=$(CHECKS)/scan/damaged_swap.v SCAN_RUN=damaged_swap
+	grep -q '^scan shift: chain 1: .*FAIL (starts at scan_in\[2\]' $(CHECKS)/scan/damaged_swap.verdict
+	grep -q '^scan shift: chain 2: .*FAIL (starts at scan_in\[1\]' $(CHECKS)/scan/damaged_swap.verdict
+	python3 scripts/damage_scan_chain.py $(NETLIST) $(CHECKS)/scan/damaged_enable.v \
+	  --cells $(SIM_CELLS)/sg13g2_stdcell.v --fault enable --chain 4
+	! $(MAKE) --no-print-directory check-scan-shift NETLIST=$(CHECKS)/scan/damaged_enable.v SCAN_RUN=damaged_enable
+	grep -q '^scan shift: chain 4: .*bits wrong' $(CHECKS)/scan/damaged_enable.verdict
+	@echo "check-scan-shift-bad: the shift check failed on both damaged netlists, at the damaged chains"
+
+# No control output unknown after reset, on each netlist in turn
+define four_state_run
+	@echo "four-state: $(1)"
+	$(SIM_GATES) --top four_state_tb $(SIM_MODELS) $(1) tests/harness/four_state_tb.sv \
+	  > $(CHECKS)/four_state/$(2).log 2>&1; status=$$?; grep 'four-state' $(CHECKS)/four_state/$(2).log; \
+	  test $$status -eq 0 && grep -q '^four-state: PASS' $(CHECKS)/four_state/$(2).log
+
+endef
+
+check-four-state:
+	$(call need,$(FOUR_STATE_NETLISTS) $(SIM_MODELS))
+	@mkdir -p $(CHECKS)/four_state
+	$(foreach netlist,$(FOUR_STATE_NETLISTS),$(call four_state_run,$(netlist),$(notdir $(patsubst %/,%,$(dir $(netlist))))))
+
+# Show it failing on a netlist whose pix_ready register has its reset pin open
+check-four-state-bad:
+	$(call need,$(NETLIST))
+	@mkdir -p $(CHECKS)/four_state/damaged
+	python3 scripts/damage_output_reset.py $(NETLIST) $(CHECKS)/four_state/damaged/udc_remap.v \
+	  --cells $(SIM_CELLS)/sg13g2_stdcell.v --port pix_ready
+	! $(MAKE) --no-print-directory check-four-state FOUR_STATE_NETLISTS=$(CHECKS)/four_state/damaged/udc_remap.v
+	grep -q '^four-state: pix_ready unknown in [1-9]' $(CHECKS)/four_state/damaged.log
+	@echo "check-four-state-bad: the four-state check failed on the damaged netlist, at pix_ready"
+
+# Clocks from each emitter's completing read to its output, over the sustained workload on the RTL
+check-latency:
+	$(call need,$(RTL_FILES) $(SIM_MODELS) tests/cases/workload/header.hex)
+	@mkdir -p $(CHECKS)/latency
+	$(SIM_RTL) --top udc_remap_tb $(SIM_MODELS) $(RTL_FILES) tb/udc_remap_tb.sv tests/harness/latency_probe.sv \
+	  +test=workload +latency_bound=$(LATENCY_BOUND) > $(CHECKS)/latency/$(LATENCY_RUN).log 2>&1; status=$$?; \
+	  grep -i 'latency\|BENCH' $(CHECKS)/latency/$(LATENCY_RUN).log; \
+	  test $$status -eq 0 && grep -q '^BENCH PASS' $(CHECKS)/latency/$(LATENCY_RUN).log \
+	  && grep -q '^LATENCY PASS' $(CHECKS)/latency/$(LATENCY_RUN).log
+
+# Show it failing against a bound that the design doesn't meet
+check-latency-bad:
+	! $(MAKE) --no-print-directory check-latency LATENCY_BOUND=17 LATENCY_RUN=bound_17
+	grep -q 'LATENCY FAIL: [0-9]* clocks over the bound of 17' $(CHECKS)/latency/bound_17.log
+	@echo "check-latency-bad: the latency check failed against a bound of 17 clocks"
