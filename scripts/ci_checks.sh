@@ -37,6 +37,12 @@ step "memory reset check" make --no-print-directory check-memory-resets BUILD="$
 step "memory reset check on a damaged netlist" fails make --no-print-directory check-memory-resets-bad BUILD="$build"
 step "floorplan and scan check" make --no-print-directory check-floorplan BUILD="$build" THREADS="$threads"
 step "floorplan check on a damaged layout" make --no-print-directory check-floorplan-bad BUILD="$build" THREADS="$threads"
+step "scan shift through every chain" make --no-print-directory check-scan-shift BUILD="$build" THREADS=4
+step "scan shift on damaged chains" make --no-print-directory check-scan-shift-bad BUILD="$build" THREADS=4
+step "four-state outputs after reset" make --no-print-directory check-four-state BUILD="$build" THREADS=4
+step "four-state check on a damaged netlist" make --no-print-directory check-four-state-bad BUILD="$build" THREADS=4
+step "latency bound" make --no-print-directory check-latency BUILD="$build" THREADS=4
+step "latency check against a tighter bound" make --no-print-directory check-latency-bad BUILD="$build" THREADS=4
 step "equivalence of the placed netlist" make --no-print-directory equivalence BUILD="$build" THREADS="$threads"
 step "early sign-off of the placed layout" make --no-print-directory early BUILD="$build"
 
