@@ -62,6 +62,7 @@
       "+test=malformed",
       "+test=tables",
       "+test=order",
+      "+test=testmode",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

@@ -69,8 +69,9 @@ both high. ``pix_sof`` and ``pix_eol`` are read only on accepted beats.
   beat with ``pix_sof``.
 
 ``pix_ready`` is registered. It is high in normal operation and goes low
-only at the first beat of a line, while the line buffer that the line will
-overwrite is still needed by an unfinished row (see Throughput). When you
+only within the first three beats of a line, while the line buffer that
+the line will overwrite is still needed by an unfinished row (see
+Throughput). When you
 send lines of the configured length back to back, with a tile that meets
 the lattice rule and one configuration throughout, ``pix_ready`` stays
 high and each line takes LINE_BEATS clocks, for LINE_BEATS of 16 or

@@ -109,8 +109,9 @@ Sweeps are started by "previous sweep done, and the next line's first
 write or the frame's end". After a frame's last line the three remaining
 sweeps are queued at once. ``lattice_seq`` keeps the running sweep and the
 waiting ones, and gives ``pix_in`` the set of buffers that any
-of them still reads. ``pix_in`` holds a line's first beat (``pix_ready``
-low) while the buffer it would write is in that set. That write guard is
+of them still reads. ``pix_in`` holds a line's first beat while the
+buffer it would write is in that set. The guard acts on the beat behind
+the skid buffer, so ``pix_ready`` falls by the line's third beat. That write guard is
 the only place where the input waits.
 
 Window and issue

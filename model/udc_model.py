@@ -147,7 +147,7 @@ def generate_row(tile, outline_word, line_beats, tile_shift):
     if offsets != sorted(offsets) or max(offsets) >= period:
         raise TileRuleBroken(f"tile row from entry {entries[0]} has offsets {offsets} with P = {period}")
 
-    # a repetition starting past the end holds no emitter, which also ends rows of colour 3 only
+    # A repetition that starts past the end holds no emitter; this also ends rows of colour 3 only.
     repetition = base
     while repetition <= end:
         for number in entries:

@@ -33,6 +33,7 @@ module udc_remap_tb;
   localparam logic [7:0] OP_TEXT_END = 8'h0E;
   localparam logic [7:0] OP_END = 8'h0F;
   localparam logic [7:0] OP_LINE_LIMIT = 8'h10;
+  localparam logic [7:0] OP_SCAN_MODE = 8'h11;
   localparam logic [7:0] OP_WRITE = 8'h21;
   localparam logic [7:0] OP_READ = 8'h22;
   localparam logic [7:0] OP_TBL_WRITE = 8'h23;
@@ -132,10 +133,10 @@ module udc_remap_tb;
   int lines_measured = 0;
   bit previous_eol = 1'b1;
   bit beat_pending = 1'b0;
-  int prompt_limit = 0;
+  int prompt_edge = 0;
   bit apb_open = 1'b0;
   bit apb_prompt = 1'b0;
-  logic [31:0] recorded = '0;
+  int apb_prompt_edge = 4;
   bit recorded_error = 1'b0;
   logic [63:0] write_value = '0;
   bit pix_low_before = 1'b0;
@@ -149,6 +150,7 @@ module udc_remap_tb;
   int accepted_beats = 0;
   int lines_started = 0;
   int line_limit = 0;
+  int held_inside_line = 0;
   longint limit_last_start = -1;
   int beats_in_line = 0;
   string text_line = "";
@@ -391,6 +393,13 @@ module udc_remap_tb;
     pix_sof = operation[60];
     pix_eol = operation[61];
     offered = pix_cycle;
+    if (pix_ready !== 1'b1 && rst_pix_n && pix_cycle - pix_release_cycle > 5 && !operation[60] && !previous_eol
+        && beats_in_line >= 3) begin
+      held_inside_line++;
+      if (held_inside_line == 1)
+        error($sformatf("pix_ready low at beat %0d of line %0d since the run began, past a line's first three beats",
+                        beats_in_line, lines_started - 1));
+    end
     while (pix_ready !== 1'b1) begin
       @(negedge clk_pix);
       if (pix_cycle - offered > 100000) stop_fail("a beat waited 100000 clk_pix for pix_ready");
@@ -399,14 +408,14 @@ module udc_remap_tb;
     beat_pending = 1'b1;
     accepted_beats++;
 
-    if (prompt_limit > 0) begin
-      if (accepted - pix_release_cycle > prompt_limit)
-        error($sformatf("beat accepted %0d clk_pix after rst_pix_n rose, expected at most %0d",
-                        accepted - pix_release_cycle, prompt_limit));
+    if (prompt_edge > 0) begin
+      if (accepted - pix_release_cycle != prompt_edge)
+        error($sformatf("beat accepted at clk_pix edge %0d after rst_pix_n rose, expected at edge %0d",
+                        accepted - pix_release_cycle, prompt_edge));
       else
-        $display("[%0t] beat accepted at the %0d-th clk_pix edge after rst_pix_n rose", $time,
+        $display("[%0t] beat accepted at clk_pix edge %0d after rst_pix_n rose", $time,
                  accepted - pix_release_cycle);
-      prompt_limit = 0;
+      prompt_edge = 0;
     end
 
     beats_in_line++;
@@ -491,7 +500,13 @@ module udc_remap_tb;
           measure_on = operation[0];
           if (!operation[0]) last_line_start = -1;
         end
-        OP_PROMPT: prompt_limit = int'(operation[31:0]);
+        OP_PROMPT: prompt_edge = int'(operation[31:0]);
+        OP_SCAN_MODE: begin
+          release_valid();
+          @(negedge clk_pix);
+          scan_mode = operation[0];
+          $display("[%0t] scan_mode %b", $time, scan_mode);
+        end
         OP_LINE_LIMIT: begin
           line_limit = int'(operation[31:0]);
           limit_last_start = -1;
@@ -548,11 +563,11 @@ module udc_remap_tb;
       if (apb_cycle - setup > 1000) stop_fail("APB transfer never completed");
     end
     if (apb_prompt) begin
-      if (apb_cycle + 1 - apb_release_cycle > 5)
-        error($sformatf("transfer held over rst_apb_n completed %0d clk_apb after release",
-                        apb_cycle + 1 - apb_release_cycle));
+      if (apb_cycle + 1 - apb_release_cycle > apb_prompt_edge)
+        error($sformatf("transfer held over rst_apb_n completed at clk_apb edge %0d after release, not by edge %0d",
+                        apb_cycle + 1 - apb_release_cycle, apb_prompt_edge));
       else
-        $display("[%0t] transfer held over rst_apb_n completed at the %0d-th clk_apb edge after release",
+        $display("[%0t] transfer held over rst_apb_n completed at clk_apb edge %0d after release",
                  $time, apb_cycle + 1 - apb_release_cycle);
       apb_prompt = 1'b0;
     end
@@ -604,10 +619,9 @@ module udc_remap_tb;
       apb_transfer(1'b0, STATUS, 32'h0, data, refused, done);
       if (pix_cycle - start > 200000)
         stop_fail($sformatf("TBL_BUSY still high 200000 clk_pix after a command to table %0d", operation[13:12]));
-      // STATUS bits lag by up to three clk_apb, so an error is taken from any poll
+      // STATUS bits lag by up to three clk_apb, so an error counts from any poll.
       if (operation[22]) recorded_error = recorded_error | data[1];
     end while (data[0] !== 1'b0);
-    recorded = data;
 
     case (kind)
       0: bound = 20.0 * pix_period + 11.0 * APB_PERIOD;
@@ -636,13 +650,13 @@ module udc_remap_tb;
       if (value !== old_value)
         error($sformatf("table %0d entry %0d reads %016h, expected %016h", operation[13:12], operation[8:0], value, old_value));
     end else if (value === old_value) begin
-      $display("[%0t] table %0d entry %0d kept its old value (TBL_ERROR %b)", $time, operation[13:12], operation[8:0],
-               recorded_error);
+      $display("[%0t] table %0d entry %0d kept its old value, STATUS bit 1 %s", $time, operation[13:12],
+               operation[8:0], recorded_error ? "set" : "clear");
       if (operation[21] && !recorded_error)
         error($sformatf("table %0d entry %0d kept its old value but TBL_ERROR was not set", operation[13:12], operation[8:0]));
     end else if (value === new_value) begin
-      $display("[%0t] table %0d entry %0d holds the new value (TBL_ERROR %b)", $time, operation[13:12], operation[8:0],
-               recorded_error);
+      $display("[%0t] table %0d entry %0d holds the new value, STATUS bit 1 %s", $time, operation[13:12],
+               operation[8:0], recorded_error ? "set" : "clear");
     end else
       error($sformatf("table %0d entry %0d reads %016h, neither the old %016h nor the new %016h", operation[13:12],
                       operation[8:0], value, old_value, new_value));
@@ -694,7 +708,6 @@ module udc_remap_tb;
                                   operation[11:0], data, extra[63:32], operation[63:32], extra[31:0]));
           end while ((data & extra[31:0]) !== (operation[63:32] & extra[31:0]));
           if (operation[12]) begin
-            recorded = data;
             recorded_error = data[1];
           end
         end
@@ -703,6 +716,7 @@ module udc_remap_tb;
           pulse_apb_reset(operation[31:16] / 1000.0, int'(operation[15:0]));
           #(operation[31:16] / 1000.0);
           apb_prompt = operation[32];
+          apb_prompt_edge = operation[39:36] == 4'd0 ? 4 : int'(operation[39:36]);
         end
         OP_WAIT_PIX: repeat (operation[31:0]) @(posedge clk_pix);
         OP_RESET_PIX_AT: begin
@@ -774,6 +788,7 @@ module udc_remap_tb;
     $display("%0d beats accepted, %0d emitter words checked, %0d words skipped by resets", accepted_beats,
              checked, next_expected - checked);
     if (ready_low_seen > 0) $display("pix_ready low in %0d clocks where it must stay high", ready_low_seen);
+    if (held_inside_line > 0) $display("%0d beats held inside a line", held_inside_line);
     if (lines_measured > 0) $display("FIGURE line_cycles %0d", line_cycles_max);
     if (stopping) return;
     if (errors > 0) $display("BENCH FAIL: %0d errors", errors);
