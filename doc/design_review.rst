@@ -77,22 +77,22 @@ Second review
 =====  ========  ==========================================  ==========================================  ==========================================
 Id     Severity  Failing case                                Fix                                         Covered by
 =====  ========  ==========================================  ==========================================  ==========================================
-S1     high      A tile completing four emitters on every    Table accesses are posted: the transfer     Bench run ``tables`` (a coefficient access
-                 two reads, with lines and frames back to    completes at once and TBL_BUSY reports      at the full rate of two emitters a clock
-                 back, leaves no idle clock for a            completion. The specification states        waits for blanking while APB transfers
-                 coefficient access, so a waiting APB        that such a frame defers the access to      go on).
+S1     high      A tile completing four emitters on every    Table accesses are posted: the transfer     Bench run ``order`` (a coefficient write
+                 two reads, with lines and frames back to    completes at once and TBL_BUSY reports      and a tile read wait while a row of two
+                 back, leaves no idle clock for a            completion. The specification states        emitters a clock and more sweeps, and
+                 coefficient access, so a waiting APB        that such a frame defers the access to      complete after it while STATUS is polled).
                  transfer would never complete and the       blanking, and that the sequencer sends a
                  enable could not be cleared.                lone emitter away from a lane with an
                                                              access waiting.
 S2     high      ``rst_apb_n`` clears the held address and   The held table address and data have no     Bench run ``resets`` (APB reset during a
-                 data of a table write whose request is      reset. The configuration crosses by         table write, tables read back; a frame
-                 still in the synchronizer, so entry 0 is    handshake into the pixel domain, so a       started right after ``rst_apb_n`` falls).
-                 written with 0; a frame started just after  frame started just after the reset copies
-                 the reset copies defaults.                  the old configuration whole.
-S3     medium    A configuration written while enabled is    The configuration reaches the pixel domain  Structure check of the crossings in
-                 copied at ``pix_sof`` half old and half     by request and acknowledge into a           sign-off, and bench run ``malformed``
-                 new, since nine bits change on one          pixel-side register, which ``pix_sof``      (FORMAT changed between frames while
-                 ``clk_apb`` edge.                           copies.                                     enabled).
+                 data of a table write whose request is      reset. The configuration crosses by         table write, tables read back; APB reset
+                 still in the synchronizer, so entry 0 is    handshake into the pixel domain, so a       in mid-frame, the frame finished on its
+                 written with 0; a frame started just after  frame started just after the reset copies   copy). A frame started in the clock after
+                 the reset copies defaults.                  the old configuration whole.                the reset is not run yet.
+S3     medium    A configuration written while enabled is    The configuration reaches the pixel domain  Bench run ``edges`` (a frame followed at
+                 copied at ``pix_sof`` half old and half     by request and acknowledge into a           once by one of another format and bank),
+                 new, since nine bits change on one          pixel-side register, which ``pix_sof``      and the crossings check of the whole
+                 ``clk_apb`` edge.                           copies.                                     sign-off.
 S4     high      A synchronous clear taken from the reset    The pixel reset synchronizer also gives a   Bench run ``resets``, and the netlist reset
                  synchronizer still changes macro address    fully synchronous reset, used by every      check in the flow (no flop that drives a
                  and enable flops asynchronously when the    flop that drives a macro pin and by the     macro pin has an asynchronous reset).
