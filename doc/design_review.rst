@@ -86,9 +86,10 @@ S1     high      A tile completing four emitters on every    Table accesses are 
                                                              access waiting.
 S2     high      ``rst_apb_n`` clears the held address and   The held table address and data have no     Bench run ``resets`` (APB reset during a
                  data of a table write whose request is      reset. The configuration crosses by         table write, tables read back; APB reset
-                 still in the synchronizer, so entry 0 is    handshake into the pixel domain, so a       in mid-frame, the frame finished on its
-                 written with 0; a frame started just after  frame started just after the reset copies   copy). A frame started in the clock after
-                 the reset copies defaults.                  the old configuration whole.                the reset is not run yet.
+                 still in the synchronizer, so entry 0 is    handshake into the pixel domain, so a       in mid-frame; a frame whose ``pix_sof``
+                 written with 0; a frame started just after  frame started just after the reset copies   is accepted one clock after and in the
+                 the reset copies defaults.                  the old configuration whole.                clock of the fall, checked whole on the
+                                                                                                         old configuration).
 S3     medium    A configuration written while enabled is    The configuration reaches the pixel domain  Bench run ``edges`` (a frame followed at
                  copied at ``pix_sof`` half old and half     by request and acknowledge into a           once by one of another format and bank),
                  new, since nine bits change on one          pixel-side register, which ``pix_sof``      and the crossings check of the whole

@@ -405,7 +405,10 @@ clock, with the clock running.
        until PIX_RESET falls.
    * - ``rst_apb_n`` alone
      - The frame in progress finishes on its copy, then frames are
-       discarded until ENABLE is written 1 again.
+       discarded until ENABLE is written 1 again. A frame whose first
+       beat is accepted on the first or second clk_pix edge after
+       ``rst_apb_n`` falls also runs whole on the old copy, and one from
+       the fourth edge on is discarded.
      - Registers go to their reset values and ``apb_pready`` is low. A
        table access in progress is carried out with its own address and
        data, or not at all.
@@ -426,7 +429,11 @@ Test mode
 ---------
 
 With ``scan_mode`` high both reset synchronizers are bypassed and the
-memories are held disabled. With ``scan_en`` high every clock gate is open
+memories are held disabled. APB transfers still complete as usual, and a
+table access is accepted and ends without reaching its memory. Table and
+line buffer contents are kept through test mode. The emitter outputs,
+TBL_RDATA and the STATUS flags are undefined from ``scan_mode`` rising
+until both domains have been reset after it falls. With ``scan_en`` high every clock gate is open
 and the scan chains shift from ``scan_in`` to ``scan_out`` on their
 clocks: chains 0 to 6 on ``clk_pix``, chain 7 on ``clk_apb``, both at up to
 25 MHz.

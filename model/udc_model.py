@@ -265,6 +265,8 @@ class Remapper:
         address &= 0xFFC
         if address not in REGISTER_OFFSETS:
             return 0, 1
+        if address in (TBL_RDATA0, TBL_RDATA1) and None in self.rdata:
+            raise UndefinedData("TBL_RDATA read after a read whose data is open")
         value = {CTRL: self.ctrl, FORMAT: self.fmt, STATUS: self.status()[0], TBL_ADDR: self.tbl_addr,
                  TBL_WDATA0: self.wdata[0], TBL_WDATA1: self.wdata[1], TBL_CMD: 0,
                  TBL_RDATA0: self.rdata[0], TBL_RDATA1: self.rdata[1]}[address]
@@ -314,6 +316,9 @@ class Remapper:
 
     def mark_error_unknown(self):
         self.tbl_error_known = False
+
+    def mark_read_data_unknown(self):
+        self.rdata = [None, None]
 
     # pixel domain
 

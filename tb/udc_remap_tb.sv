@@ -34,6 +34,9 @@ module udc_remap_tb;
   localparam logic [7:0] OP_END = 8'h0F;
   localparam logic [7:0] OP_LINE_LIMIT = 8'h10;
   localparam logic [7:0] OP_SCAN_MODE = 8'h11;
+  localparam logic [7:0] OP_RESET_APB_PIX = 8'h12;
+  localparam logic [7:0] OP_QUIET = 8'h13;
+  localparam logic [7:0] OP_EMIT_IGNORE = 8'h14;
   localparam logic [7:0] OP_WRITE = 8'h21;
   localparam logic [7:0] OP_READ = 8'h22;
   localparam logic [7:0] OP_TBL_WRITE = 8'h23;
@@ -155,6 +158,14 @@ module udc_remap_tb;
   int beats_in_line = 0;
   string text_line = "";
   bit stopping = 1'b0;
+  bit beat_now = 1'b0;
+  bit emit_ignore = 1'b0;
+  int ignored_words = 0;
+  longint emitted_words = 0;
+  bit fall_check_on = 1'b0;
+  int fall_edge_expected = 0;
+  longint apb_fall_cycle = -1;
+  longint sof_accept_edge = -1;
 
   task automatic stop_fail(input string why);
     if (stopping) return;
@@ -293,7 +304,10 @@ module udc_remap_tb;
       if (!rst_pix_n && pix_low_before) begin
         if (pix_ready !== 1'b0 || emit_valid !== 2'b00)
           error($sformatf("pix_ready %b emit_valid %b while rst_pix_n is asserted", pix_ready, emit_valid));
+      end else if (emit_ignore) begin
+        ignored_words += int'(emit_valid[0]) + int'(emit_valid[1]);
       end else begin
+        emitted_words += int'(emit_valid[0] === 1'b1) + int'(emit_valid[1] === 1'b1);
         if (emit_valid[0]) check_word(1'b0, emit_data[23:0]);
         if (emit_valid[1]) check_word(1'b1, emit_data[47:24]);
       end
@@ -368,11 +382,25 @@ module udc_remap_tb;
     wait (apb_reset_request);
     #(apb_reset_delay);
     rst_apb_n = 1'b0;
+    apb_fall_cycle = pix_cycle;
     $display("[%0t] rst_apb_n low for %0d clk_apb", $time, apb_reset_hold);
     #(apb_reset_hold * APB_PERIOD);
     rst_apb_n = 1'b1;
     apb_release_cycle = apb_cycle;
     apb_reset_request = 1'b0;
+  end
+
+  // A beat placed against a falling rst_apb_n must meet the edge the case
+  // names, or the case did not test what it says.
+  initial forever begin
+    wait (fall_check_on && sof_accept_edge >= 0 && apb_fall_cycle >= 0);
+    if (sof_accept_edge - apb_fall_cycle != fall_edge_expected)
+      error($sformatf("beat with pix_sof accepted at clk_pix edge %0d after rst_apb_n fell, the case needs edge %0d",
+                      sof_accept_edge - apb_fall_cycle, fall_edge_expected));
+    else
+      $display("[%0t] beat with pix_sof accepted at clk_pix edge %0d after rst_apb_n fell", $time,
+               sof_accept_edge - apb_fall_cycle);
+    fall_check_on = 1'b0;
   end
 
   // pixel stream
@@ -387,7 +415,8 @@ module udc_remap_tb;
   task automatic drive_beat(input logic [71:0] operation);
     longint offered;
     longint accepted;
-    @(negedge clk_pix);
+    if (!beat_now) @(negedge clk_pix);
+    beat_now = 1'b0;
     pix_valid = 1'b1;
     pix_data = operation[59:0];
     pix_sof = operation[60];
@@ -407,6 +436,11 @@ module udc_remap_tb;
     accepted = pix_cycle + 1;
     beat_pending = 1'b1;
     accepted_beats++;
+
+    if (fall_check_on && sof_accept_edge < 0) begin
+      if (!operation[60]) error("the beat placed against rst_apb_n has no pix_sof");
+      sof_accept_edge = accepted;
+    end
 
     if (prompt_edge > 0) begin
       if (accepted - pix_release_cycle != prompt_edge)
@@ -510,6 +544,36 @@ module udc_remap_tb;
         OP_LINE_LIMIT: begin
           line_limit = int'(operation[31:0]);
           limit_last_start = -1;
+        end
+        OP_RESET_APB_PIX: begin
+          // rst_apb_n falls a set time after a falling clk_pix edge, and the
+          // next beat is offered after a set number of idle clocks
+          release_valid();
+          @(negedge clk_pix);
+          pix_valid = 1'b0;
+          if (fall_check_on) stop_fail("an APB reset placed against a beat while the last one is unchecked");
+          fall_edge_expected = int'(operation[47:40]);
+          apb_fall_cycle = -1;
+          sof_accept_edge = -1;
+          fall_check_on = 1'b1;
+          pulse_apb_reset(operation[31:16] / 1000.0, int'(operation[15:0]));
+          repeat (operation[39:32]) @(negedge clk_pix);
+          beat_now = 1'b1;
+        end
+        OP_QUIET: begin
+          release_valid();
+          start = emitted_words;
+          repeat (operation[31:0]) @(negedge clk_pix);
+          if (emitted_words != start)
+            error($sformatf("%0d emitter words out in %0d clk_pix where none may come", emitted_words - start,
+                            operation[31:0]));
+          else
+            $display("[%0t] no emitter word in %0d clk_pix", $time, operation[31:0]);
+        end
+        OP_EMIT_IGNORE: begin
+          emit_ignore = operation[0];
+          if (emit_ignore) $display("[%0t] emitter words not judged from here", $time);
+          else $display("[%0t] emitter words judged again", $time);
         end
         OP_TEXT: add_text(operation[63:0]);
         OP_TEXT_END: begin
@@ -646,7 +710,10 @@ module udc_remap_tb;
     apb_transfer(1'b0, TBL_RDATA0, 32'h0, low, refused, done);
     apb_transfer(1'b0, TBL_RDATA1, 32'h0, high, refused, done);
     value = {high, low};
-    if (!operation[20]) begin
+    if (operation[23]) begin
+      $display("[%0t] table %0d entry %0d read while the memories are disabled: %016h, not judged", $time,
+               operation[13:12], operation[8:0], value);
+    end else if (!operation[20]) begin
       if (value !== old_value)
         error($sformatf("table %0d entry %0d reads %016h, expected %016h", operation[13:12], operation[8:0], value, old_value));
     end else if (value === old_value) begin
@@ -787,6 +854,8 @@ module udc_remap_tb;
                  wait_accesses[kind], wait_max[kind], wait_max[kind] / pix_period);
     $display("%0d beats accepted, %0d emitter words checked, %0d words skipped by resets", accepted_beats,
              checked, next_expected - checked);
+    if (ignored_words > 0) $display("%0d emitter words not judged in test mode", ignored_words);
+    if (fall_check_on) error("a beat placed against rst_apb_n was never accepted");
     if (ready_low_seen > 0) $display("pix_ready low in %0d clocks where it must stay high", ready_low_seen);
     if (held_inside_line > 0) $display("%0d beats held inside a line", held_inside_line);
     if (lines_measured > 0) $display("FIGURE line_cycles %0d", line_cycles_max);

@@ -20,6 +20,7 @@ MAGIC = 0x55DC0001
 OP_BEAT, OP_IDLE, OP_RESET_PIX, OP_SIGNAL, OP_WAIT = 0x01, 0x02, 0x03, 0x04, 0x05
 OP_CHECK_AGE, OP_DEADLINE, OP_DRAIN, OP_READY_HIGH, OP_MEASURE = 0x07, 0x08, 0x09, 0x0A, 0x0B
 OP_PROMPT, OP_TEXT, OP_TEXT_END, OP_END, OP_LINE_LIMIT, OP_SCAN_MODE = 0x0C, 0x0D, 0x0E, 0x0F, 0x10, 0x11
+OP_RESET_APB_PIX, OP_QUIET, OP_EMIT_IGNORE = 0x12, 0x13, 0x14
 OP_WRITE, OP_READ, OP_TBL_WRITE, OP_TBL_READ, OP_POLL = 0x21, 0x22, 0x23, 0x24, 0x25
 OP_IDLE_APB, OP_RESET_APB, OP_WAIT_PIX, OP_RESET_PIX_AT = 0x26, 0x27, 0x28, 0x29
 
@@ -77,6 +78,7 @@ class Case:
         self.pix_cycles = 0
         self.apb_ns = 0.0
         self.beats = 0
+        self.apb_reset_at_beat = None
 
     # bookkeeping
 
@@ -140,14 +142,40 @@ class Case:
             code = OP_CHECK_AGE if self.back_to_back and self.pending_alongside else OP_WAIT
             self.pix.append(word(code, self.pending_config | CONFIG_SETTLE << 16))
             self.pending_config = None
+        if self.apb_reset_at_beat is not None:
+            # nothing may come between the reset and the beat placed against it
+            assert sof and len(self.pix) == self.apb_reset_at_beat, self.name
         self.pix.append(word(OP_BEAT, int(eol) << 61 | int(sof) << 60 | data))
         self.model.beat(data, sof, eol)
+        if self.apb_reset_at_beat is not None:
+            # The frame took its copy before the reset reached the pixel domain.
+            self.model.apb_reset()
+            self.apb_reset_at_beat = None
         frame = self.model.frame
         if sof and frame.processed:
             self.live_banks.add(frame.config.bank)
             self.live_tables = True
         self.pix_cycles += 1
         self.beats += 1
+
+    def unmodelled_line(self, words, sof=False):
+        """Beats that the model does not see, for traffic whose outcome the interface leaves open."""
+        self.pix_turn()
+        for k, data in enumerate(words):
+            self.pix.append(word(OP_BEAT, int(k == len(words) - 1) << 61 | int(sof and k == 0) << 60 | data))
+        self.pix_cycles += len(words)
+        self.beats += len(words)
+
+    def quiet(self, clocks):
+        """No emitter word may come out for clocks clk_pix."""
+        self.pix_turn()
+        self.pix.append(word(OP_QUIET, clocks))
+        self.pix_cycles += clocks
+
+    def emit_ignore(self, on):
+        """Emitter words are not judged while on."""
+        self.pix_turn()
+        self.pix.append(word(OP_EMIT_IGNORE, int(on)))
 
     def idle(self, clocks):
         if clocks > 0:
@@ -287,27 +315,41 @@ class Case:
         if table in (reference.TABLE_COEF_0, reference.TABLE_COEF_1) and (index >> 8) & 1 in self.live_banks:
             raise RuntimeError(f"{self.name}: coefficient bank {(index >> 8) & 1} written while a frame uses it")
 
-    def table_write(self, table, index, value, bound=BLANKING, allow_live=False):
-        """TBL_ADDR, both TBL_WDATA, TBL_CMD 1, and STATUS until TBL_BUSY falls; all bits of value are written."""
-        self.check_table_write(table, index, allow_live)
+    def table_write(self, table, index, value, bound=BLANKING, allow_live=False, lands=True):
+        """TBL_ADDR, both TBL_WDATA, TBL_CMD 1, and STATUS until TBL_BUSY falls; all bits of value are written.
+
+        lands: False for a write that must leave the entry as it was (memories disabled in test mode).
+        """
+        if lands:
+            self.check_table_write(table, index, allow_live)
         self.apb_turn()
         for address, data in ((reference.TBL_ADDR, table << 12 | index), (reference.TBL_WDATA0, value & 0xFFFFFFFF),
                               (reference.TBL_WDATA1, value >> 32), (reference.TBL_CMD, 1)):
+            if address == reference.TBL_CMD and not lands:
+                continue
             assert self.model.apb_write(address, data) == 0
         self.apb.append(word(OP_TBL_WRITE, bound << 16 | table << 12 | index))
         self.apb.append(value)
         self.transfers(7)
 
-    def table_read(self, table, index, bound=BLANKING, either=None, old_needs_error=False, address_set=False):
-        """TBL_ADDR unless already set, TBL_CMD 2, STATUS until TBL_BUSY falls, both TBL_RDATA."""
+    def table_read(self, table, index, bound=BLANKING, either=None, old_needs_error=False, address_set=False,
+                   judged=True):
+        """TBL_ADDR unless already set, TBL_CMD 2, STATUS until TBL_BUSY falls, both TBL_RDATA.
+
+        judged: False for a read whose data the interface leaves open (memories disabled in test mode).
+        """
         self.apb_turn()
         value = self.model.table_entry(table, index)
         if not address_set:
             self.model.apb_write(reference.TBL_ADDR, table << 12 | index)
         flags = bound << 16 | table << 12 | index | int(either is not None) << 20
-        flags |= int(old_needs_error) << 21 | int(address_set) << 22
+        flags |= int(old_needs_error) << 21 | int(address_set) << 22 | int(not judged) << 23
         self.apb.append(word(OP_TBL_READ, flags))
-        if either is None:
+        if not judged:
+            assert either is None, self.name
+            self.model.mark_read_data_unknown()
+            self.apb.append(0)
+        elif either is None:
             self.model.apb_write(reference.TBL_CMD, 2)
             self.apb.append(value)
         else:
@@ -326,6 +368,23 @@ class Case:
         self.pending_config = self.new_signal()
         self.pending_alongside = self.concurrent
         self.apb.append(word(OP_SIGNAL, self.pending_config))
+
+    def apb_reset_at_frame_start(self, edge, hold=5, lead_ps=1200):
+        """rst_apb_n, pulsed by the pixel thread, falls lead_ps before a rising clk_pix edge; the next beat,
+        which must carry pix_sof, is accepted on the edge-th rising edge after the fall (1: the first).
+
+        The APB thread must be idle: its next operations wait for the pixel thread's.
+        """
+        assert edge >= 1 and 0 < lead_ps < PIX_PERIOD * 500, self.name
+        self.pix_turn()
+        if self.pending_config is not None:
+            self.pix.append(word(OP_WAIT, self.pending_config | CONFIG_SETTLE << 16))
+            self.pending_config = None
+        delay_ps = int(PIX_PERIOD * 500) - lead_ps
+        self.pix.append(word(OP_RESET_APB_PIX, hold | delay_ps << 16 | (edge - 1) << 32 | edge << 40))
+        self.apb_reset_at_beat = len(self.pix)
+        self.pix_cycles += edge + 1
+        self.apb_ns += (hold + 3) * APB_PERIOD
 
     def pixel_reset_from_apb(self, delay_ns, hold):
         """rst_pix_n pulsed delay_ns after the last APB access phase, with no stream running."""
@@ -818,6 +877,31 @@ def resets(case):
     frame("frame 12")
     case.drain()
 
+    # pix_sof accepted as rst_apb_n falls: the frame runs whole on the pixel domain's copy
+    variants = [(2, 1200, beats, lines, "one clock after the clk_pix edge that follows it"),
+                (1, 300, 48, 8, "on the clk_pix edge that follows it")]
+    frame_number = 13
+    for edge, lead_ps, variant_beats, variant_lines, when in variants:
+        copy = format_value(variant_beats, variant_lines, 3)
+        case.configure(ENABLE | BANK, copy)
+        case.say(f"frame {frame_number}: rst_apb_n falls {lead_ps} ps before a clk_pix edge, pix_sof is accepted "
+                 f"{when}; the frame runs whole on bank 1, {variant_lines} lines of {variant_beats} beats")
+        case.apb_reset_at_frame_start(edge, hold=5, lead_ps=lead_ps)
+        case.frame(image(rng, variant_lines, 2 * variant_beats))
+        case.drain()
+        case.say("registers at their reset values after rst_apb_n", "apb")
+        for address in (reference.CTRL, reference.FORMAT, reference.TBL_ADDR, reference.STATUS):
+            case.read(address)
+        case.say(f"frame {frame_number + 1} is discarded")
+        case.frame(image(rng, variant_lines, 2 * variant_beats))
+        case.quiet(4 * 256 + 40)
+        case.configure(ENABLE | BANK, copy)
+        case.say(f"frame {frame_number + 2}, after ENABLE is written 1 again")
+        case.frame(image(rng, variant_lines, 2 * variant_beats))
+        case.drain()
+        frame_number += 3
+    case.configure(ENABLE, format_value(beats, lines, 3))
+
     # R9: rst_pix_n at several phases of a table write
     case.say("rst_pix_n at sixteen phases of table writes, then the entry read back", "apb")
     targets = [(reference.TABLE_TILE, 1), (reference.TABLE_TILE, 300), (reference.TABLE_OUTLINE, 2), (reference.TABLE_OUTLINE, 411),
@@ -852,7 +936,7 @@ def resets(case):
     for table in (reference.TABLE_TILE, reference.TABLE_OUTLINE, reference.TABLE_COEF_0, reference.TABLE_COEF_1):
         for index in range(512):
             case.table_read(table, index)
-    frame("frame 13, on the tables read back")
+    frame(f"frame {frame_number}, on the tables read back")
     case.drain()
 
 
@@ -1232,6 +1316,62 @@ def test_mode(case):
     for index in range(4):
         case.table_read(reference.TABLE_TILE, index)
     case.table_read(reference.TABLE_OUTLINE, 3)
+
+    # memories held disabled in test mode
+    spare = [(reference.TABLE_TILE, 8), (reference.TABLE_TILE, 9), (reference.TABLE_OUTLINE, 7),
+             (reference.TABLE_OUTLINE, 300)]
+    spare += [(table, coefficient_index(1, 3, 1, 1, half)) for table in (reference.TABLE_COEF_0, reference.TABLE_COEF_1)
+              for half in (0, 1)]
+    in_use = [(reference.TABLE_TILE, 1), (reference.TABLE_OUTLINE, 2)]
+    case.say("entries written before test mode", "apb")
+    for table, index in spare:
+        case.table_write(table, index, rng.getrandbits(reference.TABLE_WIDTH[table]))
+
+    # The macros hold their last read while disabled, so the frame in test mode
+    # then sweeps rows that are empty, and no unjudged emitter word comes out.
+    case.table_write(reference.TABLE_OUTLINE, 7, Outline(300, 12, 0xA5, 0x2B).pack())
+    case.table_read(reference.TABLE_OUTLINE, 7)
+
+    def inverted(table, index):
+        return case.model.table_entry(table, index) ^ ((1 << reference.TABLE_WIDTH[table]) - 1)
+
+    case.scan_mode(True)
+    case.emit_ignore(True)
+    case.say("scan_mode high, scan_en low: each TBL_CMD is taken and ends, and no write lands", "apb")
+    for table, index in spare + in_use:
+        case.table_write(table, index, inverted(table, index), lands=False)
+    case.table_read(reference.TABLE_TILE, 9, judged=False)
+    case.read_status()
+
+    # The emitters of a frame in test mode are not defined, and it writes no line buffer.
+    case.say("scan_mode high: a frame offered with ENABLE at 1, a coefficient write attempted while it runs")
+    rows = image(rng, lines, 2 * beats)
+    for row in range(lines):
+        case.unmodelled_line(pack_line(rows[row]), sof=row == 0)
+        if row == 3:
+            with case.alongside():
+                table, index = spare[-1]
+                case.table_write(table, index, inverted(table, index), UNBOUNDED, lands=False)
+    case.idle(4 * beats + 100)
+    case.scan_mode(False)
+
+    case.say("scan_mode low, then rst_pix_n and rst_apb_n")
+    case.pixel_reset(hold=20)
+    case.emit_ignore(False)
+    case.apb_reset(hold=5)
+    case.read_status()
+    case.say("every entry holds the value written before test mode", "apb")
+    for table, index in spare + in_use:
+        case.table_read(table, index)
+
+    case.configure(ENABLE, format_value(beats, lines, 2))
+    case.say("frame 2: its short line 2 reads the words that its buffer held before test mode")
+    rows = image(rng, lines, 2 * beats)
+    for row in range(lines):
+        words = pack_line(rows[row])
+        case.line(words[:12] if row == 2 else words, sof=row == 0)
+    case.frame_deadline()
+    case.drain()
 
 
 RUNS = {
