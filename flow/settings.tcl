@@ -6,16 +6,19 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set build $::env(FLOW_BUILD)
 set macro_masters {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
 
-# Take each view from the platform where it has one, else from the kit, as sign-off does
+# Take each SRAM view from the kit. The platform's copies of the 256x64 and 256x48 Liberty give the read data's
+# capacitance limit as 6.4e-14 in a pF unit, which fails every read-data pin; the kit's give 0.064
 proc view_path {folder name} {
-  set platform_view $::platform/$folder/$name
-  if {[file exists $platform_view]} { return $platform_view }
-  return $::kit/sg13g2_sram/$folder/$name
+  set kit_view $::kit/sg13g2_sram/$folder/$name
+  if {[file exists $kit_view]} { return $kit_view }
+  return $::platform/$folder/$name
 }
 set slow_libraries [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set fast_libraries [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
 set macro_lefs {}
 foreach master $macro_masters {
   lappend slow_libraries [view_path lib ${master}_slow_1p08V_125C.lib]
+  lappend fast_libraries [view_path lib ${master}_fast_1p32V_m55C.lib]
   lappend macro_lefs [view_path lef $master.lef]
 }
 
@@ -57,6 +60,14 @@ set rail_width 0.44
 set top_strap_width 2.2
 set top_strap_pitch 75.6
 set top_strap_offset 13.6
+
+# Sparse horizontal Metal5 straps tie the TopMetal1 straps together across the core; a pair every 40 rows takes under 3% of the Metal5 tracks.
+# Centre them between two rails: over a rail of the other net they cut its via stacks to TopMetal1 (PDN-0179)
+set core_strap_width 1.8
+set core_strap_pitch 151.2
+set core_strap_offset 77.49
+
+# Macro straps
 set macro_strap_width 2.0
 set macro_strap_pitch 20.0
 set macro_strap_offset 8.0
@@ -76,6 +87,7 @@ set scan_chains_pixel 7
 set scan_chain_apb 7
 set scan_band_height 40.0
 set scan_out_buffer sg13g2_buf_2
+set scan_in_buffer sg13g2_buf_2
 set synchronizer_patterns {*u_sync*.* *u_rst_pix.* *u_rst_apb.*}
 
 # ECO reserves: cells that get free sites beside them, and the share kept free; out_kernel is the normalize register
@@ -91,3 +103,26 @@ set reserve_share 0.20
 # Placement
 set placement_density 0.60
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1 sg13g2_antennanp sg13g2_fill* sg13g2_decap*}
+
+# Clock tree: leaves of seven sinks leave one free below the fanout limit of 8 for flops that later changes add
+set clock_leaf_sinks 7
+
+# Repair behind the tree; hold into the SRAMs needs the wider margin. Sign-off's slow corner has 12% more wire
+# resistance and capacitance than the flow's extraction, which slowed a 2.2 ns edge on a long net by 0.5 ns,
+# so the flow also keeps every edge under a slew of its own
+set setup_margin 0.05
+set hold_margin 0.1
+set repair_max_slew 1.0
+
+# Repair on extracted wires, with room for sign-off's larger slow-corner wire values
+set routed_setup_margin 0.35
+set routed_hold_margin 0.05
+
+# Global routing: less capacity on the crowded lower layers shortens detailed routing
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# Antennas and fill
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set extraction_rules $platform/rcx_patterns.rules

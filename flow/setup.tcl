@@ -8,8 +8,19 @@ read_lef $platform/lef/sg13g2_stdcell.lef
 foreach lef $macro_lefs {
   read_lef $lef
 }
-foreach library $slow_libraries {
-  read_liberty $library
+
+# Time at the slow corner, and from the clock tree on at the fast one too for hold
+if {[info exists timing_corners]} {
+  define_corners {*}$timing_corners
+  foreach corner $timing_corners {
+    foreach library [set ${corner}_libraries] {
+      read_liberty -corner $corner $library
+    }
+  }
+} else {
+  foreach library $slow_libraries {
+    read_liberty $library
+  }
 }
 
 # Read the design from the netlist or from an earlier stage
@@ -22,8 +33,10 @@ if {[info exists ::env(FLOW_NETLIST)]} {
   read_def $::env(FLOW_DEF)
 }
 
-# Read the constraints, and stop at any name that matches nothing
-set ::clock_tree_built 0
+# Read the constraints, and stop at any name that matches nothing; stages behind the tree set clock_tree_built first
+if {![info exists ::clock_tree_built]} {
+  set ::clock_tree_built 0
+}
 puts "setup: constraints $::env(FLOW_SDC)"
 with_output_to_variable sdc_messages { read_sdc $::env(FLOW_SDC) }
 puts $sdc_messages

@@ -1,0 +1,85 @@
+# udc_remap back end: clock tree to GDS and sign-off
+
+# The Makefile reads this file ahead of its own stage variables, so the back end names its own
+BACKEND_STAMPS := $(BUILD)/stamps
+BACKEND_COMMON := flow/settings.tcl flow/setup.tcl flow/supplies.tcl flow/stage_report.tcl
+BACKEND_SDC := $(wildcard constraints/*.sdc)
+KIT_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+GDS_LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(KIT_SRAM)/lef/$(macro).lef)
+GDS_CELLS := $(PLATFORM)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(KIT_SRAM)/gds/$(macro).gds)
+SIGNOFF_OUT ?= $(BUILD)/signoff_full
+
+.PHONY: cts global-route detailed-route final gds final-picture backend signoff power-sources clean-backend
+
+cts: $(BUILD)/cts/udc_remap.def
+global-route: $(BUILD)/global_route/udc_remap.def
+detailed-route: $(BUILD)/detailed_route/udc_remap.def
+final: $(BUILD)/final/udc_remap.def
+gds: $(BUILD)/final/udc_remap.gds
+final-picture: $(BUILD)/final/udc_remap.png
+backend: gds final-picture
+
+$(BACKEND_STAMPS)/cts: $(BUILD)/place/udc_remap.def $(BACKEND_COMMON) flow/cts.tcl flow/hold.tcl $(BACKEND_SDC) FORCE
+	$(stamp)
+
+$(BACKEND_STAMPS)/global_route: $(BUILD)/cts/udc_remap.def $(BACKEND_COMMON) flow/global_route.tcl flow/hold.tcl $(BACKEND_SDC) FORCE
+	$(stamp)
+
+$(BACKEND_STAMPS)/detailed_route: $(BUILD)/global_route/udc_remap.def $(BACKEND_COMMON) flow/detailed_route.tcl $(BACKEND_SDC) FORCE
+	$(stamp)
+
+$(BACKEND_STAMPS)/final: $(BUILD)/detailed_route/udc_remap.def $(BACKEND_COMMON) flow/finish.tcl $(BACKEND_SDC) FORCE
+	$(stamp)
+
+$(BACKEND_STAMPS)/gds: $(BUILD)/final/udc_remap.def flow/merge_gds.py FORCE
+	$(stamp)
+
+# Clock trees, repair behind them and hold repair
+$(BUILD)/cts/udc_remap.def: $(BACKEND_STAMPS)/cts
+	@mkdir -p $(LOGS)
+	FLOW_BUILD=$(BUILD) FLOW_DEF=$(BUILD)/place/udc_remap.def FLOW_SDC=$(FLOW_SDC) \
+	  $(LAYOUT_RUN) flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log
+
+# Global routing, repair on its wires and antenna diodes
+$(BUILD)/global_route/udc_remap.def: $(BACKEND_STAMPS)/global_route
+	@mkdir -p $(LOGS)
+	FLOW_BUILD=$(BUILD) FLOW_DEF=$(BUILD)/cts/udc_remap.def FLOW_SDC=$(FLOW_SDC) \
+	  $(LAYOUT_RUN) flow/global_route.tcl 2>&1 | tee $(LOGS)/global_route.log
+
+# Fill cells, detailed routing and repair on extracted wires
+$(BUILD)/detailed_route/udc_remap.def: $(BACKEND_STAMPS)/detailed_route
+	@mkdir -p $(LOGS)
+	FLOW_BUILD=$(BUILD) FLOW_DEF=$(BUILD)/global_route/udc_remap.def FLOW_GUIDES=$(BUILD)/global_route/udc_remap.guide FLOW_SDC=$(FLOW_SDC) \
+	  $(LAYOUT_RUN) flow/detailed_route.tcl 2>&1 | tee $(LOGS)/detailed_route.log
+
+# Checks, the final database and DEF, and timing on extracted wires
+$(BUILD)/final/udc_remap.def: $(BACKEND_STAMPS)/final
+	@mkdir -p $(LOGS)
+	FLOW_BUILD=$(BUILD) FLOW_DEF=$(BUILD)/detailed_route/udc_remap.def FLOW_SDC=$(FLOW_SDC) \
+	  $(LAYOUT_RUN) flow/finish.tcl 2>&1 | tee $(LOGS)/final.log
+
+# Stream the final DEF with the cells' and SRAMs' layouts
+$(BUILD)/final/udc_remap.gds: $(BACKEND_STAMPS)/gds
+	@mkdir -p $(LOGS)
+	klayout -zz -r flow/merge_gds.py -rd def=$(BUILD)/final/udc_remap.def -rd gds=$@ \
+	  -rd tech=$(PLATFORM)/sg13g2.lyt -rd map=$(PLATFORM)/sg13g2.map \
+	  -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" 2>&1 | tee $(LOGS)/gds.log
+
+# Picture of the routed design
+$(BUILD)/final/udc_remap.png: $(BUILD)/final/udc_remap.def flow/picture.tcl
+	@mkdir -p $(LOGS)
+	FLOW_BUILD=$(BUILD) PICTURE_DEF=$(BUILD)/final/udc_remap.def PICTURE=$@ $(VIEWER_RUN) flow/picture.tcl 2>&1 | tee $(LOGS)/final_picture.log
+
+# Feed points of the static drop analysis, from the chip's TopMetal2 straps over the block's supply pins
+power-sources: $(BUILD)/final/udc_remap.def flow/power_sources.tcl
+	FLOW_BUILD=$(BUILD) SOURCES_DEF=$(BUILD)/final/udc_remap.def SOURCES=signoff/udc_remap_sources.toml \
+	  $(VIEWER_RUN) flow/power_sources.tcl
+
+# The whole sign-off; it takes long, so start it in the background
+signoff: gds
+	signoff run signoff/udc_remap.toml --out $(SIGNOFF_OUT)
+
+clean-backend:
+	rm -rf $(BUILD)/cts $(BUILD)/global_route $(BUILD)/detailed_route $(BUILD)/final $(BACKEND_STAMPS)/cts $(BACKEND_STAMPS)/global_route $(BACKEND_STAMPS)/detailed_route $(BACKEND_STAMPS)/final $(BACKEND_STAMPS)/gds
