@@ -9,9 +9,9 @@ set_thread_count $threads
 
 # Read the slow corner, macros last
 puts "synthesis: libraries"
+# The SRAM views come from the kit: the platform's Liberty of two of them
+# gives the read data's capacitance limit in the wrong unit
 proc view_path {folder name} {
-  set platform_view $::platform/$folder/$name
-  if {[file exists $platform_view]} { return $platform_view }
   return $::kit/sg13g2_sram/$folder/$name
 }
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
