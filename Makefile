@@ -9,6 +9,7 @@ BUILD ?= build
 RTL_LIST ?= rtl/files.f
 FLOW_SDC ?= constraints/udc_remap_func.sdc
 CHECKED_DEF ?= $(BUILD)/place/udc_remap.def
+STARTING_FILE ?= $(BUILD)/floorplan/utilization.txt
 
 include tools/tools.mk
 -include flow/backend.mk
@@ -62,12 +63,13 @@ $(BUILD)/place/udc_remap.def: $(STAMPS)/place
 # Hold the placed design to the floorplan and scan targets
 check-floorplan: $(CHECKED_DEF)
 	@mkdir -p $(LOGS)
-	FLOW_BUILD=$(BUILD) CHECKED_DEF=$(CHECKED_DEF) $(VIEWER_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+	FLOW_BUILD=$(BUILD) CHECKED_DEF=$(CHECKED_DEF) STARTING_FILE=$(STARTING_FILE) $(VIEWER_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
 # Show the check failing on a damaged copy of the placed design
 check-floorplan-bad: $(BUILD)/place/udc_remap.def
 	FLOW_BUILD=$(BUILD) CHECKED_DEF=$(BUILD)/place/udc_remap.def $(VIEWER_RUN) scripts/damage_floorplan.tcl
-	! $(MAKE) --no-print-directory check-floorplan CHECKED_DEF=$(BUILD)/damaged.def
+	awk '{ $$2 = 2 * $$2; print }' $(BUILD)/floorplan/utilization.txt > $(BUILD)/damaged_utilization.txt
+	! $(MAKE) --no-print-directory check-floorplan CHECKED_DEF=$(BUILD)/damaged.def STARTING_FILE=$(BUILD)/damaged_utilization.txt
 
 # Prove the placed netlist equal to the RTL
 equivalence: $(BUILD)/place/udc_remap.def

@@ -337,12 +337,28 @@ The west column's seven macros stand 831.5 um high, and the core height
 left over is shared among its four channels.
 
 The core is sized so that the scan netlist's cells and the macros fill
-48% of it, 1.5:1 wide. It is derived at RTL freeze from the standard-cell
-area of the netlist as it enters the floorplan, scan flops in. Until then
-the flow uses the first estimate of 0.70 mm2 of cells, a core of
-2,360.16 x 1,572.48 um. The placed design of the run table's run 4 has
-1.012 mm2 of cells, which would give a core of 4.36 mm2, about
-2,556 x 1,704 um.
+48% of it, 1.5:1 wide, from the standard-cell area of the netlist as it
+enters the floorplan, scan flops in. The outline was derived at RTL
+freeze and is fixed from then on.
+
+==========================================  ==============================
+Figure                                      Value
+==========================================  ==============================
+RTL freeze                                  commit b6564e6
+synthesized cells at TAPS = 8               48,608 and 13 macros
+standard cells with scan flops              949,619 um2
+macros                                      1,079,302 um2
+core for 48% at 1.5:1                       4.2269 mm2 wanted
+core, 444 rows of 3.78 um, 5,245 sites      2,517.60 x 1,678.32 um,
+of 0.48 um                                  4.2253 mm2, 48.02%
+die, with 10.08 and 11.34 um margins        2,537.76 x 1,701.00 um,
+                                            4.3167 mm2
+==========================================  ==============================
+
+The west column's four channels are then about 206 um high between the
+macros' edges. Before the freeze the flow used the first estimate of
+0.70 mm2 of cells, a core of 2,360.16 x 1,572.48 um, on which the first
+routed run was made.
 
 Power
 -----

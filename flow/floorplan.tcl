@@ -25,6 +25,25 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 source flow/macros.tcl
 source flow/pins.tcl
 source flow/scan_swap.tcl
+
+# Report the starting utilization, scan flops in, from which the core is sized
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+puts [format "floorplan: cells %.0f um2 with scan flops, macros %.0f um2, %.1f%% of the core" \
+  $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+file mkdir $build/floorplan
+set figures [open $build/floorplan/utilization.txt w]
+puts $figures [format "cells %.3f macros %.3f core %.3f" $cell_area $macro_area [expr {$core_width * $core_height}]]
+close $figures
 source flow/power.tcl
 
 # Write the floorplan

@@ -22,9 +22,10 @@ foreach master $macro_masters {
   lappend macro_lefs [view_path lef $master.lef]
 }
 
-# Floorplan: the core is re-derived at RTL freeze from the scan netlist's area at 48%
-set core_width 2360.16
-set core_height 1572.48
+# Floorplan: at RTL freeze 949,619 um2 of cells with scan flops and 1,079,302 um2 of macros fill 48% of
+# this core, 444 rows high and 1.5 times as wide (Plan of udc_remap, Sizes)
+set core_width 2517.60
+set core_height 1678.32
 set core_margin_x 10.08
 set core_margin_y 11.34
 set spine_width 60.0

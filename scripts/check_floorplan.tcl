@@ -51,8 +51,23 @@ set height [um [$core dy]]
 set ratio [expr {$width / $height}]
 judge "core shape" [expr {abs($ratio - 1.5) <= 0.015}] [format "%.2f x %.2f um, %.3f:1 (1.5:1 within 1%%)" $width $height $ratio]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]
-puts [format "NOTE  utilization: %.1f%% of the core (cells %.0f um2, macros %.0f um2); the 48%% target is judged from RTL freeze, not yet" $utilization $cell_area $macro_area]
-judge "utilization" [expr {$utilization <= 100.0 * $placement_density}] [format "%.1f%% within the placement density of %.0f%%" $utilization [expr {100.0 * $placement_density}]]
+judge "utilization" [expr {$utilization <= 100.0 * $placement_density}] [format "%.1f%% placed (cells %.0f um2, macros %.0f um2), within the placement density of %.0f%%" $utilization $cell_area $macro_area [expr {100.0 * $placement_density}]]
+
+# Check the starting utilization that the floorplan stage measured, scan flops in
+set starting_file [expr {[info exists ::env(STARTING_FILE)] ? $::env(STARTING_FILE) : "$build/floorplan/utilization.txt"}]
+set starting ""
+if {[file exists $starting_file]} {
+  set figures [open $starting_file]
+  set starting [read $figures]
+  close $figures
+}
+if {[scan $starting "cells %f macros %f core %f" starting_cells starting_macros starting_core] == 3 && $starting_core > 0} {
+  set starting_utilization [expr {100.0 * ($starting_cells + $starting_macros) / $starting_core}]
+  judge "starting utilization" [expr {abs($starting_utilization - 48.0) <= 0.5}] \
+    [format "%.2f%% of the core at the floorplan (cells %.0f um2 with scan flops, macros %.0f um2), 48%% within half a point" $starting_utilization $starting_cells $starting_macros]
+} else {
+  judge "starting utilization" 0 "no figures in $starting_file"
+}
 
 # Check each macro's column, orientation and state
 set planned [expr {([llength $west_column] + [llength $east_column]) / 2}]

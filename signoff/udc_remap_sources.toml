@@ -8,6 +8,7 @@ sources.VDD = [
   ["TopMetal1", 1044.28, 1335.60],
   ["TopMetal1", 1044.28, 1436.40],
   ["TopMetal1", 1044.28, 1537.20],
+  ["TopMetal1", 1044.28, 1638.00],
   ["TopMetal1", 1044.28, 226.80],
   ["TopMetal1", 1044.28, 25.20],
   ["TopMetal1", 1044.28, 327.60],
@@ -24,6 +25,7 @@ sources.VDD = [
   ["TopMetal1", 1119.88, 1335.60],
   ["TopMetal1", 1119.88, 1436.40],
   ["TopMetal1", 1119.88, 1537.20],
+  ["TopMetal1", 1119.88, 1638.00],
   ["TopMetal1", 1119.88, 226.80],
   ["TopMetal1", 1119.88, 25.20],
   ["TopMetal1", 1119.88, 327.60],
@@ -40,6 +42,7 @@ sources.VDD = [
   ["TopMetal1", 1195.48, 1335.60],
   ["TopMetal1", 1195.48, 1436.40],
   ["TopMetal1", 1195.48, 1537.20],
+  ["TopMetal1", 1195.48, 1638.00],
   ["TopMetal1", 1195.48, 226.80],
   ["TopMetal1", 1195.48, 25.20],
   ["TopMetal1", 1195.48, 327.60],
@@ -56,6 +59,7 @@ sources.VDD = [
   ["TopMetal1", 1271.08, 1335.60],
   ["TopMetal1", 1271.08, 1436.40],
   ["TopMetal1", 1271.08, 1537.20],
+  ["TopMetal1", 1271.08, 1638.00],
   ["TopMetal1", 1271.08, 226.80],
   ["TopMetal1", 1271.08, 25.20],
   ["TopMetal1", 1271.08, 327.60],
@@ -72,6 +76,7 @@ sources.VDD = [
   ["TopMetal1", 1346.68, 1335.60],
   ["TopMetal1", 1346.68, 1436.40],
   ["TopMetal1", 1346.68, 1537.20],
+  ["TopMetal1", 1346.68, 1638.00],
   ["TopMetal1", 1346.68, 226.80],
   ["TopMetal1", 1346.68, 25.20],
   ["TopMetal1", 1346.68, 327.60],
@@ -88,6 +93,7 @@ sources.VDD = [
   ["TopMetal1", 137.08, 1335.60],
   ["TopMetal1", 137.08, 1436.40],
   ["TopMetal1", 137.08, 1537.20],
+  ["TopMetal1", 137.08, 1638.00],
   ["TopMetal1", 137.08, 226.80],
   ["TopMetal1", 137.08, 25.20],
   ["TopMetal1", 137.08, 327.60],
@@ -104,6 +110,7 @@ sources.VDD = [
   ["TopMetal1", 1422.28, 1335.60],
   ["TopMetal1", 1422.28, 1436.40],
   ["TopMetal1", 1422.28, 1537.20],
+  ["TopMetal1", 1422.28, 1638.00],
   ["TopMetal1", 1422.28, 226.80],
   ["TopMetal1", 1422.28, 25.20],
   ["TopMetal1", 1422.28, 327.60],
@@ -120,6 +127,7 @@ sources.VDD = [
   ["TopMetal1", 1497.88, 1335.60],
   ["TopMetal1", 1497.88, 1436.40],
   ["TopMetal1", 1497.88, 1537.20],
+  ["TopMetal1", 1497.88, 1638.00],
   ["TopMetal1", 1497.88, 226.80],
   ["TopMetal1", 1497.88, 25.20],
   ["TopMetal1", 1497.88, 327.60],
@@ -136,6 +144,7 @@ sources.VDD = [
   ["TopMetal1", 1573.48, 1335.60],
   ["TopMetal1", 1573.48, 1436.40],
   ["TopMetal1", 1573.48, 1537.20],
+  ["TopMetal1", 1573.48, 1638.00],
   ["TopMetal1", 1573.48, 226.80],
   ["TopMetal1", 1573.48, 25.20],
   ["TopMetal1", 1573.48, 327.60],
@@ -152,6 +161,7 @@ sources.VDD = [
   ["TopMetal1", 1649.08, 1335.60],
   ["TopMetal1", 1649.08, 1436.40],
   ["TopMetal1", 1649.08, 1537.20],
+  ["TopMetal1", 1649.08, 1638.00],
   ["TopMetal1", 1649.08, 226.80],
   ["TopMetal1", 1649.08, 25.20],
   ["TopMetal1", 1649.08, 327.60],
@@ -168,6 +178,7 @@ sources.VDD = [
   ["TopMetal1", 1724.68, 1335.60],
   ["TopMetal1", 1724.68, 1436.40],
   ["TopMetal1", 1724.68, 1537.20],
+  ["TopMetal1", 1724.68, 1638.00],
   ["TopMetal1", 1724.68, 226.80],
   ["TopMetal1", 1724.68, 25.20],
   ["TopMetal1", 1724.68, 327.60],
@@ -184,6 +195,7 @@ sources.VDD = [
   ["TopMetal1", 1800.28, 1335.60],
   ["TopMetal1", 1800.28, 1436.40],
   ["TopMetal1", 1800.28, 1537.20],
+  ["TopMetal1", 1800.28, 1638.00],
   ["TopMetal1", 1800.28, 226.80],
   ["TopMetal1", 1800.28, 25.20],
   ["TopMetal1", 1800.28, 327.60],
@@ -200,6 +212,7 @@ sources.VDD = [
   ["TopMetal1", 1875.88, 1335.60],
   ["TopMetal1", 1875.88, 1436.40],
   ["TopMetal1", 1875.88, 1537.20],
+  ["TopMetal1", 1875.88, 1638.00],
   ["TopMetal1", 1875.88, 226.80],
   ["TopMetal1", 1875.88, 25.20],
   ["TopMetal1", 1875.88, 327.60],
@@ -216,6 +229,7 @@ sources.VDD = [
   ["TopMetal1", 1951.48, 1335.60],
   ["TopMetal1", 1951.48, 1436.40],
   ["TopMetal1", 1951.48, 1537.20],
+  ["TopMetal1", 1951.48, 1638.00],
   ["TopMetal1", 1951.48, 226.80],
   ["TopMetal1", 1951.48, 25.20],
   ["TopMetal1", 1951.48, 327.60],
@@ -232,6 +246,7 @@ sources.VDD = [
   ["TopMetal1", 2027.08, 1335.60],
   ["TopMetal1", 2027.08, 1436.40],
   ["TopMetal1", 2027.08, 1537.20],
+  ["TopMetal1", 2027.08, 1638.00],
   ["TopMetal1", 2027.08, 226.80],
   ["TopMetal1", 2027.08, 25.20],
   ["TopMetal1", 2027.08, 327.60],
@@ -248,6 +263,7 @@ sources.VDD = [
   ["TopMetal1", 2102.68, 1335.60],
   ["TopMetal1", 2102.68, 1436.40],
   ["TopMetal1", 2102.68, 1537.20],
+  ["TopMetal1", 2102.68, 1638.00],
   ["TopMetal1", 2102.68, 226.80],
   ["TopMetal1", 2102.68, 25.20],
   ["TopMetal1", 2102.68, 327.60],
@@ -264,6 +280,7 @@ sources.VDD = [
   ["TopMetal1", 212.68, 1335.60],
   ["TopMetal1", 212.68, 1436.40],
   ["TopMetal1", 212.68, 1537.20],
+  ["TopMetal1", 212.68, 1638.00],
   ["TopMetal1", 212.68, 226.80],
   ["TopMetal1", 212.68, 25.20],
   ["TopMetal1", 212.68, 327.60],
@@ -280,6 +297,7 @@ sources.VDD = [
   ["TopMetal1", 2178.28, 1335.60],
   ["TopMetal1", 2178.28, 1436.40],
   ["TopMetal1", 2178.28, 1537.20],
+  ["TopMetal1", 2178.28, 1638.00],
   ["TopMetal1", 2178.28, 226.80],
   ["TopMetal1", 2178.28, 25.20],
   ["TopMetal1", 2178.28, 327.60],
@@ -296,6 +314,7 @@ sources.VDD = [
   ["TopMetal1", 2253.88, 1335.60],
   ["TopMetal1", 2253.88, 1436.40],
   ["TopMetal1", 2253.88, 1537.20],
+  ["TopMetal1", 2253.88, 1638.00],
   ["TopMetal1", 2253.88, 226.80],
   ["TopMetal1", 2253.88, 25.20],
   ["TopMetal1", 2253.88, 327.60],
@@ -312,6 +331,7 @@ sources.VDD = [
   ["TopMetal1", 2329.48, 1335.60],
   ["TopMetal1", 2329.48, 1436.40],
   ["TopMetal1", 2329.48, 1537.20],
+  ["TopMetal1", 2329.48, 1638.00],
   ["TopMetal1", 2329.48, 226.80],
   ["TopMetal1", 2329.48, 25.20],
   ["TopMetal1", 2329.48, 327.60],
@@ -321,6 +341,40 @@ sources.VDD = [
   ["TopMetal1", 2329.48, 730.80],
   ["TopMetal1", 2329.48, 831.60],
   ["TopMetal1", 2329.48, 932.40],
+  ["TopMetal1", 2405.08, 1033.20],
+  ["TopMetal1", 2405.08, 1134.00],
+  ["TopMetal1", 2405.08, 1234.80],
+  ["TopMetal1", 2405.08, 126.00],
+  ["TopMetal1", 2405.08, 1335.60],
+  ["TopMetal1", 2405.08, 1436.40],
+  ["TopMetal1", 2405.08, 1537.20],
+  ["TopMetal1", 2405.08, 1638.00],
+  ["TopMetal1", 2405.08, 226.80],
+  ["TopMetal1", 2405.08, 25.20],
+  ["TopMetal1", 2405.08, 327.60],
+  ["TopMetal1", 2405.08, 428.40],
+  ["TopMetal1", 2405.08, 529.20],
+  ["TopMetal1", 2405.08, 630.00],
+  ["TopMetal1", 2405.08, 730.80],
+  ["TopMetal1", 2405.08, 831.60],
+  ["TopMetal1", 2405.08, 932.40],
+  ["TopMetal1", 2480.68, 1033.20],
+  ["TopMetal1", 2480.68, 1134.00],
+  ["TopMetal1", 2480.68, 1234.80],
+  ["TopMetal1", 2480.68, 126.00],
+  ["TopMetal1", 2480.68, 1335.60],
+  ["TopMetal1", 2480.68, 1436.40],
+  ["TopMetal1", 2480.68, 1537.20],
+  ["TopMetal1", 2480.68, 1638.00],
+  ["TopMetal1", 2480.68, 226.80],
+  ["TopMetal1", 2480.68, 25.20],
+  ["TopMetal1", 2480.68, 327.60],
+  ["TopMetal1", 2480.68, 428.40],
+  ["TopMetal1", 2480.68, 529.20],
+  ["TopMetal1", 2480.68, 630.00],
+  ["TopMetal1", 2480.68, 730.80],
+  ["TopMetal1", 2480.68, 831.60],
+  ["TopMetal1", 2480.68, 932.40],
   ["TopMetal1", 288.28, 1033.20],
   ["TopMetal1", 288.28, 1134.00],
   ["TopMetal1", 288.28, 1234.80],
@@ -328,6 +382,7 @@ sources.VDD = [
   ["TopMetal1", 288.28, 1335.60],
   ["TopMetal1", 288.28, 1436.40],
   ["TopMetal1", 288.28, 1537.20],
+  ["TopMetal1", 288.28, 1638.00],
   ["TopMetal1", 288.28, 226.80],
   ["TopMetal1", 288.28, 25.20],
   ["TopMetal1", 288.28, 327.60],
@@ -337,11 +392,10 @@ sources.VDD = [
   ["TopMetal1", 288.28, 730.80],
   ["TopMetal1", 288.28, 831.60],
   ["TopMetal1", 288.28, 932.40],
-  ["TopMetal1", 34.44, 1033.20],
   ["TopMetal1", 34.44, 1134.00],
   ["TopMetal1", 34.44, 1234.80],
-  ["TopMetal1", 34.44, 1537.20],
-  ["TopMetal1", 34.44, 630.00],
+  ["TopMetal1", 34.44, 1335.60],
+  ["TopMetal1", 34.44, 1638.00],
   ["TopMetal1", 34.44, 730.80],
   ["TopMetal1", 34.44, 831.60],
   ["TopMetal1", 363.88, 1033.20],
@@ -351,6 +405,7 @@ sources.VDD = [
   ["TopMetal1", 363.88, 1335.60],
   ["TopMetal1", 363.88, 1436.40],
   ["TopMetal1", 363.88, 1537.20],
+  ["TopMetal1", 363.88, 1638.00],
   ["TopMetal1", 363.88, 226.80],
   ["TopMetal1", 363.88, 25.20],
   ["TopMetal1", 363.88, 327.60],
@@ -367,6 +422,7 @@ sources.VDD = [
   ["TopMetal1", 439.48, 1335.60],
   ["TopMetal1", 439.48, 1436.40],
   ["TopMetal1", 439.48, 1537.20],
+  ["TopMetal1", 439.48, 1638.00],
   ["TopMetal1", 439.48, 226.80],
   ["TopMetal1", 439.48, 25.20],
   ["TopMetal1", 439.48, 327.60],
@@ -383,6 +439,7 @@ sources.VDD = [
   ["TopMetal1", 515.08, 1335.60],
   ["TopMetal1", 515.08, 1436.40],
   ["TopMetal1", 515.08, 1537.20],
+  ["TopMetal1", 515.08, 1638.00],
   ["TopMetal1", 515.08, 226.80],
   ["TopMetal1", 515.08, 25.20],
   ["TopMetal1", 515.08, 327.60],
@@ -399,6 +456,7 @@ sources.VDD = [
   ["TopMetal1", 590.68, 1335.60],
   ["TopMetal1", 590.68, 1436.40],
   ["TopMetal1", 590.68, 1537.20],
+  ["TopMetal1", 590.68, 1638.00],
   ["TopMetal1", 590.68, 226.80],
   ["TopMetal1", 590.68, 25.20],
   ["TopMetal1", 590.68, 327.60],
@@ -415,6 +473,7 @@ sources.VDD = [
   ["TopMetal1", 61.48, 1335.60],
   ["TopMetal1", 61.48, 1436.40],
   ["TopMetal1", 61.48, 1537.20],
+  ["TopMetal1", 61.48, 1638.00],
   ["TopMetal1", 61.48, 226.80],
   ["TopMetal1", 61.48, 25.20],
   ["TopMetal1", 61.48, 327.60],
@@ -431,6 +490,7 @@ sources.VDD = [
   ["TopMetal1", 666.28, 1335.60],
   ["TopMetal1", 666.28, 1436.40],
   ["TopMetal1", 666.28, 1537.20],
+  ["TopMetal1", 666.28, 1638.00],
   ["TopMetal1", 666.28, 226.80],
   ["TopMetal1", 666.28, 25.20],
   ["TopMetal1", 666.28, 327.60],
@@ -447,6 +507,7 @@ sources.VDD = [
   ["TopMetal1", 741.88, 1335.60],
   ["TopMetal1", 741.88, 1436.40],
   ["TopMetal1", 741.88, 1537.20],
+  ["TopMetal1", 741.88, 1638.00],
   ["TopMetal1", 741.88, 226.80],
   ["TopMetal1", 741.88, 25.20],
   ["TopMetal1", 741.88, 327.60],
@@ -463,6 +524,7 @@ sources.VDD = [
   ["TopMetal1", 817.48, 1335.60],
   ["TopMetal1", 817.48, 1436.40],
   ["TopMetal1", 817.48, 1537.20],
+  ["TopMetal1", 817.48, 1638.00],
   ["TopMetal1", 817.48, 226.80],
   ["TopMetal1", 817.48, 25.20],
   ["TopMetal1", 817.48, 327.60],
@@ -479,6 +541,7 @@ sources.VDD = [
   ["TopMetal1", 893.08, 1335.60],
   ["TopMetal1", 893.08, 1436.40],
   ["TopMetal1", 893.08, 1537.20],
+  ["TopMetal1", 893.08, 1638.00],
   ["TopMetal1", 893.08, 226.80],
   ["TopMetal1", 893.08, 25.20],
   ["TopMetal1", 893.08, 327.60],
@@ -495,6 +558,7 @@ sources.VDD = [
   ["TopMetal1", 968.68, 1335.60],
   ["TopMetal1", 968.68, 1436.40],
   ["TopMetal1", 968.68, 1537.20],
+  ["TopMetal1", 968.68, 1638.00],
   ["TopMetal1", 968.68, 226.80],
   ["TopMetal1", 968.68, 25.20],
   ["TopMetal1", 968.68, 327.60],
@@ -512,6 +576,7 @@ sources.VSS = [
   ["TopMetal1", 1006.48, 1386.00],
   ["TopMetal1", 1006.48, 1486.80],
   ["TopMetal1", 1006.48, 1587.60],
+  ["TopMetal1", 1006.48, 1688.40],
   ["TopMetal1", 1006.48, 176.40],
   ["TopMetal1", 1006.48, 277.20],
   ["TopMetal1", 1006.48, 378.00],
@@ -528,6 +593,7 @@ sources.VSS = [
   ["TopMetal1", 1082.08, 1386.00],
   ["TopMetal1", 1082.08, 1486.80],
   ["TopMetal1", 1082.08, 1587.60],
+  ["TopMetal1", 1082.08, 1688.40],
   ["TopMetal1", 1082.08, 176.40],
   ["TopMetal1", 1082.08, 277.20],
   ["TopMetal1", 1082.08, 378.00],
@@ -544,6 +610,7 @@ sources.VSS = [
   ["TopMetal1", 1157.68, 1386.00],
   ["TopMetal1", 1157.68, 1486.80],
   ["TopMetal1", 1157.68, 1587.60],
+  ["TopMetal1", 1157.68, 1688.40],
   ["TopMetal1", 1157.68, 176.40],
   ["TopMetal1", 1157.68, 277.20],
   ["TopMetal1", 1157.68, 378.00],
@@ -560,6 +627,7 @@ sources.VSS = [
   ["TopMetal1", 1233.28, 1386.00],
   ["TopMetal1", 1233.28, 1486.80],
   ["TopMetal1", 1233.28, 1587.60],
+  ["TopMetal1", 1233.28, 1688.40],
   ["TopMetal1", 1233.28, 176.40],
   ["TopMetal1", 1233.28, 277.20],
   ["TopMetal1", 1233.28, 378.00],
@@ -576,6 +644,7 @@ sources.VSS = [
   ["TopMetal1", 1308.88, 1386.00],
   ["TopMetal1", 1308.88, 1486.80],
   ["TopMetal1", 1308.88, 1587.60],
+  ["TopMetal1", 1308.88, 1688.40],
   ["TopMetal1", 1308.88, 176.40],
   ["TopMetal1", 1308.88, 277.20],
   ["TopMetal1", 1308.88, 378.00],
@@ -592,6 +661,7 @@ sources.VSS = [
   ["TopMetal1", 1384.48, 1386.00],
   ["TopMetal1", 1384.48, 1486.80],
   ["TopMetal1", 1384.48, 1587.60],
+  ["TopMetal1", 1384.48, 1688.40],
   ["TopMetal1", 1384.48, 176.40],
   ["TopMetal1", 1384.48, 277.20],
   ["TopMetal1", 1384.48, 378.00],
@@ -608,6 +678,7 @@ sources.VSS = [
   ["TopMetal1", 1460.08, 1386.00],
   ["TopMetal1", 1460.08, 1486.80],
   ["TopMetal1", 1460.08, 1587.60],
+  ["TopMetal1", 1460.08, 1688.40],
   ["TopMetal1", 1460.08, 176.40],
   ["TopMetal1", 1460.08, 277.20],
   ["TopMetal1", 1460.08, 378.00],
@@ -624,6 +695,7 @@ sources.VSS = [
   ["TopMetal1", 1535.68, 1386.00],
   ["TopMetal1", 1535.68, 1486.80],
   ["TopMetal1", 1535.68, 1587.60],
+  ["TopMetal1", 1535.68, 1688.40],
   ["TopMetal1", 1535.68, 176.40],
   ["TopMetal1", 1535.68, 277.20],
   ["TopMetal1", 1535.68, 378.00],
@@ -640,6 +712,7 @@ sources.VSS = [
   ["TopMetal1", 1611.28, 1386.00],
   ["TopMetal1", 1611.28, 1486.80],
   ["TopMetal1", 1611.28, 1587.60],
+  ["TopMetal1", 1611.28, 1688.40],
   ["TopMetal1", 1611.28, 176.40],
   ["TopMetal1", 1611.28, 277.20],
   ["TopMetal1", 1611.28, 378.00],
@@ -656,6 +729,7 @@ sources.VSS = [
   ["TopMetal1", 1686.88, 1386.00],
   ["TopMetal1", 1686.88, 1486.80],
   ["TopMetal1", 1686.88, 1587.60],
+  ["TopMetal1", 1686.88, 1688.40],
   ["TopMetal1", 1686.88, 176.40],
   ["TopMetal1", 1686.88, 277.20],
   ["TopMetal1", 1686.88, 378.00],
@@ -672,6 +746,7 @@ sources.VSS = [
   ["TopMetal1", 174.88, 1386.00],
   ["TopMetal1", 174.88, 1486.80],
   ["TopMetal1", 174.88, 1587.60],
+  ["TopMetal1", 174.88, 1688.40],
   ["TopMetal1", 174.88, 176.40],
   ["TopMetal1", 174.88, 277.20],
   ["TopMetal1", 174.88, 378.00],
@@ -688,6 +763,7 @@ sources.VSS = [
   ["TopMetal1", 1762.48, 1386.00],
   ["TopMetal1", 1762.48, 1486.80],
   ["TopMetal1", 1762.48, 1587.60],
+  ["TopMetal1", 1762.48, 1688.40],
   ["TopMetal1", 1762.48, 176.40],
   ["TopMetal1", 1762.48, 277.20],
   ["TopMetal1", 1762.48, 378.00],
@@ -704,6 +780,7 @@ sources.VSS = [
   ["TopMetal1", 1838.08, 1386.00],
   ["TopMetal1", 1838.08, 1486.80],
   ["TopMetal1", 1838.08, 1587.60],
+  ["TopMetal1", 1838.08, 1688.40],
   ["TopMetal1", 1838.08, 176.40],
   ["TopMetal1", 1838.08, 277.20],
   ["TopMetal1", 1838.08, 378.00],
@@ -720,6 +797,7 @@ sources.VSS = [
   ["TopMetal1", 1913.68, 1386.00],
   ["TopMetal1", 1913.68, 1486.80],
   ["TopMetal1", 1913.68, 1587.60],
+  ["TopMetal1", 1913.68, 1688.40],
   ["TopMetal1", 1913.68, 176.40],
   ["TopMetal1", 1913.68, 277.20],
   ["TopMetal1", 1913.68, 378.00],
@@ -736,6 +814,7 @@ sources.VSS = [
   ["TopMetal1", 1989.28, 1386.00],
   ["TopMetal1", 1989.28, 1486.80],
   ["TopMetal1", 1989.28, 1587.60],
+  ["TopMetal1", 1989.28, 1688.40],
   ["TopMetal1", 1989.28, 176.40],
   ["TopMetal1", 1989.28, 277.20],
   ["TopMetal1", 1989.28, 378.00],
@@ -752,6 +831,7 @@ sources.VSS = [
   ["TopMetal1", 2064.88, 1386.00],
   ["TopMetal1", 2064.88, 1486.80],
   ["TopMetal1", 2064.88, 1587.60],
+  ["TopMetal1", 2064.88, 1688.40],
   ["TopMetal1", 2064.88, 176.40],
   ["TopMetal1", 2064.88, 277.20],
   ["TopMetal1", 2064.88, 378.00],
@@ -768,6 +848,7 @@ sources.VSS = [
   ["TopMetal1", 2140.48, 1386.00],
   ["TopMetal1", 2140.48, 1486.80],
   ["TopMetal1", 2140.48, 1587.60],
+  ["TopMetal1", 2140.48, 1688.40],
   ["TopMetal1", 2140.48, 176.40],
   ["TopMetal1", 2140.48, 277.20],
   ["TopMetal1", 2140.48, 378.00],
@@ -784,6 +865,7 @@ sources.VSS = [
   ["TopMetal1", 2216.08, 1386.00],
   ["TopMetal1", 2216.08, 1486.80],
   ["TopMetal1", 2216.08, 1587.60],
+  ["TopMetal1", 2216.08, 1688.40],
   ["TopMetal1", 2216.08, 176.40],
   ["TopMetal1", 2216.08, 277.20],
   ["TopMetal1", 2216.08, 378.00],
@@ -800,6 +882,7 @@ sources.VSS = [
   ["TopMetal1", 2291.68, 1386.00],
   ["TopMetal1", 2291.68, 1486.80],
   ["TopMetal1", 2291.68, 1587.60],
+  ["TopMetal1", 2291.68, 1688.40],
   ["TopMetal1", 2291.68, 176.40],
   ["TopMetal1", 2291.68, 277.20],
   ["TopMetal1", 2291.68, 378.00],
@@ -816,6 +899,7 @@ sources.VSS = [
   ["TopMetal1", 23.68, 1386.00],
   ["TopMetal1", 23.68, 1486.80],
   ["TopMetal1", 23.68, 1587.60],
+  ["TopMetal1", 23.68, 1688.40],
   ["TopMetal1", 23.68, 176.40],
   ["TopMetal1", 23.68, 277.20],
   ["TopMetal1", 23.68, 378.00],
@@ -832,6 +916,7 @@ sources.VSS = [
   ["TopMetal1", 2367.28, 1386.00],
   ["TopMetal1", 2367.28, 1486.80],
   ["TopMetal1", 2367.28, 1587.60],
+  ["TopMetal1", 2367.28, 1688.40],
   ["TopMetal1", 2367.28, 176.40],
   ["TopMetal1", 2367.28, 277.20],
   ["TopMetal1", 2367.28, 378.00],
@@ -842,12 +927,30 @@ sources.VSS = [
   ["TopMetal1", 2367.28, 781.20],
   ["TopMetal1", 2367.28, 882.00],
   ["TopMetal1", 2367.28, 982.80],
+  ["TopMetal1", 2442.88, 1083.60],
+  ["TopMetal1", 2442.88, 1184.40],
+  ["TopMetal1", 2442.88, 1285.20],
+  ["TopMetal1", 2442.88, 1386.00],
+  ["TopMetal1", 2442.88, 1486.80],
+  ["TopMetal1", 2442.88, 1587.60],
+  ["TopMetal1", 2442.88, 1688.40],
+  ["TopMetal1", 2442.88, 176.40],
+  ["TopMetal1", 2442.88, 277.20],
+  ["TopMetal1", 2442.88, 378.00],
+  ["TopMetal1", 2442.88, 478.80],
+  ["TopMetal1", 2442.88, 579.60],
+  ["TopMetal1", 2442.88, 680.40],
+  ["TopMetal1", 2442.88, 75.60],
+  ["TopMetal1", 2442.88, 781.20],
+  ["TopMetal1", 2442.88, 882.00],
+  ["TopMetal1", 2442.88, 982.80],
   ["TopMetal1", 250.48, 1083.60],
   ["TopMetal1", 250.48, 1184.40],
   ["TopMetal1", 250.48, 1285.20],
   ["TopMetal1", 250.48, 1386.00],
   ["TopMetal1", 250.48, 1486.80],
   ["TopMetal1", 250.48, 1587.60],
+  ["TopMetal1", 250.48, 1688.40],
   ["TopMetal1", 250.48, 176.40],
   ["TopMetal1", 250.48, 277.20],
   ["TopMetal1", 250.48, 378.00],
@@ -858,12 +961,30 @@ sources.VSS = [
   ["TopMetal1", 250.48, 781.20],
   ["TopMetal1", 250.48, 882.00],
   ["TopMetal1", 250.48, 982.80],
+  ["TopMetal1", 2518.48, 1083.60],
+  ["TopMetal1", 2518.48, 1184.40],
+  ["TopMetal1", 2518.48, 1285.20],
+  ["TopMetal1", 2518.48, 1386.00],
+  ["TopMetal1", 2518.48, 1486.80],
+  ["TopMetal1", 2518.48, 1587.60],
+  ["TopMetal1", 2518.48, 1688.40],
+  ["TopMetal1", 2518.48, 176.40],
+  ["TopMetal1", 2518.48, 277.20],
+  ["TopMetal1", 2518.48, 378.00],
+  ["TopMetal1", 2518.48, 478.80],
+  ["TopMetal1", 2518.48, 579.60],
+  ["TopMetal1", 2518.48, 680.40],
+  ["TopMetal1", 2518.48, 75.60],
+  ["TopMetal1", 2518.48, 781.20],
+  ["TopMetal1", 2518.48, 882.00],
+  ["TopMetal1", 2518.48, 982.80],
   ["TopMetal1", 326.08, 1083.60],
   ["TopMetal1", 326.08, 1184.40],
   ["TopMetal1", 326.08, 1285.20],
   ["TopMetal1", 326.08, 1386.00],
   ["TopMetal1", 326.08, 1486.80],
   ["TopMetal1", 326.08, 1587.60],
+  ["TopMetal1", 326.08, 1688.40],
   ["TopMetal1", 326.08, 176.40],
   ["TopMetal1", 326.08, 277.20],
   ["TopMetal1", 326.08, 378.00],
@@ -880,6 +1001,7 @@ sources.VSS = [
   ["TopMetal1", 401.68, 1386.00],
   ["TopMetal1", 401.68, 1486.80],
   ["TopMetal1", 401.68, 1587.60],
+  ["TopMetal1", 401.68, 1688.40],
   ["TopMetal1", 401.68, 176.40],
   ["TopMetal1", 401.68, 277.20],
   ["TopMetal1", 401.68, 378.00],
@@ -896,6 +1018,7 @@ sources.VSS = [
   ["TopMetal1", 477.28, 1386.00],
   ["TopMetal1", 477.28, 1486.80],
   ["TopMetal1", 477.28, 1587.60],
+  ["TopMetal1", 477.28, 1688.40],
   ["TopMetal1", 477.28, 176.40],
   ["TopMetal1", 477.28, 277.20],
   ["TopMetal1", 477.28, 378.00],
@@ -912,6 +1035,7 @@ sources.VSS = [
   ["TopMetal1", 552.88, 1386.00],
   ["TopMetal1", 552.88, 1486.80],
   ["TopMetal1", 552.88, 1587.60],
+  ["TopMetal1", 552.88, 1688.40],
   ["TopMetal1", 552.88, 176.40],
   ["TopMetal1", 552.88, 277.20],
   ["TopMetal1", 552.88, 378.00],
@@ -928,6 +1052,7 @@ sources.VSS = [
   ["TopMetal1", 628.48, 1386.00],
   ["TopMetal1", 628.48, 1486.80],
   ["TopMetal1", 628.48, 1587.60],
+  ["TopMetal1", 628.48, 1688.40],
   ["TopMetal1", 628.48, 176.40],
   ["TopMetal1", 628.48, 277.20],
   ["TopMetal1", 628.48, 378.00],
@@ -944,6 +1069,7 @@ sources.VSS = [
   ["TopMetal1", 704.08, 1386.00],
   ["TopMetal1", 704.08, 1486.80],
   ["TopMetal1", 704.08, 1587.60],
+  ["TopMetal1", 704.08, 1688.40],
   ["TopMetal1", 704.08, 176.40],
   ["TopMetal1", 704.08, 277.20],
   ["TopMetal1", 704.08, 378.00],
@@ -960,6 +1086,7 @@ sources.VSS = [
   ["TopMetal1", 779.68, 1386.00],
   ["TopMetal1", 779.68, 1486.80],
   ["TopMetal1", 779.68, 1587.60],
+  ["TopMetal1", 779.68, 1688.40],
   ["TopMetal1", 779.68, 176.40],
   ["TopMetal1", 779.68, 277.20],
   ["TopMetal1", 779.68, 378.00],
@@ -976,6 +1103,7 @@ sources.VSS = [
   ["TopMetal1", 855.28, 1386.00],
   ["TopMetal1", 855.28, 1486.80],
   ["TopMetal1", 855.28, 1587.60],
+  ["TopMetal1", 855.28, 1688.40],
   ["TopMetal1", 855.28, 176.40],
   ["TopMetal1", 855.28, 277.20],
   ["TopMetal1", 855.28, 378.00],
@@ -992,6 +1120,7 @@ sources.VSS = [
   ["TopMetal1", 930.88, 1386.00],
   ["TopMetal1", 930.88, 1486.80],
   ["TopMetal1", 930.88, 1587.60],
+  ["TopMetal1", 930.88, 1688.40],
   ["TopMetal1", 930.88, 176.40],
   ["TopMetal1", 930.88, 277.20],
   ["TopMetal1", 930.88, 378.00],
@@ -1008,6 +1137,7 @@ sources.VSS = [
   ["TopMetal1", 99.28, 1386.00],
   ["TopMetal1", 99.28, 1486.80],
   ["TopMetal1", 99.28, 1587.60],
+  ["TopMetal1", 99.28, 1688.40],
   ["TopMetal1", 99.28, 176.40],
   ["TopMetal1", 99.28, 277.20],
   ["TopMetal1", 99.28, 378.00],
