@@ -10,6 +10,7 @@ RTL_LIST ?= rtl/files.f
 FLOW_SDC ?= constraints/udc_remap_func.sdc
 CHECKED_DEF ?= $(BUILD)/place/udc_remap.def
 STARTING_FILE ?= $(BUILD)/floorplan/utilization.txt
+SPEF ?=
 
 include tools/tools.mk
 -include flow/backend.mk
@@ -21,7 +22,7 @@ FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/supplies.tcl flow/report.tc
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 
-.PHONY: synth floorplan place check-floorplan check-floorplan-bad check-memory-resets check-memory-resets-bad equivalence early ci picture record-picture clean FORCE
+.PHONY: synth floorplan place check-floorplan check-floorplan-bad check-memory-resets check-memory-resets-bad equivalence check-clocks check-clocks-bad signoff-checks early ci picture record-picture clean FORCE
 
 synth: $(BUILD)/synth/udc_remap.v
 floorplan: $(BUILD)/floorplan/udc_remap.def
@@ -83,6 +84,20 @@ check-memory-resets: $(BUILD)/synth/udc_remap.v
 check-memory-resets-bad: $(BUILD)/synth/udc_remap.v
 	python3 scripts/damage_memory_resets.py $(BUILD)/synth/udc_remap.v $(BUILD)/damaged_resets.v
 	python3 scripts/check_memory_resets.py $(BUILD)/damaged_resets.v --lib $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+# Clock insertion delays and the clock window of each port group's registers, on the routed design
+check-clocks: $(BUILD)/final/udc_remap.def
+	FLOW_BUILD=$(BUILD) CHECKED_DEF=$(BUILD)/final/udc_remap.def SPEF=$(SPEF) $(VIEWER_RUN) scripts/check_clocks.tcl 2>&1 | tee $(LOGS)/check_clocks.log
+
+# Show the clock check failing against a window of 10 ps
+check-clocks-bad: $(BUILD)/final/udc_remap.def
+	! FLOW_BUILD=$(BUILD) CHECKED_DEF=$(BUILD)/final/udc_remap.def SPEF=$(SPEF) PORT_SKEW_LIMIT_NS=0.01 $(VIEWER_RUN) scripts/check_clocks.tcl
+
+# The project's own checks of the routed design, beside the sign-off command
+signoff-checks: $(BUILD)/final/udc_remap.def
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad check-memory-resets check-memory-resets-bad check-clocks check-clocks-bad check-latency check-latency-bad
+	$(MAKE) --no-print-directory check-scan-shift check-scan-shift-bad NETLIST=$(BUILD)/final/udc_remap.v
+	$(MAKE) --no-print-directory check-four-state check-four-state-bad FOUR_STATE_NETLISTS="$(BUILD)/synth/udc_remap.v $(BUILD)/final/udc_remap.v" NETLIST=$(BUILD)/final/udc_remap.v
 
 # Early sign-off of constraints and placement
 early: $(BUILD)/place/udc_remap.def

@@ -371,6 +371,36 @@ cross the block's TopMetal1 straps, and the static drop is judged with
 the supply fed at those crossings. The limit is 2% of the supply on each
 rail.
 
+==========================================  ==============================
+Grid figure                                 Value
+==========================================  ==============================
+Metal1 rails                                0.44 um, every row
+Metal5 core straps                          1.8 um, a VDD and VSS pair
+                                            every 151.2 um
+Metal5 macro straps                         2.0 um every 20 um across the
+                                            macros' Metal4 supply pins
+TopMetal1 straps (the block's pins)         2.2 um, upright, every 75.6 um
+chip's TopMetal2 straps (assumed)           horizontal, a VDD and VSS pair
+                                            every 100.8 um, VDD at 25.2 um
+                                            and VSS at 75.6 um from the
+                                            die's bottom edge
+feed points                                 each crossing of a chip strap
+                                            with a block strap of its net
+==========================================  ==============================
+
+Clock trees
+-----------
+
+Both trees are built by the tree builder from the south edge, with at
+most seven sinks a leaf, so every leaf keeps a free sink below the kit's
+fanout limit of 8 for the change orders' new flops. The memories are
+clocked about 0.45 ns ahead of the flops. The read data, 5.4 ns after the
+clock, then gets more of the period, and the address and enables, with
+some 5 ns to spare, meet the SRAMs' hold of up to 1.2 ns with fewer delay
+cells. The registers of each port group should see their clock within a
+window of 300 ps, or 2% of the period where that is more, so that the
+integrator can time each interface from one arrival.
+
 Scan
 ----
 
