@@ -79,7 +79,9 @@ power-sources: $(BUILD)/final/udc_remap.def flow/power_sources.tcl
 
 # The whole sign-off; it takes long, so start it in the background
 signoff: gds
-	signoff run signoff/udc_remap.toml --out $(SIGNOFF_OUT)
+	signoff run signoff/udc_remap.toml --out $(SIGNOFF_OUT); verdict=$$?; \
+	  $(MAKE) --no-print-directory signoff-checks SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef; checks=$$?; \
+	  exit $$(( verdict || checks ))
 
 clean-backend:
 	rm -rf $(BUILD)/cts $(BUILD)/global_route $(BUILD)/detailed_route $(BUILD)/final $(BACKEND_STAMPS)/cts $(BACKEND_STAMPS)/global_route $(BACKEND_STAMPS)/detailed_route $(BACKEND_STAMPS)/final $(BACKEND_STAMPS)/gds
