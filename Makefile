@@ -83,7 +83,7 @@ check-memory-resets: $(BUILD)/synth/udc_remap.v
 # Show the reset check failing on a netlist with one memory-driving flop on the asynchronous reset
 check-memory-resets-bad: $(BUILD)/synth/udc_remap.v
 	python3 scripts/damage_memory_resets.py $(BUILD)/synth/udc_remap.v $(BUILD)/damaged_resets.v
-	python3 scripts/check_memory_resets.py $(BUILD)/damaged_resets.v --lib $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+	! python3 scripts/check_memory_resets.py $(BUILD)/damaged_resets.v --lib $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
 # Clock insertion delays and the clock window of each port group's registers, on the routed design
 check-clocks: $(BUILD)/final/udc_remap.def
@@ -95,9 +95,11 @@ check-clocks-bad: $(BUILD)/final/udc_remap.def
 
 # The project's own checks of the routed design, beside the sign-off command
 signoff-checks: $(BUILD)/final/udc_remap.def
-	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad check-memory-resets check-memory-resets-bad check-clocks check-clocks-bad check-latency check-latency-bad
-	$(MAKE) --no-print-directory check-scan-shift check-scan-shift-bad NETLIST=$(BUILD)/final/udc_remap.v
-	$(MAKE) --no-print-directory check-four-state check-four-state-bad FOUR_STATE_NETLISTS="$(BUILD)/synth/udc_remap.v $(BUILD)/final/udc_remap.v" NETLIST=$(BUILD)/final/udc_remap.v
+	status=0; \
+	$(MAKE) -k --no-print-directory check-floorplan check-floorplan-bad check-memory-resets check-memory-resets-bad check-clocks check-clocks-bad check-latency check-latency-bad || status=1; \
+	$(MAKE) -k --no-print-directory check-scan-shift check-scan-shift-bad NETLIST=$(BUILD)/final/udc_remap.v || status=1; \
+	$(MAKE) -k --no-print-directory check-four-state check-four-state-bad FOUR_STATE_NETLISTS="$(BUILD)/synth/udc_remap.v $(BUILD)/final/udc_remap.v" NETLIST=$(BUILD)/final/udc_remap.v || status=1; \
+	exit $$status
 
 # Early sign-off of constraints and placement
 early: $(BUILD)/place/udc_remap.def

@@ -20,6 +20,22 @@ Both clock pins are on the south edge near its centre, where the block's
 clock trees have their roots. The block has no clock output and no
 generated clock.
 
+The block's clock trees start at its clock pins. Their insertion delays
+at the slow corner, with the sign-off's extracted parasitics of the
+frozen layout (run 6 of the run table), are:
+
+==============  ==================  =======================================
+Clock           Sinks               Insertion delay, least / mean / most
+==============  ==================  =======================================
+``clk_pix``     8,650 flops         1.93 / 2.06 / 2.40 ns
+``clk_pix``     13 memories         1.23 / 1.51 / 1.75 ns
+``clk_apb``     315 flops           0.80 / 0.85 / 0.87 ns
+==============  ==================  =======================================
+
+Balance the chip's trees to the flops' mean. The memories are clocked
+ahead of the flops on purpose, to give their read data more of the
+period.
+
 Each reset is asserted asynchronously and released through a synchronizer
 inside the block. Hold each reset low for at least four cycles of its
 clock, with the clock running, so that the fully synchronous reset of the

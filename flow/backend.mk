@@ -78,7 +78,7 @@ power-sources: $(BUILD)/final/udc_remap.def flow/power_sources.tcl
 	  $(VIEWER_RUN) flow/power_sources.tcl
 
 # The whole sign-off; it takes long, so start it in the background
-signoff: gds
+signoff: gds power-sources
 	signoff run signoff/udc_remap.toml --out $(SIGNOFF_OUT); verdict=$$?; \
 	  $(MAKE) --no-print-directory signoff-checks SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef; checks=$$?; \
 	  exit $$(( verdict || checks ))

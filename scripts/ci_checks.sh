@@ -24,17 +24,12 @@ step() {
   fi
 }
 
-# Expect a command to fail, for a check shown a bad input
-fails() {
-  ! "$@"
-}
-
 step "sign-off lock, design, bench${MUTANTS:+, mutants}" \
   signoff run signoff/udc_remap.toml --only "lock,design,bench${MUTANTS:+,mutants}" --out "$build/ci/function"
 step "model examples" python3 tests/test_model.py
 step "flow through placement" make --no-print-directory place BUILD="$build" THREADS="$threads"
 step "memory reset check" make --no-print-directory check-memory-resets BUILD="$build"
-step "memory reset check on a damaged netlist" fails make --no-print-directory check-memory-resets-bad BUILD="$build"
+step "memory reset check on a damaged netlist" make --no-print-directory check-memory-resets-bad BUILD="$build"
 step "floorplan and scan check" make --no-print-directory check-floorplan BUILD="$build" THREADS="$threads"
 step "floorplan check on a damaged layout" make --no-print-directory check-floorplan-bad BUILD="$build" THREADS="$threads"
 step "scan shift through every chain" make --no-print-directory check-scan-shift BUILD="$build" THREADS=4
