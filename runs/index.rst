@@ -5,8 +5,8 @@ Each row is a run that decided something. Timing is at the slow corner
 (1.08 V, 125 C) with 5% derates and the specification's uncertainty;
 placement timing has ideal clocks, so its hold figure is before any clock
 tree. Cell counts are the synthesized netlist's, scan flops not yet in.
-Area is the standard-cell area of the placed design (scan flops, repair
-buffers) beside 1.079 mm2 of macros.
+Area is the standard-cell area of the placed or routed design (scan flops,
+repair and tree buffers) beside 1.079 mm2 of macros.
 
 ===  ======================  =========  =======  ========  ========  ========  =========  =====  ==========
 No.  Run                     Stage      WNS ns   TNS ns    Hold ns   Overflow  DRC        Cells  Cell area
@@ -19,15 +19,25 @@ No.  Run                     Stage      WNS ns   TNS ns    Hold ns   Overflow  D
 3    First placement         placement  -0.018   -0.018    -0.676    n/a       n/a        48760  1.014
 4    Placement with the      placement  -0.086   -0.127    -0.709    n/a       n/a        48621  1.012
      clocked ready twin
+5    First routed run,       sign-off   +0.172   0         +0.058    0         0          48608  1.070
+     estimated core
+6    RTL freeze, frozen      sign-off   +0.195   0         +0.036    0         0          48608  1.062
+     outline
 ===  ======================  =========  =======  ========  ========  ========  =========  =====  ==========
 
 Synthesis slack is the synthesis tool's own estimate with ideal clocks and
 wires by fan-out. The global placer's final overflow, 0.099 in runs 3 and
-4, is a density figure and not routing overflow; no run has reached global
-routing yet.
+4, is a density figure and not routing overflow. Runs 5 and 6 give the
+sign-off's figures: setup at the slow corner and hold at the fast one,
+with extracted parasitics; their global routing left no edge short of
+real tracks, and their DRC column is the kit's deck on the GDS.
+``signoff.csv`` holds run 6's main figures, written by the sign-off
+command's ``--record``.
 
 Records
 -------
 
 * Trial synthesis and the choice of TAPS (runs 1 and 2): ``001_trial_synthesis.rst``
 * First placement of the whole design (runs 3 and 4): ``002_first_placement.rst``
+* First routed run and the whole sign-off (run 5): ``003_first_routed_run.rst``
+* RTL freeze and the whole sign-off on the frozen outline (run 6): ``004_frozen_outline.rst``
