@@ -2,7 +2,7 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned size about 32,000 cells; ceiling twice that
+# the statement of work estimates about 32,000 cells; ceiling twice that
 cells = 64000
 
 [limits]
@@ -79,3 +79,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_line_cycles"
 max = 256
+
+# frozen outline: 48% starting utilization at RTL freeze, 1.5:1 (die 2,537.76 x 1,701.00 um)
+[[goal]]
+figure = "die_area_um2"
+max = 4316800
