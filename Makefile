@@ -15,6 +15,7 @@ SPEF ?=
 include tools/tools.mk
 -include flow/backend.mk
 -include tools/checks.mk
+-include tools/eco_room.mk
 
 RTL_FILES := $(shell sed -e 's/\#.*//' $(RTL_LIST))
 SDC_FILES := $(wildcard constraints/*.sdc)
