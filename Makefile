@@ -16,6 +16,7 @@ include tools/tools.mk
 -include flow/backend.mk
 -include tools/checks.mk
 -include tools/eco_room.mk
+-include flow/views.mk
 
 RTL_FILES := $(shell sed -e 's/\#.*//' $(RTL_LIST))
 SDC_FILES := $(wildcard constraints/*.sdc)

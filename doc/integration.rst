@@ -93,3 +93,199 @@ A typical start:
 To change coefficients while frames run, load the bank that BANK doesn't
 select and then write BANK. The change takes effect at the first frame
 that starts 64 ``clk_pix`` or more after the write.
+
+Hand-off views
+--------------
+
+The views of a routed revision are built from its final database and from
+the parasitics that its sign-off extracted. They are not kept in the
+repository. Build them with::
+
+    make views THREADS=2
+
+and for another revision name its final folder, its sign-off folder and
+an output folder, here for the revision with both change orders::
+
+    make views VIEWS_FROM=build/eco/eco1_eco2/final VIEWS_SIGNOFF=build/eco/eco1_eco2/signoff \
+      VIEWS_OUT=build/views/eco1_eco2
+
+=================  ==============================  ==========================================
+Variable           Default                         Meaning
+=================  ==============================  ==========================================
+``VIEWS_FROM``     ``build/final``                 ``udc_remap.odb``, ``.def`` and ``.gds``,
+                                                   written by one run of the final stage
+``VIEWS_SIGNOFF``  ``build/signoff_full``          the sign-off's output, with its
+                                                   ``report.json`` and
+                                                   ``parasitics/CORNER.spef``
+``VIEWS_OUT``      ``build/views``                 where the views are written
+``VIEWS_MODES``    ``func shift``                  modes of the constraints and models
+``VIEWS_CORNERS``  ``slow_1p08V_125C``             corners of the parasitics and models
+                   ``typ_1p20V_25C``
+                   ``fast_1p32V_m40C``
+=================  ==============================  ==========================================
+
+``make views`` stops on a missing input, and on a sign-off folder whose
+report names another DEF or GDS than the final folder's, so rebuild the
+views for every revision with the sign-off of that revision. It takes
+about two minutes with two threads.
+
+Views
+~~~~~
+
+All paths are under ``VIEWS_OUT``.
+
+==================================  =========================================================
+File                                Contents
+==================================  =========================================================
+``gds/udc_remap.gds``               the signed-off layout, as the flow streamed it
+``lef/udc_remap.lef``               abstract: signal pins, the die blocked on Metal1 to
+                                    Metal5, and VDD and VSS as their TopMetal1 straps
+``verilog/udc_remap.v``             routed netlist without supply connections and without
+                                    fill cells, for timing and simulation
+``verilog/udc_remap_pg.v``          routed netlist with VDD and VSS on every cell, fill and
+                                    the antenna diode included, for LVS
+``spef/udc_remap_CORNER.spef``      the sign-off's extraction at each corner
+``sdc/udc_remap_MODE.sdc``          constraints of ``func`` and ``shift``
+``lib/udc_remap_MODE_CORNER.lib``   timing model of each mode and corner, cell ``udc_remap``
+``manifest.sha256``                 checksums of the views above
+==================================  =========================================================
+
+Before it writes the manifest, ``make views`` reads the abstract back and
+holds its pins, obstructions and supply straps to the layout. It reads
+each SDC alone in a fresh session and requires the worst setup and hold
+slack of the project's constraints at all three corners, and it reads
+each model back and requires arcs at every port that the mode times.
+Each of these checks is also run once on a damaged input
+(``make views-bad``).
+
+Pins
+~~~~
+
+Coordinates are pin centres from the die's lower left corner, in the run 6
+layout (die 2,537.76 x 1,701.00 um). Each pin is 0.20 um along the edge
+and 0.72 um deep.
+
+=====  =======  ==========================================  ========================
+Edge   Layer    Ports                                       Span
+=====  =======  ==========================================  ========================
+West   Metal3   ``pix_data``, ``pix_valid``, ``pix_sof``,   y = 905.10 to 969.78 um
+                ``pix_eol``, ``pix_ready``
+East   Metal3   ``emit_data``, ``emit_valid``               y = 905.10 to 1,084.86 um
+South  Metal2   ``apb_*``                                   x = 969.12 to 1,243.68 um
+South  Metal2   ``clk_pix``, ``clk_apb``, ``rst_pix_n``,    x = 1,281.12 to 1,288.80 um
+                ``rst_apb_n``
+South  Metal2   ``scan_en``, ``scan_mode``, ``scan_out``,   x = 1,294.56 to 1,568.16 um
+                ``scan_in``
+=====  =======  ==========================================  ========================
+
+Supply pins and the chip grid
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block's supply pins are its upright TopMetal1 straps, 2.2 um wide and
+75.6 um apart for each net, centred from x = 23.68 um (VSS) and
+x = 61.48 um (VDD) and running the full height. VDD has one more strap,
+centred at x = 34.44 um, which is broken over the west memories into three
+pieces. In the abstract each supply pin is made of its whole straps, and
+TopMetal1 has no obstruction, so a chip via can land anywhere on a strap.
+Nothing of the block is on TopMetal1 between the straps, and chip wires
+there were not analysed for coupling into the block's Metal5 wiring.
+
+The sign-off's static drop analysis assumed this chip grid:
+
+======================================  ================================================
+Item                                    Assumed
+======================================  ================================================
+chip straps                             TopMetal2, horizontal, a VDD and VSS pair every
+                                        100.8 um
+strap heights                           VDD at 25.2 um and VSS at 75.6 um above the
+                                        die's bottom edge, then every 100.8 um
+feed points                             each crossing of a chip strap with a block strap
+                                        of its net: 567 for VDD and 578 for VSS
+drop, run 6                             0.08% on VDD and 0.11% on VSS
+======================================  ================================================
+
+Every feed point lies on a supply pin of its net in the abstract, which
+``make views`` checks. Put the chip's straps at these heights or closer
+together: a sparser chip grid was not analysed.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model was written in a session of its own corner, from the mode's
+constraints without their driving cells, so the fast model has the fast
+clock-to-output and no arc holds the delay of a driver. Time the block
+with the model of the mode and corner in hand:
+
+* Propagate the clocks. With ideal clocks OpenSTA takes the block's clock
+  tree delay off the arcs.
+* Set OCV derates on cell delays, 0.95 early and 1.05 late or wider.
+  The setup and hold arcs already hold the block's derates, but the
+  clock-to-output and clock tree arcs are nominal. With these derates the
+  model's port slack came within 9 ps of the block's own timing at the
+  inputs and 12 to 112 ps below it at the outputs (Hand-off views of run 6
+  and their port timing, Port timing).
+* ``apb_penable`` and ``apb_paddr[1:0]`` are read by nothing and have no
+  arcs. ``scan_en`` and ``scan_mode`` have none in either mode, and
+  ``scan_in`` has none in ``func``.
+* The ``func`` models keep clock-to-output arcs at ``scan_out``, which the
+  block's own constraints cut. Cut them at the top in functional timing.
+* ``rst_pix_n`` and ``rst_apb_n`` have only a setup arc, from the bound on
+  their wire inside the block.
+
+The clock tree arcs give the insertion over all sinks, memories included.
+The port budgets are counted from the mean arrival at the registers behind
+the ports (Timing budgets at the ports), which the sign-off measured as
+follows in run 6, in ``func``:
+
+===========  ======  =========  ==========  ===================  ====================
+Clock        Corner  Port       Mean        Register farthest    Model's clock tree
+                     registers  arrival     from the mean        path, least / most
+===========  ======  =========  ==========  ===================  ====================
+``clk_pix``  slow    200        1.962 ns    2.171 ns             1.050 / 2.164 ns
+``clk_pix``  typ     200        1.239 ns    1.392 ns             0.675 / 1.393 ns
+``clk_pix``  fast    200        0.839 ns    0.956 ns             0.466 / 0.962 ns
+``clk_apb``  slow    135        0.807 ns    0.759 ns             0.674 / 0.742 ns
+``clk_apb``  typ     135        0.504 ns    0.476 ns             0.429 / 0.473 ns
+``clk_apb``  fast    135        0.334 ns    0.317 ns             0.291 / 0.322 ns
+===========  ======  =========  ==========  ===================  ====================
+
+The model's figures are nominal, at a clock slew of 0 ns at the pin, while
+the sign-off's include the driver of the clock pin and the derates.
+
+Constraints, parasitics and netlists
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SDC files are the project's constraints as the layout tool wrote them
+behind the clock tree. They read without the sign-off's port budget
+procedures, and each port budget refers to the clock pin of one register near
+the mean arrival at all three corners, named in the file. The sign-off
+chooses that register for each corner apart, so the files reproduce the
+project's slack with all three corners loaded in one session. Both clocks
+are propagated in the files. OpenROAD and the layout tool count an output
+budget from different arrivals of the register, which moved the slack of
+an output by up to 0.13 ns in run 6 (Hand-off views of run 6 and their
+port timing, Port timing).
+
+The extraction rules are nominal, and the slow and fast SPEF files scale
+every capacitance by 1.12 and 0.88 in their ``C_UNIT`` line. Read them
+with a tool that honours ``C_UNIT``.
+
+Resets and crossings at the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reset rules of Clocks and resets, and the test inputs held at 0 in
+Timing budgets at the ports, stand as they are. In addition the chip must
+keep these rules:
+
+* Drive ``pix_*`` and capture ``pix_ready`` and ``emit_*`` on the chip's
+  ``clk_pix``, and the APB ports on ``clk_apb``. The block times no path
+  from a port of one clock to a register of the other, so a chip path
+  that crosses between the clocks through these ports needs a
+  synchronizer in the chip.
+* ``rst_pix_n`` and ``rst_apb_n`` may be asserted and released at any
+  time, but must be free of glitches, because an assertion clears
+  registers at once. Inside the block each reset wire is bounded to one
+  period of its clock (7.246 ns and 20.833 ns) from the pin.
+* In test mode the reset inputs reach the registers without their
+  synchronizers (Test), so the tester holds both resets inactive while it
+  shifts.
