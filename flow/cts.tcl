@@ -15,6 +15,15 @@ foreach port [get_ports {scan_in[*]}] {
 }
 detailed_placement
 
+# Clock the emitter output registers from one buffer of their own, so that the tree builder gives them a
+# subtree of their own and balances it as one group
+set emit_registers [get_fanin -to [get_ports {emit_data[*] emit_valid[*]}] -startpoints_only -flat -only_cells]
+set emit_clock_pins [lmap register $emit_registers { get_pins [get_full_name $register]/CLK }]
+insert_buffer -buffer_cell $emit_clock_buffer -net [get_nets -of_objects [get_ports clk_pix]] -load_pins $emit_clock_pins \
+  -buffer_name emit_clock_buffer -net_name emit_clock
+puts "cts: [llength $emit_clock_pins] emitter output registers behind emit_clock_buffer"
+detailed_placement
+
 # Build the trees of both clocks, the SRAMs' clock pins included. The tree builder's timing-driven skew clocks
 # the SRAMs ahead of the flops: the read data, 5.4 ns after the clock, then gets more of the period, and the
 # address and enables, with some 5 ns to spare, meet the SRAMs' hold of up to 1.2 ns with fewer delay cells

@@ -4,6 +4,22 @@ source flow/setup.tcl
 set block [ord::get_db_block]
 set stage place
 
+# Keep the emitter output registers in the channel between the outline memories, east of them, at their pins.
+# Left free, the valid registers sat 600 um west of the data registers, on another branch of the tree, which
+# widened the emitter ports' clock window past the plan's 0.300 ns
+set outline_0 [[sta::sta_to_db_inst [get_cells u_lattice_seq.u_outline_0.u_mem]] getBBox]
+set outline_1 [[sta::sta_to_db_inst [get_cells u_lattice_seq.u_outline_1.u_mem]] getBBox]
+set core [$block getCoreArea]
+set halo [ord::microns_to_dbu $macro_halo]
+set region [odb::dbRegion_create $block emit_outputs]
+odb::dbBox_create $region [expr {max([$outline_0 xMax], [$outline_1 xMax]) + $halo}] [$outline_1 yMax] [$core xMax] [$outline_0 yMin]
+set group [odb::dbGroup_create $region emit_outputs]
+set emit_registers [get_fanin -to [get_ports {emit_data[*] emit_valid[*]}] -startpoints_only -flat -only_cells]
+foreach register $emit_registers {
+  $group addInst [sta::sta_to_db_inst $register]
+}
+puts [format "place: %d emitter output registers east of the outline memories" [llength $emit_registers]]
+
 # Place once to order the scan chains
 puts "place: first global placement"
 global_placement -density $placement_density

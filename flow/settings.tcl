@@ -107,6 +107,7 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 s
 
 # Clock tree: leaves of seven sinks leave one free below the fanout limit of 8 for flops that later changes add
 set clock_leaf_sinks 7
+set emit_clock_buffer sg13g2_buf_8
 
 # Repair behind the tree; hold into the SRAMs needs the wider margin. Sign-off's slow corner has 12% more wire
 # resistance and capacitance than the flow's extraction, which slowed a 2.2 ns edge on a long net by 0.5 ns,
