@@ -10,6 +10,7 @@ MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHP
 GDS_LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(KIT_SRAM)/lef/$(macro).lef)
 GDS_CELLS := $(PLATFORM)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(KIT_SRAM)/gds/$(macro).gds)
 SIGNOFF_OUT ?= $(BUILD)/signoff_full
+CORNER_RULES := $(BUILD)/rules/slow.rules $(BUILD)/rules/fast.rules
 
 .PHONY: cts global-route detailed-route final gds final-picture backend signoff power-sources clean-backend
 
@@ -27,14 +28,23 @@ $(BACKEND_STAMPS)/cts: $(BUILD)/place/udc_remap.def $(BACKEND_COMMON) flow/cts.t
 $(BACKEND_STAMPS)/global_route: $(BUILD)/cts/udc_remap.def $(BACKEND_COMMON) flow/global_route.tcl flow/hold.tcl $(BACKEND_SDC) FORCE
 	$(stamp)
 
-$(BACKEND_STAMPS)/detailed_route: $(BUILD)/global_route/udc_remap.def $(BACKEND_COMMON) flow/detailed_route.tcl $(BACKEND_SDC) FORCE
+$(BACKEND_STAMPS)/detailed_route: $(BUILD)/global_route/udc_remap.def $(BACKEND_COMMON) flow/detailed_route.tcl $(CORNER_RULES) $(BACKEND_SDC) FORCE
 	$(stamp)
 
-$(BACKEND_STAMPS)/final: $(BUILD)/detailed_route/udc_remap.def $(BACKEND_COMMON) flow/finish.tcl $(BACKEND_SDC) FORCE
+$(BACKEND_STAMPS)/final: $(BUILD)/detailed_route/udc_remap.def $(BACKEND_COMMON) flow/finish.tcl $(CORNER_RULES) $(BACKEND_SDC) FORCE
 	$(stamp)
 
 $(BACKEND_STAMPS)/gds: $(BUILD)/final/udc_remap.def flow/merge_gds.py FORCE
 	$(stamp)
+
+# Extraction rules of the slow and fast corners, with the capacitance that the sign-off reads there
+$(BUILD)/rules/slow.rules: $(PLATFORM)/rcx_patterns.rules flow/scale_rules.py
+	@mkdir -p $(@D)
+	python3 flow/scale_rules.py $< 1.12 $@
+
+$(BUILD)/rules/fast.rules: $(PLATFORM)/rcx_patterns.rules flow/scale_rules.py
+	@mkdir -p $(@D)
+	python3 flow/scale_rules.py $< 0.88 $@
 
 # Clock trees, repair behind them and hold repair
 $(BUILD)/cts/udc_remap.def: $(BACKEND_STAMPS)/cts

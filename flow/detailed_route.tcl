@@ -21,10 +21,14 @@ check_placement -verbose
 puts "detailed_route: routing"
 detailed_route -output_drc $build/detailed_route/violations.rpt -droute_end_iter 64 -verbose 1
 
-# Repair setup and hold on extracted wires; each round routes its changes again
-puts "detailed_route: repair on extracted wires"
+# Repair setup on wires extracted as the sign-off reads the slow corner, then hold as it reads the fast one; each
+# round routes its changes again
+puts "detailed_route: setup repair on slow-corner wires"
+repair_routed_timing -setup_margin $routed_setup_margin -skip_hold \
+  -extract_args [list -ext_model_file $slow_extraction_rules] -route_args [list -output_drc $build/detailed_route/violations.rpt]
+puts "detailed_route: hold repair on fast-corner wires"
 repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
-  -extract_args [list -ext_model_file $extraction_rules] -route_args [list -output_drc $build/detailed_route/violations.rpt]
+  -extract_args [list -ext_model_file $fast_extraction_rules] -route_args [list -output_drc $build/detailed_route/violations.rpt]
 source flow/supplies.tcl
 check_placement -verbose
 check_antennas -report_file $build/detailed_route/antennas.rpt

@@ -28,7 +28,11 @@ write_def $build/final/udc_remap.def
 write_verilog $build/final/udc_remap.v
 puts "final: wrote $build/final/udc_remap.def"
 
-# Time the extracted layout
-puts "final: extraction"
-extract_parasitics -for_timing -ext_model_file $extraction_rules
+# Time the extracted layout, setup on slow-corner wires and hold on fast-corner ones
+puts "final: extraction at the slow corner"
+extract_parasitics -for_timing -ext_model_file $slow_extraction_rules
 source flow/stage_report.tcl
+puts "final: extraction at the fast corner"
+extract_parasitics -for_timing -ext_model_file $fast_extraction_rules
+report_checks -path_delay min -corner fast -group_path_count 5 -digits 3 >> $report
+puts [format "final: hold at fast on fast-corner wires, worst %.3f ns" [sta::worst_slack -min -corner fast]]

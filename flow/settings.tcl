@@ -109,16 +109,18 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 s
 set clock_leaf_sinks 7
 set emit_clock_buffer sg13g2_buf_8
 
-# Repair behind the tree; hold into the SRAMs needs the wider margin. Sign-off's slow corner has 12% more wire
-# resistance and capacitance than the flow's extraction, which slowed a 2.2 ns edge on a long net by 0.5 ns,
-# so the flow also keeps every edge under a slew of its own
+# Repair behind the tree; hold into the SRAMs needs the wider margin. Estimated wires can still leave a slow edge
+# on a long net, so the flow also keeps every edge under a slew of its own
 set setup_margin 0.05
 set hold_margin 0.1
 set repair_max_slew 1.0
 
-# Repair on extracted wires, with room for sign-off's larger slow-corner wire values
-set routed_setup_margin 0.35
+# Repair on extracted wires. The sign-off reads wire capacitance 12% above the extraction rules at the slow corner
+# and 12% below them at the fast one, so the routed stages extract with copies of the rules scaled the same way
+set routed_setup_margin 0.05
 set routed_hold_margin 0.05
+set slow_extraction_rules $build/rules/slow.rules
+set fast_extraction_rules $build/rules/fast.rules
 
 # Global routing: less capacity on the crowded lower layers shortens detailed routing
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
