@@ -98,7 +98,7 @@ check-clocks-bad: $(BUILD)/final/udc_remap.def
 # The project's own checks of the routed design, beside the sign-off command
 signoff-checks: $(BUILD)/final/udc_remap.def
 	status=0; \
-	$(MAKE) -k --no-print-directory check-floorplan check-floorplan-bad check-memory-resets check-memory-resets-bad check-clocks check-clocks-bad check-latency check-latency-bad || status=1; \
+	$(MAKE) -k --no-print-directory check-floorplan check-floorplan-bad check-memory-resets check-memory-resets-bad check-clocks check-clocks-bad check-latency check-latency-bad check-eco-room check-eco-room-bad || status=1; \
 	$(MAKE) -k --no-print-directory check-scan-shift check-scan-shift-bad NETLIST=$(BUILD)/final/udc_remap.v || status=1; \
 	$(MAKE) -k --no-print-directory check-four-state check-four-state-bad FOUR_STATE_NETLISTS="$(BUILD)/synth/udc_remap.v $(BUILD)/final/udc_remap.v" NETLIST=$(BUILD)/final/udc_remap.v || status=1; \
 	exit $$status

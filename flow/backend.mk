@@ -10,6 +10,7 @@ MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHP
 GDS_LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(KIT_SRAM)/lef/$(macro).lef)
 GDS_CELLS := $(PLATFORM)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(KIT_SRAM)/gds/$(macro).gds)
 SIGNOFF_OUT ?= $(BUILD)/signoff_full
+SIGNOFF_ARGS ?=
 CORNER_RULES := $(BUILD)/rules/slow.rules $(BUILD)/rules/fast.rules
 
 .PHONY: cts global-route detailed-route final gds final-picture backend signoff power-sources clean-backend
@@ -89,7 +90,7 @@ power-sources: $(BUILD)/final/udc_remap.def flow/power_sources.tcl
 
 # The whole sign-off; it takes long, so start it in the background
 signoff: gds power-sources
-	signoff run signoff/udc_remap.toml --out $(SIGNOFF_OUT); verdict=$$?; \
+	signoff run signoff/udc_remap.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); verdict=$$?; \
 	  $(MAKE) --no-print-directory signoff-checks SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef; checks=$$?; \
 	  exit $$(( verdict || checks ))
 
