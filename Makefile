@@ -24,7 +24,7 @@ FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/supplies.tcl flow/report.tc
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 
-.PHONY: synth floorplan place check-floorplan check-floorplan-bad check-memory-resets check-memory-resets-bad equivalence check-clocks check-clocks-bad signoff-checks early ci picture record-picture clean FORCE
+.PHONY: compare-extraction compare-extraction-bad synth floorplan place check-floorplan check-floorplan-bad check-memory-resets check-memory-resets-bad equivalence check-clocks check-clocks-bad signoff-checks early ci picture record-picture clean FORCE
 
 synth: $(BUILD)/synth/udc_remap.v
 floorplan: $(BUILD)/floorplan/udc_remap.def
@@ -94,6 +94,15 @@ check-clocks: $(BUILD)/final/udc_remap.def
 # Show the clock check failing against a window of 10 ps
 check-clocks-bad: $(BUILD)/final/udc_remap.def
 	! FLOW_BUILD=$(BUILD) CHECKED_DEF=$(BUILD)/final/udc_remap.def SPEF=$(SPEF) PORT_SKEW_LIMIT_NS=0.01 $(VIEWER_RUN) scripts/check_clocks.tcl
+
+# Compare the flow's slow-corner extraction with the sign-off's parasitics on the worst setup endpoints
+compare-extraction: $(BUILD)/final/udc_remap.def
+	$(call need,$(SPEF))
+	FLOW_BUILD=$(BUILD) CHECKED_DEF=$(BUILD)/final/udc_remap.def SPEF=$(SPEF) $(LAYOUT_RUN) scripts/compare_extraction.tcl 2>&1 | tee $(LOGS)/compare_extraction.log
+
+# Show the comparison failing on parasitics that are not a SPEF
+compare-extraction-bad: $(BUILD)/final/udc_remap.def
+	! FLOW_BUILD=$(BUILD) CHECKED_DEF=$(BUILD)/final/udc_remap.def SPEF=flow/settings.tcl $(LAYOUT_RUN) scripts/compare_extraction.tcl
 
 # The project's own checks of the routed design, beside the sign-off command
 signoff-checks: $(BUILD)/final/udc_remap.def
