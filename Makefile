@@ -17,6 +17,7 @@ include tools/tools.mk
 -include tools/checks.mk
 -include tools/eco_room.mk
 -include flow/views.mk
+-include flow/picture.mk
 
 RTL_FILES := $(shell sed -e 's/\#.*//' $(RTL_LIST))
 SDC_FILES := $(wildcard constraints/*.sdc)

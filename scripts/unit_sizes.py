@@ -102,20 +102,7 @@ def share(count, total):
     return '<0.1%' if 0 < percent < 0.05 else '%.1f%%' % percent
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument('netlist')
-    parser.add_argument('--lib', action='append', required=True)
-    options = parser.parse_args()
-
-    library = read_liberty(options.lib)
-    outputs, instances = read_netlist(options.netlist)
-    print('unit_sizes: %d instances in %s' % (len(instances), options.netlist), file=sys.stderr)
-
-    missing = sorted({master for master, _ in instances.values() if master not in library})
-    if missing:
-        fail('no Liberty for ' + ', '.join(missing))
-
+def assign_units(library, outputs, instances, own_unit=unit_of):
     # Connect drivers to loads
     loads = defaultdict(list)
     driven = defaultdict(list)
@@ -128,7 +115,7 @@ def main():
                     loads[bit].append(name)
 
     # Name the unit of every register, gate and macro
-    units = {name: unit_of(name) for name in instances}
+    units = {name: own_unit(name) for name in instances}
     named = sum(unit is not None for unit in units.values())
 
     # Give each unnamed cell the unit of the loads it drives, nearest loads first. Output ports count
@@ -157,6 +144,24 @@ def main():
     unreached = [name for name, unit in units.items() if unit is None]
     if unreached:
         fail('%d cells reach no register, memory or output: %s' % (len(unreached), ' '.join(unreached[:5])))
+    return units, named, rounds, shared
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument('netlist')
+    parser.add_argument('--lib', action='append', required=True)
+    options = parser.parse_args()
+
+    library = read_liberty(options.lib)
+    outputs, instances = read_netlist(options.netlist)
+    print('unit_sizes: %d instances in %s' % (len(instances), options.netlist), file=sys.stderr)
+
+    missing = sorted({master for master, _ in instances.values() if master not in library})
+    if missing:
+        fail('no Liberty for ' + ', '.join(missing))
+
+    units, named, rounds, shared = assign_units(library, outputs, instances)
 
     # Count cells and flops by unit; memories are macros, not cells
     cells = Counter()
