@@ -207,13 +207,17 @@ module udc_remap_tb;
 
   task automatic load_case();
     string test;
+    string cases;
     int seed;
     if (!$value$plusargs("test=%s", test)) begin
       stop_fail("no +test=NAME given");
       return;
     end
-    if ($value$plusargs("seed=%d", seed)) case_folder = $sformatf("tests/cases/%s_%0d", test, seed);
-    else case_folder = $sformatf("tests/cases/%s", test);
+
+    // A patched copy of the project runs from the project's root, so it names its own case folder
+    if (!$value$plusargs("cases=%s", cases)) cases = "tests/cases";
+    if ($value$plusargs("seed=%d", seed)) case_folder = $sformatf("%s/%s_%0d", cases, test, seed);
+    else case_folder = $sformatf("%s/%s", cases, test);
     foreach (header[i]) header[i] = '1;
     foreach (pix_ops[i]) pix_ops[i] = '1;
     foreach (apb_ops[i]) apb_ops[i] = '1;
