@@ -134,3 +134,4 @@ clean:
 # Checks run on every landing
 ci:
 	THREADS=$(THREADS) BUILD=$(BUILD) MUTANTS=$(MUTANTS) scripts/ci_checks.sh
+-include flow/eco.mk

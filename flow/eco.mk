@@ -1,0 +1,142 @@
+# Change orders on the routed design
+
+include tools/eco.mk
+
+# Change orders in the order they apply, the routed design they start from, and the folder of their patches
+ECOS ?= eco1 eco2
+ECO_BASE ?= $(BUILD)/final
+ECO_PATCHES ?= eco
+
+ECO_REVISION := $(subst $(space),_,$(strip $(ECOS)))
+ECO_BUILD := $(BUILD)/eco/$(ECO_REVISION)
+ECO_LAST := $(ECO_BUILD)/$(lastword $(ECOS))
+ECO_FINAL := $(ECO_BUILD)/final
+ECO_LOGS := $(ECO_BUILD)/logs
+ECO_CHECKS := $(ECO_BUILD)/checks
+ECO_FLOW := flow/settings.tcl flow/setup.tcl flow/supplies.tcl flow/stage_report.tcl flow/eco.tcl flow/eco_procs.tcl flow/eco_settings.tcl
+ECO_SOURCES := $(shell git ls-files rtl tb model tests constraints design.json signoff tools/synth.tcl 2>/dev/null)
+ECO_SDC := $(wildcard constraints/*.sdc)
+ECO_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+eco_patch = $(wildcard $(ECO_PATCHES)/$(1)_*.patch)
+eco_rtl = $(addprefix $(1)/,$(shell sed -e 's/\#.*//' $(1)/rtl/files.f))
+
+.PHONY: eco eco-gds eco-verify eco-bench eco-equivalence eco-equivalence-bad eco-prove eco-checks eco-check-scan-shift eco-check-four-state eco-check-memory-resets eco-signoff clean-eco
+
+eco: $(ECO_FINAL)/udc_remap.gds $(ECO_BUILD)/synth/udc_remap.v $(ECO_BUILD)/design.json
+eco-gds: $(ECO_FINAL)/udc_remap.gds
+eco-verify: eco-bench eco-equivalence eco-equivalence-bad eco-checks
+
+# One change order on the previous one's result: name, folder of the routed design it starts from, patches so far
+define eco_step
+$(ECO_BUILD)/$(1)/stamps/src: $(3) $(ECO_SOURCES) FORCE
+	$$(stamp)
+
+$(ECO_BUILD)/$(1)/src/.patched: $(ECO_BUILD)/$(1)/stamps/src
+	@test -n "$(call eco_patch,$(1))" || { echo "eco: no patch $(ECO_PATCHES)/$(1)_*.patch"; exit 1; }
+	@echo "eco: $(1): copy of the sources with $(notdir $(3))"
+	rm -rf $(ECO_BUILD)/$(1)/src && mkdir -p $(ECO_BUILD)/$(1)/src
+	git ls-files -z | tar --null -T - -cf - | tar -xf - -C $(ECO_BUILD)/$(1)/src
+	for patch in $(3); do patch -p1 -s --no-backup-if-mismatch -d $(ECO_BUILD)/$(1)/src < $$$$patch || exit 1; done
+	touch $$@
+
+# Run the bench on the patched RTL, model and cases
+$(ECO_BUILD)/$(1)/bench/report.json: $(ECO_BUILD)/$(1)/src/.patched
+	@mkdir -p $(ECO_LOGS)
+	cd $(ECO_BUILD)/$(1)/src && signoff run signoff/udc_remap.toml --only design,bench --out $$(abspath $(ECO_BUILD)/$(1)/bench) 2>&1 | tee $$(abspath $(ECO_LOGS))/$(1)_bench.log
+
+# Synthesize the patched RTL with the project's synthesis script
+$(ECO_BUILD)/$(1)/synth/udc_remap.v: $(ECO_BUILD)/$(1)/src/.patched
+	@mkdir -p $(ECO_LOGS)
+	started=$$$$SECONDS; $$(call eco_synthesis_run,$(ECO_BUILD)/$(1)/src,$$@,$(ECO_BUILD)/$(1)/synth) 2>&1 | tee $(ECO_LOGS)/$(1)_synth.log || exit 1; \
+	  echo "eco: $(1): synthesis in $$$$((SECONDS - started)) s" | tee -a $(ECO_LOGS)/$(1)_synth.log
+
+# Copy the changed registers' cones from the new netlist into an edit list for the routed design
+$(ECO_BUILD)/$(1)/edits.tcl: $(ECO_BUILD)/$(1)/synth/udc_remap.v $(2)/udc_remap.def scripts/eco_cones.py flow/eco_settings.tcl
+	@mkdir -p $(ECO_LOGS)
+	python3 scripts/eco_cones.py --new $(ECO_BUILD)/$(1)/synth/udc_remap.v --base $(2)/udc_remap.v \
+	  $$(addprefix --lib ,$$(EQUIVALENCE_LIBS)) --settings flow/eco_settings.tcl --eco $(1) --out $$@ 2>&1 | tee $(ECO_LOGS)/$(1)_cones.log
+
+# Edit, place, route and repair the change on the routed design
+$(ECO_BUILD)/$(1)/udc_remap.def: $(ECO_BUILD)/$(1)/edits.tcl $(2)/udc_remap.def $(ECO_FLOW) $(ECO_SDC) $(BUILD)/rules/slow.rules
+	@mkdir -p $(ECO_LOGS)
+	started=$$$$SECONDS; FLOW_BUILD=$(ECO_BUILD) FLOW_DEF=$(2)/udc_remap.def FLOW_SDC=$$(FLOW_SDC) ECO_NAME=$(1) ECO_OUT=$(ECO_BUILD)/$(1) ECO_EDITS=$$< ECO_SLOW_RULES=$(BUILD)/rules/slow.rules \
+	  $$(LAYOUT_RUN) flow/eco.tcl 2>&1 | tee $(ECO_LOGS)/$(1)_layout.log || exit 1; \
+	  echo "eco: $(1): layout stage in $$$$((SECONDS - started)) s" | tee -a $(ECO_LOGS)/$(1)_layout.log
+
+# Prove the changed netlist equal to the patched RTL
+$(ECO_BUILD)/$(1)/equivalence/report.json: $(ECO_BUILD)/$(1)/udc_remap.def
+	@mkdir -p $(ECO_LOGS)
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory eco-prove ECO_PROOF=$(ECO_BUILD)/$(1)/equivalence ECO_PROOF_NETLIST=$(ECO_BUILD)/$(1)/udc_remap.v \
+	  ECO_PROOF_SOURCES=$(ECO_BUILD)/$(1)/src ECO_PROOF_STAGES=$(ECO_BUILD)/$(1)/synth/stages 2>&1 | tee $(ECO_LOGS)/$(1)_equivalence.log
+
+# Show the proof failing on the netlist that the change starts from
+$(ECO_BUILD)/$(1)/equivalence_bad/verdict: $(ECO_BUILD)/$(1)/synth/udc_remap.v $(2)/udc_remap.def
+	@mkdir -p $(ECO_LOGS)
+	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory eco-prove ECO_PROOF=$(ECO_BUILD)/$(1)/equivalence_bad ECO_PROOF_NETLIST=$(2)/udc_remap.v \
+	  ECO_PROOF_SOURCES=$(ECO_BUILD)/$(1)/src ECO_PROOF_STAGES=$(ECO_BUILD)/$(1)/synth/stages > $(ECO_LOGS)/$(1)_equivalence_bad.log 2>&1
+	grep 'Verdict' $(ECO_BUILD)/$(1)/equivalence_bad/equivalence.log | tee $$@
+	grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $$@
+	@echo "eco: $(1): the proof fails on the netlist before the change, as it must"
+
+endef
+
+ECO_PREVIOUS := $(ECO_BASE) $(addprefix $(ECO_BUILD)/,$(ECOS))
+$(foreach index,$(shell seq $(words $(ECOS))),$(eval $(call eco_step,$(word $(index),$(ECOS)),$(word $(index),$(ECO_PREVIOUS)),$(foreach eco,$(wordlist 1,$(index),$(ECOS)),$(call eco_patch,$(eco))))))
+
+# The revision's results: the last change order's layout, its synthesized netlist and a design description of its sources
+$(ECO_FINAL)/udc_remap.def: $(ECO_LAST)/udc_remap.def
+	mkdir -p $(ECO_FINAL)
+	cp $(ECO_LAST)/udc_remap.odb $(ECO_LAST)/udc_remap.v $(ECO_FINAL)/
+	cp $< $@
+
+$(ECO_BUILD)/synth/udc_remap.v: $(ECO_LAST)/synth/udc_remap.v
+	mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_BUILD)/design.json: $(ECO_LAST)/src/.patched scripts/eco_design.py
+	python3 scripts/eco_design.py $(ECO_LAST)/src/design.json $@
+
+# Stream the revision's DEF with the cells' and SRAMs' layouts
+$(ECO_FINAL)/udc_remap.gds: $(ECO_FINAL)/udc_remap.def flow/merge_gds.py
+	@mkdir -p $(ECO_LOGS)
+	klayout -zz -r flow/merge_gds.py -rd def=$< -rd gds=$@ \
+	  -rd tech=$(PLATFORM)/sg13g2.lyt -rd map=$(PLATFORM)/sg13g2.map \
+	  -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" 2>&1 | tee $(ECO_LOGS)/gds.log
+
+# Every change order's bench and equivalence proof
+eco-bench: $(foreach eco,$(ECOS),$(ECO_BUILD)/$(eco)/bench/report.json)
+eco-equivalence: $(foreach eco,$(ECOS),$(ECO_BUILD)/$(eco)/equivalence/report.json)
+eco-equivalence-bad: $(foreach eco,$(ECOS),$(ECO_BUILD)/$(eco)/equivalence_bad/verdict)
+
+# One proof: folder, netlist, patched copy and synthesis stages as variables
+eco-prove:
+	$(call eco_equivalence_run,$(ECO_PROOF),$(ECO_PROOF_NETLIST),$(call eco_rtl,$(ECO_PROOF_SOURCES)),$(ECO_PROOF_STAGES))
+
+# The project's simulation checks and the memory reset check on the revision's netlists
+eco-check-scan-shift: $(ECO_FINAL)/udc_remap.def
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-scan-shift check-scan-shift-bad NETLIST=$(ECO_FINAL)/udc_remap.v CHECKS=$(ECO_CHECKS)
+
+eco-check-four-state: $(ECO_FINAL)/udc_remap.def $(ECO_BUILD)/synth/udc_remap.v
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-four-state check-four-state-bad NETLIST=$(ECO_FINAL)/udc_remap.v CHECKS=$(ECO_CHECKS) \
+	  FOUR_STATE_NETLISTS="$(ECO_BUILD)/synth/udc_remap.v $(ECO_FINAL)/udc_remap.v"
+
+# The reset check reads constants from tie cells, so it takes the synthesized netlist, as check-memory-resets does
+eco-check-memory-resets: $(ECO_BUILD)/synth/udc_remap.v
+	@mkdir -p $(ECO_CHECKS)
+	python3 scripts/check_memory_resets.py $< --lib $(ECO_LIBERTY)
+	python3 scripts/damage_memory_resets.py $< $(ECO_CHECKS)/damaged_resets.v
+	! python3 scripts/check_memory_resets.py $(ECO_CHECKS)/damaged_resets.v --lib $(ECO_LIBERTY)
+
+eco-checks: $(ECO_FINAL)/udc_remap.def
+	status=0; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k --no-print-directory eco-check-scan-shift eco-check-four-state eco-check-memory-resets || status=1; \
+	exit $$status
+
+# The revision's sign-off, from the project's root, and the project's checks of its netlists
+eco-signoff: eco
+	signoff run signoff/udc_remap_eco.toml -D revision=$(ECO_REVISION) -D build=$(BUILD) -D base=$(ECO_BASE) --out $(ECO_BUILD)/signoff; verdict=$$?; \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory eco-checks; checks=$$?; \
+	  exit $$(( verdict || checks ))
+
+clean-eco:
+	rm -rf $(ECO_BUILD)

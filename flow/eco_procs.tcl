@@ -1,0 +1,654 @@
+# Change-order procedures
+
+set ::eco_touched [dict create]
+set ::eco_all_touched [dict create]
+
+proc eco_progress {message} {
+  puts [format "%s: %s (%d s)" $::eco $message [expr {[clock seconds] - $::started}]]
+}
+
+# Names of the database escape the brackets of a bus bit that is part of a name
+proc eco_escape {name} {
+  string map {[ \\[ ] \\]} $name
+}
+
+# The timer gives names without the escapes
+proc eco_plain {name} {
+  string map {\\ {}} $name
+}
+
+proc eco_net {block name} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { error "$::eco: no net $name" }
+  return $net
+}
+
+proc eco_touch {net} {
+  dict set ::eco_touched [$net getName] 1
+  dict set ::eco_all_touched [$net getName] 1
+}
+
+# Connect a pin, noting the nets it leaves and joins
+proc eco_connect {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} { error "$::eco: [$inst getName] has no pin $pin" }
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    eco_touch $old
+    $iterm disconnect
+  }
+  $iterm connect $net
+  eco_touch $net
+}
+
+proc eco_is_fill {master} {
+  foreach pattern $::fill_cells {
+    if {[string match $pattern [$master getName]]} { return 1 }
+  }
+  return 0
+}
+
+proc eco_fill_count {block} {
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[eco_is_fill [$inst getMaster]]} { incr count }
+  }
+  return $count
+}
+
+# Master, place, orientation and status of every cell but fill
+proc eco_snapshot {block} {
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[eco_is_fill $master]} continue
+    dict set cells [$inst getName] [list [$master getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+  }
+  return $cells
+}
+
+proc eco_center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+}
+
+proc eco_distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# Registers, latches, clock gates and macros are never swept
+proc eco_holds_state {master} {
+  if {[$master isBlock]} { return 1 }
+  foreach pattern {sg13g2_*df* sg13g2_dl[hl]* sg13g2_dll* sg13g2_*lgcp* sg13g2_sighold} {
+    if {[string match $pattern [$master getName]]} { return 1 }
+  }
+  return 0
+}
+
+# Worst setup at slow and hold at fast, overall and into the given registers' data pins
+proc eco_pins {names pin} {
+  set pins {}
+  foreach name $names {
+    set found [get_pins -quiet "[eco_escape $name]/$pin"]
+    if {$found eq ""} { error "$::eco: no pin $name/$pin to time" }
+    lappend pins $found
+  }
+  return $pins
+}
+
+proc eco_worst {pins delay corner} {
+  if {![llength $pins]} { return "" }
+  set paths [find_timing_paths -to $pins -path_delay $delay -corner $corner -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $paths]} { return "" }
+  set worst ""
+  foreach path $paths {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
+proc eco_timing {label registers} {
+  set pins [eco_pins $registers D]
+  set result [dict create \
+    setup [sta::worst_slack -max -corner slow] hold [sta::worst_slack -min -corner fast] \
+    touched_setup [eco_worst $pins max slow] touched_hold [eco_worst $pins min fast] endpoints [llength $pins]]
+  if {[llength $pins]} {
+    report_checks -to $pins -path_delay max -corner slow -group_path_count 3 -fields {slew cap fanout} -digits 3 > $::out/timing_$label.rpt
+    report_checks -to $pins -path_delay min -corner fast -group_path_count 3 -digits 3 >> $::out/timing_$label.rpt
+  }
+  eco_progress [format "%s: setup %.3f ns at slow, hold %.3f ns at fast; into the %d changed registers, setup %s, hold %s" $label \
+    [dict get $result setup] [dict get $result hold] [llength $pins] [eco_format [dict get $result touched_setup]] [eco_format [dict get $result touched_hold]]]
+  return $result
+}
+
+proc eco_format {value} {
+  if {$value eq ""} { return "-" }
+  format %.3f $value
+}
+
+# Sweep the cells that drive nothing, from the given nets back. Antenna diodes on a swept net go with it
+proc eco_remove_dead {block names} {
+  set removed {}
+  set queue $names
+  while {[llength $queue]} {
+    set queue [lassign $queue name]
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+    set driver ""
+    set diodes {}
+    set loads 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+      } elseif {[[$inst getMaster] getName] eq $::antenna_cell} {
+        lappend diodes $inst
+      } else {
+        incr loads
+      }
+    }
+    if {$loads} continue
+    if {$driver ne "" && [eco_holds_state [$driver getMaster]]} continue
+    foreach diode $diodes {
+      lappend removed [$diode getName]
+      odb::dbInst_destroy $diode
+    }
+    if {$driver ne ""} {
+      set busy 0
+      set inputs {}
+      foreach iterm [$driver getITerms] {
+        set other [$iterm getNet]
+        if {$other eq "NULL" || [$other getSigType] in {POWER GROUND}} continue
+        if {[$iterm isOutputSignal] && $other ne $net && [llength [$other getITerms]] > 1} { set busy 1 }
+        if {[$iterm isInputSignal]} { lappend inputs [$other getName] }
+      }
+      if {$busy} continue
+      lappend removed [$driver getName]
+      odb::dbInst_destroy $driver
+      foreach input $inputs {
+        dict set ::eco_touched $input 1
+        dict set ::eco_all_touched $input 1
+        lappend queue $input
+      }
+    }
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [llength [$net getITerms]] == 0} {
+      dict unset ::eco_touched $name
+      dict unset ::eco_all_touched $name
+      odb::dbNet_destroy $net
+    }
+  }
+  return $removed
+}
+
+# Put each new cell at the mean place of the drivers of its inputs and the loads of its outputs, new cells
+# following each other. A driver with many loads, such as a port's buffer, does not pull
+proc eco_spread {block insts} {
+  set movable [dict create]
+  foreach inst $insts { dict set movable [$inst getName] $inst }
+  set fixed [dict create]
+  set links [dict create]
+  foreach inst $insts {
+    set points {}
+    set others {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      set output [$iterm isOutputSignal]
+      if {!$output && [llength [$net getITerms]] > $::eco_spread_fanout + 1} continue
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if {$other_inst eq $inst || [$other isOutputSignal] == $output} continue
+        if {[dict exists $movable [$other_inst getName]]} {
+          lappend others [$other_inst getName]
+        } elseif {[$other_inst isPlaced]} {
+          lappend points [eco_center $other_inst]
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        if {($output && [$bterm getIoType] ne "OUTPUT") || (!$output && [$bterm getIoType] ne "INPUT")} continue
+        set box [$bterm getBBox]
+        lappend points [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+      }
+    }
+    dict set fixed [$inst getName] $points
+    dict set links [$inst getName] $others
+  }
+  set places [dict create]
+  for {set round 0} {$round < 60} {incr round} {
+    set next [dict create]
+    dict for {name inst} $movable {
+      set sum_x 0.0
+      set sum_y 0.0
+      set count 0
+      foreach point [dict get $fixed $name] {
+        set sum_x [expr {$sum_x + [lindex $point 0]}]
+        set sum_y [expr {$sum_y + [lindex $point 1]}]
+        incr count
+      }
+      foreach other [dict get $links $name] {
+        if {![dict exists $places $other]} continue
+        lassign [dict get $places $other] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+      }
+      if {$count} { dict set next $name [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] }
+    }
+    set places $next
+  }
+
+  dict for {name inst} $movable {
+    if {![dict exists $places $name]} { error "$::eco: $name connects to nothing that is placed" }
+    eco_place $block $inst {*}[dict get $places $name]
+  }
+}
+
+# Registers that a new cell feeds, through other new cells
+proc eco_fed_registers {inst new_cells memo_name} {
+  upvar 1 $memo_name memo
+  set name [$inst getName]
+  if {[dict exists $memo $name]} { return [dict get $memo $name] }
+  dict set memo $name {}
+  set registers {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} continue
+      set load [$other getInst]
+      if {[dict exists $new_cells [$load getName]]} {
+        foreach register [eco_fed_registers $load $new_cells memo] {
+          if {[lsearch -exact $registers $register] < 0} { lappend registers $register }
+        }
+      } elseif {[eco_holds_state [$load getMaster]] && [lsearch -exact $registers $load] < 0} {
+        lappend registers $load
+      }
+    }
+  }
+  dict set memo $name $registers
+  return $registers
+}
+
+# Move each copied cell half way from where it was spread to the registers it feeds, where the reserved free
+# sites are; all the way there, a large cone overfills them
+proc eco_place_cones {block insts} {
+  set new_cells [dict create]
+  foreach inst $insts { dict set new_cells [$inst getName] $inst }
+  set memo [dict create]
+  set alone 0
+  foreach inst $insts {
+    set registers [eco_fed_registers $inst $new_cells memo]
+    if {![llength $registers]} { incr alone; continue }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach register $registers {
+      lassign [eco_center $register] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    lassign [eco_center $inst] x y
+    eco_place $block $inst [expr {($x + $sum_x / [llength $registers]) / 2}] [expr {($y + $sum_y / [llength $registers]) / 2}]
+  }
+  if {$alone} { eco_progress "$alone copied cells feed no register and stay where spread" }
+}
+
+# Put a cell's centre near a point, snapped to the rows; the legalizer then makes it exact
+proc eco_place {block inst x y} {
+  set core [$block getCoreArea]
+  set site [[lindex [$block getRows] 0] getSite]
+  set site_width [$site getWidth]
+  set row_height [$site getHeight]
+  set width [[$inst getMaster] getWidth]
+  set x [expr {[$core xMin] + round(($x - $width / 2.0 - [$core xMin]) / $site_width) * $site_width}]
+  set y [expr {[$core yMin] + round(($y - $row_height / 2.0 - [$core yMin]) / $row_height) * $row_height}]
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+}
+
+# Clock leaves: nets of a clock port, reached through buffers alone, whose loads are all register clock pins
+proc eco_clock_root {iterm} {
+  set inverted 0
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return "" }
+    foreach bterm [$net getBTerms] { return [expr {$inverted ? "" : [$bterm getName]}] }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+    }
+    if {$driver eq ""} { return "" }
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_inv* $master]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![string match sg13g2_buf* $master]} {
+      return ""
+    }
+    set iterm [$driver findITerm A]
+    if {$iterm eq "NULL"} { return "" }
+  }
+  return ""
+}
+
+proc eco_clock_leaves {block} {
+  set leaves [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set sinks 0
+    set registers 1
+    set x_min ""
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} { set driver $iterm; continue }
+      set master [$inst getMaster]
+      if {[[$iterm getMTerm] getName] ne "CLK" || ![string match sg13g2_*df* [$master getName]]} { set registers 0; break }
+      incr sinks
+      lassign [eco_center $inst] x y
+      if {$x_min eq ""} {
+        lassign [list $x $x $y $y] x_min x_max y_min y_max
+      } else {
+        set x_min [expr {min($x_min, $x)}]
+        set x_max [expr {max($x_max, $x)}]
+        set y_min [expr {min($y_min, $y)}]
+        set y_max [expr {max($y_max, $y)}]
+      }
+    }
+    if {!$registers || $driver eq "" || !$sinks} continue
+    set root [eco_clock_root [[$driver getInst] findITerm A]]
+    if {$root eq ""} continue
+    dict set leaves [$net getName] [list $root $sinks [list $x_min $y_min $x_max $y_max]]
+  }
+  return $leaves
+}
+
+proc eco_box_distance {point box} {
+  lassign $point x y
+  lassign $box x_min y_min x_max y_max
+  expr {max(0, $x_min - $x, $x - $x_max) + max(0, $y_min - $y, $y - $y_max)}
+}
+
+# Scan flops of the start, with their places
+proc eco_scan_flops {block} {
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] eq "NULL"} continue
+    lappend flops [list $inst [eco_center $inst]]
+  }
+  return $flops
+}
+
+proc eco_input_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} { incr loads }
+  }
+  return $loads
+}
+
+# Hang a new register on the nearest leaf of its clock that has a free sink, take its reset and scan enable
+# from the nearest register that shares them and has room on the net, and link it into the nearest chain of its clock
+proc eco_attach_flop {block inst clock shared} {
+  if {![info exists ::eco_leaves]} {
+    set ::eco_leaves [eco_clock_leaves $block]
+    set ::eco_flops_at_start [eco_scan_flops $block]
+    eco_progress "[dict size $::eco_leaves] clock leaves, [llength $::eco_flops_at_start] scan flops"
+  }
+  set place [eco_center $inst]
+  set name [$inst getName]
+
+  # Clock leaf
+  set best ""
+  dict for {leaf entry} $::eco_leaves {
+    lassign $entry root sinks box
+    if {$root ne $clock || $sinks > $::clock_leaf_sinks} continue
+    set distance [eco_box_distance $place $box]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} { error "$::eco: no leaf of $clock has a free sink" }
+  lassign [dict get $::eco_leaves $best] root sinks box
+  eco_connect $inst CLK [eco_net $block $best]
+  dict set ::eco_leaves $best [list $root [expr {$sinks + 1}] $box]
+
+  # Move the register to the nearest point of its leaf's sinks, so that its clock wire stays short
+  lassign $box x_min y_min x_max y_max
+  lassign $place x y
+  set x [expr {min(max($x, $x_min), $x_max)}]
+  set y [expr {min(max($y, $y_min), $y_max)}]
+  eco_place $block $inst $x $y
+  set place [eco_center $inst]
+  set report [format "%s on %s (%d sinks before, moved %.1f um to its sinks)" $name $best $sinks [ord::dbu_to_microns [expr {int($best_distance)}]]]
+
+  # Pins shared with registers of the start, such as the reset
+  foreach entry $shared {
+    lassign $entry pin candidates
+    set best ""
+    set best_free ""
+    foreach candidate $candidates {
+      set other [$block findInst $candidate]
+      if {$other eq "NULL"} continue
+      set net [[$other findITerm $pin] getNet]
+      if {$net eq "NULL"} continue
+      set distance [eco_distance $place [eco_center $other]]
+      if {$best eq "" || $distance < $best_distance} { set best $net; set best_distance $distance }
+      if {[eco_input_loads $net] < 8 && ($best_free eq "" || $distance < $free_distance)} { set best_free $net; set free_distance $distance }
+    }
+    if {$best_free ne ""} { set best $best_free }
+    if {$best eq ""} { error "$::eco: no register of the base shares $name/$pin" }
+    eco_connect $inst $pin $best
+    append report ", $pin from [$best getName]"
+  }
+
+  # Scan enable, and the chain link ahead of the nearest scan flop of the same clock
+  set enable ""
+  set next ""
+  foreach entry [lsort -real -index 1 [lmap flop $::eco_flops_at_start { list [lindex $flop 0] [eco_distance $place [lindex $flop 1]] }]] {
+    lassign $entry other distance
+    if {$other eq $inst} continue
+    if {$enable eq ""} {
+      set net [[$other findITerm SCE] getNet]
+      if {$net ne "NULL" && [eco_input_loads $net] < 8} { set enable $net }
+    }
+    if {$next eq "" && [eco_clock_root [$other findITerm CLK]] eq $clock} { set next $other }
+    if {$enable ne "" && $next ne ""} break
+  }
+  if {$enable eq "" || $next eq ""} { error "$::eco: no scan enable or chain of $clock near $name" }
+  eco_connect $inst SCE $enable
+  set link [[$next findITerm SCD] getNet]
+  set output [[$inst findITerm Q] getNet]
+  if {$output eq "NULL"} {
+    set output [odb::dbNet_create $block "[$inst getName]_scan"]
+    eco_connect $inst Q $output
+  }
+  eco_connect $inst SCD $link
+  eco_connect $next SCD $output
+  append report ", scan enable [$enable getName], chain link ahead of [$next getName]"
+  eco_progress $report
+}
+
+# Legalize with the start's unchanged cells locked, so that only new and resized cells move
+proc eco_legalize {block start_cells} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start_cells $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[lindex [dict get $start_cells $name] 0] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  set wanted [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} { dict set wanted [$inst getName] [eco_center $inst] }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Report how far the legalizer took the new and resized cells from where they were put
+  set largest 0
+  set total 0
+  set farthest ""
+  dict for {name place} $wanted {
+    set distance [eco_distance $place [eco_center [$block findInst $name]]]
+    set total [expr {$total + $distance}]
+    if {$distance > $largest} { set largest $distance; set farthest $name }
+  }
+  if {$largest > 0} {
+    eco_progress [format "legalized %d cells, %.1f um on average, at most %.1f um (%s)" [dict size $wanted] \
+      [ord::dbu_to_microns [expr {int($total / [dict size $wanted])}]] [ord::dbu_to_microns [expr {int($largest)}]] $farthest]
+  }
+}
+
+# Take the wires off the touched nets, route them again and open the next session of edits
+proc eco_route {block out {seed 0}} {
+  set count 0
+  dict for {name unused} $::eco_touched {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  eco_progress "[dict size $::eco_touched] nets touched, $count of them with wires taken off"
+  set ::eco_touched [dict create]
+  global_route -end_incremental
+  detailed_route -output_drc $out/route_drc.rpt -droute_end_iter 64 -verbose 1 -or_seed $seed
+  global_route -start_incremental
+}
+
+# Wiring faults by kind and net, from the check's listing
+proc eco_wiring_faults {block} {
+  with_output_to_variable text { set count [check_wiring -verbose] }
+  set faults {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+(\S+)\s+(Metal\d|TopMetal\d|Via\d|TopVia\d|Cont)\s+\(} $line -> kind name]} {
+      lappend faults [list $kind $name]
+      puts $line
+    }
+  }
+  if {[llength $faults] != $count} { error "$::eco: check_wiring counts $count faults and lists [llength $faults]" }
+  return $faults
+}
+
+# Route, and route again with another seed the nets that the wiring check faults. A loop, a ring of metal on one
+# net, is left as it is: routing it again gave the same loop, and it breaks no rule
+proc eco_route_clean {block out} {
+  for {set round 1} {$round <= 3} {incr round} {
+    eco_route $block $out [expr {$round - 1}]
+    set faults [lsearch -all -inline -not -index 0 [eco_wiring_faults $block] Loop]
+    if {![llength $faults]} return
+    eco_progress "[llength $faults] wiring faults other than loops; routing their nets again"
+    foreach fault $faults {
+      set net [$block findNet [lindex $fault 1]]
+      if {$net ne "NULL"} { eco_touch $net }
+    }
+  }
+}
+
+# Repair only the touched nets and the cells on them; hold repair needs the loads free to put a delay cell ahead of one
+proc eco_repair {block setup_margin hold_margin} {
+  set allowed [dict create]
+  set nets [dict create]
+  dict for {name unused} $::eco_all_touched {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    dict set nets [eco_plain $name] 1
+    foreach iterm [$net getITerms] {
+      dict set allowed [eco_plain [[$iterm getInst] getName]] 1
+    }
+  }
+  set held_cells {}
+  foreach cell [get_cells *] {
+    if {![dict exists $allowed [eco_plain [get_full_name $cell]]]} { lappend held_cells $cell }
+  }
+  set held_nets {}
+  foreach net [get_nets *] {
+    if {![dict exists $nets [eco_plain [get_full_name $net]]]} { lappend held_nets $net }
+  }
+  eco_progress "repair on [dict size $nets] nets and their [dict size $allowed] cells; [llength $held_cells] cells and [llength $held_nets] nets held"
+  set_dont_touch $held_cells
+  set_dont_touch $held_nets
+  set start [eco_snapshot $block]
+
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+
+  # Hold in shift too, as the flow's hold repair does
+  unset_case_analysis [get_ports {scan_mode scan_en scan_in[*]}]
+  set_case_analysis 1 [get_ports {scan_mode scan_en}]
+  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+  unset_case_analysis [get_ports {scan_mode scan_en}]
+  set_case_analysis 0 [get_ports {scan_mode scan_en scan_in[*]}]
+
+  unset_dont_touch $held_cells
+  unset_dont_touch $held_nets
+  set changed 0
+  set now [eco_snapshot $block]
+  dict for {name entry} $now {
+    if {![dict exists $start $name] || [lindex [dict get $start $name] 0] ne [lindex $entry 0]} {
+      incr changed
+      foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { eco_touch $net }
+      }
+    }
+  }
+  eco_progress "repair changed or added $changed cells"
+  return $changed
+}
+
+# Cells added, removed, moved and resized against the start; fill cells are counted apart
+proc eco_changes {block start_cells file} {
+  set now [eco_snapshot $block]
+  set lists [dict create added {} removed {} moved {} resized {}]
+  dict for {name entry} $now {
+    if {![dict exists $start_cells $name]} {
+      dict lappend lists added "$name [lindex $entry 0]"
+      continue
+    }
+    lassign [dict get $start_cells $name] master location orient
+    if {$master ne [lindex $entry 0]} { dict lappend lists resized "$name $master [lindex $entry 0]" }
+    if {$location ne [lindex $entry 1] || $orient ne [lindex $entry 2]} { dict lappend lists moved "$name $location [lindex $entry 1]" }
+  }
+  dict for {name entry} $start_cells {
+    if {![dict exists $now $name]} { dict lappend lists removed "$name [lindex $entry 0]" }
+  }
+  set channel [open $file w]
+  dict for {kind items} $lists {
+    puts $channel "# $kind: [llength $items]"
+    foreach item $items { puts $channel "$kind $item" }
+  }
+  close $channel
+  set counts [dict create start [dict size $start_cells]]
+  dict for {kind items} $lists { dict set counts $kind [llength $items] }
+  eco_progress "cells: [dict get $counts added] added, [dict get $counts removed] removed, [dict get $counts moved] moved, [dict get $counts resized] resized, of [dict size $start_cells]"
+  return $counts
+}
+
+proc eco_report {file before routed after changes fill_before fill_after drc antennas wiring loops} {
+  set channel [open $file w]
+  puts $channel "change order $::eco"
+  puts $channel [format "%-34s %10s %10s %10s" "slack (ns)" before routed after]
+  foreach {key label} {setup "setup, slow, overall" hold "hold, fast, overall" touched_setup "setup, slow, changed registers" touched_hold "hold, fast, changed registers"} {
+    puts $channel [format "%-34s %10s %10s %10s" $label [eco_format [dict get $before $key]] [eco_format [dict get $routed $key]] [eco_format [dict get $after $key]]]
+  }
+  puts $channel [format "changed registers timed: %d before, %d after" [dict get $before endpoints] [dict get $after endpoints]]
+  dict with changes {
+    puts $channel [format "cells: %d at the start, %d added, %d removed, %d moved, %d resized; moved and resized are %.2f%% of the start" \
+      $start $added $removed $moved $resized [expr {100.0 * ($moved + $resized) / $start}]]
+  }
+  puts $channel "fill cells: $fill_before before, $fill_after after"
+  puts $channel "router rule violations: $drc, antenna violations: $antennas, opens and dead ends: $wiring, wire loops: $loops"
+  puts $channel "run time: [expr {[clock seconds] - $::started}] s"
+  close $channel
+  puts [read [open $file]]
+}

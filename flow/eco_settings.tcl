@@ -1,0 +1,37 @@
+# Change-order settings
+
+# Registers that each change order rewires or adds, as instance patterns of the synthesized netlist, each with its reason
+set eco_registers {
+  eco1 {
+    {u_lane_[01].out_kernel[[]*}
+    "normalize register of each lane: the round-half-up increment goes ahead of the truncation"
+  }
+  eco2 {
+    {u_apb_regs.ctrl_expose$*}
+    "new CTRL[2] flop, the exposure force, and its write from APB"
+    {u_apb_regs.apb_prdata[[]2]*}
+    "APB read data bit 2 now returns CTRL[2]"
+    {u_sync_expose.*}
+    "new two-flop synchronizer that takes CTRL[2] into clk_pix"
+    {u_emit_[01].emit_data[[][0-9]]*}
+    "value bits of each lane's output register, forced to zero by the synchronized CTRL[2]"
+  }
+}
+
+# Registers that synthesis of the frozen RTL dropped as unread and a change order reads again; each is added
+# with its fan-in cone where the base lacks it, and left alone where the base has it
+set eco_restored {
+  eco1 {
+    {u_lane_[01].kernel_sum[[]*}
+    "low bits of the kernel sum, unread before the rounding increment"
+  }
+}
+
+# Repair on wires extracted as the sign-off reads the slow corner, with the flow's routed margins; it reaches only
+# the touched nets and the cells on them
+set eco_setup_margin $routed_setup_margin
+set eco_hold_margin $routed_hold_margin
+set eco_antenna_rounds 3
+
+# Placement of new cells: drivers with more loads than this do not pull a new cell towards them
+set eco_spread_fanout 8
