@@ -134,7 +134,7 @@ eco-checks: $(ECO_FINAL)/udc_remap.def
 
 # The revision's sign-off, from the project's root, and the project's checks of its netlists
 eco-signoff: eco
-	signoff run signoff/udc_remap_eco.toml -D revision=$(ECO_REVISION) -D build=$(BUILD) -D base=$(ECO_BASE) --out $(ECO_BUILD)/signoff; verdict=$$?; \
+	signoff run signoff/udc_remap_eco.toml -D revision=$(ECO_REVISION) -D build=$(BUILD) -D base=$(ECO_BASE) --out $(ECO_BUILD)/signoff $(SIGNOFF_ARGS); verdict=$$?; \
 	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory eco-checks; checks=$$?; \
 	  exit $$(( verdict || checks ))
 

@@ -159,9 +159,9 @@ layers = ["TopMetal1", "TopVia1"]
 except = ["u_lane_0.kernel_sum[7]*", "u_lane_1.kernel_sum[7]*", "u_apb_regs.ctrl_expose*", "u_sync_expose.*"]
 reason = "the new flops of the change orders, the restored kernel_sum[7] of each lane, CTRL[2] and its synchronizer, each take a free sink on an existing clock leaf"
 
-# The base has 60,908 instances without fill (60,895 placed cells and 13 SRAMs, run 6), and the change orders may
-# move or resize 2% of them: 1,218
+# The base has 61,710 instances without fill (61,697 placed cells and 13 SRAMs, run 9), and the change orders may
+# move or resize 2% of them: 1,234
 [[goal]]
 figure = "cells_disturbed"
 value = "cells_moved + cells_resized"
-max = 1218
+max = 1234
