@@ -105,3 +105,36 @@ S5     high      The end-of-row mark is seen only after the  The outline word gi
                  entries, so the prefetch falls behind.      an even entry, odd rows padded with an
                                                              empty entry.
 =====  ========  ==========================================  ==========================================  ==========================================
+
+Closure findings
+----------------
+
+The closure of the routed design found three faults of the plan's flow that
+the two reviews had not. Run numbers are those of the run table.
+
+=====  ========  ==========================================  ==========================================  ==========================================
+Id     Severity  Failing case                                Fix                                         Covered by
+=====  ========  ==========================================  ==========================================  ==========================================
+C1     high      An SRAM input has a gate area of only       A diode is placed beside every SRAM input   The sign-off's antenna check of runs 8
+                 0.2 um2, so 40 um2 of Metal2 and Metal3 on  that logic drives, before the last global   and 9 (no net over its limit), and the
+                 its side of the next via breaks the ratio   route (879 diodes). Tied inputs keep        kit's antenna deck made stricter, run once
+                 of 200. Run 6 left lane 0's coefficient     short nets and get none.                    on run 9's layout.
+                 address bit 3 at 331, and the router's
+                 own check read it at 198, because it
+                 counts Metal2 a layer late on a route
+                 that drops to Metal1 between two pieces.
+C2     medium    The emitter valid registers were placed     The 50 emitter output registers are kept    ``make check-clocks`` with the sign-off's
+                 600 um west of the data registers and       in a region at their pins' channel and      parasitics: a window of 0.060 ns in run 8
+                 clocked from another branch of the tree,    hang on one clock buffer, under which the   (0.320 ns in run 6).
+                 so the emitter ports saw clk_pix over       tree builder balances a subtree of their
+                 0.320 ns against the plan's 0.300. A        own.
+                 region alone split them in two groups
+                 and widened it to 0.46 ns (run 7).
+C3     medium    The flow repaired on nominal extracted      The routed stages extract with copies of    ``make compare-extraction``: the 20 worst
+                 wires and the sign-off reads 12% more       the rules scaled to 1.12 and 0.88 of        setup endpoints of runs 6 and 8 within
+                 capacitance at the slow corner (0.88 at     their capacitance, setup repaired on the    -0.10 to +0.07 ns of the sign-off; the
+                 the fast one). The flow read the worst      first and hold on the second, with a        routed setup margin falls from 0.35 to
+                 setup endpoints up to 0.34 ns better than   setup margin of 0.05 ns.                    0.05 ns.
+                 the sign-off, which cost a 0.35 ns margin
+                 of buffers and sizing.
+=====  ========  ==========================================  ==========================================  ==========================================

@@ -22,14 +22,14 @@ generated clock.
 
 The block's clock trees start at its clock pins. Their insertion delays
 at the slow corner, with the sign-off's extracted parasitics of the
-frozen layout (run 6 of the run table), are:
+signed-off layout (run 9 of the run table), are:
 
 ==============  ==================  =======================================
 Clock           Sinks               Insertion delay, least / mean / most
 ==============  ==================  =======================================
-``clk_pix``     8,650 flops         1.93 / 2.06 / 2.40 ns
-``clk_pix``     13 memories         1.23 / 1.51 / 1.75 ns
-``clk_apb``     315 flops           0.80 / 0.85 / 0.87 ns
+``clk_pix``     8,650 flops         2.00 / 2.12 / 2.38 ns
+``clk_pix``     13 memories         1.27 / 1.62 / 1.88 ns
+``clk_apb``     315 flops           0.59 / 0.61 / 0.63 ns
 ==============  ==================  =======================================
 
 Balance the chip's trees to the flops' mean. The memories are clocked
@@ -93,6 +93,34 @@ A typical start:
 To change coefficients while frames run, load the bank that BANK doesn't
 select and then write BANK. The change takes effect at the first frame
 that starts 64 ``clk_pix`` or more after the write.
+
+Change orders
+-------------
+
+Two change orders follow the frozen design, each a patch in ``eco/`` of
+RTL, reference model, cases and tests, and a scripted stage on the routed
+design. ECO 1 (``eco1_round_half_up.patch``) rounds each lane's kernel sum
+half up ahead of the gain multiply. ECO 2 (``eco2_exposure_force.patch``)
+adds CTRL[2] EXPOSE, which zeroes every emitter value while it is set
+(Interface of udc_remap, Exposure force). Neither is approved yet, so they
+stay separable.
+
+``make eco`` applies the patches named by ``ECOS`` in order to a copy of
+the sources under ``build/eco/REVISION/``, synthesizes the copy, and
+changes the routed design one order at a time. The revision with both is
+``ECOS="eco1 eco2"`` (the default, folder ``eco1_eco2``), and the one with
+ECO 2 alone is ``make eco ECOS=eco2`` (folder ``eco2``), which applies
+the ECO 2 patch to the frozen sources and its stage to the base layout.
+``make eco-verify`` runs each order's bench and equivalence proof and
+the project's simulation checks on the revision, and ``make eco-signoff``
+its whole sign-off. Only the revision with both orders is signed off; the
+ECO 2-only revision has been built and not checked further.
+
+Pins, memories, clock tree and grid do not change. New flops take a free
+sink on an existing clock leaf and join the nearest scan chain of their
+clock, so chain lengths grow by the new flops: five in the revision with
+both orders (two ``kernel_sum[7]`` flops that ECO 1 reads again,
+``ctrl_expose`` and the two flops of ``u_sync_expose``).
 
 Hand-off views
 --------------

@@ -13,7 +13,7 @@ SIGNOFF_OUT ?= $(BUILD)/signoff_full
 SIGNOFF_ARGS ?=
 CORNER_RULES := $(BUILD)/rules/slow.rules $(BUILD)/rules/fast.rules
 
-.PHONY: cts global-route detailed-route final gds final-picture backend signoff power-sources clean-backend
+.PHONY: cts global-route detailed-route final gds final-picture backend signoff power-sources antenna-strict clean-backend
 
 cts: $(BUILD)/cts/udc_remap.def
 global-route: $(BUILD)/global_route/udc_remap.def
@@ -93,6 +93,20 @@ signoff: gds power-sources
 	signoff run signoff/udc_remap.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); verdict=$$?; \
 	  $(MAKE) --no-print-directory signoff-checks SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef; checks=$$?; \
 	  exit $$(( verdict || checks ))
+
+# The kit's antenna deck made stricter: a diode counts only where it joins the gate's net on the layer judged,
+# not where only a higher metal joins them. It takes over half an hour on one core, so make signoff leaves it out
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_GDS ?= $(BUILD)/final/udc_remap.gds
+ANTENNA_OUT = $(abspath $(BUILD)/antenna_strict)
+antenna-strict: $(ANTENNA_GDS)
+	@mkdir -p $(ANTENNA_OUT)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_OUT)/strict.drc
+	klayout -b -r $(ANTENNA_OUT)/strict.drc -rd input=$(abspath $<) -rd topcell=udc_remap \
+	  -rd report=$(ANTENNA_OUT)/antenna.lyrdb 2>&1 | tee $(ANTENNA_OUT)/antenna.log
+	test -s $(ANTENNA_OUT)/antenna.lyrdb
+	@echo "antenna-strict: $$(grep -c '<item>' $(ANTENNA_OUT)/antenna.lyrdb) markers in $(ANTENNA_OUT)/antenna.lyrdb"
 
 clean-backend:
 	rm -rf $(BUILD)/cts $(BUILD)/global_route $(BUILD)/detailed_route $(BUILD)/final $(BACKEND_STAMPS)/cts $(BACKEND_STAMPS)/global_route $(BACKEND_STAMPS)/detailed_route $(BACKEND_STAMPS)/final $(BACKEND_STAMPS)/gds

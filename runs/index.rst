@@ -23,15 +23,24 @@ No.  Run                     Stage      WNS ns   TNS ns    Hold ns   Overflow  D
      estimated core
 6    RTL freeze, frozen      sign-off   +0.195   0         +0.036    0         0          48608  1.062
      outline
+7    SRAM input diodes,      sign-off   n/a      n/a       n/a       0         n/a        48608  n/a
+     emitter region          antenna,
+                             clocks
+8    Emitter clock buffer,   sign-off   +0.388   0         +0.064    0         n/a        48608  1.072
+     corner-scaled           slack,
+     extraction              clocks
+9    Closing run, clean      sign-off   +0.388   0         +0.064    0         0          48608  1.072
+     ``make signoff``
 ===  ======================  =========  =======  ========  ========  ========  =========  =====  ==========
 
 Synthesis slack is the synthesis tool's own estimate with ideal clocks and
 wires by fan-out. The global placer's final overflow, 0.099 in runs 3 and
-4, is a density figure and not routing overflow. Runs 5 and 6 give the
+4, is a density figure and not routing overflow. Runs 5, 6, 8 and 9 give the
 sign-off's figures: setup at the slow corner and hold at the fast one,
 with extracted parasitics; their global routing left no edge short of
 real tracks, and their DRC column is the kit's deck on the GDS.
-``signoff.csv`` holds run 6's main figures, written by the sign-off
+Runs 7 and 8 ran only the sign-off checks named in the stage column.
+``signoff.csv`` holds run 9's main figures, written by the sign-off
 command's ``--record``.
 
 Records
@@ -41,3 +50,5 @@ Records
 * First placement of the whole design (runs 3 and 4): ``002_first_placement.rst``
 * First routed run and the whole sign-off (run 5): ``003_first_routed_run.rst``
 * RTL freeze and the whole sign-off on the frozen outline (run 6): ``004_frozen_outline.rst``
+* Port timing of the hand-off views (run 6's database): ``005_views_port_timing.rst``
+* Closure of the base design: antenna, emitter port window and extraction correlation (runs 7 and 8), and the closing run (run 9): ``006_closure.rst``
