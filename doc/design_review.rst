@@ -138,3 +138,42 @@ C3     medium    The flow repaired on nominal extracted      The routed stages e
                  the sign-off, which cost a 0.35 ns margin
                  of buffers and sizing.
 =====  ========  ==========================================  ==========================================  ==========================================
+
+Change order cases
+------------------
+
+The two change orders were worked through the frozen netlist and the
+specification before their stages were written. Bench runs are those of
+the patched copies (``rounding`` with ECO 1, ``expose`` with ECO 2).
+
+=====  ========  ==========================================  ==========================================  ==========================================
+Id     Severity  Failing case                                Fix                                         Covered by
+=====  ========  ==========================================  ==========================================  ==========================================
+E1     high      Synthesis of the frozen RTL dropped         The ECO 1 stage restores each lane's        The equivalence proof of each order's
+                 ``kernel_sum[7:0]``, which nothing read,    ``kernel_sum[7]`` with its fan-in cone      netlist against its patched RTL (and its
+                 so the rounding bit has no flop in the      from the patched netlist, as a new flop on  failure on the netlist before the change),
+                 routed design and ECO 1 cannot stay         a clock leaf with a free sink.              and the revision's sign-off.
+                 inside the normalize register's cone.
+E2     medium    Adding the half bit to the shifted sum at   The rounded sum is one bit wider than the   Bench run ``rounding``: sums at, below and
+                 its own width wraps a quotient of 2047.5    shifted one and is clamped after the        above a half of both signs, around 2047.5
+                 to -2048.                                   increment.                                  and 2048.5, and the largest and smallest
+                                                                                                         sums.
+E3     medium    The force crosses into ``clk_pix`` through  The specification bounds it: words          Bench run ``expose``: an assertion judges
+                 two flops, so the first forced word can     registered on the first two ``clk_pix``     every word against the last set or clear,
+                 come one clock early or late.               edges after the write keep the old          in mid-line, at line starts and in
+                                                             setting, the third may have either, the     blanking.
+                                                             fourth on have the new one.
+E4     low       A write to CTRL also starts the             The specification tells firmware to write   Bench run ``expose`` (CTRL writes in
+                 configuration handshake, so a write of      ENABLE and BANK back with their current     mid-frame keep the frame whole).
+                 EXPOSE alone could change ENABLE or BANK.   values.
+E5     low       The synchronizer has no reset, so           The specification says the force follows    Bench run ``expose`` (``rst_pix_n`` alone
+                 ``rst_pix_n`` alone does not clear it.      the bit within the same bound after the     with the bit set, and the bit set as the
+                                                             pixel reset; nothing is emitted while the   domain leaves reset). A synchronizer that
+                                                             domain is in reset.                         the reset clears cannot be told apart at
+                                                                                                         the ports.
+E6     medium    The sign-off runs a patched copy's bench    The bench takes ``+cases=DIR``, and the     The revision's bench check, whose runs
+                 from the project's root, where it reads     revision's design description names the     read the patched cases (15 of 15 runs);
+                 the root's cases, so the revision would     copy's cases. Its writer stops when the     the description's writer stops on a bench
+                 be judged on the frozen design's            bench lacks the plusarg.                    without the plusarg.
+                 expected values.
+=====  ========  ==========================================  ==========================================  ==========================================

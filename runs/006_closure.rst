@@ -60,13 +60,13 @@ pins. Run 8 narrowed the region to the pins' channel between the outline
 memories and hangs the 50 registers on one clock buffer of their own
 (``emit_clock_buffer``), under which the tree builder balances a subtree.
 
-============================  ==================  ==================  ==================
-Port group (``check-clocks``)  Run 6               Run 7               Run 9
-============================  ==================  ==================  ==================
-emitter outputs, 50           0.320 ns            0.46 ns             0.060 ns
-pixel inputs, 150             0.26 ns             n/a                 0.270 ns
-APB inputs and outputs        0.03 / 0.02 ns      n/a                 0.030 / 0.020 ns
-============================  ==================  ==================  ==================
+==============================  ==============  ==============  ==================
+Port group (``check-clocks``)   Run 6           Run 7           Run 9
+==============================  ==============  ==============  ==================
+emitter outputs, 50             0.320 ns        0.46 ns         0.060 ns
+pixel inputs, 150               0.26 ns         n/a             0.270 ns
+APB inputs and outputs          0.03 / 0.02 ns  n/a             0.030 / 0.020 ns
+==============================  ==============  ==============  ==================
 
 Extraction correlation
 ----------------------
@@ -82,31 +82,31 @@ repaired on slow-corner wires, hold on fast-corner ones, and the routed
 setup margin falls from 0.35 to 0.05 ns. The 20 worst setup endpoints of
 run 6's layout, flow against the sign-off's timer on its own SPEF:
 
-===================================================  ========  ========  ========
-Endpoint (run 6)                                      Sign-off  Flow,     Flow,
-                                                                scaled    nominal
-===================================================  ========  ========  ========
-``u_window.gen_row[1].gen_word[3].luma[5]``            +0.20     +0.19     +0.49
-``u_window.gen_row[1].gen_word[3].luma[8]``            +0.29     +0.27     +0.49
-``u_window.gen_row[1].gen_word[3].luma[17]``           +0.34     +0.36     +0.67
-``u_window.gen_row[1].gen_word[3].luma[9]``            +0.44     +0.43     +0.65
-``u_coef_bank_0.capture_high[37]``                     +0.50     +0.57     +0.66
-``u_window.gen_row[1].gen_word[3].luma[18]``           +0.53     +0.51     +0.79
-``u_window.gen_row[0].gen_word[3].luma[18]``           +0.56     +0.53     +0.71
-``u_window.gen_row[1].gen_word[3].luma[7]``            +0.56     +0.56     +0.78
-``u_coef_bank_0.capture_high[51]``                     +0.60     +0.65     +0.73
-``u_class_1.gradient[7][11]``                          +0.65     +0.55     +0.64
-``u_lattice_seq.sweep[91]``                            +0.68     +0.59     +0.79
-``u_class_1.gradient[4][11]``                          +0.70     +0.60     +0.69
-``u_class_1.gradient[6][11]``                          +0.70     +0.63     +0.72
-``u_class_1.gradient[7][10]``                          +0.70     +0.60     +0.70
-``u_class_0.gradient[1][11]``                          +0.71     +0.61     +0.70
-``u_class_0.gradient[7][11]``                          +0.71     +0.64     +0.72
-``u_class_1.gradient[0][10]``                          +0.71     +0.65     +0.73
-``u_class_0.gradient[3][11]``                          +0.73     +0.65     +0.73
-``u_class_0.gradient[7][9]``                           +0.73     +0.67     +0.75
-``u_class_1.gradient[7][9]``                           +0.73     +0.64     +0.73
-===================================================  ========  ========  ========
+==============================================  ========  ========  ========
+Endpoint (run 6)                                Sign-off  Flow,     Flow,
+                                                          scaled    nominal
+==============================================  ========  ========  ========
+``u_window.gen_row[1].gen_word[3].luma[5]``      +0.20     +0.19     +0.49
+``u_window.gen_row[1].gen_word[3].luma[8]``      +0.29     +0.27     +0.49
+``u_window.gen_row[1].gen_word[3].luma[17]``     +0.34     +0.36     +0.67
+``u_window.gen_row[1].gen_word[3].luma[9]``      +0.44     +0.43     +0.65
+``u_coef_bank_0.capture_high[37]``               +0.50     +0.57     +0.66
+``u_window.gen_row[1].gen_word[3].luma[18]``     +0.53     +0.51     +0.79
+``u_window.gen_row[0].gen_word[3].luma[18]``     +0.56     +0.53     +0.71
+``u_window.gen_row[1].gen_word[3].luma[7]``      +0.56     +0.56     +0.78
+``u_coef_bank_0.capture_high[51]``               +0.60     +0.65     +0.73
+``u_class_1.gradient[7][11]``                    +0.65     +0.55     +0.64
+``u_lattice_seq.sweep[91]``                      +0.68     +0.59     +0.79
+``u_class_1.gradient[4][11]``                    +0.70     +0.60     +0.69
+``u_class_1.gradient[6][11]``                    +0.70     +0.63     +0.72
+``u_class_1.gradient[7][10]``                    +0.70     +0.60     +0.70
+``u_class_0.gradient[1][11]``                    +0.71     +0.61     +0.70
+``u_class_0.gradient[7][11]``                    +0.71     +0.64     +0.72
+``u_class_1.gradient[0][10]``                    +0.71     +0.65     +0.73
+``u_class_0.gradient[3][11]``                    +0.73     +0.65     +0.73
+``u_class_0.gradient[7][9]``                     +0.73     +0.67     +0.75
+``u_class_1.gradient[7][9]``                     +0.73     +0.64     +0.73
+==============================================  ========  ========  ========
 
 Scaled, the flow lies within -0.10 to +0.07 ns of the sign-off (mean
 -0.03 ns); nominal, within -0.01 to +0.33 ns. On run 9's layout,
