@@ -48,7 +48,8 @@ reason = "scan flops are swapped in after the floorplan and chained after global
 
 # power; the feed points are in the included sources file
 [power]
-workload = "test=workload"
+# The bench runs of the revision carry +cases with the patched copy's folder, and the sign-off names them so
+workload = "test=workload,cases=cases"
 
 # clock crossings
 [[crossing]]
