@@ -189,8 +189,9 @@ Each of these checks is also run once on a damaged input
 Pins
 ~~~~
 
-Coordinates are pin centres from the die's lower left corner, in the run 6
-layout (die 2,537.76 x 1,701.00 um). Each pin is 0.20 um along the edge
+Coordinates are pin centres from the die's lower left corner, in the run 9
+layout (die 2,537.76 x 1,701.00 um; the pins have not moved since run 6).
+Each pin is 0.20 um along the edge
 and 0.72 um deep.
 
 =====  =======  ==========================================  ========================
@@ -229,7 +230,7 @@ strap heights                           VDD at 25.2 um and VSS at 75.6 um above 
                                         die's bottom edge, then every 100.8 um
 feed points                             each crossing of a chip strap with a block strap
                                         of its net: 567 for VDD and 578 for VSS
-drop, run 6                             0.08% on VDD and 0.11% on VSS
+drop, run 9                             0.077% on VDD and 0.083% on VSS
 ======================================  ================================================
 
 Every feed point lies on a supply pin of its net in the abstract, which
@@ -249,9 +250,10 @@ with the model of the mode and corner in hand:
 * Set OCV derates on cell delays, 0.95 early and 1.05 late or wider.
   The setup and hold arcs already hold the block's derates, but the
   clock-to-output and clock tree arcs are nominal. With these derates the
-  model's port slack came within 9 ps of the block's own timing at the
-  inputs and 12 to 112 ps below it at the outputs (Hand-off views of run 6
-  and their port timing, Port timing).
+  model's port slack came within 11 ps of the sign-off's at every port
+  figure that the sign-off gives, up to 11 ps more optimistic at inputs
+  and output holds (Hand-off views of run 9 and their port timing, Slack
+  beside the sign-off).
 * ``apb_penable`` and ``apb_paddr[1:0]`` are read by nothing and have no
   arcs. ``scan_en`` and ``scan_mode`` have none in either mode, and
   ``scan_in`` has none in ``func``.
@@ -263,22 +265,22 @@ with the model of the mode and corner in hand:
 The clock tree arcs give the insertion over all sinks, memories included.
 The port budgets are counted from the mean arrival at the registers behind
 the ports (Timing budgets at the ports), which the sign-off measured as
-follows in run 6, in ``func``:
+follows in run 9, in ``func``:
 
-===========  ======  =========  ==========  ===================  ====================
-Clock        Corner  Port       Mean        Register farthest    Model's clock tree
-                     registers  arrival     from the mean        path, least / most
-===========  ======  =========  ==========  ===================  ====================
-``clk_pix``  slow    200        1.962 ns    2.171 ns             1.050 / 2.164 ns
-``clk_pix``  typ     200        1.239 ns    1.392 ns             0.675 / 1.393 ns
-``clk_pix``  fast    200        0.839 ns    0.956 ns             0.466 / 0.962 ns
-``clk_apb``  slow    135        0.807 ns    0.759 ns             0.674 / 0.742 ns
-``clk_apb``  typ     135        0.504 ns    0.476 ns             0.429 / 0.473 ns
-``clk_apb``  fast    135        0.334 ns    0.317 ns             0.291 / 0.322 ns
-===========  ======  =========  ==========  ===================  ====================
+===========  ======  =========  ==========  ===================
+Clock        Corner  Port       Mean        Register farthest
+                     registers  arrival     from the mean
+===========  ======  =========  ==========  ===================
+``clk_pix``  slow    200        2.023 ns    2.218 ns
+``clk_pix``  typ     200        1.279 ns    1.424 ns
+``clk_pix``  fast    200        0.859 ns    0.976 ns
+``clk_apb``  slow    135        0.583 ns    0.603 ns
+``clk_apb``  typ     135        0.369 ns    0.360 ns
+``clk_apb``  fast    135        0.246 ns    0.238 ns
+===========  ======  =========  ==========  ===================
 
-The model's figures are nominal, at a clock slew of 0 ns at the pin, while
-the sign-off's include the driver of the clock pin and the derates.
+The sign-off's figures include the driver of the clock pin and the
+derates.
 
 Constraints, parasitics and netlists
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -291,8 +293,9 @@ chooses that register for each corner apart, so the files reproduce the
 project's slack with all three corners loaded in one session. Both clocks
 are propagated in the files. OpenROAD and the layout tool count an output
 budget from different arrivals of the register, which moved the slack of
-an output by up to 0.13 ns in run 6 (Hand-off views of run 6 and their
-port timing, Port timing).
+an output by up to 0.13 ns in run 6. Timed as the sign-off counts them,
+the models agree with it within 11 ps (Hand-off views of run 9 and their
+port timing, How the models are timed).
 
 The extraction rules are nominal, and the slow and fast SPEF files scale
 every capacitance by 1.12 and 0.88 in their ``C_UNIT`` line. Read them

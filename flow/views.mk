@@ -38,7 +38,7 @@ views_inputs_check = for file in $(call views_inputs,$(1),$(2)); do \
 # Read a written SDC alone in a fresh session and compare its worst slack with the project's constraints
 views_sdc_check = VIEWS_MODE=$(2) VIEWS_SDC=$(1) VIEWS_SLACK=$(VIEWS_WORK)/udc_remap_$(2).slack $(VIEWS_RUN) flow/views_sdc.tcl
 
-.PHONY: views views-inputs views-bad clean-views
+.PHONY: views views-inputs views-bad views-compare views-compare-bad clean-views
 
 views: $(VIEWS_OUT)/manifest.sha256 views-bad
 
@@ -111,6 +111,46 @@ views-bad: $(VIEWS_OUT)/lef/udc_remap.lef $(VIEWS_WORK)/udc_remap_func.checked $
 	  $(VIEWS_RUN) flow/views_timing.tcl 2>&1 | tee $(VIEWS_LOGS)/bad_lib.log
 	grep -q 'input scan_in\[0\] has no setup arc' $(VIEWS_LOGS)/bad_lib.log
 	@echo "views-bad: each views check failed on its damaged input"
+
+# Port timing of the models in a top of their own, one corner a session, beside the sign-off's figures
+VIEWS_COMPARE = $(VIEWS_OUT)/compare
+VIEWS_COMPARE_PORTS ?= pix_valid pix_data[0] pix_ready emit_valid[0] emit_valid[1] emit_data[0] emit_data[47] \
+  apb_psel apb_paddr[11] apb_pwdata[24] apb_prdata[0] apb_prdata[12] apb_prdata[23] apb_pready
+views_compare = VIEWS_SIGNOFF=$(2) VIEWS_COMPARE_OUT=$(1) VIEWS_COMPARE_PORTS='$(3)' VIEWS_CORNER=$(4) \
+  $(VIEWS_RUN) scripts/compare_port_timing.tcl
+
+# Take the views as they stand: a prerequisite on them would rebuild them from VIEWS_FROM
+views-compare:
+	@mkdir -p $(VIEWS_COMPARE) $(VIEWS_LOGS)
+	for corner in $(VIEWS_CORNERS); do \
+	  $(call views_compare,$(VIEWS_COMPARE),$(VIEWS_SIGNOFF),$(VIEWS_COMPARE_PORTS),$$corner) || exit 1; \
+	done 2>&1 | tee $(VIEWS_LOGS)/compare.log
+	awk 'FNR > 1 || NR == 1' $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_COMPARE)/port_timing_$(corner).tsv) > $(VIEWS_COMPARE)/port_timing.tsv
+	@echo "views-compare: port timing of $(words $(VIEWS_CORNERS)) corners in $(VIEWS_COMPARE)/port_timing.tsv"
+
+# Show the comparison failing once on a sign-off folder without its report, on a timing report with a path cut
+# short, and on a port that the block does not have
+VIEWS_COMPARE_BAD = $(VIEWS_COMPARE)/bad
+VIEWS_COMPARE_CUT = $(word 2,$(VIEWS_CORNERS))
+
+views-compare-bad:
+	@mkdir -p $(VIEWS_COMPARE_BAD)/empty $(VIEWS_LOGS)
+	! $(call views_compare,$(VIEWS_COMPARE_BAD)/missing,$(VIEWS_COMPARE_BAD)/empty,$(VIEWS_COMPARE_PORTS),$(VIEWS_COMPARE_CUT)) \
+	  2>&1 | tee $(VIEWS_LOGS)/compare_bad_missing.log
+	grep -q 'empty/report.json is missing' $(VIEWS_LOGS)/compare_bad_missing.log
+	rm -rf $(VIEWS_COMPARE_BAD)/signoff
+	mkdir -p $(VIEWS_COMPARE_BAD)/signoff/timing/func/$(VIEWS_COMPARE_CUT)
+	cp $(VIEWS_SIGNOFF)/report.json $(VIEWS_COMPARE_BAD)/signoff/
+	cp $(VIEWS_SIGNOFF)/timing/func/$(VIEWS_COMPARE_CUT)/setup.rpt $(VIEWS_SIGNOFF)/timing/func/$(VIEWS_COMPARE_CUT)/hold.rpt \
+	  $(VIEWS_COMPARE_BAD)/signoff/timing/func/$(VIEWS_COMPARE_CUT)/
+	sed -i '0,/slack (MET)/{/slack (MET)/d}' $(VIEWS_COMPARE_BAD)/signoff/timing/func/$(VIEWS_COMPARE_CUT)/setup.rpt
+	! $(call views_compare,$(VIEWS_COMPARE_BAD)/cut,$(VIEWS_COMPARE_BAD)/signoff,$(VIEWS_COMPARE_PORTS),$(VIEWS_COMPARE_CUT)) \
+	  2>&1 | tee $(VIEWS_LOGS)/compare_bad_cut.log
+	grep -q '$(VIEWS_COMPARE_CUT)/setup.rpt, path 1 not read' $(VIEWS_LOGS)/compare_bad_cut.log
+	! $(call views_compare,$(VIEWS_COMPARE_BAD)/port,$(VIEWS_SIGNOFF),pix_valid pix_dta[0],$(VIEWS_COMPARE_CUT)) \
+	  2>&1 | tee $(VIEWS_LOGS)/compare_bad_port.log
+	grep -q 'port pix_dta\[0\] is not in the model' $(VIEWS_LOGS)/compare_bad_port.log
+	@echo "views-compare-bad: the comparison failed on each damaged input"
 
 clean-views:
 	rm -rf $(VIEWS_OUT)
