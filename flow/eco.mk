@@ -20,7 +20,7 @@ ECO_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_1
 eco_patch = $(wildcard $(ECO_PATCHES)/$(1)_*.patch)
 eco_rtl = $(addprefix $(1)/,$(shell sed -e 's/\#.*//' $(1)/rtl/files.f))
 
-.PHONY: eco eco-gds eco-verify eco-bench eco-equivalence eco-equivalence-bad eco-prove eco-checks eco-check-scan-shift eco-check-four-state eco-check-memory-resets eco-signoff clean-eco
+.PHONY: eco eco-gds eco-verify eco-bench eco-equivalence eco-equivalence-bad eco-prove eco-checks eco-check-scan-shift eco-check-four-state eco-check-memory-resets eco-check-latency eco-signoff clean-eco
 
 eco: $(ECO_FINAL)/udc_remap.gds $(ECO_BUILD)/synth/udc_remap.v $(ECO_BUILD)/design.json
 eco-gds: $(ECO_FINAL)/udc_remap.gds
@@ -127,9 +127,14 @@ eco-check-memory-resets: $(ECO_BUILD)/synth/udc_remap.v
 	python3 scripts/damage_memory_resets.py $< $(ECO_CHECKS)/damaged_resets.v
 	! python3 scripts/check_memory_resets.py $(ECO_CHECKS)/damaged_resets.v --lib $(ECO_LIBERTY)
 
+# The latency bound on the patched RTL, run in the patched copy with its own bench and cases
+eco-check-latency: $(ECO_LAST)/src/.patched
+	$(MAKE) -C $(ECO_LAST)/src --no-print-directory check-latency check-latency-bad BUILD=$(abspath $(ECO_BUILD)/latency) \
+	  CHECKS=$(abspath $(ECO_CHECKS))
+
 eco-checks: $(ECO_FINAL)/udc_remap.def
 	status=0; \
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k --no-print-directory eco-check-scan-shift eco-check-four-state eco-check-memory-resets || status=1; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k --no-print-directory eco-check-scan-shift eco-check-four-state eco-check-memory-resets eco-check-latency || status=1; \
 	exit $$status
 
 # The revision's sign-off, from the project's root, and the project's checks of its netlists
