@@ -4,7 +4,8 @@ Runs
 Each row is a run that decided something. Timing is at the slow corner
 (1.08 V, 125 C) with 5% derates and the specification's uncertainty;
 placement timing has ideal clocks, so its hold figure is before any clock
-tree. Cell counts are the synthesized netlist's, scan flops not yet in.
+tree. Cell counts are the synthesized netlist's, scan flops not yet in (runs
+10 and 11: the patched copy's).
 Area is the standard-cell area of the placed or routed design (scan flops,
 repair and tree buffers) beside 1.079 mm2 of macros.
 
@@ -31,6 +32,10 @@ No.  Run                     Stage      WNS ns   TNS ns    Hold ns   Overflow  D
      extraction              clocks
 9    Closing run, clean      sign-off   +0.388   0         +0.064    0         0          48608  1.072
      ``make signoff``
+10   Both change orders on   sign-off   +0.388   0         +0.064    0         0          48842  1.074
+     run 9
+11   Both change orders,     sign-off   +0.388   0         +0.064    0         0          48842  1.074
+     workload named
 ===  ======================  =========  =======  ========  ========  ========  =========  =====  ==========
 
 Synthesis slack is the synthesis tool's own estimate with ideal clocks and
@@ -40,8 +45,9 @@ sign-off's figures: setup at the slow corner and hold at the fast one,
 with extracted parasitics; their global routing left no edge short of
 real tracks, and their DRC column is the kit's deck on the GDS.
 Runs 7 and 8 ran only the sign-off checks named in the stage column.
-``signoff.csv`` holds run 9's main figures, written by the sign-off
-command's ``--record``.
+``signoff.csv`` holds the main figures of run 9 (``udc_remap``) and of
+run 11 (``udc_remap_eco``), written by the sign-off command's
+``--record``.
 
 Records
 -------
@@ -50,5 +56,6 @@ Records
 * First placement of the whole design (runs 3 and 4): ``002_first_placement.rst``
 * First routed run and the whole sign-off (run 5): ``003_first_routed_run.rst``
 * RTL freeze and the whole sign-off on the frozen outline (run 6): ``004_frozen_outline.rst``
-* Port timing of the hand-off views (run 6's database): ``005_views_port_timing.rst``
+* Port timing of the hand-off views (run 9's database): ``005_views_port_timing.rst``
 * Closure of the base design: antenna, emitter port window and extraction correlation (runs 7 and 8), and the closing run (run 9): ``006_closure.rst``
+* The change orders on the routed base and the revision's sign-off (runs 10 and 11): ``007_change_orders.rst``

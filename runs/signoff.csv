@@ -13,3 +13,18 @@ udc_remap,setup_slack_ns,0.388003
 udc_remap,synth_cells,48608
 udc_remap,timed_endpoints,37386
 udc_remap,wire_length_um,4.55172e+06
+udc_remap_eco,bench_line_cycles,256
+udc_remap_eco,cell_area_um2,1.07442e+06
+udc_remap_eco,cells_disturbed,2
+udc_remap_eco,core_area_um2,4.22534e+06
+udc_remap_eco,die_area_um2,4.31673e+06
+udc_remap_eco,excepted_endpoints,1620
+udc_remap_eco,exceptions,12
+udc_remap_eco,hold_slack_ns,0.064456
+udc_remap_eco,max_delays_ns,68.079
+udc_remap_eco,period_ns,7.246
+udc_remap_eco,power_mw,87.5711
+udc_remap_eco,setup_slack_ns,0.388003
+udc_remap_eco,synth_cells,48842
+udc_remap_eco,timed_endpoints,37408
+udc_remap_eco,wire_length_um,4.575e+06
