@@ -296,6 +296,11 @@ beside the pin. The address has negative setup, and the enables need up
 to 0.97 ns. Hold into the macros is 0.85 to 1.2 ns at the slow corner and
 is met by the clock tree and hold repair.
 
+Every macro input that logic drives gets an antenna diode beside its pin
+before the last global route (879 diodes). The inputs' gate area is only
+0.2 um2, so a few hundred microns of Metal2 and Metal3 reach the antenna
+ratio of 200, and the router's own check misjudged one such net in run 6.
+
 Floorplan
 ---------
 
@@ -451,6 +456,14 @@ some 5 ns to spare, meet the SRAMs' hold of up to 1.2 ns with fewer delay
 cells. The registers of each port group should see their clock within a
 window of 300 ps, or 2% of the period where that is more, so that the
 integrator can time each interface from one arrival.
+
+The 50 emitter output registers are placed in a region in the channel
+between the outline memories, east of them at their pins, and hang on one
+clock buffer of their own, under which the tree builder balances a
+subtree. Left to the placer and the tree, the two valid registers landed
+600 um from the data registers on another branch, and the group's window
+was 0.320 ns (run 6); with the region and the buffer it is 0.060 ns
+(run 9).
 
 Scan
 ----
