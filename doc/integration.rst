@@ -113,8 +113,9 @@ ECO 2 alone is ``make eco ECOS=eco2`` (folder ``eco2``), which applies
 the ECO 2 patch to the frozen sources and its stage to the base layout.
 ``make eco-verify`` runs each order's bench and equivalence proof and
 the project's simulation checks on the revision, and ``make eco-signoff``
-its whole sign-off. Only the revision with both orders is signed off; the
-ECO 2-only revision has been built and not checked further.
+its whole sign-off. Only the revision with both orders is signed off. The
+ECO 2-only revision passed ``make eco-verify ECOS=eco2`` and has had no
+sign-off run.
 
 Pins, memories, clock tree and grid do not change. New flops take a free
 sink on an existing clock leaf and join the nearest scan chain of their

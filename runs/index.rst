@@ -36,18 +36,22 @@ No.  Run                     Stage      WNS ns   TNS ns    Hold ns   Overflow  D
      run 9
 11   Both change orders,     sign-off   +0.388   0         +0.064    0         0          48842  1.074
      workload named
+12   Release 1.0, clean      sign-off   +0.388   0         +0.064    0         0          48608  1.072
+     ``make signoff``, base
+13   Release 1.0, same run,  sign-off   +0.388   0         +0.064    0         0          48842  1.074
+     both change orders
 ===  ======================  =========  =======  ========  ========  ========  =========  =====  ==========
 
 Synthesis slack is the synthesis tool's own estimate with ideal clocks and
 wires by fan-out. The global placer's final overflow, 0.099 in runs 3 and
-4, is a density figure and not routing overflow. Runs 5, 6, 8 and 9 give the
+4, is a density figure and not routing overflow. Runs 5, 6 and 8 to 13 give the
 sign-off's figures: setup at the slow corner and hold at the fast one,
 with extracted parasitics; their global routing left no edge short of
 real tracks, and their DRC column is the kit's deck on the GDS.
 Runs 7 and 8 ran only the sign-off checks named in the stage column.
-``signoff.csv`` holds the main figures of run 9 (``udc_remap``) and of
-run 11 (``udc_remap_eco``), written by the sign-off command's
-``--record``.
+``signoff.csv`` holds the main figures of run 12 (``udc_remap``) and of
+run 13 (``udc_remap_eco``), written by the sign-off command's
+``--record``. They equal those of runs 9 and 11.
 
 Records
 -------
@@ -59,3 +63,4 @@ Records
 * Port timing of the hand-off views (run 9's database): ``005_views_port_timing.rst``
 * Closure of the base design: antenna, emitter port window and extraction correlation (runs 7 and 8), and the closing run (run 9): ``006_closure.rst``
 * The change orders on the routed base and the revision's sign-off (runs 10 and 11): ``007_change_orders.rst``
+* Release 1.0: one clean ``make signoff`` of both revisions (runs 12 and 13), the release runs and the views: ``008_release.rst``
