@@ -177,3 +177,62 @@ E6     medium    The sign-off runs a patched copy's bench    The bench takes ``+
                  be judged on the frozen design's            bench lacks the plusarg.                    without the plusarg.
                  expected values.
 =====  ========  ==========================================  ==========================================  ==========================================
+
+Spare-cell cases
+----------------
+
+The plan's spare cells for changes in metal only were reviewed before the
+spares entered the flow, from the specification and the plan alone, by
+working each order through the spares that the plan places. The findings
+below, and two found in the first trial of the change stage (M10 and
+M11), led to the plan as it stands. The runs named are in the run table.
+
+=====  ========  ==========================================  ==========================================  ==========================================
+Id     Severity  Failing case                                Fix                                         Covered by
+=====  ========  ==========================================  ==========================================  ==========================================
+M1     high      "The nearest leaf with a free sink" may be  A leaf counts only if all its loads are     The revision's sign-off: hold at the fast
+                 a memory's leaf, clocked 0.45 ns early,     flop clock pins and it reaches the clock    corner in both modes, which times the
+                 or a gated leaf, and the synchronizer's     port through buffers and inverters alone.   synchronizer, the joined registers and
+                 two stages land on different leaves. A      Each island holds four buffers for hold     their new scan links (run 16).
+                 direct flop-to-flop link has about          repair by routing through them. Hold is
+                 0.22 ns of hold at the fast corner, so      judged at the changed registers on
+                 an early leaf fails it by up to 0.23 ns.    fast-corner wires.
+M2     high      ECO 2's force reaches 20 value bits, over   The derivation maps the cone with the       The revision's sign-off: fanout, slew and
+                 the fanout limit of 8, and the derivation   kit's fanout limit; the force is copied     capacitance at every corner (run 16).
+                 counted no buffer for it.                   through inverters of eight loads or fewer,
+                                                             and each island holds four buffers.
+M3     medium    "Under 0.1 ns" for a wire in an island      The cone is mapped for 2 ns of logic and    The change stage's slack at the changed
+                 holds for few types (an ``o21ai_1`` hop     about 3 ns of wire, and the stage is        registers on extracted wires, and the
+                 costs about 0.19 ns), and the cone is       judged by its measured slack against the    revision's sign-off (runs 14 and 16).
+                 all spares in series.                       plan's reserves.
+M4     medium    The 1.2 to 2 mm wire from ``ctrl_expose``   The crossing is timed under the clock       The revision's crossings and slack checks
+                 to the synchronizer is not planned, and a   pair's maximum delay of one pixel period,   (run 16).
+                 crossing entry naming ``u_sync_expose``     and the revision's configuration names the
+                 cannot match spare instances.               spare flops that the orders use.
+M5     medium    A joined spare adds about 16 fF to a        Stated in the plan; the slew of every       The revision's clock slew check at
+                 leaf, 30 ps of slew on a ``buf_2`` leaf,    joined leaf is judged at the typical        typical (run 16).
+                 over the 150 ps limit from a base at        corner.
+                 131 ps.
+M6     medium    The synchronizer acts mid-frame, against    None in the plan: ECO 2's patch of the      Bench run ``expose`` (E3 and E4).
+                 the frozen interface's copy of CTRL at      interface defines the force outside the
+                 each frame.                                 frame copy, with its bound (E3, E4).
+M7     low       The spares' share was given as 1.7%; of     Corrected to 2.0% of the standard cells     ``make check-floorplan``: spare totals;
+                 the standard cells at freeze it is 1.95%,   at freeze, and the spares are left out of   the README's size row.
+                 and by the plan's own definition the        the planned size and counted apart.
+                 spares are cells.
+M8     low       "One cluster for every 2,500 cells" gives   "Or part of that": rounded up.              ``make check-floorplan``: clusters by
+                 22 clusters, not 28.                                                                    unit.
+M9     low       The west column's height leaves out the     The plan names the three 10.08 um gaps;     ``make check-floorplan``: channel heights.
+                 back-to-back gaps.                          the floorplan check measures the channels
+                                                             at 206.3 um.
+M10    high      Synthesized whole with the spare types      Only the order's copied cells are mapped    Run 14 (trial builds).
+                 alone, the patched design missed the        again onto the spare types, as one cone
+                 clock by 1.3 ns in the classifiers, so      timed between registers.
+                 synthesis relaxed the whole clock and
+                 built ECO 1's increment as a ripple: the
+                 normalize stage missed by 6.9 ns.
+M11    high      Cells of lane 0's cone took lane 1's        Each cell takes a spare in the island of    Run 14 (trial builds).
+                 spares, 500 um away, because the island     the register it feeds, the island faces
+                 lay on the far side of its registers from   the registers feeding its cone, and the
+                 the cone's source registers.                stage trades spares to shorten the nets.
+=====  ========  ==========================================  ==========================================  ==========================================

@@ -388,8 +388,9 @@ classifiers, coefficient banks, kernels and emit stages take 49%.
 
 The thirteen macros cover 1.079 mm2: nine 256x64 of 784.48 x 118.78 um,
 two 256x48 of 596.48 x 118.78 um and two 256x32 of 416.64 x 118.78 um.
-The west column's seven macros stand 831.5 um high, and the core height
-left over is shared among its four channels.
+The west column's seven macros stand 831.5 um high, with a 10.08 um gap
+between each of its three back-to-back pairs, and the core height left
+over is shared among its four channels on the row grid.
 
 The core is sized so that the scan netlist's cells and the macros fill
 48% of it, 1.5:1 wide, from the standard-cell area of the netlist as it
@@ -412,7 +413,7 @@ die, with 10.08 and 11.34 um margins        2,537.76 x 1,701.00 um,
 ==========================================  ==============================
 
 The west column's four channels are then about 206 um high between the
-macros' edges. Before the freeze the flow used the first estimate of
+macros' edges, as the floorplan check measures them. Before the freeze the flow used the first estimate of
 0.70 mm2 of cells, a core of 2,360.16 x 1,572.48 um, on which the first
 routed run was made.
 
@@ -488,6 +489,215 @@ AND on each value bit ahead of the output register, which keeps at least
 0.5 ns of slack. About 20% of the sites stay free beside each lane's
 normalize stage, the final stages and the APB registers, and the clock
 leaves there keep a free sink below the fanout limit of 8.
+
+Spare cells
+-----------
+
+Either change order may be approved after the chip's base masks are
+made, and must then be made in the metal and via layers alone. The base
+therefore carries spare cells that an order's logic can be mapped onto.
+An order approved before the masks still takes the change on all layers
+described above, which may add and place cells freely.
+
+Types
+~~~~~
+
+The mix is the small set of cells that both orders map onto well. Every
+cell has the smallest drive but the buffer, so that an unused spare costs
+little area and leakage.
+
+=========  ====================  ==========================================
+Type       Cell                  Used for
+=========  ====================  ==========================================
+inv        ``sg13g2_inv_1``      polarity, the complement of the force
+buf        ``sg13g2_buf_2``      fanout of a new control signal, long
+                                 wires, delay on a short path
+nand, nor  ``sg13g2_nand2_1``,   general logic
+           ``sg13g2_nor2_1``
+xor, xnor  ``sg13g2_xor2_1``,    sum bits of an increment or compare
+           ``sg13g2_xnor2_1``
+aoi, oai   ``sg13g2_a21oi_1``,   carry and compare terms, a gated data bit
+           ``sg13g2_o21ai_1``
+mux        ``sg13g2_mux2_1``     register enables, read-data selects
+flop       ``sg13g2_sdfrbpq_1``  new registers, the scan flop with reset
+                                 that every flop of the base becomes
+tie        ``sg13g2_tielo``      the inputs of unused spares
+=========  ====================  ==========================================
+
+Derivation
+~~~~~~~~~~
+
+The change stage finds an order's logic as the change on all layers does.
+The patched RTL is synthesized, and the fan-in cones of the registers
+that the order rewires or adds are taken whole from that netlist, back to
+registers, ports and macro pins. The taken cells are then written as one
+combinational cone and synthesized again with every cell but the spare
+types left out. That second synthesis times the cone between registers
+at the pixel clock, with its inputs 1.2 ns after the clock edge and its
+outputs due 4.0 ns before the next one, so the logic has about 2 ns. The
+synthesis reckons only the wires of a cell's own fanout, and the spares of
+an island lie up to twice as far apart as placed cells, so the rest of the
+period is left for wires. With 3.0 ns, ECO 1's increment came out as a
+ripple of ten gates that missed by 0.4 ns once routed on the spares. The
+mapping also keeps the kit's fanout limit of 8. The counts below are that
+mapping's, for each unit that the cone's registers belong to.
+
+==============================  ===  ===  ====  ===  ===  ====  ===  ===  ===  =====
+Order and unit                  inv  buf  nand  nor  xor  xnor  aoi  oai  mux  flops
+==============================  ===  ===  ====  ===  ===  ====  ===  ===  ===  =====
+ECO 1, ``u_lane_0``              13    0    35   36    5    19   34   24    0      1
+ECO 1, ``u_lane_1``              17    0    41   35    7    14   34   26    0      1
+ECO 2, ``u_apb_regs``             6    0     9   11    0     0    7    2    1      1
+ECO 2, ``u_emit_0``              12    0     0    1    0     0    4    6    0      2
+ECO 2, ``u_emit_1``              12    0     0    1    0     0    7    3    0      0
+==============================  ===  ===  ====  ===  ===  ====  ===  ===  ===  =====
+
+ECO 1's flop is the restored ``kernel_sum[7]`` of each lane, and ECO 2's
+are ``ctrl_expose`` on ``clk_apb`` and the two stages of
+``u_sync_expose`` on ``clk_pix``. The synchronizer's stages take flops of
+the ``emit_0`` island, because the first stage must hang on a ``clk_pix``
+leaf and the APB registers' leaves are ``clk_apb``, and because its
+output gates the value bits of both emit stages. The synchronized force
+reaches its 20 gates through inverters that the mapping copies to keep
+each at eight loads or fewer, so no buffer is needed.
+
+Each island holds the larger lane's or emit stage's need of each type plus
+25%, rounded up, and at least two of every type, so that a small slip of
+the mapping or a third order there still finds cells. Each island also
+holds four buffers beyond its need, for hold repair on a new short path
+(see Timing). A reserve of clusters serves a third order anywhere else.
+One cluster holds four inverters, NANDs and NORs, and two of each other
+type, flops included (26 cells). That covers a changed compare or decode
+of about 20 gates with one or two new registers. For comparison, ECO 2
+takes 25 gates in each emit stage. A unit gets one cluster for every
+2,500 of its cells or part of that (see Sizes). ``u_rst_pix``,
+``u_rst_apb`` and the top level, 17 cells in all, get none and are served
+by the clusters of the APB registers and the table port.
+
+=================  =================================================  =====  ==========
+Group              Contents                                           Cells  Area (um2)
+=================  =================================================  =====  ==========
+island ``lane_0``  22 inv, 4 buf, 52 nand, 45 nor, 9 xor, 24 xnor,      236       2,192
+and ``lane_1``     43 aoi, 33 oai, 2 mux, 2 flop
+island ``emit_0``  15 inv, 4 buf, 9 aoi, 8 oai, 3 flop, 2 of each        49         586
+and ``emit_1``     other type
+island ``apb``     8 inv, 4 buf, 12 nand, 14 nor, 9 aoi, 3 oai,          58         599
+                   2 flop, 2 of each other type
+cluster            4 inv, 4 nand, 4 nor, 2 of each other type            26         356
+=================  =================================================  =====  ==========
+
+=================  ========  =================  ========
+Unit               Clusters  Unit               Clusters
+=================  ========  =================  ========
+``u_pix_in``              1  ``u_coef_bank_1``         1
+``u_lbuf_bank``           1  ``u_lane_0``              3
+``u_lattice_seq``         5  ``u_lane_1``              3
+``u_window``              5  ``u_emit_0``              1
+``u_class_0``             2  ``u_emit_1``              1
+``u_class_1``             2  ``u_apb_regs``            1
+``u_coef_bank_0``         1  ``u_table_port``          1
+=================  ========  =================  ========
+
+The five islands and 28 clusters hold 1,356 spares (194 inv, 76 buf, 232
+nand, 220 nor, 80 xor, 110 xnor, 169 aoi, 141 oai, 66 mux and 68 flops) and
+402 tie cells, 19,000 um2 in all. That is 2.0% of the 949,619 um2 of
+standard cells at RTL freeze and 0.45% of the core. The spares serve no
+function of the base, so they are left out of the planned size and its
+cell counts, and the sign-off's size check, which counts the synthesized
+netlist, does not see them. The routed base counts them apart.
+
+Placement and ties
+~~~~~~~~~~~~~~~~~~
+
+The spares are placed after the timing-driven global placement. An island
+goes beside the bounding box of the registers that its order rewires,
+5 um from it, on the side that faces the registers feeding them, where the
+order's cone runs. If the placement has already filled over 80% of that
+side, the next nearest side is taken. The island is kept off the
+registers themselves, where 20% of the sites stay free for a change on
+all layers. A unit's registers are sorted along the unit's longer side and
+split into equal shares, and a cluster goes to the centre of each share.
+Each group is laid out as a loose square with a gap as wide as each cell,
+and the legalizer then gives it sites with the rest of the design. A lane
+island is about 73 um on a side, an emit island 37 um and the APB island
+38 um. Every spare and tie gets ``dont_touch`` in every stage, so no
+repair sizes, moves or removes them, and fill goes in after them.
+
+Every input of a spare, a flop's clock, scan and reset pins included, is
+tied low through a tie cell of its group that drives at most eight inputs,
+the kit's fanout limit. Outputs are left open. A spare flop's reset is
+held low, so its output stays 0, no spare is unknown after power-up, and
+no spare switches. Its clock pin is tied, so it is no clock sink and the
+tree builder does not see it. The timer lists those clock pins as
+unclocked, and the flow's constraint check excludes exactly them. Spare
+flops are in no scan chain.
+
+Joining a spare flop
+~~~~~~~~~~~~~~~~~~~~
+
+A new register takes a free spare flop of the island that the change
+stage names for it, the one nearest to the logic it joins, and is wired in
+the metal layers alone while the clock tree stays as it is:
+
+* Clock: the nearest leaf net of its clock with a free sink. A leaf counts
+  only if every load on it is a flop's clock pin and it reaches the clock
+  port through buffers and inverters alone, so no memory's leaf, clocked
+  about 0.45 ns early, and no gated leaf is taken. Leaves are built with
+  at most seven sinks, so the eighth is the spare. Only that leaf's wire
+  changes, and the sign-off's frozen check lists the used flops as its
+  only exception.
+* Reset: the reset net of the nearest register that shares the new
+  register's reset and has fewer than eight loads on it. A register with
+  no reset, such as either synchronizer stage, takes the tie-high of such
+  a register of the base.
+* Scan: the scan enable of the nearest chain flop with room on its net.
+  The chain is cut ahead of the nearest chain flop of the same clock. The
+  net that fed that flop's scan input now feeds the spare's, and the
+  spare's output feeds that flop. The chain grows by one flop, clocks
+  never mix in it, and no lockup latch is needed.
+
+Timing, antennas and power
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The change stage gives each cell of the mapped cone the free spare of its
+type nearest to where the cell's known nets lie, in the island of the
+register that the cell feeds. It takes another island's spare only when
+that island has none left, and a cluster's only when no island has one.
+It then trades spares of a type between cells, and with free ones, while
+that shortens the nets, because a short wire is the only speed that a
+spare of the smallest drive can be given. On ECO 1 the trades took the
+normalize stage from 0.4 ns short to 0.4 ns to spare before the budget
+above was set. A lane island spans
+about 73 um, so a wire inside it and across its 5 um gap is
+at most about 150 um. A wire from a cone's source register to the island
+can be longer, since the island sits beside the registers it feeds, on the
+side that faces the sources. At the slow corner such a wire adds 0.03 to 0.15 ns
+to a spare's delay, the most on an ``o21ai_1``, and more on a chain of
+them. The cone's budget therefore leaves about 2 ns for wires, and the
+stage is judged on the setup and hold it measures at the changed
+registers on extracted wires, against the normalize stage's 1.5 ns
+reserve and the 0.5 ns at the emitter output registers that the change
+orders' plan keeps in the base. Setup and hold are repaired only by the
+choice of spare and by routing through spare buffers, never by new or
+resized cells. The 1.2 to 2 mm wire from ``ctrl_expose`` to the
+synchronizer crosses clocks and is timed under the crossing's maximum
+delay of one pixel period.
+
+The router cures antenna violations on the changed nets with metal
+bridges alone, a jump to a higher layer near the gate, and adds no diode.
+A spare's output diffusion protects a net once it is joined, so only the
+part of a wire that reaches a gate before its driver needs a bridge. The
+tied spares draw only leakage, under 1 uW in all at the slow corner, and
+the sign-off's power and drop analysis judges them with the rest.
+
+The clock slew limit at typical is 150 ps. Release 1.0 reached 148 ps at
+one coefficient capture flop at the end of a long leaf. The tree is now
+built with a slew target of 0.2 ns at the register pins at the slow
+corner, where the kit's buffers give slews 1.5 to 1.65 times those at
+typical, so that the base keeps 135 ps or less. A joined spare adds its
+clock pin and up to about 140 um of wire, some 16 fF, to a leaf. That
+moves a leaf driven by ``sg13g2_buf_8`` or a larger buffer by under
+10 ps, and the sign-off judges every joined leaf.
 
 Verification
 ------------
