@@ -3,6 +3,11 @@
 # Synthesis of a patched copy, run in the copy with its own synthesis script: copy, netlist, report folder
 eco_synthesis_run = (cd $(1) && $(SYNTHESIS_RUN) rtl/files.f constraints/udc_remap_func.sdc $(abspath $(2)) $(abspath $(3)) $(THREADS))
 
+# Synthesis of a change order's copied cells, written as one combinational cone, onto the spare cells' types alone:
+# cone, constraints, netlist
+eco_spare_synthesis_run = $(SYNTHESIS) --top eco_cone --lib $(ECO_LIBERTY) --lef $(PLATFORM)/lef/sg13g2_tech.lef \
+  --lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(addprefix --dont-use ,$(ECO_DONT_USE)) --sdc $(2) --threads $(THREADS) -o $(3) $(1)
+
 # Equivalence of a change order's netlist with its patched RTL: folder, netlist, RTL files, synthesis stage folders.
 # It follows equivalence_run, with the copy's RTL and the stages of its synthesis as hints
 define eco_equivalence_run
