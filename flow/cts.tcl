@@ -27,9 +27,9 @@ detailed_placement
 # Build the trees of both clocks, the SRAMs' clock pins included. The tree builder's timing-driven skew clocks
 # the SRAMs ahead of the flops: the read data, 5.4 ns after the clock, then gets more of the period, and the
 # address and enables, with some 5 ns to spare, meet the SRAMs' hold of up to 1.2 ns with fewer delay cells
-puts "cts: building the clock trees, $clock_leaf_sinks sinks a leaf at most"
+puts "cts: building the clock trees, $clock_leaf_sinks sinks a leaf at most, sink slew under $clock_sink_slew ns at slow"
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size $clock_leaf_sinks
+clock_tree_synthesis -sink_clustering_size $clock_leaf_sinks -max_sink_slew $clock_sink_slew
 file mkdir $build/cts
 report_cts -out_file $build/cts/tree.rpt
 

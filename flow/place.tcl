@@ -29,6 +29,7 @@ source flow/reserves.tcl
 # Place for timing
 puts "place: timing-driven global placement"
 global_placement -timing_driven -density $placement_density
+source flow/spares.tcl
 estimate_parasitics -placement
 repair_design
 source flow/supplies.tcl

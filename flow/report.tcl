@@ -1,8 +1,20 @@
 # Stage report
 
-# Fail on an endpoint that no constraint reaches
+# Fail on an endpoint that no constraint reaches. The spare flops' clock pins are tied off until a change
+# order uses them, so the timer counts them as unclocked: those are listed, not failed
 with_output_to_variable gaps { check_setup -verbose }
-if {[string trim $gaps] ne ""} {
+set spare_clocks [get_pins -quiet spare_*/CLK]
+set others {}
+foreach line [split $gaps "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match spare_*/CLK $name]} continue
+  if {[regexp {^Warning: There are (\d+) unclocked register/latch pins\.$} $name -> count] && $count == [llength $spare_clocks]} continue
+  lappend others $line
+}
+if {[llength $spare_clocks]} {
+  puts "$stage: [llength $spare_clocks] spare flops with tied clocks, not timed"
+}
+if {[llength $others]} {
   puts $gaps
   error "$stage: check_setup found unconstrained ports or endpoints"
 }

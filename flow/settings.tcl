@@ -101,12 +101,57 @@ set reserve_groups {
 }
 set reserve_share 0.20
 
+# Spare cells for changes in metal only: their types, an island beside each cone that the change orders
+# touch, and clusters in every unit for a third order (Plan of udc_remap, Spare cells)
+set spare_masters {
+  inv sg13g2_inv_1
+  buf sg13g2_buf_2
+  nand sg13g2_nand2_1
+  nor sg13g2_nor2_1
+  xor sg13g2_xor2_1
+  xnor sg13g2_xnor2_1
+  aoi sg13g2_a21oi_1
+  oai sg13g2_o21ai_1
+  mux sg13g2_mux2_1
+  flop sg13g2_sdfrbpq_1
+}
+set spare_islands {
+  lane_0 {*u_lane_0.out_kernel*} {inv 22 buf 4 nand 52 nor 45 xor 9 xnor 24 aoi 43 oai 33 mux 2 flop 2}
+  lane_1 {*u_lane_1.out_kernel*} {inv 22 buf 4 nand 52 nor 45 xor 9 xnor 24 aoi 43 oai 33 mux 2 flop 2}
+  emit_0 {*u_emit_0.emit_data*} {inv 15 buf 4 nand 2 nor 2 xor 2 xnor 2 aoi 9 oai 8 mux 2 flop 3}
+  emit_1 {*u_emit_1.emit_data*} {inv 15 buf 4 nand 2 nor 2 xor 2 xnor 2 aoi 9 oai 8 mux 2 flop 3}
+  apb {*u_apb_regs.apb_prdata* *u_apb_regs.ctrl_*} {inv 8 buf 4 nand 12 nor 14 xor 2 xnor 2 aoi 9 oai 3 mux 2 flop 2}
+}
+set spare_cluster {inv 4 buf 2 nand 4 nor 4 xor 2 xnor 2 aoi 2 oai 2 mux 2 flop 2}
+set spare_units {
+  pix_in *u_pix_in.* 1
+  lbuf_bank *u_lbuf_bank.* 1
+  lattice_seq *u_lattice_seq.* 5
+  window *u_window.* 5
+  class_0 *u_class_0.* 2
+  class_1 *u_class_1.* 2
+  coef_bank_0 *u_coef_bank_0.* 1
+  coef_bank_1 *u_coef_bank_1.* 1
+  lane_0 *u_lane_0.* 3
+  lane_1 *u_lane_1.* 3
+  emit_0 *u_emit_0.* 1
+  emit_1 *u_emit_1.* 1
+  apb_regs *u_apb_regs.* 1
+  table_port *u_table_port.* 1
+}
+set spare_tie sg13g2_tielo
+set spare_tie_loads 8
+
 # Placement
 set placement_density 0.60
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1 sg13g2_antennanp sg13g2_fill* sg13g2_decap*}
 
 # Clock tree: leaves of seven sinks leave one free below the fanout limit of 8 for flops that later changes add
 set clock_leaf_sinks 7
+
+# Clock slew at the registers: the limit at typical is 150 ps, and the base keeps 135 ps so that the spare flops
+# that a change joins to a leaf fit under it. Slews at the slow corner run about 1.5 times those at typical
+set clock_sink_slew 0.2
 set emit_clock_buffer sg13g2_buf_8
 
 # Repair behind the tree; hold into the SRAMs needs the wider margin. Estimated wires can still leave a slow edge

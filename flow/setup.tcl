@@ -47,3 +47,10 @@ if {[regexp -nocase {not found|matched no|no objects|STA-} $sdc_messages]} {
 # Set wire values and the cells to leave out
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
+
+# Keep the repairs off the spare cells and their ties
+set spares [get_cells -quiet spare_*]
+if {[llength $spares]} {
+  set_dont_touch $spares
+  set_dont_touch [get_nets spare_*]
+}

@@ -1,13 +1,17 @@
 # Stage report behind the tree
 
 # Fail on an endpoint that no constraint reaches. Behind the tree the input budgets name a reference pin,
-# and the timer then counts an input that nothing reads as unconstrained: those are listed, not failed
+# and the timer then counts an input that nothing reads as unconstrained, and the spare flops' tied clock
+# pins as unclocked: those are listed, not failed
 with_output_to_variable gaps { check_setup -verbose }
+set spare_clocks [get_pins -quiet spare_*/CLK]
 set unread {}
 set others {}
 foreach line [split $gaps "\n"] {
   set name [string trim $line]
-  if {$name eq "" || [string match "Warning:*" $name]} continue
+  if {$name eq "" || [string match spare_*/CLK $name]} continue
+  if {[regexp {^Warning: There are (\d+) unclocked register/latch pins\.$} $name -> count] && $count == [llength $spare_clocks]} continue
+  if {[string match "Warning:*" $name]} continue
   set port [get_ports -quiet $name]
   if {$port ne "" && [get_property $port direction] eq "input" && [llength [get_pins -quiet -of_objects [get_nets -quiet $name]]] == 0} {
     lappend unread $name
@@ -17,6 +21,9 @@ foreach line [split $gaps "\n"] {
 }
 if {[llength $unread]} {
   puts "$stage: unread inputs, not timed: $unread"
+}
+if {[llength $spare_clocks]} {
+  puts "$stage: [llength $spare_clocks] spare flops with tied clocks, not timed"
 }
 if {[llength $others]} {
   puts $gaps

@@ -153,6 +153,259 @@ foreach {group pattern} $reserve_groups {
     [llength $members] [um [expr {$x1 - $x0}]] [um [expr {$y1 - $y0}]] [expr {100 * $free}] [expr {100 * $reserve_share}]]
 }
 
+# Compare the counts of each spare type with the plan, in the plan's order
+proc tally {counts planned} {
+  set types [dict keys $planned]
+  foreach type [dict keys $counts] {
+    if {$type ni $types} { lappend types $type }
+  }
+  set equal 1
+  set parts {}
+  foreach type $types {
+    set found [expr {[dict exists $counts $type] ? [dict get $counts $type] : 0}]
+    set wanted [expr {[dict exists $planned $type] ? [dict get $planned $type] : 0}]
+    if {$found == $wanted} {
+      lappend parts "$type $found"
+    } else {
+      lappend parts "$type $found of $wanted"
+      set equal 0
+    }
+  }
+  list $equal [join $parts ", "]
+}
+
+# Check that an input pin sits on a net that a spare tie drives
+proc spare_tied {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return 0 }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} { return [dict exists $::spare_tie_cells [[$other getInst] getName]] }
+  }
+  return 0
+}
+
+# Bound the registers that a group of spares serves, found with the timer by the patterns that placed the spares
+proc register_bounds {patterns} {
+  set registers [get_cells -quiet $patterns]
+  if {![llength $registers]} { return {} }
+  set box [[sta::sta_to_db_inst [lindex $registers 0]] getBBox]
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+  foreach register $registers {
+    set box [[sta::sta_to_db_inst $register] getBBox]
+    set x0 [expr {min($x0, [$box xMin])}]; set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]; set y1 [expr {max($y1, [$box yMax])}]
+  }
+  list $x0 $y0 $x1 $y1 [llength $registers]
+}
+
+# Reach of a spare from its registers
+set spare_reach 150.0
+
+# Read the spare plan from the flow settings
+set missing [lmap name {spare_masters spare_islands spare_units spare_cluster spare_tie spare_tie_loads} { expr {[info exists $name] ? [continue] : $name} }]
+set spare_groups [dict create]
+set planned_totals [dict create]
+set planned_flops 0
+set conflicts {}
+if {![llength $missing]} {
+  set plan {}
+  foreach {island patterns contents} $spare_islands {
+    lappend plan $island island $island $contents
+  }
+  foreach {unit pattern clusters} $spare_units {
+    for {set k 0} {$k < $clusters} {incr k} {
+      lappend plan ${unit}_$k unit $unit $spare_cluster
+    }
+  }
+  foreach {group kind owner contents} $plan {
+    if {[dict exists $spare_groups $group]} { lappend conflicts "$group planned twice" }
+    dict set spare_groups $group [list $kind $owner $contents]
+    dict for {type count} $contents {
+      if {![dict exists $spare_masters $type]} { lappend conflicts "$group holds unknown type $type" }
+      dict incr planned_totals $type $count
+      if {$type eq "flop"} { incr planned_flops $count }
+    }
+  }
+}
+set spare_plan [expr {![llength $missing] && ![llength $conflicts] && [dict size $spare_groups] > 0}]
+if {[llength $missing]} {
+  judge "spare settings" 0 "flow settings lack [join $missing {, }], so no island or unit can be checked"
+} else {
+  judge "spare settings" $spare_plan "[dict size $spare_masters] types, [expr {[llength $spare_islands] / 3}] islands, [expr {[llength $spare_units] / 3}] units,\
+    [expr {[dict size $spare_groups] - [llength $spare_islands] / 3}] clusters, ties of at most $spare_tie_loads loads[expr {[llength $conflicts] ? ", [join $conflicts {, }]" : ""}]"
+}
+
+# Sort the spares and their ties by name. Read a name from the right, since island lane_0 and the clusters
+# lane_0_0, lane_0_1 share a prefix, and match the group exactly. Every other spare_* instance is a stray
+set spare_cells [dict create]
+set spare_parts [dict create]
+set spare_tie_cells [dict create]
+set group_cells [dict create]
+set strays {}
+set extra_clusters [dict create]
+set unit_names [lmap {unit pattern clusters} [expr {$spare_plan ? $spare_units : {}}] { set unit }]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name]} continue
+  set master [[$inst getMaster] getName]
+  set parsed [regexp {^spare_(.+)_([a-z]+)_(0|[1-9][0-9]*)$} $name -> group type index]
+  if {$parsed && $type eq "tie" && [info exists spare_tie] && $master eq $spare_tie} {
+    dict set spare_tie_cells $name $inst
+    if {![dict exists $spare_groups $group]} { lappend strays $name }
+    continue
+  }
+  dict set spare_parts $name $inst
+  if {!$parsed} {
+    lappend strays $name
+  } elseif {![dict exists $spare_groups $group]} {
+    if {[regexp {^(.+)_[0-9]+$} $group -> unit] && $unit in $unit_names} { dict lappend extra_clusters $unit $group }
+    lappend strays $name
+  } else {
+    set contents [lindex [dict get $spare_groups $group] 2]
+    if {![dict exists $contents $type] || $index >= [dict get $contents $type]} {
+      lappend strays $name
+    } elseif {$master ne [dict get $spare_masters $type]} {
+      lappend strays "$name ($master)"
+    } else {
+      dict set spare_cells $name [list $group $type]
+      dict lappend group_cells $group $inst
+    }
+  }
+}
+
+# Check each island's contents and its reach from its registers, cell centre to the registers' bounds
+set reach [ord::microns_to_dbu $spare_reach]
+if {$spare_plan} {
+  foreach {island patterns contents} $spare_islands {
+    set bounds [register_bounds $patterns]
+    if {![llength $bounds]} {
+      judge "spare island $island" 0 "$patterns match no cell"
+      continue
+    }
+    lassign $bounds x0 y0 x1 y1 registers
+    set members [expr {[dict exists $group_cells $island] ? [dict get $group_cells $island] : {}}]
+    set counts [dict create]
+    set farthest 0.0
+    set farthest_name ""
+    foreach inst $members {
+      dict incr counts [lindex [dict get $spare_cells [$inst getName]] 1]
+      set box [$inst getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set distance [expr {hypot(max($x0 - $x, 0, $x - $x1), max($y0 - $y, 0, $y - $y1))}]
+      if {$distance > $farthest} {
+        set farthest $distance
+        set farthest_name [$inst getName]
+      }
+    }
+    lassign [tally $counts $contents] equal text
+    set where [expr {$farthest_name eq "" ? "every centre within" : [format "%s %.1f um from" $farthest_name [um [expr {round($farthest)}]]]}]
+    judge "spare island $island" [expr {$equal && [llength $members] > 0 && $farthest <= $reach}] \
+      [format "%d cells (%s), %s the bounds of %d registers (%.0f um allowed)" [llength $members] $text $where $registers $spare_reach]
+  }
+}
+
+# Check each unit's clusters, their contents and that every cell stays within reach of the unit's register bounds
+if {$spare_plan} {
+  foreach {unit pattern clusters} $spare_units {
+    set bounds [register_bounds $pattern]
+    if {![llength $bounds]} {
+      judge "spare unit $unit" 0 "$pattern matches no cell"
+      continue
+    }
+    lassign $bounds x0 y0 x1 y1 registers
+    set found 0
+    set wrong {}
+    set beyond 0
+    set farthest_name ""
+    for {set k 0} {$k < $clusters} {incr k} {
+      set members [expr {[dict exists $group_cells ${unit}_$k] ? [dict get $group_cells ${unit}_$k] : {}}]
+      if {[llength $members]} { incr found }
+      set counts [dict create]
+      foreach inst $members {
+        dict incr counts [lindex [dict get $spare_cells [$inst getName]] 1]
+        set box [$inst getBBox]
+        set outside [expr {max($x0 - [$box xMin], [$box xMax] - $x1, $y0 - [$box yMin], [$box yMax] - $y1, 0)}]
+        if {$outside > $beyond} {
+          set beyond $outside
+          set farthest_name [$inst getName]
+        }
+      }
+      lassign [tally $counts $spare_cluster] equal text
+      if {!$equal} { lappend wrong "${unit}_$k holds $text" }
+    }
+    set extra [expr {[dict exists $extra_clusters $unit] ? [lsort -unique [dict get $extra_clusters $unit]] : {}}]
+    incr found [llength $extra]
+    set where [expr {$farthest_name eq "" ? "every cell within" : [format "%s %.1f um beyond" $farthest_name [um $beyond]]}]
+    judge "spare unit $unit" [expr {$found == $clusters && ![llength $wrong] && $beyond <= $reach}] [format "%d of %d clusters%s%s, %s the bounds of %d registers (%.0f um allowed)" \
+      $found $clusters [expr {[llength $wrong] ? ", [join [lrange $wrong 0 1] {; }]" : ", contents as planned"}] [expr {[llength $extra] ? ", unplanned [join $extra {, }]" : ""}] \
+      $where $registers $spare_reach]
+  }
+}
+
+# Check the totals by type and that no spare_* instance falls outside the plan
+set totals [dict create]
+dict for {name group_type} $spare_cells {
+  dict incr totals [lindex $group_type 1]
+}
+lassign [tally $totals $planned_totals] equal text
+judge "spare total" [expr {$spare_plan && $equal && [dict size $spare_cells] > 0 && ![llength $strays]}] \
+  "[dict size $spare_cells] spares[expr {$text eq "" ? "" : " ($text)"}] and [dict size $spare_tie_cells] ties[expr {[llength $strays] ? ", [llength $strays] strays: [lrange $strays 0 4]" : ", no stray"}]"
+
+# Check that every spare input hangs on a spare tie, each tie drives only spare inputs and few of them, and no output is wired
+set untied {}
+set wired {}
+set inputs 0
+foreach inst [dict values $spare_parts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr inputs
+      if {![spare_tied $iterm]} { lappend untied "[$inst getName]/[[$iterm getMTerm] getName]" }
+    } elseif {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend wired "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+set crowded {}
+set foreign {}
+set most 0
+dict for {name tie} $spare_tie_cells {
+  set loads 0
+  foreach iterm [$tie getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    foreach load [$net getITerms] {
+      if {[[$load getInst] getName] eq $name} continue
+      incr loads
+      if {![$load isInputSignal] || ![dict exists $spare_parts [[$load getInst] getName]]} { lappend foreign "[[$load getInst] getName]/[[$load getMTerm] getName]" }
+    }
+    foreach bterm [$net getBTerms] { lappend foreign [$bterm getName] }
+  }
+  set most [expr {max($most, $loads)}]
+  if {$spare_plan && $loads > $spare_tie_loads} { lappend crowded "$name ($loads)" }
+}
+set problems {}
+foreach {label names} [list untied $untied crowded $crowded "other pins on ties" $foreign "wired outputs" $wired] {
+  if {[llength $names]} { lappend problems "$label: [lrange $names 0 4]" }
+}
+judge "spare ties" [expr {$spare_plan && $inputs > 0 && ![llength $problems]}] \
+  "$inputs spare inputs on [dict size $spare_tie_cells] ties of at most $most loads[expr {$spare_plan ? " ($spare_tie_loads allowed)" : ""}][expr {[llength $problems] ? ", [join $problems {, }]" : ""}]"
+
+# Check that each spare flop's scan data, shift enable and clock sit on a spare tie
+set spare_flops [lmap inst [dict values $spare_parts] { expr {[$inst findITerm SCD] ne "NULL" ? $inst : [continue]} }]
+set loose {}
+foreach inst $spare_flops {
+  foreach pin {SCD SCE CLK} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || ![spare_tied $iterm]} {
+      set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+      lappend loose "[$inst getName]/$pin on [expr {$net eq "NULL" ? "no net" : [$net getName]}]"
+    }
+  }
+}
+judge "spare flops outside the chains" [expr {$spare_plan && [llength $spare_flops] > 0 && ![llength $loose]}] \
+  "[llength $spare_flops] spare flops, [expr {[llength $loose] ? "pins off the spare ties: [lrange $loose 0 4]" : "SCD, SCE and CLK all on spare ties"}]"
+
 # Check the side and stretch of each pin group
 proc span_between {macros upper lower} {
   set top ""; set bottom ""
@@ -268,12 +521,13 @@ proc scan_successor {net port depth} {
   return {}
 }
 
-# Follow each chain from its scan input to its scan output
+# Follow each chain from its scan input to its scan output, counting the function's flops apart from the spares
 set scan_flops 0
 foreach inst $cells {
-  if {[$inst findITerm SCD] ne "NULL"} { incr scan_flops }
+  if {[$inst findITerm SCD] ne "NULL" && ![dict exists $spare_parts [$inst getName]]} { incr scan_flops }
 }
 set chained 0
+set chained_spares {}
 set chain_count [expr {$scan_chains_pixel + 1}]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set wanted [expr {$chain == $scan_chain_apb ? "clk_apb" : "clk_pix"}]
@@ -291,6 +545,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       break
     } elseif {$kind eq "flop"} {
       incr length
+      if {[dict exists $spare_parts [$object getName]]} {
+        lappend chained_spares [$object getName]
+      } else {
+        incr chained
+      }
       set last $object
       lappend clocks [clock_port [$object findITerm CLK]]
       set net [[$object findITerm Q] getNet]
@@ -298,7 +557,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       break
     }
   }
-  incr chained $length
   set other [lsort -unique [lmap clock $clocks { expr {$clock eq $wanted ? [continue] : $clock} }]]
   set synchronizer 0
   if {$last ne ""} {
@@ -307,7 +565,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   judge "chain $chain" [expr {$ending ne "" && $length > 0 && ![llength $other] && !$synchronizer}] \
     "$length flops on $wanted[expr {[llength $other] ? ", also on $other" : ""}], [expr {$ending eq "" ? "does not reach $port" : "ends at $ending"}][expr {$last eq "" ? "" : " from [$last getName]"}][expr {$synchronizer ? ", a synchronizer" : ""}]"
 }
-judge "chained flops" [expr {$chained == $scan_flops && $scan_flops > 0}] "$chained of $scan_flops scan flops in $chain_count chains"
+set outside [expr {[llength $spare_flops] - [llength $chained_spares]}]
+judge "chained flops" [expr {$chained == $scan_flops && $scan_flops > 0 && ![llength $chained_spares] && $outside == $planned_flops}] \
+  "$chained of $scan_flops function scan flops in $chain_count chains; $outside spare flops outside the chains[expr {$outside == $planned_flops ? ", as planned" : ", $planned_flops planned"}][expr {[llength $chained_spares] ? ", spare flops in a chain: [lrange $chained_spares 0 4]" : ""}]"
 
 # Check that the shift enable reaches every scan flop through a buffer tree
 set enable [$block findBTerm scan_en]

@@ -49,5 +49,32 @@ foreach iterm [$net getITerms] {
   }
 }
 
+# Take the last spare of the first type out of the first island
+lassign $spare_islands island patterns contents
+lassign $contents type count
+set name spare_${island}_${type}_[expr {$count - 1}]
+set spare [$block findInst $name]
+if {$spare eq "NULL"} { error "damage: no $name" }
+odb::dbInst_destroy $spare
+puts "damage: $name destroyed"
+
+# Move the clock of a unit cluster's spare flop from its tie to a register's output
+lassign $spare_units unit pattern
+set flop [$block findInst spare_${unit}_0_flop_0]
+if {$flop eq "NULL"} { error "damage: no spare_${unit}_0_flop_0" }
+set output ""
+foreach inst [$block getInsts] {
+  set pin [$inst findITerm Q]
+  if {$pin ne "NULL" && [$pin getNet] ne "NULL" && [string match $pattern [$inst getName]]} {
+    set output [$pin getNet]
+    break
+  }
+}
+if {$output eq ""} { error "damage: no register output in unit $unit" }
+set clock [$flop findITerm CLK]
+$clock disconnect
+$clock connect $output
+puts "damage: [$flop getName] CLK moved from its tie to [$output getName]"
+
 write_def $::env(FLOW_BUILD)/damaged.def
 puts "damage: wrote $::env(FLOW_BUILD)/damaged.def"

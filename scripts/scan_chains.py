@@ -123,7 +123,17 @@ def main():
               % (index, len(flops), wanted, inversions, source,
                  '' if not problems else '; ' + '; '.join(problems[:5])), flush=True)
 
-    unchained = [flop.name for flop in scan_flops if flop.name not in chained]
+    # Spare flops that no change has joined keep their scan pins on tie cells, out of every chain
+    def tied(net):
+        return net in driven and driven[net][0].cell.startswith('sg13g2_tie')
+
+    spares = [flop for flop in scan_flops if flop.name not in chained and flop.name.startswith('spare_')
+              and all(tied(flop.pins.get(pin)) for pin in ('SCD', 'SCE', 'CLK'))]
+    spare_names = {flop.name for flop in spares}
+    unchained = [flop.name for flop in scan_flops if flop.name not in chained and flop.name not in spare_names]
+    joined = [name for name in chained if name.startswith('spare_')]
+    print('scan trace: %d spare flops tied off outside the chains, %d joined to a chain'
+          % (len(spares), len(joined)), flush=True)
     if unchained:
         failures.append('%d scan flops in no chain, first %s' % (len(unchained), unchained[0]))
     for failure in failures:
@@ -134,7 +144,8 @@ def main():
     for chain in chains:
         cycles[chain['clock']] = max(cycles.get(chain['clock'], 0), chain['length'] + MARGIN)
     with open(arguments.json, 'w') as handle:
-        json.dump({'netlist': arguments.netlist, 'scan_flops': len(scan_flops), 'failures': failures,
+        json.dump({'netlist': arguments.netlist, 'scan_flops': len(scan_flops) - len(spares),
+                   'spare_flops': len(spares), 'joined_spares': len(joined), 'failures': failures,
                    'chains': chains, 'cycles': cycles}, handle, indent=1)
     with open(arguments.plusargs, 'w') as handle:
         handle.write('+pix_cycles=%d +apb_cycles=%d\n' % (cycles.get('clk_pix', 0), cycles.get('clk_apb', 0)))
