@@ -25,7 +25,7 @@ FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/supplies.tcl flow/report.tc
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 
-.PHONY: compare-extraction compare-extraction-bad synth floorplan place check-floorplan check-floorplan-bad check-memory-resets check-memory-resets-bad equivalence check-clocks check-clocks-bad signoff-checks early ci picture record-picture clean FORCE
+.PHONY: check-supply-wiring check-supply-wiring-bad compare-extraction compare-extraction-bad synth floorplan place check-floorplan check-floorplan-bad check-memory-resets check-memory-resets-bad equivalence check-clocks check-clocks-bad signoff-checks early ci picture record-picture clean FORCE
 
 synth: $(BUILD)/synth/udc_remap.v
 floorplan: $(BUILD)/floorplan/udc_remap.def
@@ -44,7 +44,7 @@ $(STAMPS)/synth: $(RTL_LIST) $(RTL_FILES) tools/synth.tcl $(SDC_FILES) FORCE
 $(STAMPS)/floorplan: $(BUILD)/synth/udc_remap.v $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl flow/power.tcl $(SDC_FILES) FORCE
 	$(stamp)
 
-$(STAMPS)/place: $(BUILD)/floorplan/udc_remap.def $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/reserves.tcl $(SDC_FILES) FORCE
+$(STAMPS)/place: $(BUILD)/floorplan/udc_remap.def $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/reserves.tcl flow/spares.tcl $(SDC_FILES) FORCE
 	$(stamp)
 
 # Synthesize at the slow corner
@@ -104,6 +104,24 @@ compare-extraction: $(BUILD)/final/udc_remap.def
 # Show the comparison failing on parasitics that are not a SPEF
 compare-extraction-bad: $(BUILD)/final/udc_remap.def
 	! FLOW_BUILD=$(BUILD) CHECKED_DEF=$(BUILD)/final/udc_remap.def SPEF=flow/settings.tcl $(LAYOUT_RUN) scripts/compare_extraction.tcl
+
+# Hold a revision's supply wiring to the routed base's: rails, straps and their vias on every layer
+BASE_DEF ?= $(BUILD)/final/udc_remap.def
+REVISION_DEF ?=
+check-supply-wiring:
+	@mkdir -p $(CHECKS)
+	python3 scripts/check_supply_wiring.py $(BASE_DEF) $(REVISION_DEF) | tee $(CHECKS)/supply_wiring.log
+
+# Show it failing on a copy of the revision with one VDD strap on Metal5 moved by one grid step
+check-supply-wiring-bad:
+	@mkdir -p $(CHECKS)
+	python3 scripts/damage_supply_wiring.py $(REVISION_DEF) $(CHECKS)/damaged_supply.def
+	! python3 scripts/check_supply_wiring.py $(BASE_DEF) $(CHECKS)/damaged_supply.def > $(CHECKS)/supply_wiring_bad.log
+	tail -4 $(CHECKS)/supply_wiring_bad.log
+	grep -q '^supply wiring: missing from the revision: 1 distinct shape$$' $(CHECKS)/supply_wiring_bad.log
+	grep -q '^supply wiring: added in the revision: 1 distinct shape$$' $(CHECKS)/supply_wiring_bad.log
+	grep -q '^supply wiring:   VDD + ROUTED Metal5 ' $(CHECKS)/supply_wiring_bad.log
+	@echo "check-supply-wiring-bad: the supply wiring check failed on the moved Metal5 strap of VDD"
 
 # The project's own checks of the routed design, beside the sign-off command
 signoff-checks: $(BUILD)/final/udc_remap.def

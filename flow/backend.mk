@@ -88,13 +88,17 @@ power-sources: $(BUILD)/final/udc_remap.def flow/power_sources.tcl
 	FLOW_BUILD=$(BUILD) SOURCES_DEF=$(BUILD)/final/udc_remap.def SOURCES=signoff/udc_remap_sources.toml \
 	  $(VIEWER_RUN) flow/power_sources.tcl
 
-# The whole sign-off of the base and of the revision with both change orders, each with the project's checks; it
-# takes over two hours, so start it in the background
+# The whole sign-off of the base, then of the revisions with both change orders on all layers and in metal only,
+# side by side, each with the project's checks; it takes over two hours, so start it in the background
 signoff: gds power-sources
 	signoff run signoff/udc_remap.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); verdict=$$?; \
 	  $(MAKE) --no-print-directory signoff-checks SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef; checks=$$?; \
-	  $(MAKE) --no-print-directory eco-signoff SIGNOFF_ARGS="$(SIGNOFF_ARGS)"; eco=$$?; \
-	  exit $$(( verdict || checks || eco ))
+	  $(MAKE) --no-print-directory eco eco-metal; built=$$?; \
+	  $(MAKE) --no-print-directory eco-signoff SIGNOFF_ARGS="$(SIGNOFF_ARGS)" > $(LOGS)/eco_signoff.log 2>&1 & layers=$$!; \
+	  $(MAKE) --no-print-directory eco-metal-signoff SIGNOFF_ARGS="$(SIGNOFF_ARGS)" > $(LOGS)/eco_metal_signoff.log 2>&1 & metal=$$!; \
+	  wait $$layers; eco=$$?; wait $$metal; eco_metal=$$?; \
+	  tail -n 40 $(LOGS)/eco_signoff.log $(LOGS)/eco_metal_signoff.log; \
+	  exit $$(( verdict || checks || built || eco || eco_metal ))
 
 # The kit's antenna deck made stricter: a diode counts only where it joins the gate's net on the layer judged,
 # not where only a higher metal joins them. It takes over half an hour on one core, so make signoff leaves it out

@@ -7,20 +7,52 @@ ECOS ?= eco1 eco2
 ECO_BASE ?= $(BUILD)/final
 ECO_PATCHES ?= eco
 
+# A change on all layers places new cells; one in metal only maps its copied cells again onto the spare cells'
+# types alone, and wires them into the base's spares
+ECO_KIND ?= layers
+ECO_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+ECO_SPARE_CELLS := $(shell sed -n '/^set spare_masters {/,/^}/p' flow/settings.tcl | awk 'NF == 2 { print $$2 }') sg13g2_dfrbpq_1 sg13g2_tiehi sg13g2_tielo
+ECO_LIBRARY_CELLS = $(shell awk '$$1 ~ /^cell($$|[^_a-z])/ { gsub(/[^a-z0-9_]/, " "); print $$2 }' $(ECO_LIBERTY) | sort -u)
+ECO_DONT_USE = $(filter-out $(ECO_SPARE_CELLS),$(ECO_LIBRARY_CELLS))
+ifeq ($(ECO_KIND),metal)
+ECO_ROOT := $(BUILD)/eco_metal
+ECO_STAGE := flow/eco_metal.tcl
+ECO_SIGNOFF := signoff/udc_remap_metal.toml
+ECO_EDITS := edits_spare.tcl
+else
+ECO_ROOT := $(BUILD)/eco
+ECO_STAGE := flow/eco.tcl
+ECO_SIGNOFF := signoff/udc_remap_eco.toml
+ECO_EDITS := edits.tcl
+endif
+
+# The cone on spare types is timed between registers at the pixel clock: its inputs come 1.2 ns after the clock
+# edge (a register's clock-to-output at the slow corner and some skew), and its outputs must arrive 4.0 ns before
+# the next edge. Synthesis reckons the wires of a cell's fanout alone, and the spares of an island lie up to
+# twice as far apart as placed cells: with 3.0 ns, ECO 1's increment came out as a ripple that missed by 0.4 ns
+# once routed on the spares, and 2 ns for the logic leaves it in a few levels
+ECO_CONE_PERIOD := 7.246
+ECO_CONE_INPUT_DELAY := 1.2
+ECO_CONE_OUTPUT_DELAY := 4.0
+
 ECO_REVISION := $(subst $(space),_,$(strip $(ECOS)))
-ECO_BUILD := $(BUILD)/eco/$(ECO_REVISION)
+ECO_BUILD := $(ECO_ROOT)/$(ECO_REVISION)
 ECO_LAST := $(ECO_BUILD)/$(lastword $(ECOS))
 ECO_FINAL := $(ECO_BUILD)/final
 ECO_LOGS := $(ECO_BUILD)/logs
 ECO_CHECKS := $(ECO_BUILD)/checks
-ECO_FLOW := flow/settings.tcl flow/setup.tcl flow/supplies.tcl flow/stage_report.tcl flow/eco.tcl flow/eco_procs.tcl flow/eco_settings.tcl
+ECO_FLOW := flow/settings.tcl flow/setup.tcl flow/supplies.tcl flow/stage_report.tcl $(ECO_STAGE) flow/eco_procs.tcl flow/eco_settings.tcl
 ECO_SOURCES := $(shell git ls-files rtl tb model tests constraints design.json signoff tools/synth.tcl 2>/dev/null)
 ECO_SDC := $(wildcard constraints/*.sdc)
-ECO_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 eco_patch = $(wildcard $(ECO_PATCHES)/$(1)_*.patch)
 eco_rtl = $(addprefix $(1)/,$(shell sed -e 's/\#.*//' $(1)/rtl/files.f))
 
-.PHONY: eco eco-gds eco-verify eco-bench eco-equivalence eco-equivalence-bad eco-prove eco-checks eco-check-scan-shift eco-check-four-state eco-check-memory-resets eco-check-latency eco-signoff clean-eco
+.PHONY: eco eco-gds eco-verify eco-bench eco-equivalence eco-equivalence-bad eco-prove eco-checks eco-check-scan-shift eco-check-four-state eco-check-memory-resets eco-check-latency eco-check-supply-wiring eco-signoff clean-eco
+.PHONY: eco-metal eco-metal-verify eco-metal-signoff
+
+# The same targets for the change in metal only
+eco-metal eco-metal-verify eco-metal-signoff:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $(subst -metal,,$@) ECO_KIND=metal
 
 eco: $(ECO_FINAL)/udc_remap.gds $(ECO_BUILD)/synth/udc_remap.v $(ECO_BUILD)/design.json
 eco-gds: $(ECO_FINAL)/udc_remap.gds
@@ -56,11 +88,21 @@ $(ECO_BUILD)/$(1)/edits.tcl: $(ECO_BUILD)/$(1)/synth/udc_remap.v $(2)/udc_remap.
 	python3 scripts/eco_cones.py --new $(ECO_BUILD)/$(1)/synth/udc_remap.v --base $(2)/udc_remap.v \
 	  $$(addprefix --lib ,$$(EQUIVALENCE_LIBS)) --settings flow/eco_settings.tcl --eco $(1) --out $$@ 2>&1 | tee $(ECO_LOGS)/$(1)_cones.log
 
+# Write the copied cells as one cone, map it onto the spare types, and put the mapped cells in the edit list
+$(ECO_BUILD)/$(1)/edits_spare.tcl: $(ECO_BUILD)/$(1)/edits.tcl scripts/eco_spare_cones.py flow/settings.tcl
+	@mkdir -p $(ECO_LOGS) $(ECO_BUILD)/$(1)/cone
+	python3 scripts/eco_spare_cones.py write --edits $$< --lib $(ECO_LIBERTY) --verilog $(ECO_BUILD)/$(1)/cone/cone.v \
+	  --sdc $(ECO_BUILD)/$(1)/cone/cone.sdc --map $(ECO_BUILD)/$(1)/cone/map.json --period $(ECO_CONE_PERIOD) \
+	  --input-delay $(ECO_CONE_INPUT_DELAY) --output-delay $(ECO_CONE_OUTPUT_DELAY) --driver sg13g2_buf_1 --load 0.01 2>&1 | tee $(ECO_LOGS)/$(1)_cone.log
+	$$(call eco_spare_synthesis_run,$(ECO_BUILD)/$(1)/cone/cone.v,$(ECO_BUILD)/$(1)/cone/cone.sdc,$(ECO_BUILD)/$(1)/cone/mapped.v) 2>&1 | tee -a $(ECO_LOGS)/$(1)_cone.log
+	python3 scripts/eco_spare_cones.py merge --edits $$< --map $(ECO_BUILD)/$(1)/cone/map.json --mapped $(ECO_BUILD)/$(1)/cone/mapped.v \
+	  --cells "$(ECO_SPARE_CELLS)" --eco $(1) --out $$@ 2>&1 | tee -a $(ECO_LOGS)/$(1)_cone.log
+
 # Edit, place, route and repair the change on the routed design
-$(ECO_BUILD)/$(1)/udc_remap.def: $(ECO_BUILD)/$(1)/edits.tcl $(2)/udc_remap.def $(ECO_FLOW) $(ECO_SDC) $(BUILD)/rules/slow.rules
+$(ECO_BUILD)/$(1)/udc_remap.def: $(ECO_BUILD)/$(1)/$(ECO_EDITS) $(2)/udc_remap.def $(ECO_FLOW) $(ECO_SDC) $(BUILD)/rules/slow.rules $(BUILD)/rules/fast.rules
 	@mkdir -p $(ECO_LOGS)
-	started=$$$$SECONDS; FLOW_BUILD=$(ECO_BUILD) FLOW_DEF=$(2)/udc_remap.def FLOW_SDC=$$(FLOW_SDC) ECO_NAME=$(1) ECO_OUT=$(ECO_BUILD)/$(1) ECO_EDITS=$$< ECO_SLOW_RULES=$(BUILD)/rules/slow.rules \
-	  $$(LAYOUT_RUN) flow/eco.tcl 2>&1 | tee $(ECO_LOGS)/$(1)_layout.log || exit 1; \
+	started=$$$$SECONDS; FLOW_BUILD=$(ECO_BUILD) FLOW_DEF=$(2)/udc_remap.def FLOW_SDC=$$(FLOW_SDC) ECO_NAME=$(1) ECO_OUT=$(ECO_BUILD)/$(1) ECO_EDITS=$$< ECO_SLOW_RULES=$(BUILD)/rules/slow.rules ECO_FAST_RULES=$(BUILD)/rules/fast.rules \
+	  $$(LAYOUT_RUN) $(ECO_STAGE) 2>&1 | tee $(ECO_LOGS)/$(1)_layout.log || exit 1; \
 	  echo "eco: $(1): layout stage in $$$$((SECONDS - started)) s" | tee -a $(ECO_LOGS)/$(1)_layout.log
 
 # Prove the changed netlist equal to the patched RTL
@@ -132,14 +174,19 @@ eco-check-latency: $(ECO_LAST)/src/.patched
 	$(MAKE) -C $(ECO_LAST)/src --no-print-directory check-latency check-latency-bad BUILD=$(abspath $(ECO_BUILD)/latency) \
 	  CHECKS=$(abspath $(ECO_CHECKS))
 
+# The supply nets' special wiring against the base's; the sign-off holds only TopMetal1 and TopVia1 of the grid
+eco-check-supply-wiring: $(ECO_FINAL)/udc_remap.def
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-supply-wiring check-supply-wiring-bad \
+	  BASE_DEF=$(ECO_BASE)/udc_remap.def REVISION_DEF=$(ECO_FINAL)/udc_remap.def CHECKS=$(ECO_CHECKS)
+
 eco-checks: $(ECO_FINAL)/udc_remap.def
 	status=0; \
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k --no-print-directory eco-check-scan-shift eco-check-four-state eco-check-memory-resets eco-check-latency || status=1; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k --no-print-directory eco-check-scan-shift eco-check-four-state eco-check-memory-resets eco-check-latency eco-check-supply-wiring ECO_KIND=$(ECO_KIND) || status=1; \
 	exit $$status
 
 # The revision's sign-off, from the project's root, and the project's checks of its netlists
 eco-signoff: eco
-	signoff run signoff/udc_remap_eco.toml -D revision=$(ECO_REVISION) -D build=$(BUILD) -D base=$(ECO_BASE) --out $(ECO_BUILD)/signoff $(SIGNOFF_ARGS); verdict=$$?; \
+	signoff run $(ECO_SIGNOFF) -D revision=$(ECO_REVISION) -D build=$(BUILD) -D base=$(ECO_BASE) --out $(ECO_BUILD)/signoff $(SIGNOFF_ARGS); verdict=$$?; \
 	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory eco-checks; checks=$$?; \
 	  exit $$(( verdict || checks ))
 

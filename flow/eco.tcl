@@ -8,6 +8,7 @@ source flow/eco_procs.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 set slow_extraction_rules $::env(ECO_SLOW_RULES)
+set fast_extraction_rules $::env(ECO_FAST_RULES)
 set eco $::env(ECO_NAME)
 set stage $eco
 set out $::env(ECO_OUT)
@@ -23,10 +24,9 @@ set start_cells [eco_snapshot $block]
 eco_progress "start: [dict size $start_cells] cells without fill, from $::env(FLOW_DEF)"
 
 # Time the start on freshly extracted wires
-extract_parasitics -for_timing -ext_model_file $slow_extraction_rules
 source $::env(ECO_EDITS)
 set target_names [concat [lmap rewire $eco_rewires { lindex $rewire 0 }] [lmap flop $eco_flops { lindex $flop 0 }]]
-set before [eco_timing before [lmap rewire $eco_rewires { lindex $rewire 0 }]]
+set before [eco_timing_extracted before [lmap rewire $eco_rewires { lindex $rewire 0 }]]
 
 # Open a session of route edits, and take the fill out of the rows
 global_route -start_incremental
@@ -100,13 +100,19 @@ eco_legalize $block $start_cells
 eco_route_clean $block $out
 eco_progress "routed"
 
-# Repair timing and limits on the touched paths only, then legalize and route what changed
-extract_parasitics -for_timing -ext_model_file $slow_extraction_rules
-set routed [eco_timing routed $target_names]
-if {[eco_repair $block $eco_setup_margin $eco_hold_margin]} {
+# Repair setup and limits on the touched paths only, on slow-corner wires, then hold on fast-corner wires as
+# the base's flow does; legalize and route what each repair changed
+set routed [eco_timing_extracted routed $target_names]
+if {[eco_repair $block setup $eco_setup_margin]} {
   eco_legalize $block $start_cells
   eco_route_clean $block $out
-  eco_progress "repairs routed"
+  eco_progress "setup repairs routed"
+}
+extract_parasitics -for_timing -ext_model_file $fast_extraction_rules
+if {[eco_repair $block hold $eco_hold_margin]} {
+  eco_legalize $block $start_cells
+  eco_route_clean $block $out
+  eco_progress "hold repairs routed"
 }
 
 # Repair antennas on the rerouted nets
@@ -148,8 +154,7 @@ eco_progress "wrote $out/udc_remap.def"
 
 # Count what changed and time the result on freshly extracted wires
 set changes [eco_changes $block $start_cells $out/changes.txt]
-extract_parasitics -for_timing -ext_model_file $slow_extraction_rules
-set after [eco_timing after $target_names]
+set after [eco_timing_extracted after $target_names]
 eco_report $out/eco_report.txt $before $routed $after $changes $fill_before $fill_after $drc_count $antenna_violations $wiring_faults $loops
 source flow/stage_report.tcl
 eco_progress "done in [expr {[clock seconds] - $started}] s"

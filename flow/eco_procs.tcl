@@ -2,6 +2,8 @@
 
 set ::eco_touched [dict create]
 set ::eco_all_touched [dict create]
+set ::eco_route_options {}
+set ::eco_start_lengths [dict create]
 
 proc eco_progress {message} {
   puts [format "%s: %s (%d s)" $::eco $message [expr {[clock seconds] - $::started}]]
@@ -24,8 +26,13 @@ proc eco_net {block name} {
 }
 
 proc eco_touch {net} {
-  dict set ::eco_touched [$net getName] 1
-  dict set ::eco_all_touched [$net getName] 1
+  set name [$net getName]
+  if {![dict exists $::eco_start_lengths $name]} {
+    set wire [$net getWire]
+    dict set ::eco_start_lengths $name [expr {$wire eq "NULL" ? 0 : [$wire getLength]}]
+  }
+  dict set ::eco_touched $name 1
+  dict set ::eco_all_touched $name 1
 }
 
 # Connect a pin, noting the nets it leaves and joins
@@ -119,6 +126,17 @@ proc eco_timing {label registers} {
   }
   eco_progress [format "%s: setup %.3f ns at slow, hold %.3f ns at fast; into the %d changed registers, setup %s, hold %s" $label \
     [dict get $result setup] [dict get $result hold] [llength $pins] [eco_format [dict get $result touched_setup]] [eco_format [dict get $result touched_hold]]]
+  return $result
+}
+
+# Setup on wires extracted as the sign-off reads the slow corner, and hold on wires as it reads the fast one
+proc eco_timing_extracted {label registers} {
+  extract_parasitics -for_timing -ext_model_file $::fast_extraction_rules
+  set hold [eco_timing ${label}_fast $registers]
+  extract_parasitics -for_timing -ext_model_file $::slow_extraction_rules
+  set result [eco_timing ${label}_slow $registers]
+  dict set result hold [dict get $hold hold]
+  dict set result touched_hold [dict get $hold touched_hold]
   return $result
 }
 
@@ -370,11 +388,21 @@ proc eco_box_distance {point box} {
   expr {max(0, $x_min - $x, $x - $x_max) + max(0, $y_min - $y, $y - $y_max)}
 }
 
-# Scan flops of the start, with their places
+# A net that only a tie cell drives, as on the inputs of an unused spare
+proc eco_tied {net} {
+  if {$net eq "NULL"} { return 0 }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} { return 1 }
+  }
+  return 0
+}
+
+# Scan flops of the start in a chain, with their places; unused spare flops have their scan pins tied
 proc eco_scan_flops {block} {
   set flops {}
   foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] eq "NULL"} continue
+    set enable [$inst findITerm SCE]
+    if {[$inst findITerm SCD] eq "NULL" || [eco_tied [$enable getNet]]} continue
     lappend flops [list $inst [eco_center $inst]]
   }
   return $flops
@@ -390,7 +418,7 @@ proc eco_input_loads {net} {
 
 # Hang a new register on the nearest leaf of its clock that has a free sink, take its reset and scan enable
 # from the nearest register that shares them and has room on the net, and link it into the nearest chain of its clock
-proc eco_attach_flop {block inst clock shared} {
+proc eco_attach_flop {block inst clock shared {move 1}} {
   if {![info exists ::eco_leaves]} {
     set ::eco_leaves [eco_clock_leaves $block]
     set ::eco_flops_at_start [eco_scan_flops $block]
@@ -415,14 +443,17 @@ proc eco_attach_flop {block inst clock shared} {
   eco_connect $inst CLK [eco_net $block $best]
   dict set ::eco_leaves $best [list $root [expr {$sinks + 1}] $box]
 
-  # Move the register to the nearest point of its leaf's sinks, so that its clock wire stays short
-  lassign $box x_min y_min x_max y_max
-  lassign $place x y
-  set x [expr {min(max($x, $x_min), $x_max)}]
-  set y [expr {min(max($y, $y_min), $y_max)}]
-  eco_place $block $inst $x $y
-  set place [eco_center $inst]
-  set report [format "%s on %s (%d sinks before, moved %.1f um to its sinks)" $name $best $sinks [ord::dbu_to_microns [expr {int($best_distance)}]]]
+  # Move the register to the nearest point of its leaf's sinks, so that its clock wire stays short; a spare
+  # stays where it is
+  if {$move} {
+    lassign $box x_min y_min x_max y_max
+    lassign $place x y
+    set x [expr {min(max($x, $x_min), $x_max)}]
+    set y [expr {min(max($y, $y_min), $y_max)}]
+    eco_place $block $inst $x $y
+    set place [eco_center $inst]
+  }
+  set report [format "%s on %s (%d sinks before, %.1f um from its sinks)" $name $best $sinks [ord::dbu_to_microns [expr {int($best_distance)}]]]
 
   # Pins shared with registers of the start, such as the reset
   foreach entry $shared {
@@ -520,7 +551,7 @@ proc eco_route {block out {seed 0}} {
   eco_progress "[dict size $::eco_touched] nets touched, $count of them with wires taken off"
   set ::eco_touched [dict create]
   global_route -end_incremental
-  detailed_route -output_drc $out/route_drc.rpt -droute_end_iter 64 -verbose 1 -or_seed $seed
+  detailed_route -output_drc $out/route_drc.rpt -droute_end_iter 64 -verbose 1 -or_seed $seed {*}$::eco_route_options
   global_route -start_incremental
 }
 
@@ -554,7 +585,7 @@ proc eco_route_clean {block out} {
 }
 
 # Repair only the touched nets and the cells on them; hold repair needs the loads free to put a delay cell ahead of one
-proc eco_repair {block setup_margin hold_margin} {
+proc eco_repair {block kind margin} {
   set allowed [dict create]
   set nets [dict create]
   dict for {name unused} $::eco_all_touched {
@@ -578,19 +609,27 @@ proc eco_repair {block setup_margin hold_margin} {
   set_dont_touch $held_nets
   set start [eco_snapshot $block]
 
-  repair_design
-  repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin
+  if {$kind eq "setup"} {
+    repair_design
+    repair_timing -setup -setup_margin $margin
+  } else {
+    repair_timing -hold -hold_margin $margin
 
-  # Hold in shift too, as the flow's hold repair does
-  unset_case_analysis [get_ports {scan_mode scan_en scan_in[*]}]
-  set_case_analysis 1 [get_ports {scan_mode scan_en}]
-  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
-  unset_case_analysis [get_ports {scan_mode scan_en}]
-  set_case_analysis 0 [get_ports {scan_mode scan_en scan_in[*]}]
+    # Hold in shift too, as the flow's hold repair does
+    unset_case_analysis [get_ports {scan_mode scan_en scan_in[*]}]
+    set_case_analysis 1 [get_ports {scan_mode scan_en}]
+    repair_timing -hold -hold_margin $margin -allow_setup_violations
+    unset_case_analysis [get_ports {scan_mode scan_en}]
+    set_case_analysis 0 [get_ports {scan_mode scan_en scan_in[*]}]
+  }
 
   unset_dont_touch $held_cells
   unset_dont_touch $held_nets
+  set spares [get_cells -quiet spare_*]
+  if {[llength $spares]} {
+    set_dont_touch $spares
+    set_dont_touch [get_nets spare_*]
+  }
   set changed 0
   set now [eco_snapshot $block]
   dict for {name entry} $now {
@@ -602,7 +641,7 @@ proc eco_repair {block setup_margin hold_margin} {
       }
     }
   }
-  eco_progress "repair changed or added $changed cells"
+  eco_progress "$kind repair changed or added $changed cells"
   return $changed
 }
 
@@ -651,4 +690,447 @@ proc eco_report {file before routed after changes fill_before fill_after drc ant
   puts $channel "run time: [expr {[clock seconds] - $::started}] s"
   close $channel
   puts [read [open $file]]
+}
+
+# Spares that no change has used: every input on a tie cell and no output wired
+proc eco_free_spares {block} {
+  set free {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name] || [string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+    set unused 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} continue
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] ? $net ne "NULL" : ![eco_tied $net]} { set unused 0; break }
+    }
+    if {$unused} { lappend free $inst }
+  }
+  set ::eco_free [dict create]
+  set islands [dict keys [dict create {*}[concat {*}[lmap {island patterns contents} $::spare_islands { list $island 1 }]]]]
+  foreach inst $free {
+    set kind [expr {[eco_spare_group [$inst getName]] in $islands ? "island" : "cluster"}]
+    dict lappend ::eco_free "$kind [[$inst getMaster] getName]" [list $inst [eco_center $inst]]
+  }
+  return $free
+}
+
+# Group of a spare, from its name: spare_GROUP_TYPE_INDEX
+proc eco_spare_group {name} {
+  regsub {^spare_(.*)_[a-z0-9]+_[0-9]+$} $name {\1} group
+  return $group
+}
+
+proc eco_spare_counts {spares} {
+  set counts [dict create]
+  foreach inst $spares {
+    dict incr counts "[eco_spare_group [$inst getName]] [[$inst getMaster] getName]"
+  }
+  return $counts
+}
+
+# Take the free spare of a master nearest to a point: from the given island while it has one, then from the
+# other islands, and only then from the clusters, which stay for a later order. A strict island allows no other
+proc eco_take_spare {master place island {strict 0}} {
+  foreach kind {island cluster} {
+    set key "$kind $master"
+    if {![dict exists $::eco_free $key]} continue
+    set candidates [dict get $::eco_free $key]
+    set passes [expr {$kind eq "island" ? {own other} : {other}}]
+    foreach pass $passes {
+      if {$pass eq "other" && $strict} { return "" }
+      set best ""
+      set index 0
+      foreach candidate $candidates {
+        set own [string match "spare_${island}_*" [[lindex $candidate 0] getName]]
+        if {$pass eq "own" && !$own} { incr index; continue }
+        set distance [eco_distance $place [lindex $candidate 1]]
+        if {$best eq "" || $distance < $best_distance} { set best $index; set best_distance $distance }
+        incr index
+      }
+      if {$best ne ""} {
+        set inst [lindex $candidates $best 0]
+        dict set ::eco_free $key [lreplace $candidates $best $best]
+        return $inst
+      }
+    }
+  }
+  return ""
+}
+
+# Island of each copied cell: that of the first changed register it feeds, found back from the registers'
+# inputs through the new nets
+proc eco_cell_islands {cells rewires flops} {
+  set drivers [dict create]
+  set inputs [dict create]
+  foreach cell $cells {
+    lassign $cell name master connections
+    set master_object [$::db findMaster $master]
+    foreach {pin net} $connections {
+      if {[[$master_object findMTerm $pin] getIoType] eq "OUTPUT"} {
+        dict set drivers $net $name
+      } else {
+        dict lappend inputs $name $net
+      }
+    }
+  }
+  set starts {}
+  foreach rewire $rewires {
+    lassign $rewire name pin net
+    set island ""
+    foreach {group patterns contents} $::spare_islands {
+      foreach pattern $patterns {
+        if {[string match $pattern $name]} { set island $group }
+      }
+    }
+    if {$island eq ""} { error "$::eco: no island lies beside the rewired register $name" }
+    lappend starts [list $net $island]
+  }
+  foreach flop $flops {
+    lassign $flop name master clock connections
+    lappend starts [list [dict get $connections D] [eco_flop_island $name]]
+  }
+  set islands [dict create]
+  foreach start $starts {
+    lassign $start net island
+    set queue [list $net]
+    while {[llength $queue]} {
+      set queue [lassign $queue net]
+      if {![dict exists $drivers $net]} continue
+      set name [dict get $drivers $net]
+      if {[dict exists $islands $name]} continue
+      dict set islands $name $island
+      if {[dict exists $inputs $name]} { lappend queue {*}[dict get $inputs $name] }
+    }
+  }
+  foreach cell $cells {
+    if {![dict exists $islands [lindex $cell 0]]} { error "$::eco: [lindex $cell 0] feeds no changed register" }
+  }
+  return $islands
+}
+
+proc eco_flop_island {name} {
+  foreach {pattern group} $::eco_flop_islands {
+    if {[string match $pattern $name]} { return $group }
+  }
+  error "$::eco: no island is named for the new register $name"
+}
+
+# Where each copied cell and new register should sit: the mean place of the nets it joins, where a net of the
+# base sits at its driver and a rewired register's input at that register; new nets follow their cells
+proc eco_anchors {block cells rewires flops} {
+  set net_places [dict create]
+  foreach rewire $rewires {
+    lassign $rewire name pin net
+    dict lappend net_places $net [eco_center [$block findInst [eco_escape $name]]]
+  }
+  set members [dict create]
+  foreach entry [concat $cells [lmap flop $flops { list [lindex $flop 0] [lindex $flop 1] [lindex $flop 3] }]] {
+    lassign $entry name master connections
+    set nets {}
+    foreach {pin net} $connections {
+      lappend nets $net
+      if {[dict exists $net_places $net]} continue
+      set base [$block findNet [eco_escape $net]]
+      if {$base eq "NULL" || ![llength [$base getITerms]] && ![llength [$base getBTerms]]} continue
+      set driver ""
+      foreach iterm [$base getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      }
+      if {$driver ne ""} {
+        dict set net_places $net [list [eco_center $driver]]
+      } else {
+        dict set net_places $net [lmap iterm [$base getITerms] { eco_center [$iterm getInst] }]
+      }
+    }
+    dict set members $name $nets
+  }
+  set fixed [dict keys $net_places]
+
+  # Relax: each cell to the mean of its nets, each new net to the mean of its cells
+  set anchors [dict create]
+  for {set round 0} {$round < 12} {incr round} {
+    set new_places [dict create]
+    dict for {name nets} $members {
+      set points {}
+      foreach net $nets {
+        if {[dict exists $net_places $net]} { lappend points {*}[dict get $net_places $net] }
+      }
+      if {![llength $points]} continue
+      set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
+      dict set anchors $name [list $x $y]
+      foreach net $nets {
+        if {$net ni $fixed} { dict lappend new_places $net [list $x $y] }
+      }
+    }
+    dict for {net points} $new_places {
+      dict set net_places $net $points
+    }
+  }
+  dict for {name nets} $members {
+    if {![dict exists $anchors $name]} { error "$::eco: no place found for $name" }
+  }
+  return $anchors
+}
+
+# Spares used by type and group, spares left in each group, and the longest new wire
+proc eco_spare_report {file used free_before free_after block} {
+  set channel [open $file w]
+  puts $channel "spares used by change order $::eco"
+  set counts [dict create]
+  foreach entry $used {
+    lassign $entry name inst
+    dict incr counts "[eco_spare_group [$inst getName]] [[$inst getMaster] getName]"
+    puts $channel "used [$inst getName] for $name"
+  }
+  puts $channel [format "%-16s %-18s %6s %6s %6s" group type free used left]
+  dict for {key before} $free_before {
+    lassign $key group master
+    set now [expr {[dict exists $free_after $key] ? [dict get $free_after $key] : 0}]
+    set taken [expr {[dict exists $counts $key] ? [dict get $counts $key] : 0}]
+    if {$taken || [string match {lane_[01]} $group] || [string match {emit_[01]} $group] || $group eq "apb"} {
+      puts $channel [format "%-16s %-18s %6d %6d %6d" $group $master $before $taken $now]
+    }
+  }
+  set longest 0
+  set longest_net ""
+  set growth 0
+  set growth_net ""
+  dict for {name unused} $::eco_all_touched {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    set length [expr {$wire eq "NULL" ? 0 : [ord::dbu_to_microns [$wire getLength]]}]
+    set start [ord::dbu_to_microns [dict get $::eco_start_lengths $name]]
+    if {$start == 0 && $length > $longest} { set longest $length; set longest_net $name }
+    if {$start > 0 && $length - $start > $growth} { set growth [expr {$length - $start}]; set growth_net $name }
+  }
+  puts $channel [format "longest new wire: %.1f um (%s)" $longest $longest_net]
+  puts $channel [format "largest growth of a wire of the base: %.1f um (%s)" $growth $growth_net]
+  close $channel
+  puts [read [open $file]]
+}
+
+# Improve the spares' assignment: move a cell to a free spare of its type in its island, or trade spares with a
+# cell of the same type there, where that lowers the summed bounding boxes of the nets it joins
+proc eco_shorten_wires {block cells rewires flops assigned flop_spares islands} {
+  set places [dict create]
+  set net_cells [dict create]
+  set cell_nets [dict create]
+  set masters [dict create]
+  foreach cell $cells {
+    lassign $cell name master connections
+    dict set masters $name $master
+    foreach {pin net} $connections {
+      dict lappend cell_nets $name $net
+      dict lappend net_cells $net $name
+    }
+  }
+
+  # Fixed points of each net: the base's pins on it, the rewired registers and the new registers' spares
+  set fixed [dict create]
+  dict for {net unused} $net_cells {
+    set base [$block findNet [eco_escape $net]]
+    if {$base eq "NULL"} continue
+    foreach iterm [$base getITerms] {
+      dict lappend fixed $net [eco_center [$iterm getInst]]
+    }
+  }
+  foreach rewire $rewires {
+    lassign $rewire name pin net
+    dict lappend fixed $net [eco_center [$block findInst [eco_escape $name]]]
+  }
+  foreach flop $flops {
+    lassign $flop name master clock connections
+    foreach {pin net} $connections {
+      dict lappend fixed $net [eco_center [dict get $flop_spares $name]]
+    }
+  }
+  set boxes [dict create]
+  dict for {net points} $fixed {
+    set xs [lmap point $points { lindex $point 0 }]
+    set ys [lmap point $points { lindex $point 1 }]
+    dict set boxes $net [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+  }
+  dict for {name inst} $assigned {
+    dict set places $name [eco_center $inst]
+  }
+
+  # Length of a net with the cells at the given places
+  proc net_length {net places boxes net_cells} {
+    if {[dict exists $boxes $net]} {
+      lassign [dict get $boxes $net] x_min y_min x_max y_max
+    } else {
+      set x_min ""
+    }
+    foreach name [dict get $net_cells $net] {
+      lassign [dict get $places $name] x y
+      if {$x_min eq ""} {
+        lassign [list $x $y $x $y] x_min y_min x_max y_max
+      } else {
+        set x_min [expr {min($x_min, $x)}]
+        set y_min [expr {min($y_min, $y)}]
+        set x_max [expr {max($x_max, $x)}]
+        set y_max [expr {max($y_max, $y)}]
+      }
+    }
+    expr {$x_max - $x_min + $y_max - $y_min}
+  }
+  proc total_length {nets places boxes net_cells} {
+    set sum 0.0
+    foreach net [lsort -unique $nets] {
+      set sum [expr {$sum + [net_length $net $places $boxes $net_cells]}]
+    }
+    return $sum
+  }
+
+  set start [total_length [dict keys $net_cells] $places $boxes $net_cells]
+  for {set pass 1} {$pass <= 20} {incr pass} {
+    set moves 0
+    foreach cell $cells {
+      set name [lindex $cell 0]
+      set master [dict get $masters $name]
+      set island [dict get $islands $name]
+      set key "island $master"
+      set nets [dict get $cell_nets $name]
+      set best_gain 0.0
+      set best ""
+
+      # Free spares of the type in the cell's island
+      if {[dict exists $::eco_free $key]} {
+        set index 0
+        foreach candidate [dict get $::eco_free $key] {
+          lassign $candidate inst place
+          if {[string match "spare_${island}_*" [$inst getName]]} {
+            set before [total_length $nets $places $boxes $net_cells]
+            set trial [dict replace $places $name $place]
+            set gain [expr {$before - [total_length $nets $trial $boxes $net_cells]}]
+            if {$gain > $best_gain} { set best_gain $gain; set best [list free $index $inst $place] }
+          }
+          incr index
+        }
+      }
+
+      # Trades with other cells of the type and island
+      foreach other $cells {
+        set other_name [lindex $other 0]
+        if {$other_name eq $name || [dict get $masters $other_name] ne $master || [dict get $islands $other_name] ne $island} continue
+        set both [concat $nets [dict get $cell_nets $other_name]]
+        set before [total_length $both $places $boxes $net_cells]
+        set trial [dict replace $places $name [dict get $places $other_name] $other_name [dict get $places $name]]
+        set gain [expr {$before - [total_length $both $trial $boxes $net_cells]}]
+        if {$gain > $best_gain} { set best_gain $gain; set best [list trade $other_name] }
+      }
+
+      if {$best eq ""} continue
+      incr moves
+      if {[lindex $best 0] eq "free"} {
+        lassign $best kind index inst place
+        set free [dict get $::eco_free $key]
+        set free [lreplace $free $index $index [list [dict get $assigned $name] [dict get $places $name]]]
+        dict set ::eco_free $key $free
+        dict set assigned $name $inst
+        dict set places $name $place
+      } else {
+        set other_name [lindex $best 1]
+        set inst [dict get $assigned $name]
+        set place [dict get $places $name]
+        dict set assigned $name [dict get $assigned $other_name]
+        dict set places $name [dict get $places $other_name]
+        dict set assigned $other_name $inst
+        dict set places $other_name $place
+      }
+    }
+    if {!$moves} break
+  }
+  set end [total_length [dict keys $net_cells] $places $boxes $net_cells]
+  eco_progress [format "spares traded in %d passes: the new cells' nets span %.0f um, from %.0f um" [expr {min($pass, 20)}] \
+    [ord::dbu_to_microns [expr {int($end)}]] [ord::dbu_to_microns [expr {int($start)}]]]
+  return $assigned
+}
+
+# The nearest spare tie cell with room for one more load, and its net
+proc eco_spare_tie {block place} {
+  if {![info exists ::eco_spare_ties]} {
+    set ::eco_spare_ties {}
+    foreach inst [$block getInsts] {
+      if {![string match spare_*_tie_* [$inst getName]]} continue
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend ::eco_spare_ties [list [$iterm getNet] [eco_center $inst]] }
+      }
+    }
+  }
+  set best ""
+  foreach entry $::eco_spare_ties {
+    lassign $entry net tie_place
+    if {[eco_input_loads $net] >= $::spare_tie_loads} continue
+    set distance [eco_distance $place $tie_place]
+    if {$best eq "" || $distance < $best_distance} { set best $net; set best_distance $distance }
+  }
+  if {$best eq ""} { error "$::eco: no spare tie has room left" }
+  return $best
+}
+
+# A change in metal only can't remove the old cones: sweep back from the given nets the cells that now drive
+# nothing, as on all layers, and tie their inputs low through the nearest spare ties and open their outputs, so
+# they load no net of the design and hold still. Antenna diodes on a swept net go to a tie too
+proc eco_isolate_dead {block names} {
+  set isolated {}
+  set queue $names
+  while {[llength $queue]} {
+    set queue [lassign $queue name]
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+    set driver ""
+    set diodes {}
+    set loads 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+      } elseif {[[$inst getMaster] getName] eq $::antenna_cell} {
+        lappend diodes $iterm
+      } else {
+        incr loads
+      }
+    }
+    if {$loads} continue
+    if {$driver ne "" && ([eco_holds_state [$driver getMaster]] || [string match spare_* [$driver getName]])} continue
+    if {$driver ne ""} {
+      set busy 0
+      foreach iterm [$driver getITerms] {
+        set other [$iterm getNet]
+        if {$other eq "NULL" || [$other getSigType] in {POWER GROUND}} continue
+        if {[$iterm isOutputSignal] && $other ne $net && [eco_input_loads $other] > 0} { set busy 1 }
+      }
+      if {$busy} continue
+      foreach iterm [$driver getITerms] {
+        set other [$iterm getNet]
+        if {$other eq "NULL" || [$other getSigType] in {POWER GROUND}} continue
+        eco_touch $other
+        $iterm disconnect
+        if {[$iterm isInputSignal]} {
+          set tie [eco_spare_tie $block [eco_center $driver]]
+          $iterm connect $tie
+          eco_touch $tie
+          lappend queue [$other getName]
+        }
+      }
+      lappend isolated [$driver getName]
+    }
+    foreach diode $diodes {
+      set tie [eco_spare_tie $block [eco_center [$diode getInst]]]
+      $diode disconnect
+      $diode connect $tie
+      eco_touch $tie
+    }
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [llength [$net getITerms]] == 0} {
+      dict unset ::eco_touched $name
+      dict unset ::eco_all_touched $name
+      odb::dbNet_destroy $net
+    }
+  }
+  return $isolated
 }

@@ -35,3 +35,12 @@ set eco_antenna_rounds 3
 
 # Placement of new cells: drivers with more loads than this do not pull a new cell towards them
 set eco_spread_fanout 8
+
+# Islands whose spare flops take the new registers in a change in metal only. The synchronizer's stages go to the
+# first emit stage's island, on clk_pix leaves, beside the value registers that its output gates
+set eco_flop_islands {
+  {u_lane_0.kernel_sum*} lane_0
+  {u_lane_1.kernel_sum*} lane_1
+  {u_apb_regs.ctrl_expose*} apb
+  {u_sync_expose.*} emit_0
+}
