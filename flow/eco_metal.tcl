@@ -113,6 +113,10 @@ eco_progress "rewired [llength $eco_rewires] register inputs"
 set isolated [eco_isolate_dead $block $old_nets]
 eco_progress "tied off [llength $isolated] cells of the old cones"
 
+# Keep the nets that the change loads further within the kit's fanout limit
+set split [eco_split_fanout $block $max_fanout]
+eco_progress "$split nets split behind spare buffers"
+
 # Route the touched nets, then time them
 eco_route_clean $block $out
 eco_progress "routed"

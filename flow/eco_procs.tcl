@@ -1134,3 +1134,43 @@ proc eco_isolate_dead {block names} {
   }
   return $isolated
 }
+
+# Keep every touched net within the fanout limit: where the change left a net with more loads, a free spare
+# buffer beside the loads it takes over drives the new loads first, then those farthest from the driver
+proc eco_split_fanout {block limit} {
+  set buffer_master [dict get $::spare_masters buf]
+  set split 0
+  foreach name [dict keys $::eco_all_touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set loads [eco_input_loads $net]
+    if {$loads <= $limit} continue
+    set driver ""
+    set candidates {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
+      lappend candidates $iterm
+    }
+    if {$driver eq ""} { error "$::eco: $name has $loads loads and no driver" }
+    set origin [eco_center $driver]
+    set ranked [lsort -real -decreasing -index 1 [lmap iterm $candidates {
+      list $iterm [expr {([string match spare_* [[$iterm getInst] getName]] ? 1e12 : 0) + [eco_distance $origin [eco_center [$iterm getInst]]]}]
+    }]]
+    set moved [lrange $ranked 0 [expr {$loads - $limit}]]
+    set xs [lmap entry $moved { lindex [eco_center [[lindex $entry 0] getInst]] 0 }]
+    set ys [lmap entry $moved { lindex [eco_center [[lindex $entry 0] getInst]] 1 }]
+    set place [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    set buffer [eco_take_spare $buffer_master $place ""]
+    if {$buffer eq ""} { error "$::eco: no free spare buffer left for $name" }
+    set output [odb::dbNet_create $block "[$buffer getName]_out"]
+    eco_connect $buffer A $net
+    eco_connect $buffer X $output
+    foreach entry $moved {
+      set iterm [lindex $entry 0]
+      eco_connect [$iterm getInst] [[$iterm getMTerm] getName] $output
+    }
+    eco_progress "$name: $loads loads, [llength $moved] of them behind [$buffer getName]"
+    incr split
+  }
+  return $split
+}

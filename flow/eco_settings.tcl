@@ -44,3 +44,6 @@ set eco_flop_islands {
   {u_apb_regs.ctrl_expose*} apb
   {u_sync_expose.*} emit_0
 }
+
+# Fanout limit of the kit's Liberty, which a change in metal only keeps on every net it loads further
+set max_fanout 8
