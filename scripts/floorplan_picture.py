@@ -26,6 +26,8 @@ GROUPS = [
     ('resets and top level', 0x000000, ['u_rst_pix', 'u_rst_apb', unit_sizes.TOP]),
 ]
 CLOCK_AND_DIODES = ('clock tree, antenna diodes', 0x8c8c8c)
+SPARES = ('spare cells and their ties', 0x00ffff)
+SPARE_NAMES = re.compile(r'spare_')
 MACRO_FILL = 0xe4e9ef
 MACRO_FRAME = 0x404040
 
@@ -176,10 +178,11 @@ def main():
     if missing:
         fail('no Liberty for ' + ', '.join(missing))
 
-    # Leave fill and diodes out of the assignment, because they drive nothing
+    # Leave fill, diodes and spares out of the assignment, because they drive nothing
     fill = {name for name, (master, _) in instances.items() if FILL_MASTERS.match(master)}
     diodes = {name for name, (master, _) in instances.items() if DIODE_MASTERS.match(master)}
-    logic = {name: cell for name, cell in instances.items() if name not in fill and name not in diodes}
+    spares = {name for name in instances if SPARE_NAMES.match(name)}
+    logic = {name: cell for name, cell in instances.items() if name not in fill and name not in diodes and name not in spares}
 
     # Name registers and macros by their hierarchy, and give every other cell the unit of its loads.
     # Buffers that the layout added carry flat names of their own, so only flops keep a top-level name
@@ -198,7 +201,8 @@ def main():
         for unit in group_units:
             group_of_unit[unit] = index
     clock_index = len(GROUPS)
-    members = [[] for _ in range(len(GROUPS) + 1)]
+    spare_index = clock_index + 1
+    members = [[] for _ in range(len(GROUPS) + 2)]
     macros = []
     for name in logic:
         master = logic[name][0]
@@ -211,6 +215,7 @@ def main():
         else:
             fail('%s of unit %s has no colour' % (name, units[name]))
     members[clock_index].extend(sorted(diodes))
+    members[spare_index].extend(sorted(spares))
 
     # Place every cell inside the die
     die_box = db.DBox(*die)
@@ -224,7 +229,7 @@ def main():
     # Frame the die and the legend below it
     view_width = die_box.width() * options.width / (options.width - 2 * MARGIN)
     pixel = view_width / options.width
-    entries = [(label, colour) for label, colour, _ in GROUPS] + [CLOCK_AND_DIODES, ('SRAM macro', MACRO_FILL)]
+    entries = [(label, colour) for label, colour, _ in GROUPS] + [CLOCK_AND_DIODES, SPARES, ('SRAM macro', MACRO_FILL)]
     notes = ['fill cells not drawn', 'die {:,.2f} x {:,.2f} um'.format(die_box.width(), die_box.height())]
     legend_rows = -(-(len(entries) + len(notes)) // LEGEND_COLUMNS)
     legend_height = (legend_rows * LEGEND_ROW + MARGIN) * pixel
@@ -287,6 +292,7 @@ def main():
         report('%-32s %7d cells' % (label, len(members[index])))
     report('%-32s %7d cells (%d clock tree, %d antenna diodes)' % (CLOCK_AND_DIODES[0], len(members[clock_index]),
                                                                   len(members[clock_index]) - len(diodes), len(diodes)))
+    report('%-32s %7d cells' % (SPARES[0], len(members[spare_index])))
     report('%-32s %7d macros' % ('SRAM macro', len(macros)))
     report('%-32s %7d cells, not drawn' % ('fill', len(fill)))
     drawn = sum(len(group) for group in members)
