@@ -4,6 +4,7 @@ set ::eco_touched [dict create]
 set ::eco_all_touched [dict create]
 set ::eco_route_options {}
 set ::eco_start_lengths [dict create]
+set ::eco_split_buffers {}
 
 proc eco_progress {message} {
   puts [format "%s: %s (%d s)" $::eco $message [expr {[clock seconds] - $::started}]]
@@ -879,7 +880,7 @@ proc eco_spare_report {file used free_before free_after block} {
   set channel [open $file w]
   puts $channel "spares used by change order $::eco"
   set counts [dict create]
-  foreach entry $used {
+  foreach entry [concat $used [lmap split $::eco_split_buffers { list "fanout of [lindex $split 0]" [lindex $split 1] }]] {
     lassign $entry name inst
     dict incr counts "[eco_spare_group [$inst getName]] [[$inst getMaster] getName]"
     puts $channel "used [$inst getName] for $name"
@@ -1050,12 +1051,12 @@ proc eco_shorten_wires {block cells rewires flops assigned flop_spares islands} 
   return $assigned
 }
 
-# The nearest spare tie cell with room for one more load, and its net
+# The nearest tie-low cell, of the spares or of the base, with room for one more load, and its net
 proc eco_spare_tie {block place} {
   if {![info exists ::eco_spare_ties]} {
     set ::eco_spare_ties {}
     foreach inst [$block getInsts] {
-      if {![string match spare_*_tie_* [$inst getName]]} continue
+      if {[[$inst getMaster] getName] ne $::spare_tie} continue
       foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend ::eco_spare_ties [list [$iterm getNet] [eco_center $inst]] }
       }
@@ -1073,7 +1074,7 @@ proc eco_spare_tie {block place} {
 }
 
 # A change in metal only can't remove the old cones: sweep back from the given nets the cells that now drive
-# nothing, as on all layers, and tie their inputs low through the nearest spare ties and open their outputs, so
+# nothing, as on all layers, and tie their inputs low through the nearest tie cells with room and open their outputs, so
 # they load no net of the design and hold still. Antenna diodes on a swept net go to a tie too
 proc eco_isolate_dead {block names} {
   set isolated {}
@@ -1170,6 +1171,7 @@ proc eco_split_fanout {block limit} {
       eco_connect [$iterm getInst] [[$iterm getMTerm] getName] $output
     }
     eco_progress "$name: $loads loads, [llength $moved] of them behind [$buffer getName]"
+    lappend ::eco_split_buffers [list $name $buffer]
     incr split
   }
   return $split
