@@ -123,6 +123,43 @@ clock, so chain lengths grow by the new flops: five in the revision with
 both orders (two ``kernel_sum[7]`` flops that ECO 1 reads again,
 ``ctrl_expose`` and the two flops of ``u_sync_expose``).
 
+Changes in metal only
+~~~~~~~~~~~~~~~~~~~~~
+
+Which route an order takes depends on when it is approved:
+
+=====================================  ==============================  ===============================
+Approved                               Route                           Build
+=====================================  ==============================  ===============================
+before the base's masks are made       change on all layers: new       ``make eco``, folder
+                                       cells placed in free sites      ``build/eco/REVISION``
+after the base's masks are made        change in metal only: the      ``make eco-metal``, folder
+                                       logic mapped onto the base's    ``build/eco_metal/REVISION``
+                                       spare cells, only metal and
+                                       via layers change
+=====================================  ==============================  ===============================
+
+``make eco-metal`` takes ``ECOS`` as ``make eco`` does, and
+``make eco-metal-verify`` and ``make eco-metal-signoff`` check and sign
+off that revision as their all-layer twins do, with
+``signoff/udc_remap_metal.toml``. Its frozen table holds every cell of
+the base where it was, fill included, and its goals hold the cells added,
+removed, moved and resized at 0. The revision's chains grow by the spare
+flops that the orders join, five with both orders, as on all layers.
+
+The base holds 1,356 spares in five islands (beside each lane's
+normalize registers, each emit stage's output registers and the APB
+registers) and 28 clusters of 26 across every unit (Plan of udc_remap,
+Spare cells). In run 16 both orders together use 429 of them: 342 in the lane
+islands for ECO 1 and 87 in the APB and emit islands for ECO 2, two of
+them buffers that keep two APB write-data nets within the fanout limit.
+No cluster is touched. For a third order, 199 spares stay in the islands
+and all 728 in the clusters, among them 63 free flops; the run record of
+the metal-only orders lists what is left of each type in each island. A
+third order in metal only needs a patch in ``eco/``, its registers added
+to the change-order settings and, for a new register, the island whose
+spare flop it takes.
+
 Hand-off views
 --------------
 
