@@ -227,9 +227,8 @@ M9     low       The west column's height leaves out the     The plan names the 
                                                              at 206.3 um.
 M10    high      Synthesized whole with the spare types      Only the order's copied cells are mapped    Run 14 (trial builds).
                  alone, the patched design missed the        again onto the spare types, as one cone
-                 clock by 1.3 ns in the classifiers, so      timed between registers.
-                 synthesis relaxed the whole clock and
-                 built ECO 1's increment as a ripple: the
+                 clock by about 1.3 ns in the classifiers,   timed between registers.
+                 and after placement on the spares ECO 1's
                  normalize stage missed by 6.9 ns.
 M11    high      Cells of lane 0's cone took lane 1's        Each cell takes a spare in the island of    Run 14 (trial builds).
                  spares, 500 um away, because the island     the register it feeds, the island faces
