@@ -537,8 +537,9 @@ at the pixel clock, with its inputs 1.2 ns after the clock edge and its
 outputs due 4.0 ns before the next one, so the logic has about 2 ns. The
 synthesis reckons only the wires of a cell's own fanout, and the spares of
 an island lie up to twice as far apart as placed cells, so the rest of the
-period is left for wires. With 3.0 ns, ECO 1's increment came out as a
-ripple of ten gates that missed by 0.4 ns once routed on the spares. The
+period is left for wires. With 3.0 ns, ECO 1's normalize stage missed by
+0.4 ns once routed on the spares (run 14, before the stage traded spares
+to shorten its wires). The
 mapping also keeps the kit's fanout limit of 8. The counts below are that
 mapping's, for each unit that the cone's registers belong to.
 
