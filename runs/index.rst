@@ -40,18 +40,30 @@ No.  Run                     Stage      WNS ns   TNS ns    Hold ns   Overflow  D
      ``make signoff``, base
 13   Release 1.0, same run,  sign-off   +0.388   0         +0.064    0         0          48842  1.074
      both change orders
+14   Spare cells, trials of  ECO stage  n/a      n/a       n/a       n/a       0          n/a    n/a
+     the metal-only stage
+15   Release 1.1, clean      sign-off   +0.141   0         +0.063    0         0          48608  1.094
+     ``make signoff``, base
+     with spare cells
+16   Release 1.1, same run,  sign-off   +0.110   0         +0.063    0         0          48842  1.094
+     both orders in metal
+     only
+17   Release 1.1, same run,  sign-off   +0.135   0         +0.063    0         0          48842  1.097
+     both orders on all
+     layers
 ===  ======================  =========  =======  ========  ========  ========  =========  =====  ==========
 
 Synthesis slack is the synthesis tool's own estimate with ideal clocks and
 wires by fan-out. The global placer's final overflow, 0.099 in runs 3 and
-4, is a density figure and not routing overflow. Runs 5, 6 and 8 to 13 give the
+4, is a density figure and not routing overflow. Runs 5, 6, 8 to 13 and 15 to 17 give the
 sign-off's figures: setup at the slow corner and hold at the fast one,
 with extracted parasitics; their global routing left no edge short of
 real tracks, and their DRC column is the kit's deck on the GDS.
 Runs 7 and 8 ran only the sign-off checks named in the stage column.
-``signoff.csv`` holds the main figures of run 12 (``udc_remap``) and of
-run 13 (``udc_remap_eco``), written by the sign-off command's
-``--record``. They equal those of runs 9 and 11.
+``signoff.csv`` holds the main figures of run 15 (``udc_remap``), run 16
+(``udc_remap_metal``) and run 17 (``udc_remap_eco``), written by the
+sign-off command's ``--record``. Run 14's DRC column is the change
+stage's router check; its slack is in its record.
 
 Records
 -------
@@ -64,3 +76,4 @@ Records
 * Closure of the base design: antenna, emitter port window and extraction correlation (runs 7 and 8), and the closing run (run 9): ``006_closure.rst``
 * The change orders on the routed base and the revision's sign-off (runs 10 and 11): ``007_change_orders.rst``
 * Release 1.0: one clean ``make signoff`` of both revisions (runs 12 and 13), the release runs and the views: ``008_release.rst``
+* Release 1.1: spare cells, the trials of the metal-only stage (run 14), one clean ``make signoff`` of the base and both revisions (runs 15 to 17), the release runs and the views: ``009_spare_cells.rst``
