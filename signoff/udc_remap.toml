@@ -1,7 +1,7 @@
 include = ["signoff/udc_remap.limits.toml", "signoff/udc_remap_sources.toml"]
 design = "design.json"
 
-# About 62,000 cells and 125,000 fill cells on a 3.8 mm2 die: the decks and the proofs need three times the stock time-outs
+# About 64,000 cells and 158,000 fill cells on a 4.3 mm2 die: the decks and the proofs need three times the stock time-outs
 patience = 3
 
 [files]

@@ -1,7 +1,7 @@
 include = ["signoff/udc_remap.limits.toml", "signoff/udc_remap_sources.toml"]
 design = "$build/eco/$revision/design.json"
 
-# About 62,000 cells and 161,000 fill cells on a 4.3 mm2 die: the decks and the proofs need three times the stock time-outs
+# About 64,000 cells and 158,000 fill cells on a 4.3 mm2 die: the decks and the proofs need three times the stock time-outs
 patience = 3
 
 # The revision of change orders, the build folder and the routed design the changes start from
