@@ -5,7 +5,12 @@ SHELL := bash
 .DELETE_ON_ERROR:
 
 THREADS ?= 4
-BUILD ?= build
+
+# Outline: the base, or the compact derivative of the same netlist in its own build folder
+OUTLINE ?= base
+BUILD ?= $(if $(filter base,$(OUTLINE)),build,build/$(OUTLINE))
+export FLOW_OUTLINE := $(OUTLINE)
+OUTLINE_SETTINGS := $(filter-out flow/outline_base.tcl,flow/outline_$(OUTLINE).tcl)
 RTL_LIST ?= rtl/files.f
 FLOW_SDC ?= constraints/udc_remap_func.sdc
 CHECKED_DEF ?= $(BUILD)/place/udc_remap.def
@@ -21,7 +26,7 @@ include tools/tools.mk
 
 RTL_FILES := $(shell sed -e 's/\#.*//' $(RTL_LIST))
 SDC_FILES := $(wildcard constraints/*.sdc)
-FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/supplies.tcl flow/report.tcl
+FLOW_COMMON := flow/settings.tcl $(OUTLINE_SETTINGS) flow/setup.tcl flow/supplies.tcl flow/report.tcl
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 

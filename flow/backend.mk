@@ -2,7 +2,7 @@
 
 # The Makefile reads this file ahead of its own stage variables, so the back end names its own
 BACKEND_STAMPS := $(BUILD)/stamps
-BACKEND_COMMON := flow/settings.tcl flow/setup.tcl flow/supplies.tcl flow/stage_report.tcl
+BACKEND_COMMON := flow/settings.tcl $(OUTLINE_SETTINGS) flow/setup.tcl flow/supplies.tcl flow/stage_report.tcl
 BACKEND_SDC := $(wildcard constraints/*.sdc)
 KIT_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -84,8 +84,9 @@ $(BUILD)/final/udc_remap.png: $(BUILD)/final/udc_remap.def flow/picture.tcl
 	FLOW_BUILD=$(BUILD) PICTURE_DEF=$(BUILD)/final/udc_remap.def PICTURE=$@ $(VIEWER_RUN) flow/picture.tcl 2>&1 | tee $(LOGS)/final_picture.log
 
 # Feed points of the static drop analysis, from the chip's TopMetal2 straps over the block's supply pins
+SIGNOFF_NAME := $(if $(filter base,$(OUTLINE)),udc_remap,udc_remap_$(OUTLINE))
 power-sources: $(BUILD)/final/udc_remap.def flow/power_sources.tcl
-	FLOW_BUILD=$(BUILD) SOURCES_DEF=$(BUILD)/final/udc_remap.def SOURCES=signoff/udc_remap_sources.toml \
+	FLOW_BUILD=$(BUILD) SOURCES_DEF=$(BUILD)/final/udc_remap.def SOURCES=signoff/$(SIGNOFF_NAME)_sources.toml \
 	  $(VIEWER_RUN) flow/power_sources.tcl
 
 # The whole sign-off of the base, then of the revisions with both change orders on all layers and in metal only,

@@ -35,7 +35,7 @@ if {$present != $planned} {
   error "macros: the netlist has $present macros and the plan $planned"
 }
 
-# Share the height left by the west column among its four channels
+# Share the height left by the west column among its four channels, north to south, in the settings' proportions
 set stack 0.0
 set gaps 0
 set previous ""
@@ -44,8 +44,10 @@ foreach {pattern orientation} $west_column {
   if {$previous eq "MX" && $orientation eq "R0"} { incr gaps }
   set previous $orientation
 }
-set channel [snap [expr {($core_height - $stack - $gaps * $back_to_back_gap) / 4}] 3.78]
-puts "macros: channels $channel um high"
+set free_height [expr {$core_height - $stack - $gaps * $back_to_back_gap}]
+set share_total [expr [join $channel_shares +]]
+set channels [lmap share $channel_shares { snap [expr {$free_height * $share / $share_total}] 3.78 }]
+puts "macros: channels [join $channels {, }] um high"
 
 # Stack each column from the north edge: a face-to-face pair gets a channel, a back-to-back pair a gap
 foreach {side column} [list west $west_column east $east_column] {
@@ -55,12 +57,14 @@ foreach {side column} [list west $west_column east $east_column] {
   }
   set top $core_top
   set previous ""
+  set index 0
   foreach {pattern orientation} $column {
     set inst [find_macro $pattern]
     set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
     set height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
     if {$previous eq "R0"} {
-      set top [expr {$top - $channel}]
+      set top [expr {$top - [lindex $channels $index]}]
+      incr index
     } elseif {$previous eq "MX"} {
       set top [expr {$top - $back_to_back_gap}]
     }

@@ -10,13 +10,13 @@ proc channel_span {upper lower} {
   return [list $bottom $top]
 }
 
-# Put the input stream at the west mouth of channel B
-lassign [channel_span *u_lbuf_bank?u_lbuf_2?u_mem *u_lbuf_bank?u_lbuf_3?u_mem] bottom top
+# Put the input stream at the west mouth of its channel
+lassign [channel_span {*}$input_channel] bottom top
 puts [format "pins: input stream on the west edge, %.1f to %.1f um" $bottom $top]
 set_io_pin_constraint -pin_names [get_ports {pix_data[*] pix_valid pix_sof pix_eol pix_ready}] -region left:$bottom-$top
 
-# Put the emitter output at the east mouth of channel F
-lassign [channel_span *u_lattice_seq?u_outline_0?u_mem *u_lattice_seq?u_outline_1?u_mem] bottom top
+# Put the emitter output at the east mouth of its channel
+lassign [channel_span {*}$output_channel] bottom top
 puts [format "pins: emitter output on the east edge, %.1f to %.1f um" $bottom $top]
 set_io_pin_constraint -pin_names [get_ports {emit_data[*] emit_valid[*]}] -region right:$bottom-$top
 

@@ -4,15 +4,21 @@ source flow/setup.tcl
 set block [ord::get_db_block]
 set stage place
 
-# Keep the emitter output registers in the channel between the outline memories, east of them, at their pins.
+# Keep the emitter output registers in the output channel, east of its memories, at their pins.
 # Left free, the valid registers sat 600 um west of the data registers, on another branch of the tree, which
 # widened the emitter ports' clock window past the plan's 0.300 ns
-set outline_0 [[sta::sta_to_db_inst [get_cells u_lattice_seq.u_outline_0.u_mem]] getBBox]
-set outline_1 [[sta::sta_to_db_inst [get_cells u_lattice_seq.u_outline_1.u_mem]] getBBox]
+set channel_macros {}
+foreach pattern $output_channel {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} { lappend channel_macros [$inst getBBox] }
+  }
+}
+if {[llength $channel_macros] != 2} { error "place: the output channel's patterns match [llength $channel_macros] macros" }
+lassign $channel_macros upper lower
 set core [$block getCoreArea]
 set halo [ord::microns_to_dbu $macro_halo]
 set region [odb::dbRegion_create $block emit_outputs]
-odb::dbBox_create $region [expr {max([$outline_0 xMax], [$outline_1 xMax]) + $halo}] [$outline_1 yMax] [$core xMax] [$outline_0 yMin]
+odb::dbBox_create $region [expr {max([$upper xMax], [$lower xMax]) + $halo}] [$lower yMax] [$core xMax] [$upper yMin]
 set group [odb::dbGroup_create $region emit_outputs]
 set emit_registers [get_fanin -to [get_ports {emit_data[*] emit_valid[*]}] -startpoints_only -flat -only_cells]
 foreach register $emit_registers {

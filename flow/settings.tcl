@@ -31,6 +31,8 @@ set core_margin_y 11.34
 set spine_width 60.0
 set macro_halo 10.0
 set back_to_back_gap 10.08
+set channel_shares {1 1 1 1}
+set starting_utilization 48.0
 
 # Macro columns, north to south: instance pattern and orientation (R0 pins south, MX pins north)
 set west_column {
@@ -51,10 +53,13 @@ set east_column {
   *u_coef_bank_1?*u_coef_1_hi?u_mem MX
 }
 
-# Pins
+# Pins: the stream enters at the west mouth of channel B and the emitter words leave at the east mouth of channel F,
+# each channel given by the macros above and below it
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
 set south_pin_span 600.0
+set input_channel {*u_lbuf_bank?u_lbuf_2?u_mem *u_lbuf_bank?u_lbuf_3?u_mem}
+set output_channel {*u_lattice_seq?u_outline_0?u_mem *u_lattice_seq?u_outline_1?u_mem}
 
 # Power grid
 set rail_width 0.44
@@ -175,3 +180,9 @@ set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set extraction_rules $platform/rcx_patterns.rules
+
+# Another outline of the same netlist replaces the settings above that differ
+set outline [expr {[info exists ::env(FLOW_OUTLINE)] ? $::env(FLOW_OUTLINE) : "base"}]
+if {$outline ne "base"} {
+  source flow/outline_$outline.tcl
+}

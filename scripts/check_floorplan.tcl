@@ -61,10 +61,11 @@ if {[file exists $starting_file]} {
   set starting [read $figures]
   close $figures
 }
+set planned_utilization $starting_utilization
 if {[scan $starting "cells %f macros %f core %f" starting_cells starting_macros starting_core] == 3 && $starting_core > 0} {
   set starting_utilization [expr {100.0 * ($starting_cells + $starting_macros) / $starting_core}]
-  judge "starting utilization" [expr {abs($starting_utilization - 48.0) <= 0.5}] \
-    [format "%.2f%% of the core at the floorplan (cells %.0f um2 with scan flops, macros %.0f um2), 48%% within half a point" $starting_utilization $starting_cells $starting_macros]
+  judge "starting utilization" [expr {abs($starting_utilization - $planned_utilization) <= 0.5}] \
+    [format "%.2f%% of the core at the floorplan (cells %.0f um2 with scan flops, macros %.0f um2), %.1f%% within half a point" $starting_utilization $starting_cells $starting_macros $planned_utilization]
 } else {
   judge "starting utilization" 0 "no figures in $starting_file"
 }
@@ -416,13 +417,13 @@ proc span_between {macros upper lower} {
   list $bottom $top
 }
 set die [$block getDieArea]
-set channel_b [span_between $macros *u_lbuf_bank?u_lbuf_2?u_mem *u_lbuf_bank?u_lbuf_3?u_mem]
-set channel_f [span_between $macros *u_lattice_seq?u_outline_0?u_mem *u_lattice_seq?u_outline_1?u_mem]
+set input_span [span_between $macros {*}$input_channel]
+set output_span [span_between $macros {*}$output_channel]
 set centre [expr {([$die xMin] + [$die xMax]) / 2}]
 set half [ord::microns_to_dbu [expr {$south_pin_span / 2}]]
 set pin_rules [list \
-  {pix_*} left $channel_b "west edge at channel B" \
-  {emit_*} right $channel_f "east edge at channel F" \
+  {pix_*} left $input_span "west edge at the input channel" \
+  {emit_*} right $output_span "east edge at the output channel" \
   {apb_*} bottom [list [expr {$centre - $half}] [expr {$centre + $half}]] "south edge centre" \
   {scan_*} bottom [list [expr {$centre - $half}] [expr {$centre + $half}]] "south edge centre" \
   {clk_* rst_*} bottom [list [expr {$centre - $half}] [expr {$centre + $half}]] "south edge centre"]
