@@ -28,11 +28,13 @@ GROUPS = [
 CLOCK_AND_DIODES = ('clock tree, antenna diodes', 0x8c8c8c)
 SPARES = ('spare cells and their ties', 0x00ffff)
 SPARE_NAMES = re.compile(r'spare_')
+CUT_OFF = ('cut off by the change orders', 0xff00ff)
 MACRO_FILL = 0xe4e9ef
 MACRO_FRAME = 0x404040
 
 FILL_MASTERS = re.compile(r'sg13g2_(fill|decap)_\d+$')
 DIODE_MASTERS = re.compile(r'sg13g2_antennanp$')
+TIE_MASTERS = re.compile(r'sg13g2_tie(hi|lo)$')
 CLOCK_BUFFERS = re.compile(r'(clkbuf_|emit_clock_buffer)')
 
 MACRO_LABELS = [
@@ -138,12 +140,31 @@ def macro_label(name):
     fail('macro %s has no label' % name)
 
 
+def tied_off(library, instances, candidates):
+    tie_nets = set()
+    for master, pins in instances.values():
+        if TIE_MASTERS.match(master):
+            for pin, bits in pins.items():
+                if pin in library[master]['outputs']:
+                    tie_nets.update(bits)
+    cells = set()
+    for name in candidates:
+        master, pins = instances[name]
+        outputs = library[master]['outputs']
+        inputs = [bit for pin, bits in pins.items() if pin not in outputs for bit in bits]
+        driven = [bit for pin, bits in pins.items() if pin in outputs for bit in bits]
+        if inputs and not driven and all(bit in tie_nets for bit in inputs):
+            cells.add(name)
+    return cells
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--def', dest='def_file', required=True)
     parser.add_argument('--netlist', required=True)
     parser.add_argument('--lef', action='append', required=True)
     parser.add_argument('--lib', action='append', required=True)
+    parser.add_argument('--revision', action='store_true')
     parser.add_argument('--width', type=int, default=1600)
     parser.add_argument('output')
     options = parser.parse_args()
@@ -184,6 +205,16 @@ def main():
     spares = {name for name in instances if SPARE_NAMES.match(name)}
     logic = {name: cell for name, cell in instances.items() if name not in fill and name not in diodes and name not in spares}
 
+    # Take out the old cones' cells that a change in metal only left in place, with every input on a tie
+    # and no output wired. They belong to no unit any more, and only a revision may hold them
+    cut_off = tied_off(library, instances, logic)
+    if cut_off and not options.revision:
+        fail('%d cells have every input tied and no output wired in a design that is not a revision: %s'
+             % (len(cut_off), ' '.join(sorted(cut_off)[:5])))
+    for name in cut_off:
+        del logic[name]
+    report('%d cells of the old cones tied off' % len(cut_off))
+
     # Name registers and macros by their hierarchy, and give every other cell the unit of its loads.
     # Buffers that the layout added carry flat names of their own, so only flops keep a top-level name
     def own_unit(name):
@@ -202,7 +233,8 @@ def main():
             group_of_unit[unit] = index
     clock_index = len(GROUPS)
     spare_index = clock_index + 1
-    members = [[] for _ in range(len(GROUPS) + 2)]
+    cut_off_index = spare_index + 1
+    members = [[] for _ in range(len(GROUPS) + 3)]
     macros = []
     for name in logic:
         master = logic[name][0]
@@ -216,6 +248,7 @@ def main():
             fail('%s of unit %s has no colour' % (name, units[name]))
     members[clock_index].extend(sorted(diodes))
     members[spare_index].extend(sorted(spares))
+    members[cut_off_index].extend(sorted(cut_off))
 
     # Place every cell inside the die
     die_box = db.DBox(*die)
@@ -229,7 +262,10 @@ def main():
     # Frame the die and the legend below it
     view_width = die_box.width() * options.width / (options.width - 2 * MARGIN)
     pixel = view_width / options.width
-    entries = [(label, colour) for label, colour, _ in GROUPS] + [CLOCK_AND_DIODES, SPARES, ('SRAM macro', MACRO_FILL)]
+    entries = [(label, colour) for label, colour, _ in GROUPS] + [CLOCK_AND_DIODES, SPARES]
+    if cut_off:
+        entries.append(CUT_OFF)
+    entries.append(('SRAM macro', MACRO_FILL))
     notes = ['fill cells not drawn', 'die {:,.2f} x {:,.2f} um'.format(die_box.width(), die_box.height())]
     legend_rows = -(-(len(entries) + len(notes)) // LEGEND_COLUMNS)
     legend_height = (legend_rows * LEGEND_ROW + MARGIN) * pixel
@@ -293,6 +329,8 @@ def main():
     report('%-32s %7d cells (%d clock tree, %d antenna diodes)' % (CLOCK_AND_DIODES[0], len(members[clock_index]),
                                                                   len(members[clock_index]) - len(diodes), len(diodes)))
     report('%-32s %7d cells' % (SPARES[0], len(members[spare_index])))
+    if cut_off:
+        report('%-32s %7d cells' % (CUT_OFF[0], len(members[cut_off_index])))
     report('%-32s %7d macros' % ('SRAM macro', len(macros)))
     report('%-32s %7d cells, not drawn' % ('fill', len(fill)))
     drawn = sum(len(group) for group in members)
