@@ -22,7 +22,6 @@ include tools/tools.mk
 -include tools/checks.mk
 -include tools/eco_room.mk
 -include flow/views.mk
--include flow/picture.mk
 
 RTL_FILES := $(shell sed -e 's/\#.*//' $(RTL_LIST))
 SDC_FILES := $(wildcard constraints/*.sdc)
@@ -158,3 +157,4 @@ clean:
 ci:
 	THREADS=$(THREADS) BUILD=$(BUILD) MUTANTS=$(MUTANTS) scripts/ci_checks.sh
 -include flow/eco.mk
+-include flow/picture.mk
