@@ -8,6 +8,11 @@ eco_synthesis_run = (cd $(1) && $(SYNTHESIS_RUN) rtl/files.f constraints/udc_rem
 eco_spare_synthesis_run = $(SYNTHESIS) --top eco_cone --lib $(ECO_LIBERTY) --lef $(PLATFORM)/lef/sg13g2_tech.lef \
   --lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(addprefix --dont-use ,$(ECO_DONT_USE)) --sdc $(2) --threads $(THREADS) -o $(3) $(1)
 
+# Synthesis of a change order's copied cells, written as one combinational cone, for a change on all layers: cone,
+# constraints, netlist, patterns of the cells to leave out
+eco_cone_synthesis_run = $(SYNTHESIS) --top eco_cone --lib $(ECO_LIBERTY) --lef $(PLATFORM)/lef/sg13g2_tech.lef \
+  --lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(foreach pattern,$(4),--dont-use '$(pattern)') --sdc $(2) --threads $(THREADS) -o $(3) $(1)
+
 # Equivalence of a change order's netlist with its patched RTL: folder, netlist, RTL files, synthesis stage folders.
 # It follows equivalence_run, with the copy's RTL and the stages of its synthesis as hints
 define eco_equivalence_run
