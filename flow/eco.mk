@@ -23,7 +23,7 @@ else
 ECO_ROOT := $(BUILD)/eco
 ECO_STAGE := flow/eco.tcl
 ECO_SIGNOFF := signoff/udc_remap_eco.toml
-ECO_EDITS := edits.tcl
+ECO_EDITS := edits_cone.tcl
 endif
 
 # The cone on spare types is timed between registers at the pixel clock: its inputs come 1.2 ns after the clock
@@ -34,6 +34,13 @@ endif
 ECO_CONE_PERIOD := 7.246
 ECO_CONE_INPUT_DELAY := 1.2
 ECO_CONE_OUTPUT_DELAY := 4.0
+
+# A change on all layers maps its cone again with the same budget, from every cell that synthesis of the design
+# may use. Copied as the whole design's synthesis built it, where the normalize stage had 5 ns to spare, ECO 1's
+# increment was a ripple of 15 gates that kept 0.3 ns once placed beside the lane islands
+ECO_CONE_DONT_USE := sg13g2_sdf* sg13g2_lgcp* sg13g2_slgcp* sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dl* sg13g2_ebufn* \
+  sg13g2_einvn* sg13g2_antennanp sg13g2_fill* sg13g2_decap*
+ECO_CONE_CELLS = $(filter-out $(subst *,%,$(ECO_CONE_DONT_USE)),$(ECO_LIBRARY_CELLS))
 
 ECO_REVISION := $(subst $(space),_,$(strip $(ECOS)))
 ECO_BUILD := $(ECO_ROOT)/$(ECO_REVISION)
@@ -97,6 +104,20 @@ $(ECO_BUILD)/$(1)/edits_spare.tcl: $(ECO_BUILD)/$(1)/edits.tcl scripts/eco_spare
 	$$(call eco_spare_synthesis_run,$(ECO_BUILD)/$(1)/cone/cone.v,$(ECO_BUILD)/$(1)/cone/cone.sdc,$(ECO_BUILD)/$(1)/cone/mapped.v) 2>&1 | tee -a $(ECO_LOGS)/$(1)_cone.log
 	python3 scripts/eco_spare_cones.py merge --edits $$< --map $(ECO_BUILD)/$(1)/cone/map.json --mapped $(ECO_BUILD)/$(1)/cone/mapped.v \
 	  --cells "$(ECO_SPARE_CELLS)" --eco $(1) --out $$@ 2>&1 | tee -a $(ECO_LOGS)/$(1)_cone.log
+
+# Write the copied cells as one cone, map it again within the budget, and put the mapped cells in the edit list
+# under the cone's name, since on all layers they are new cells and no spares
+$(ECO_BUILD)/$(1)/edits_cone.tcl: $(ECO_BUILD)/$(1)/edits.tcl scripts/eco_spare_cones.py
+	@mkdir -p $(ECO_LOGS) $(ECO_BUILD)/$(1)/cone
+	python3 scripts/eco_spare_cones.py write --edits $$< --lib $(ECO_LIBERTY) --verilog $(ECO_BUILD)/$(1)/cone/cone.v \
+	  --sdc $(ECO_BUILD)/$(1)/cone/cone.sdc --map $(ECO_BUILD)/$(1)/cone/map.json --period $(ECO_CONE_PERIOD) \
+	  --input-delay $(ECO_CONE_INPUT_DELAY) --output-delay $(ECO_CONE_OUTPUT_DELAY) --driver sg13g2_buf_1 --load 0.01 2>&1 | tee $(ECO_LOGS)/$(1)_cone.log
+	$$(call eco_cone_synthesis_run,$(ECO_BUILD)/$(1)/cone/cone.v,$(ECO_BUILD)/$(1)/cone/cone.sdc,$(ECO_BUILD)/$(1)/cone/mapped.v,$(ECO_CONE_DONT_USE)) 2>&1 | tee -a $(ECO_LOGS)/$(1)_cone.log
+	python3 scripts/eco_spare_cones.py merge --edits $$< --map $(ECO_BUILD)/$(1)/cone/map.json --mapped $(ECO_BUILD)/$(1)/cone/mapped.v \
+	  --cells "$$(ECO_CONE_CELLS)" --eco $(1) --out $$@.mapped 2>&1 | tee -a $(ECO_LOGS)/$(1)_cone.log
+	{ echo "# Edit list of $(1) on all layers, its cone mapped again in $(ECO_BUILD)/$(1)/cone/mapped.v"; \
+	  sed -e '1,/^$$$$/{/^#/d}' -e 's/{$(1)_spare_/{$(1)_cone_/g' $$@.mapped; } > $$@
+	@grep -q '{$(1)_cone_' $$@ || { echo "eco: $(1): the remapped edit list names no cell of the cone"; rm -f $$@; exit 1; }
 
 # Edit, place, route and repair the change on the routed design
 $(ECO_BUILD)/$(1)/udc_remap.def: $(ECO_BUILD)/$(1)/$(ECO_EDITS) $(2)/udc_remap.def $(ECO_FLOW) $(ECO_SDC) $(BUILD)/rules/slow.rules $(BUILD)/rules/fast.rules
