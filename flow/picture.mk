@@ -69,3 +69,18 @@ floorplan-picture-bad: $(FLOORPLAN_DEF) $(FLOORPLAN_NETLIST) $(PICTURE_LIBS)
 # The same targets for the revision in metal only
 floorplan-picture-metal record-floorplan-picture-metal floorplan-picture-bad-metal:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $(subst -metal,,$@) FLOORPLAN_REVISION=metal
+
+# Congestion at global route: the macros and every gcell edge over its adjusted capacity, shaded by the excess
+CONGESTION_PICTURE ?= $(BUILD)/global_route/congestion.png
+CONGESTION_RECORD ?= runs/img/congestion$(if $(filter build,$(BUILD)),,_$(notdir $(BUILD))).png
+.PHONY: congestion-picture record-congestion-picture
+
+congestion-picture: $(CONGESTION_PICTURE)
+
+$(CONGESTION_PICTURE): $(BUILD)/global_route/udc_remap.def scripts/congestion_picture.py
+	python3 scripts/congestion_picture.py --def $< --congestion $(BUILD)/global_route/congestion.rpt \
+	  $(addprefix --lef ,$(filter-out %stdcell.lef,$(PICTURE_LEFS))) $@
+
+record-congestion-picture: $(CONGESTION_PICTURE)
+	@mkdir -p $(dir $(CONGESTION_RECORD))
+	convert $< -resize 800x -colors 32 $(CONGESTION_RECORD)
