@@ -477,6 +477,145 @@ its own buffer tree and is the test enable of every clock gate, and
 ``scan_mode`` bypasses both reset synchronizers and holds the memories
 disabled.
 
+Compact outline
+---------------
+
+The cost-down version of the driver IC gives the block 20% less area.
+``udc_remap_compact`` is the same frozen netlist (RTL freeze, TAPS = 8),
+with the same pins on the same edges, the same thirteen macros, spare
+cells and change orders, in a die of at most 3,453,000 um2 at 1.5:1. The
+same scripts build it with ``make OUTLINE=compact``, into
+``build/compact``. The outline's settings file
+(``flow/outline_compact.tcl``) replaces only the core size, the starting
+utilization and the placement density, and every object is still found
+by query.
+
+Outline
+~~~~~~~
+
+The core keeps the base's margins (10.08 um east and west, 11.34 um north
+and south) and its row and site grid. The tallest core of 1.5:1 whose die
+stays within the goal has 396 rows of 3.78 um and 4,678 sites of 0.48 um.
+One row more gives a die of 3,459,303 um2, over the goal.
+
+==========================================  ==============================
+Figure                                      Value
+==========================================  ==============================
+core, 396 rows and 4,678 sites              2,245.44 x 1,496.88 um,
+                                            3.3612 mm2, 1.500:1
+die                                         2,265.60 x 1,519.56 um,
+                                            3,442,715 um2 (goal 3,453,000)
+cells with scan flops and macros at the     60.4% of the core (base 48.0%)
+floorplan
+placement density                           0.65 (base 0.60)
+middle region between the columns           616.1 um wide (base 888.6)
+channels A to G                             158.76 um high (base 206)
+==========================================  ==============================
+
+Macros and channels
+~~~~~~~~~~~~~~~~~~~
+
+The macros keep the base's two columns, in the same order and
+orientation, stacked from the north edge. The west column's seven
+macros stand 861.7 um high with their gaps, and the 635 um left are
+shared equally among channels A to D. The east column's channels E, F
+and G take the heights of A, B and C, so channel F stays level with
+channel B and the stream and emitter pins keep the same heights.
+
+The arrangement follows from where each wide read travels. Every read
+data bit is captured by a flop at its macro pin, inside the channel that
+the pin faces, and then runs east or west along that channel on Metal3
+and Metal5. No read has to cross a macro. Upright wires between channels
+exist only in the middle region and the west spine, because the macros
+block Metal2 and Metal4 and Metal5 runs horizontally.
+
+=================================  ==========  ==========================
+Load on a channel                  Bits        Tracks (Metal3 + Metal5)
+=================================  ==========  ==========================
+A: LB0 and LB1 reads, write data   128 + 64    756 (378 a layer)
+B: LB2 and LB3 reads, write data,  128 + 64    756
+the window's west edge
+C: LB4 and TILE0 reads             64 + 48     756
+D: TILE1 reads, along the south    48          756
+edge
+E: lane 0 coefficients             128         756
+F: outline reads, emitter outputs  64 + 50     756
+G: lane 1 coefficients             128         756
+=================================  ==========  ==========================
+
+Over a 256x64 macro, Metal5 has 282 tracks at the 0.42 um pitch, of
+which the macro straps (2.0 um every 20 um) take about 13%. That leaves
+about 245 tracks over each macro, some 1,700 over the west column, which
+the channels' own wires do not need. Metal5 is therefore not the limit
+over the macros. The limit is the mouth of each channel on the middle
+region, where the reads turn north or south towards the window and the
+lanes, and the window's 2,741 flops, which no longer fit in a middle
+region 616 um wide, spill west into channel B.
+
+Trials at global route, with scan flops and clock gates in and the slow
+corner's timing (the run records, compact outline), decided the
+arrangement:
+
+======================================  ============  ============  ========
+Trial                                   Tracks over   Edges short   Setup at
+                                        adjusted      of real       global
+                                        capacity      tracks        route
+======================================  ============  ============  ========
+base outline, for comparison            628           0             +0.694
+A: two columns, equal channels          1,861         0             +0.154
+B: channel B 1.6 times A and C, D 0.6   3,587         340           +0.044
+======================================  ============  ============  ========
+
+Trial A's only crowded area is the east half of channel B, at the
+window's west edge. Trial B widened channel B for the window, but
+narrowing A, C and G crowded their own 128-bit reads, so A was taken.
+Its routed result has no router rule violation.
+
+Pins, budgets and clock entry
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pin rules are the base's. The stream enters at the west mouth of
+channel B (814.3 to 975.2 um from the die's south edge), the emitter
+words leave at the east mouth of channel F (814.3 to 975.2 um), and the
+APB, scan, clock and reset pins lie at the middle of the south edge
+(832.8 to 1,432.8 um from the west edge), with the clocks and resets
+within 20 um of the centre. The input registers stand in the west spine
+at the stream pins, and the 50 emitter output registers in their region
+east of the outline memories, so the 2.9 ns input and 3.6 ns output
+budgets depend on the pins' channel and not on the middle region's width.
+Both clocks enter at the south centre, and the tree builder starts from
+there as in the base. The memories' advance of about 0.45 ns over the
+flops is kept.
+
+The window's advance loop is the emitter column's compare, which sets
+the line buffers' read address and the shift of every window flop in one
+clock. In the compact outline the loop's wires are shorter across the
+narrower middle region but its address wires still run the length of
+channels A to C to the west column's pins.
+
+Power grid and feed points
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid's rules are the base's: rails on Metal1, a Metal5 pair every
+151.2 um, macro straps every 20 um, and upright TopMetal1 straps every
+75.6 um as the supply pins. The chip's TopMetal2 straps are assumed as
+for the base, a pair every 100.8 um with VDD 25.2 um and VSS 75.6 um from
+the die's south edge, and each crossing with a block strap of its net is
+a feed point: 455 for VDD and 450 for VSS (base 567 and 578).
+
+The workload's power is the base's, 88.5 mW, over a fifth less area and
+a fifth fewer feed points, so the static drop is expected at about 1.25
+times the base's 0.152%, near 0.2%, well within the 2% limit.
+
+Spare cells
+~~~~~~~~~~~
+
+The spare islands and clusters are the base's settings: each island is
+placed at its cone's cells, wherever the placer put them, and each unit's
+clusters among its own cells. The change orders in metal only therefore
+run on the compact outline's spares as on the base's. The change orders
+on all layers are not built for the compact outline.
+
 Change orders
 -------------
 
