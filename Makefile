@@ -137,7 +137,7 @@ signoff-checks: $(BUILD)/final/udc_remap.def
 
 # Early sign-off of constraints and placement
 early: $(BUILD)/place/udc_remap.def
-	signoff run signoff/udc_remap.toml --early $(BUILD)/place/udc_remap.def
+	signoff run signoff/$(SIGNOFF_NAME).toml --early $(BUILD)/place/udc_remap.def
 
 # Picture of the placed design
 picture: $(BUILD)/place/udc_remap.png

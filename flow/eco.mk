@@ -17,12 +17,12 @@ ECO_DONT_USE = $(filter-out $(ECO_SPARE_CELLS),$(ECO_LIBRARY_CELLS))
 ifeq ($(ECO_KIND),metal)
 ECO_ROOT := $(BUILD)/eco_metal
 ECO_STAGE := flow/eco_metal.tcl
-ECO_SIGNOFF := signoff/udc_remap_metal.toml
+ECO_SIGNOFF := signoff/$(SIGNOFF_NAME)_metal.toml
 ECO_EDITS := edits_spare.tcl
 else
 ECO_ROOT := $(BUILD)/eco
 ECO_STAGE := flow/eco.tcl
-ECO_SIGNOFF := signoff/udc_remap_eco.toml
+ECO_SIGNOFF := signoff/$(SIGNOFF_NAME)_eco.toml
 ECO_EDITS := edits_cone.tcl
 endif
 

@@ -41,6 +41,13 @@ step "latency check against a tighter bound" make --no-print-directory check-lat
 step "equivalence of the placed netlist" make --no-print-directory equivalence BUILD="$build" THREADS="$threads"
 step "early sign-off of the placed layout" make --no-print-directory early BUILD="$build"
 
+# Place the compact outline of the same netlist and hold it to its own floorplan
+compact=(OUTLINE=compact BUILD="$build/compact")
+step "compact outline: flow through placement" make --no-print-directory place "${compact[@]}" THREADS="$threads"
+step "compact outline: floorplan and scan check" make --no-print-directory check-floorplan "${compact[@]}" THREADS="$threads"
+step "compact outline: floorplan check on a damaged layout" make --no-print-directory check-floorplan-bad "${compact[@]}" THREADS="$threads"
+step "compact outline: early sign-off of the placed layout" make --no-print-directory early "${compact[@]}"
+
 echo "ci: ${failures[*]:+failed: ${failures[*]}}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
