@@ -4,9 +4,9 @@
 eco_synthesis_run = (cd $(1) && $(SYNTHESIS_RUN) rtl/files.f constraints/udc_remap_func.sdc $(abspath $(2)) $(abspath $(3)) $(THREADS))
 
 # Synthesis of a change order's copied cells, written as one combinational cone, onto the spare cells' types alone:
-# cone, constraints, netlist
+# cone, constraints, netlist, and further options such as more cells to leave out
 eco_spare_synthesis_run = $(SYNTHESIS) --top eco_cone --lib $(ECO_LIBERTY) --lef $(PLATFORM)/lef/sg13g2_tech.lef \
-  --lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(addprefix --dont-use ,$(ECO_DONT_USE)) --sdc $(2) --threads $(THREADS) -o $(3) $(1)
+  --lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(addprefix --dont-use ,$(ECO_DONT_USE)) $(4) --sdc $(2) --threads $(THREADS) -o $(3) $(1)
 
 # Synthesis of a change order's copied cells, written as one combinational cone, for a change on all layers: cone,
 # constraints, netlist, patterns of the cells to leave out
