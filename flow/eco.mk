@@ -95,15 +95,26 @@ $(ECO_BUILD)/$(1)/edits.tcl: $(ECO_BUILD)/$(1)/synth/udc_remap.v $(2)/udc_remap.
 	python3 scripts/eco_cones.py --new $(ECO_BUILD)/$(1)/synth/udc_remap.v --base $(2)/udc_remap.v \
 	  $$(addprefix --lib ,$$(EQUIVALENCE_LIBS)) --settings flow/eco_settings.tcl --eco $(1) --out $$@ 2>&1 | tee $(ECO_LOGS)/$(1)_cones.log
 
-# Write the copied cells as one cone, map it onto the spare types, and put the mapped cells in the edit list
-$(ECO_BUILD)/$(1)/edits_spare.tcl: $(ECO_BUILD)/$(1)/edits.tcl scripts/eco_spare_cones.py flow/settings.tcl
-	@mkdir -p $(ECO_LOGS) $(ECO_BUILD)/$(1)/cone
-	python3 scripts/eco_spare_cones.py write --edits $$< --lib $(ECO_LIBERTY) --verilog $(ECO_BUILD)/$(1)/cone/cone.v \
-	  --sdc $(ECO_BUILD)/$(1)/cone/cone.sdc --map $(ECO_BUILD)/$(1)/cone/map.json --period $(ECO_CONE_PERIOD) \
-	  --input-delay $(ECO_CONE_INPUT_DELAY) --output-delay $(ECO_CONE_OUTPUT_DELAY) --driver sg13g2_buf_1 --load 0.01 2>&1 | tee $(ECO_LOGS)/$(1)_cone.log
-	$$(call eco_spare_synthesis_run,$(ECO_BUILD)/$(1)/cone/cone.v,$(ECO_BUILD)/$(1)/cone/cone.sdc,$(ECO_BUILD)/$(1)/cone/mapped.v) 2>&1 | tee -a $(ECO_LOGS)/$(1)_cone.log
-	python3 scripts/eco_spare_cones.py merge --edits $$< --map $(ECO_BUILD)/$(1)/cone/map.json --mapped $(ECO_BUILD)/$(1)/cone/mapped.v \
-	  --cells "$(ECO_SPARE_CELLS)" --eco $(1) --out $$@ 2>&1 | tee -a $(ECO_LOGS)/$(1)_cone.log
+# Write the copied cells as one cone for each island, map each cone onto the spare types until a mapping fits the
+# spares left in its island, and put the mapped cells in the edit list
+$(ECO_BUILD)/$(1)/edits_spare.tcl: $(ECO_BUILD)/$(1)/edits.tcl scripts/eco_spare_cones.py flow/settings.tcl flow/eco_settings.tcl
+	@mkdir -p $(ECO_LOGS)
+	rm -rf $(ECO_BUILD)/$(1)/cone
+	python3 scripts/eco_spare_cones.py write --edits $$< --lib $(ECO_LIBERTY) --settings flow/settings.tcl --eco-settings flow/eco_settings.tcl \
+	  --folder $(ECO_BUILD)/$(1)/cone --period $(ECO_CONE_PERIOD) --input-delay $(ECO_CONE_INPUT_DELAY) --output-delay $(ECO_CONE_OUTPUT_DELAY) \
+	  --driver sg13g2_buf_1 --load 0.01 2>&1 | tee $(ECO_LOGS)/$(1)_cone.log
+	for island in $$$$(cat $(ECO_BUILD)/$(1)/cone/islands.txt); do \
+	  cone=$(ECO_BUILD)/$(1)/cone/$$$$island; fitted=0; \
+	  while read -r left_out; do \
+	    options=; for cell in $$$$left_out; do options="$$$$options --dont-use $$$$cell"; done; \
+	    $$(call eco_spare_synthesis_run,$$$$cone.v,$$$$cone.sdc,$$$$cone.mapped.v,$$$$options) || exit 1; \
+	    if python3 scripts/eco_spare_cones.py fit --mapped $$$$cone.mapped.v --island $$$$island --settings flow/settings.tcl \
+	      --previous $(2) --left-out "$$$$left_out"; then fitted=1; break; fi; \
+	  done < $$$$cone.trials; \
+	  test $$$$fitted = 1 || { echo "eco spare cones: FAIL: no mapping of island $$$$island fits its spares"; exit 1; }; \
+	done 2>&1 | tee -a $(ECO_LOGS)/$(1)_cone.log
+	python3 scripts/eco_spare_cones.py merge --edits $$< --settings flow/settings.tcl --eco-settings flow/eco_settings.tcl \
+	  --folder $(ECO_BUILD)/$(1)/cone --previous $(2) --cells "$(ECO_SPARE_CELLS)" --eco $(1) --out $$@ 2>&1 | tee -a $(ECO_LOGS)/$(1)_cone.log
 
 # Write the copied cells as one cone, map it again within the budget, and put the mapped cells in the edit list
 # under the cone's name, since on all layers they are new cells and no spares

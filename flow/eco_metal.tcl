@@ -45,22 +45,24 @@ foreach name $eco_new_nets {
   odb::dbNet_create $block [eco_escape $name]
 }
 
-# Give each copied cell's function a free spare of its type in the island of the register it feeds, nearest to
-# where its known nets lie, and each new register a spare flop of the island named for it
+# Give each mapped cell a free spare of its type in its own island, nearest to where its known nets lie, and each
+# new register a spare flop of the island named for it. No cell takes another island's spare. The mapping is
+# already fitted to each island's spares, and a spare far off would carry its stage's nets across the block
 set anchors [eco_anchors $block $eco_cells $eco_rewires $eco_flops]
-set islands [eco_cell_islands $eco_cells $eco_rewires $eco_flops]
+set islands $eco_islands
 set assigned [dict create]
 foreach cell $eco_cells {
   lassign $cell name master connections
-  set spare [eco_take_spare $master [dict get $anchors $name] [dict get $islands $name]]
-  if {$spare eq ""} { error "$eco: no free spare $master left for $name" }
+  set island [dict get $islands $name]
+  set spare [eco_take_spare $master [dict get $anchors $name] $island 1]
+  if {$spare eq ""} { error "$eco: no free spare $master left in island $island for $name" }
   dict set assigned $name $spare
 }
 set flop_spares [dict create]
 foreach flop $eco_flops {
   lassign $flop name master clock connections shared
   if {![dict exists $scan_swaps $master]} { error "$eco: $name is a $master, which has no scan version" }
-  set island [eco_flop_island $name]
+  set island [dict get $islands $name]
   set spare [eco_take_spare [dict get $scan_swaps $master] [dict get $anchors $name] $island 1]
   if {$spare eq ""} { error "$eco: no free spare flop left in island $island for $name" }
   dict set flop_spares $name $spare
@@ -150,6 +152,28 @@ set changes [eco_changes $block $start_cells $out/changes.txt]
 set free_after [eco_spare_counts [eco_free_spares $block]]
 eco_report $out/eco_report.txt $before $before $after $changes $fill_before $fill_after $drc_count $antenna_violations $wiring_faults $loops
 eco_spare_report $out/spares.txt $used $free_before $free_after $block
+
+# List the touched nets whose new wire, or growth of a wire of the base, is over the listing length
+set long_wires {}
+foreach name [dict keys $::eco_all_touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  set length [expr {$wire eq "NULL" ? 0 : [ord::dbu_to_microns [$wire getLength]]}]
+  set start [ord::dbu_to_microns [dict get $::eco_start_lengths $name]]
+  set added [expr {$length - $start}]
+  if {$added > $eco_long_wire} {
+    lappend long_wires [list $name [expr {$start > 0 ? "grown" : "new"}] $added $length]
+  }
+}
+set channel [open $out/long_wires.txt w]
+puts $channel [format "touched nets with over %g um of new wire" $eco_long_wire]
+puts $channel [format "%-40s %-6s %10s %10s" net kind added length]
+foreach entry [lsort -real -decreasing -index 2 $long_wires] {
+  puts $channel [format "%-40s %-6s %10.1f %10.1f" {*}$entry]
+}
+close $channel
+eco_progress "[llength $long_wires] touched nets with over $eco_long_wire um of new wire, listed in $out/long_wires.txt"
 source flow/stage_report.tcl
 eco_progress "done in [expr {[clock seconds] - $started}] s"
 set disturbed [expr {[dict get $changes added] + [dict get $changes removed] + [dict get $changes moved] + [dict get $changes resized]}]

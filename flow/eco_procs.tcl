@@ -759,64 +759,6 @@ proc eco_take_spare {master place island {strict 0}} {
   return ""
 }
 
-# Island of each copied cell: that of the first changed register it feeds, found back from the registers'
-# inputs through the new nets
-proc eco_cell_islands {cells rewires flops} {
-  set drivers [dict create]
-  set inputs [dict create]
-  foreach cell $cells {
-    lassign $cell name master connections
-    set master_object [$::db findMaster $master]
-    foreach {pin net} $connections {
-      if {[[$master_object findMTerm $pin] getIoType] eq "OUTPUT"} {
-        dict set drivers $net $name
-      } else {
-        dict lappend inputs $name $net
-      }
-    }
-  }
-  set starts {}
-  foreach rewire $rewires {
-    lassign $rewire name pin net
-    set island ""
-    foreach {group patterns contents} $::spare_islands {
-      foreach pattern $patterns {
-        if {[string match $pattern $name]} { set island $group }
-      }
-    }
-    if {$island eq ""} { error "$::eco: no island lies beside the rewired register $name" }
-    lappend starts [list $net $island]
-  }
-  foreach flop $flops {
-    lassign $flop name master clock connections
-    lappend starts [list [dict get $connections D] [eco_flop_island $name]]
-  }
-  set islands [dict create]
-  foreach start $starts {
-    lassign $start net island
-    set queue [list $net]
-    while {[llength $queue]} {
-      set queue [lassign $queue net]
-      if {![dict exists $drivers $net]} continue
-      set name [dict get $drivers $net]
-      if {[dict exists $islands $name]} continue
-      dict set islands $name $island
-      if {[dict exists $inputs $name]} { lappend queue {*}[dict get $inputs $name] }
-    }
-  }
-  foreach cell $cells {
-    if {![dict exists $islands [lindex $cell 0]]} { error "$::eco: [lindex $cell 0] feeds no changed register" }
-  }
-  return $islands
-}
-
-proc eco_flop_island {name} {
-  foreach {pattern group} $::eco_flop_islands {
-    if {[string match $pattern $name]} { return $group }
-  }
-  error "$::eco: no island is named for the new register $name"
-}
-
 # Where each copied cell and new register should sit: the mean place of the nets it joins, where a net of the
 # base sits at its driver and a rewired register's input at that register; new nets follow their cells
 proc eco_anchors {block cells rewires flops} {

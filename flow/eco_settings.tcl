@@ -45,5 +45,28 @@ set eco_flop_islands {
   {u_sync_expose.*} emit_0
 }
 
+# Spare types that the mapping of an island's cone leaves out, tried in this order until the mapped cone fits the
+# spares left in the island. The mapping is given no count of a type, and the mix it picks shifts with the types
+# it may use. With every type, ECO 2's cone of one emit stage takes 8 NOR2 where the island holds 2, and without
+# XOR2 and XNOR2 it fits
+set eco_map_trials {
+  {}
+  {xor xnor}
+  {nor}
+  {nand}
+  {aoi}
+  {oai}
+  {xor xnor nor}
+  {xor xnor aoi}
+  {xor xnor oai}
+  {nor aoi}
+  {nor oai}
+  {nand aoi}
+  {nand oai}
+}
+
+# Touched nets whose new wire, or growth of a wire of the base, is longer than this are listed after routing (um)
+set eco_long_wire 300
+
 # Fanout limit of the kit's Liberty, which a change in metal only keeps on every net it loads further
 set max_fanout 8
