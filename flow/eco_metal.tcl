@@ -119,9 +119,44 @@ eco_progress "tied off [llength $isolated] cells of the old cones"
 set split [eco_split_fanout $block $max_fanout]
 eco_progress "$split nets split behind spare buffers"
 
-# Route the touched nets, then time them
+# Route the touched nets
 eco_route_clean $block $out
 eco_progress "routed"
+
+# Route again alone, longest first, the touched nets whose wire runs far around their pins. Routed together,
+# ECO 2's emit_1 nets contend for the narrow channel between the coef_1_lo SRAM and the core's east edge, and the
+# router takes some of them about 1 mm around the SRAM's west end
+set detours {}
+foreach name [dict keys $::eco_all_touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net getWire] eq "NULL"} continue
+  set points [concat [lmap iterm [$net getITerms] { eco_center [$iterm getInst] }] [lmap bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  }]]
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  set span [ord::dbu_to_microns [expr {int([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]]
+  set length [ord::dbu_to_microns [[$net getWire] getLength]]
+  if {$length > $eco_detour_ratio * $span + $eco_detour_margin} { lappend detours [list $name $length $span] }
+}
+foreach entry [lsort -real -decreasing -index 1 $detours] {
+  lassign $entry name length span
+  set net [$block findNet $name]
+
+  # Join one load to the net again, so that the global router takes the net as edited
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      eco_connect [$iterm getInst] [[$iterm getMTerm] getName] $net
+      break
+    }
+  }
+  eco_route_clean $block $out
+  eco_progress [format "%s routed again alone: %.1f um, from %.1f um, over pins %.1f um apart" $name \
+    [ord::dbu_to_microns [[$net getWire] getLength]] $length $span]
+}
+
+# Time the touched nets
 set targets [concat [lmap rewire $eco_rewires { lindex $rewire 0 }] [lmap spare $new_flops { $spare getName }]]
 set after [eco_timing_extracted after $targets]
 

@@ -65,6 +65,10 @@ set eco_map_trials {
   {nand oai}
 }
 
+# A touched net routed longer than twice the half-perimeter of its pins and 100 um more is routed again alone
+set eco_detour_ratio 2.0
+set eco_detour_margin 100
+
 # Touched nets whose new wire, or growth of a wire of the base, is longer than this are listed after routing (um)
 set eco_long_wire 300
 
