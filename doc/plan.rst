@@ -670,8 +670,11 @@ The change stage finds an order's logic as the change on all layers does.
 The patched RTL is synthesized, and the fan-in cones of the registers
 that the order rewires or adds are taken whole from that netlist, back to
 registers, ports and macro pins. The taken cells are then written as one
-combinational cone and synthesized again with every cell but the spare
-types left out. That second synthesis times the cone between registers
+combinational cone for each spare island, the fan-in of that island's
+registers, and each cone is synthesized again with every cell but the
+spare types left out. A cell that feeds registers of two islands goes into
+both cones, so no island's logic reaches into another's. That second
+synthesis times the cone between registers
 at the pixel clock, with its inputs 1.2 ns after the clock edge and its
 outputs due 4.0 ns before the next one, so the logic has about 2 ns. The
 synthesis reckons only the wires of a cell's own fanout, and the spares of
@@ -679,17 +682,26 @@ an island lie up to twice as far apart as placed cells, so the rest of the
 period is left for wires. With 3.0 ns, ECO 1's normalize stage missed by
 0.4 ns once routed on the spares (run 14, before the stage traded spares
 to shorten its wires). The
-mapping also keeps the kit's fanout limit of 8. The counts below are that
-mapping's, for each unit that the cone's registers belong to.
+mapping also keeps the kit's fanout limit of 8.
+
+The mapping is given no count of a type, and the mix it picks shifts with
+the types it may use. A mapped cone is therefore checked against the
+spares left in its island, and where it needs more of a type than the
+island holds, it is mapped again with further types left out, in the
+order of ``eco_map_trials`` in the change-order settings, until it fits.
+With every spare type, ECO 2's cone of one emit stage takes eight NOR2
+where the island holds two, and without XOR2 and XNOR2 it fits. The
+counts below are the mappings that the change stage keeps (run 18), for
+each island.
 
 ==============================  ===  ===  ====  ===  ===  ====  ===  ===  ===  =====
-Order and unit                  inv  buf  nand  nor  xor  xnor  aoi  oai  mux  flops
+Order and island                inv  buf  nand  nor  xor  xnor  aoi  oai  mux  flops
 ==============================  ===  ===  ====  ===  ===  ====  ===  ===  ===  =====
-ECO 1, ``u_lane_0``              13    0    35   36    5    19   34   24    0      1
-ECO 1, ``u_lane_1``              17    0    41   35    7    14   34   26    0      1
-ECO 2, ``u_apb_regs``             6    0     9   11    0     0    7    2    1      1
-ECO 2, ``u_emit_0``              12    0     0    1    0     0    4    6    0      2
-ECO 2, ``u_emit_1``              12    0     0    1    0     0    7    3    0      0
+ECO 1, ``lane_0``                16    0    32   36    5    18   37   24    0      1
+ECO 1, ``lane_1``                17    0    30   41    6    14   38   27    0      1
+ECO 2, ``apb``                    6    0    11   10    0     0    5    2    2      1
+ECO 2, ``emit_0``                12    0     0    2    0     0    4    6    0      2
+ECO 2, ``emit_1``                12    0     0    2    0     0    4    6    0      0
 ==============================  ===  ===  ====  ===  ===  ====  ===  ===  ===  =====
 
 ECO 1's flop is the restored ``kernel_sum[7]`` of each lane, and ECO 2's
@@ -697,19 +709,27 @@ are ``ctrl_expose`` on ``clk_apb`` and the two stages of
 ``u_sync_expose`` on ``clk_pix``. The synchronizer's stages take flops of
 the ``emit_0`` island, because the first stage must hang on a ``clk_pix``
 leaf and the APB registers' leaves are ``clk_apb``, and because its
-output gates the value bits of both emit stages. The synchronized force
-reaches its 20 gates through inverters that the mapping copies to keep
-each at eight loads or fewer, so no buffer is needed.
+output gates the value bits of both emit stages. Each emit cone reads the
+synchronized force at one NOR2, and its net, which also feeds the first
+stage's scan input, runs from the ``emit_0`` island to the ``emit_1``
+island, about 450 um. One
+synchronizer in each emit island would shorten that net, but its copies
+could power up apart and take a change of EXPOSE on different clocks, and
+the equivalence proof under ``mode: replace`` gave no answer on such a
+netlist (run 18).
 
-Each island holds the larger lane's or emit stage's need of each type plus
-25%, rounded up, and at least two of every type, so that a small slip of
-the mapping or a third order there still finds cells. Each island also
+Each island was sized from release 1.1's mapping of each order as one
+cone. It holds the larger lane's or emit stage's need of each type in that
+mapping plus 25%, rounded up, and at least two of every type, so that a
+small slip of the mapping or a third order there still finds cells. The
+fitted mappings above use every NOR2 of both emit islands and both MUX2
+of the APB island. Each island also
 holds four buffers beyond its need, for hold repair on a new short path
 (see Timing). A reserve of clusters serves a third order anywhere else.
 One cluster holds four inverters, NANDs and NORs, and two of each other
 type, flops included (26 cells). That covers a changed compare or decode
 of about 20 gates with one or two new registers. For comparison, ECO 2
-takes 25 gates in each emit stage. A unit gets one cluster for every
+takes 24 gates in each emit stage. A unit gets one cluster for every
 2,500 of its cells or part of that (see Sizes). ``u_rst_pix``,
 ``u_rst_apb`` and the top level, 17 cells in all, get none and are served
 by the clusters of the APB registers and the table port.
@@ -799,10 +819,13 @@ the metal layers alone while the clock tree stays as it is:
 Timing, antennas and power
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The change stage gives each cell of the mapped cone the free spare of its
-type nearest to where the cell's known nets lie, in the island of the
-register that the cell feeds. It takes another island's spare only when
-that island has none left, and a cluster's only when no island has one.
+The change stage gives each cell of a mapped cone the free spare of its
+type nearest to where the cell's known nets lie, in the cone's own island,
+and never in another island or a cluster. An island short of a type stops
+the stage, which the fitted mapping above prevents. Release 1.1 let a
+cell take another island's spare when its own had none left, and with
+ECO 2 alone two cells of emit stage 1 took spares of the ``emit_0``
+island, about 350 um from their own (run 18).
 It then trades spares of a type between cells, and with free ones, while
 that shortens the nets, because a short wire is the only speed that a
 spare of the smallest drive can be given. On ECO 1 the trades took the
@@ -822,6 +845,17 @@ choice of spare and by routing through spare buffers, never by new or
 resized cells. The 1.2 to 2 mm wire from ``ctrl_expose`` to the
 synchronizer crosses clocks and is timed under the crossing's maximum
 delay of one pixel period.
+
+Emit stage 1's ``blended`` registers lie south of the ``coef_1_lo`` SRAM,
+which reaches the core's east edge, and its output registers and spare
+island lie north of it. Each of its value bits crosses the SRAM through
+the narrow channel between the SRAM and the die edge. Routed together
+after a change, some of those nets found the channel full and went round
+the SRAM's west end, 1.5 mm each. After routing, the stage therefore
+routes again alone, longest first, each touched net whose wire is over
+twice the half-perimeter of its pins and 100 um more. It lists every
+touched net with over 300 um of new wire, or of growth on a wire of the
+base, in ``long_wires.txt`` in the order's folder.
 
 The router cures antenna violations on the changed nets with metal
 bridges alone, a jump to a higher layer near the gate, and adds no diode.

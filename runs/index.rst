@@ -51,6 +51,9 @@ No.  Run                     Stage      WNS ns   TNS ns    Hold ns   Overflow  D
 17   Release 1.1, same run,  sign-off   +0.135   0         +0.063    0         0          48842  1.097
      both orders on all
      layers
+18   ECO 2 in metal only,    sign-off   +0.107   0         +0.063    n/a       0          n/a    n/a
+     each emit stage in its  slack,
+     own island              electrical
 ===  ======================  =========  =======  ========  ========  ========  =========  =====  ==========
 
 Synthesis slack is the synthesis tool's own estimate with ideal clocks and
@@ -59,11 +62,13 @@ wires by fan-out. The global placer's final overflow, 0.099 in runs 3 and
 sign-off's figures: setup at the slow corner and hold at the fast one,
 with extracted parasitics; their global routing left no edge short of
 real tracks, and their DRC column is the kit's deck on the GDS.
-Runs 7 and 8 ran only the sign-off checks named in the stage column.
+Runs 7, 8 and 18 ran only the sign-off checks named in the stage column.
 ``signoff.csv`` holds the main figures of run 15 (``udc_remap``), run 16
 (``udc_remap_metal``) and run 17 (``udc_remap_eco``), written by the
-sign-off command's ``--record``. Run 14's DRC column is the change
-stage's router check; its slack is in its record.
+sign-off command's ``--record``. The DRC column of runs 14 and 18 is the
+change stage's router check. Run 14's slack is in its record, and run
+18's is the sign-off's slack group on the revision with both orders in
+metal only.
 
 Records
 -------
@@ -77,3 +82,4 @@ Records
 * The change orders on the routed base and the revision's sign-off (runs 10 and 11): ``007_change_orders.rst``
 * Release 1.0: one clean ``make signoff`` of both revisions (runs 12 and 13), the release runs and the views: ``008_release.rst``
 * Release 1.1: spare cells, the trials of the metal-only stage (run 14), one clean ``make signoff`` of the base and both revisions (runs 15 to 17), the release runs and the views: ``009_spare_cells.rst``
+* ECO 2 in metal only with each emit stage's logic in its own spare island, and the wires over 300 um that remain (run 18): ``010_spare_islands.rst``
