@@ -116,16 +116,20 @@ $(ECO_BUILD)/$(1)/edits_spare.tcl: $(ECO_BUILD)/$(1)/edits.tcl scripts/eco_spare
 	python3 scripts/eco_spare_cones.py merge --edits $$< --settings flow/settings.tcl --eco-settings flow/eco_settings.tcl \
 	  --folder $(ECO_BUILD)/$(1)/cone --previous $(2) --cells "$(ECO_SPARE_CELLS)" --eco $(1) --out $$@ 2>&1 | tee -a $(ECO_LOGS)/$(1)_cone.log
 
-# Write the copied cells as one cone, map it again within the budget, and put the mapped cells in the edit list
+# Write the copied cells as a cone for each island, map each again within the budget, and put the mapped cells in the edit list
 # under the cone's name, since on all layers they are new cells and no spares
-$(ECO_BUILD)/$(1)/edits_cone.tcl: $(ECO_BUILD)/$(1)/edits.tcl scripts/eco_spare_cones.py
-	@mkdir -p $(ECO_LOGS) $(ECO_BUILD)/$(1)/cone
-	python3 scripts/eco_spare_cones.py write --edits $$< --lib $(ECO_LIBERTY) --verilog $(ECO_BUILD)/$(1)/cone/cone.v \
-	  --sdc $(ECO_BUILD)/$(1)/cone/cone.sdc --map $(ECO_BUILD)/$(1)/cone/map.json --period $(ECO_CONE_PERIOD) \
-	  --input-delay $(ECO_CONE_INPUT_DELAY) --output-delay $(ECO_CONE_OUTPUT_DELAY) --driver sg13g2_buf_1 --load 0.01 2>&1 | tee $(ECO_LOGS)/$(1)_cone.log
-	$$(call eco_cone_synthesis_run,$(ECO_BUILD)/$(1)/cone/cone.v,$(ECO_BUILD)/$(1)/cone/cone.sdc,$(ECO_BUILD)/$(1)/cone/mapped.v,$(ECO_CONE_DONT_USE)) 2>&1 | tee -a $(ECO_LOGS)/$(1)_cone.log
-	python3 scripts/eco_spare_cones.py merge --edits $$< --map $(ECO_BUILD)/$(1)/cone/map.json --mapped $(ECO_BUILD)/$(1)/cone/mapped.v \
-	  --cells "$$(ECO_CONE_CELLS)" --eco $(1) --out $$@.mapped 2>&1 | tee -a $(ECO_LOGS)/$(1)_cone.log
+$(ECO_BUILD)/$(1)/edits_cone.tcl: $(ECO_BUILD)/$(1)/edits.tcl scripts/eco_spare_cones.py flow/settings.tcl flow/eco_settings.tcl
+	@mkdir -p $(ECO_LOGS)
+	rm -rf $(ECO_BUILD)/$(1)/cone
+	python3 scripts/eco_spare_cones.py write --edits $$< --lib $(ECO_LIBERTY) --settings flow/settings.tcl --eco-settings flow/eco_settings.tcl \
+	  --folder $(ECO_BUILD)/$(1)/cone --period $(ECO_CONE_PERIOD) --input-delay $(ECO_CONE_INPUT_DELAY) --output-delay $(ECO_CONE_OUTPUT_DELAY) \
+	  --driver sg13g2_buf_1 --load 0.01 2>&1 | tee $(ECO_LOGS)/$(1)_cone.log
+	for island in $$$$(cat $(ECO_BUILD)/$(1)/cone/islands.txt); do \
+	  cone=$(ECO_BUILD)/$(1)/cone/$$$$island; \
+	  $$(call eco_cone_synthesis_run,$$$$cone.v,$$$$cone.sdc,$$$$cone.mapped.v,$(ECO_CONE_DONT_USE)) || exit 1; \
+	done 2>&1 | tee -a $(ECO_LOGS)/$(1)_cone.log
+	python3 scripts/eco_spare_cones.py merge --edits $$< --settings flow/settings.tcl --eco-settings flow/eco_settings.tcl \
+	  --folder $(ECO_BUILD)/$(1)/cone --previous $(2) --cells "$$(ECO_CONE_CELLS)" --eco $(1) --new-cells --out $$@.mapped 2>&1 | tee -a $(ECO_LOGS)/$(1)_cone.log
 	{ echo "# Edit list of $(1) on all layers, its cone mapped again in $(ECO_BUILD)/$(1)/cone/mapped.v"; \
 	  sed -e '1,/^$$$$/{/^#/d}' -e 's/{$(1)_spare_/{$(1)_cone_/g' $$@.mapped; } > $$@
 	@grep -q '{$(1)_cone_' $$@ || { echo "eco: $(1): the remapped edit list names no cell of the cone"; rm -f $$@; exit 1; }

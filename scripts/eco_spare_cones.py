@@ -355,8 +355,8 @@ def merge_cone(arguments):
             if symbol in aliases:
                 renames[(own_net(output, island), island)] = net_name(aliases[symbol])
 
-        # Check the island's stock of each type
-        for line in shortages(counts, stock.get(island, {})):
+        # Check the island's stock of each type; cells of a change on all layers are new and take no spare
+        for line in ([] if arguments.new_cells else shortages(counts, stock.get(island, {}))):
             progress(f'island {island} needs {line}')
             short = True
         progress(f'island {island}: {sum(counts.values())} spare cells, '
@@ -456,6 +456,7 @@ def main():
     merge.add_argument('--cells', required=True)
     merge.add_argument('--eco', required=True)
     merge.add_argument('--out', required=True)
+    merge.add_argument('--new-cells', action='store_true')
     arguments = parser.parse_args()
     if arguments.command == 'write':
         write_cone(arguments)
