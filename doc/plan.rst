@@ -458,6 +458,14 @@ cells. The registers of each port group should see their clock within a
 window of 300 ps, or 2% of the period where that is more, so that the
 integrator can time each interface from one arrival.
 
+The flops in each channel between two memories, or between a memory and
+the core edge, hang on one buffer of their own just outside the channel's
+mouth. The router takes a clock net that crosses a memory round the
+memory's end, far longer than the tree builder estimates it, so fed from
+the mouth no tree net crosses a memory. The tree builder estimates wires
+from the slow corner's extraction rules and keeps the whole tree's skew,
+the memories' lead included, under 0.6 ns.
+
 The 50 emitter output registers are placed in a region in the channel
 between the outline memories, east of them at their pins, and hang on one
 clock buffer of their own, under which the tree builder balances a

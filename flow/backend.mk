@@ -23,7 +23,7 @@ gds: $(BUILD)/final/udc_remap.gds
 final-picture: $(BUILD)/final/udc_remap.png
 backend: gds final-picture
 
-$(BACKEND_STAMPS)/cts: $(BUILD)/place/udc_remap.def $(BACKEND_COMMON) flow/cts.tcl flow/hold.tcl $(BACKEND_SDC) FORCE
+$(BACKEND_STAMPS)/cts: $(BUILD)/place/udc_remap.def $(BACKEND_COMMON) flow/cts.tcl flow/hold.tcl $(CORNER_RULES) $(BACKEND_SDC) FORCE
 	$(stamp)
 
 $(BACKEND_STAMPS)/global_route: $(BUILD)/cts/udc_remap.def $(BACKEND_COMMON) flow/global_route.tcl flow/hold.tcl $(BACKEND_SDC) FORCE

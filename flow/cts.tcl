@@ -24,12 +24,87 @@ insert_buffer -buffer_cell $emit_clock_buffer -net [get_nets -of_objects [get_po
 puts "cts: [llength $emit_clock_pins] emitter output registers behind emit_clock_buffer"
 detailed_placement
 
+# Clock the sinks in each channel between two memories, or between a memory and the core edge, from one buffer
+# at the channel's mouth. The tree builder takes a clock net across a memory as a straight wire, but the router
+# takes it round the memory's end, up to six times as long, and such leaves came out up to 0.3 ns after the mean
+set block [ord::get_db_block]
+set memories {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend memories [$inst getBBox]
+  }
+}
+set core [$block getCoreArea]
+set core_middle [expr {([$core xMin] + [$core xMax]) / 2}]
+set channels [dict create]
+foreach pin [get_pins -of_objects [get_nets -of_objects [get_ports clk_pix]] -filter "direction==input"] {
+  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+  # Find the nearest memories above and below the sink
+  set floor [$core yMin]
+  set ceiling [$core yMax]
+  set left [$core xMin]
+  set right [$core xMax]
+  set bounded 0
+  foreach memory $memories {
+    if {$x < [$memory xMin] || $x > [$memory xMax]} continue
+    if {[$memory yMax] <= $y && [$memory yMax] >= $floor} {
+      set floor [$memory yMax]
+      set bounded 1
+    }
+    if {[$memory yMin] >= $y && [$memory yMin] <= $ceiling} {
+      set ceiling [$memory yMin]
+      set bounded 1
+    }
+  }
+  if {!$bounded} continue
+
+  # Take the channel's width from the memories that bound it
+  foreach memory $memories {
+    if {$x < [$memory xMin] || $x > [$memory xMax]} continue
+    if {[$memory yMax] == $floor || [$memory yMin] == $ceiling} {
+      set left [expr {max($left, [$memory xMin])}]
+      set right [expr {min($right, [$memory xMax])}]
+    }
+  }
+  dict lappend channels [list $floor $ceiling $left $right] $pin
+}
+
+# Put each channel's buffer outside its mouth, on the side towards the middle of the core
+set channel_index 0
+set halo [ord::microns_to_dbu $macro_halo]
+foreach channel [dict keys $channels] {
+  lassign $channel floor ceiling left right
+  if {($left + $right) / 2 > $core_middle} {
+    set mouth [expr {$left - $halo}]
+  } else {
+    set mouth [expr {$right + $halo}]
+  }
+  set middle [expr {($floor + $ceiling) / 2}]
+  set buffer [insert_buffer -buffer_cell $channel_clock_buffer -net [get_nets -of_objects [get_ports clk_pix]] -load_pins [dict get $channels $channel] \
+    -location [list [ord::dbu_to_microns $mouth] [ord::dbu_to_microns $middle]] \
+    -buffer_name channel_clock_buffer_$channel_index -net_name channel_clock_$channel_index]
+  set_dont_touch $buffer
+  incr channel_index
+}
+puts "cts: [llength [concat {*}[dict values $channels]]] clock sinks in $channel_index channels beside memories behind buffers of their own"
+detailed_placement
+
 # Build the trees of both clocks, the SRAMs' clock pins included. The tree builder's timing-driven skew clocks
 # the SRAMs ahead of the flops: the read data, 5.4 ns after the clock, then gets more of the period, and the
-# address and enables, with some 5 ns to spare, meet the SRAMs' hold of up to 1.2 ns with fewer delay cells
-puts "cts: building the clock trees, $clock_leaf_sinks sinks a leaf at most, sink slew under $clock_sink_slew ns at slow"
+# address and enables, with some 5 ns to spare, meet the SRAMs' hold of up to 1.2 ns with fewer delay cells.
+# The skew limit holds that lead and the flops' spread together, with a reserve for routing
+puts "cts: building the clock trees, $clock_leaf_sinks sinks a leaf at most, sink slew under $clock_sink_slew ns at slow, skew under $clock_max_skew ns"
+
+# Estimate wires from the slow corner's extraction rules. The platform's wire values make long clock wires
+# slower than extraction finds them, so the tree balanced on them had its long branches come out early
+set_extraction_rules_file $slow_extraction_rules
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size $clock_leaf_sinks -max_sink_slew $clock_sink_slew
+clock_tree_synthesis -sink_clustering_size $clock_leaf_sinks -max_sink_slew $clock_sink_slew -max_skew $clock_max_skew
 file mkdir $build/cts
 report_cts -out_file $build/cts/tree.rpt
 

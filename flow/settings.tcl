@@ -158,6 +158,10 @@ set clock_leaf_sinks 7
 # that a change joins to a leaf fit under it. Slews at the slow corner run about 1.5 times those at typical
 set clock_sink_slew 0.2
 set emit_clock_buffer sg13g2_buf_8
+set channel_clock_buffer sg13g2_buf_8
+
+# Skew of the whole tree: the SRAMs' planned lead of about 0.45 ns and the flops' own spread must fit under it
+set clock_max_skew 0.6
 
 # Repair behind the tree; hold into the SRAMs needs the wider margin. Estimated wires can still leave a slow edge
 # on a long net, so the flow also keeps every edge under a slew of its own
