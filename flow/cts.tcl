@@ -13,6 +13,7 @@ buffer_ports
 foreach port [get_ports {scan_in[*]}] {
   insert_buffer -buffer_cell $scan_in_buffer -net [get_nets -of_objects $port] -buffer_name scan_in_buffer -net_name scan_in_buffered
 }
+set_dont_touch [get_cells scan_in_buffer*]
 detailed_placement
 
 # Clock the emitter output registers from one buffer of their own, so that the tree builder gives them a

@@ -54,3 +54,10 @@ if {[llength $spares]} {
   set_dont_touch $spares
   set_dont_touch [get_nets spare_*]
 }
+
+# Keep the scan input buffers: repair otherwise takes one out where its net meets every limit, and leaves the port
+# wired straight to a far scan flop with no buffer between
+set scan_in_buffers [get_cells -quiet scan_in_buffer*]
+if {[llength $scan_in_buffers]} {
+  set_dont_touch $scan_in_buffers
+}
