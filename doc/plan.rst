@@ -325,7 +325,7 @@ east column             COEF0_LO, channel E, COEF0_HI and OUTLINE0,  784.5 um
 ======================  ===========================================  ==========
 
 A macro with its pins to the south stands in R0, one with its pins to the
-north in MX. Back-to-back pairs are 13.5 um apart, enough for the Metal5
+north in MX. Back-to-back pairs are 13.5 um apart once on the row grid (10.08 um before), enough for the Metal5
 supply straps over both, and every macro has a 10 um placement halo. The
 stream pins sit on the west edge at the mouth of channel B, the emitter
 pins on the east edge at the mouth of channel F, and the APB, scan, clock
@@ -517,7 +517,7 @@ cells with scan flops and macros at the     60.4% of the core (base 48.0%)
 floorplan
 placement density                           0.65 (base 0.60)
 middle region between the columns           616.1 um wide (base 888.6)
-channels A to G                             158.76 um high (base 206)
+channels A to G, between macro edges        160.9 um high (base 206.3)
 ==========================================  ==============================
 
 Macros and channels
@@ -525,31 +525,40 @@ Macros and channels
 
 The macros keep the base's two columns, in the same order and
 orientation, stacked from the north edge. The west column's seven
-macros stand 861.7 um high with their gaps, and the 635 um left are
-shared equally among channels A to D. The east column's channels E, F
+macros stand 861.7 um high with their 10.08 um gaps, and the 635 um left
+are shared equally among channels A to D. Each macro is then moved down
+onto the row grid, which leaves the back-to-back gaps at 13.5 um and the
+channels at 160.9 um between the macros' edges, as the floorplan check
+measures them. The east column's channels E, F
 and G take the heights of A, B and C, so channel F stays level with
 channel B and the stream and emitter pins keep the same heights.
 
 The arrangement follows from where each wide read travels. Every read
 data bit is captured by a flop at its macro pin, inside the channel that
 the pin faces, and then runs east or west along that channel on Metal3
-and Metal5. No read has to cross a macro. Upright wires between channels
+and Metal5, whose horizontal tracks the flow lays at a pitch of 0.42 um
+(383 tracks a layer in a channel, less about 12 under the Metal5 core
+strap pair that crosses most channels). No read has to cross a macro. Upright wires between channels
 exist only in the middle region and the west spine, because the macros
 block Metal2 and Metal4 and Metal5 runs horizontally.
 
-=================================  ==========  ==========================
-Load on a channel                  Bits        Tracks (Metal3 + Metal5)
-=================================  ==========  ==========================
-A: LB0 and LB1 reads, write data   128 + 64    756 (378 a layer)
-B: LB2 and LB3 reads, write data,  128 + 64    756
+=====================================  ==========  ======================
+Load on a channel                      Bits        Tracks (Metal3 + Metal5)
+=====================================  ==========  ======================
+A: LB0 and LB1 reads, write data       128 + 64    766 (383 a layer)
+B: LB2 and LB3 reads, write data,      128 + 64    766
 the window's west edge
-C: LB4 and TILE0 reads             64 + 48     756
-D: TILE1 reads, along the south    48          756
-edge
-E: lane 0 coefficients             128         756
-F: outline reads, emitter outputs  64 + 50     756
-G: lane 1 coefficients             128         756
-=================================  ==========  ==========================
+C: LB4 and TILE0 reads, line and tile  112 + 112   766
+writes
+D: TILE1 reads and writes, along the   48 + 48     766
+south edge
+E: lane 0 coefficient reads and        128 + 64    766
+writes
+F: outline reads and writes, emitter   64 + 32     766
+outputs                                + 50
+G: lane 1 coefficient reads and        128 + 64    766
+writes
+=====================================  ==========  ======================
 
 Over a 256x64 macro, Metal5 has 282 tracks at the 0.42 um pitch, of
 which the macro straps (2.0 um every 20 um) take about 13%. That leaves
@@ -557,8 +566,14 @@ about 245 tracks over each macro, some 1,700 over the west column, which
 the channels' own wires do not need. Metal5 is therefore not the limit
 over the macros. The limit is the mouth of each channel on the middle
 region, where the reads turn north or south towards the window and the
-lanes, and the window's 2,741 flops, which no longer fit in a middle
-region 616 um wide, spill west into channel B.
+lanes, and the logic that no longer fits in the middle region. The
+window, sequencer, classifiers, lanes, APB registers and table port need
+about 0.74 mm2 of cells, against 0.89 mm2 of middle region within the
+halos, which at the placement density of 0.65 holds about 0.58 mm2. The
+rest spills into the channels: the window into channel B, the
+classifiers into channel A, the sequencer into channels C and D, and the
+lanes and emit stages into channels E and G and the free corner south of
+the east column.
 
 Trials at global route, with scan flops and clock gates in and the slow
 corner's timing (the run records, compact outline), decided the
@@ -595,11 +610,14 @@ Both clocks enter at the south centre, and the tree builder starts from
 there as in the base. The memories' advance of about 0.45 ns over the
 flops is kept.
 
-The window's advance loop is the emitter column's compare, which sets
-the line buffers' read address and the shift of every window flop in one
-clock. In the compact outline the loop's wires are shorter across the
-narrower middle region but its address wires still run the length of
-channels A to C to the west column's pins.
+The one-clock loop of the sweep is the sequencer's compare of the queued
+emitters' reads with the current read, which decides whether the sweep
+holds, and so sets the line buffers' read address and enables in the
+same clock. The window's shift enable is that read strobe delayed
+through the read, capture and rotation stages, so the window's flops are
+not in the loop. The address and enable pins lie 376 to 399 um from each
+line buffer's west end, so the loop's wires run from the middle region
+about 470 um into channels A to C.
 
 Power grid and feed points
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -612,8 +630,12 @@ the die's south edge, and each crossing with a block strap of its net is
 a feed point: 455 for VDD and 450 for VSS (base 567 and 578).
 
 The workload's power is the base's, 88.5 mW, over a fifth less area and
-a fifth fewer feed points, so the static drop is expected at about 1.25
-times the base's 0.152%, near 0.2%, well within the 2% limit.
+a fifth fewer feed points. The cells of the middle region stand about
+1.6 times as dense as in the base, so the static drop is expected at
+about 0.25%, against the base's 0.152% and the block's limit of 2% of
+each rail. VDD has 31 straps to the 30 of VSS, and its westmost strap,
+in the west spine, is broken into pieces that meet five of the chip's
+straps, so VDD has 455 feed points and VSS 450.
 
 Spare cells
 ~~~~~~~~~~~

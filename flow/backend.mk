@@ -89,17 +89,26 @@ power-sources: $(BUILD)/final/udc_remap.def flow/power_sources.tcl
 	FLOW_BUILD=$(BUILD) SOURCES_DEF=$(BUILD)/final/udc_remap.def SOURCES=signoff/$(SIGNOFF_NAME)_sources.toml \
 	  $(VIEWER_RUN) flow/power_sources.tcl
 
-# The whole sign-off of the base, then of the revisions with both change orders on all layers and in metal only,
-# side by side, each with the project's checks; it takes over two hours, so start it in the background
+# The whole sign-off: the base and the compact outline side by side, each with the project's checks, then the base's
+# revisions on all layers and in metal only and the compact outline's in metal only, side by side. It takes about two
+# hours, so start it in the background
+COMPACT_BUILD ?= $(BUILD)/compact
+COMPACT := OUTLINE=compact BUILD=$(COMPACT_BUILD)
 signoff: gds power-sources
-	signoff run signoff/udc_remap.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); verdict=$$?; \
+	$(MAKE) --no-print-directory gds power-sources $(COMPACT)
+	signoff run signoff/udc_remap.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(LOGS)/signoff.log 2>&1 & base=$$!; \
+	  signoff run signoff/udc_remap_compact.toml --out $(COMPACT_BUILD)/signoff_full $(SIGNOFF_ARGS) > $(LOGS)/signoff_compact.log 2>&1 & compact=$$!; \
+	  wait $$base; verdict=$$?; wait $$compact; compact_verdict=$$?; \
+	  tail -n 3 $(LOGS)/signoff.log $(LOGS)/signoff_compact.log; \
 	  $(MAKE) --no-print-directory signoff-checks SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef; checks=$$?; \
-	  $(MAKE) --no-print-directory eco eco-metal; built=$$?; \
+	  $(MAKE) --no-print-directory signoff-checks $(COMPACT) SPEF=$(COMPACT_BUILD)/signoff_full/parasitics/slow_1p08V_125C.spef; compact_checks=$$?; \
+	  $(MAKE) --no-print-directory eco eco-metal && $(MAKE) --no-print-directory eco-metal $(COMPACT); built=$$?; \
 	  $(MAKE) --no-print-directory eco-signoff SIGNOFF_ARGS="$(SIGNOFF_ARGS)" > $(LOGS)/eco_signoff.log 2>&1 & layers=$$!; \
 	  $(MAKE) --no-print-directory eco-metal-signoff SIGNOFF_ARGS="$(SIGNOFF_ARGS)" > $(LOGS)/eco_metal_signoff.log 2>&1 & metal=$$!; \
-	  wait $$layers; eco=$$?; wait $$metal; eco_metal=$$?; \
-	  tail -n 40 $(LOGS)/eco_signoff.log $(LOGS)/eco_metal_signoff.log; \
-	  exit $$(( verdict || checks || built || eco || eco_metal ))
+	  $(MAKE) --no-print-directory eco-metal-signoff $(COMPACT) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" > $(LOGS)/compact_eco_metal_signoff.log 2>&1 & compact_metal=$$!; \
+	  wait $$layers; eco=$$?; wait $$metal; eco_metal=$$?; wait $$compact_metal; compact_eco_metal=$$?; \
+	  tail -n 40 $(LOGS)/eco_signoff.log $(LOGS)/eco_metal_signoff.log $(LOGS)/compact_eco_metal_signoff.log; \
+	  exit $$(( verdict || compact_verdict || checks || compact_checks || built || eco || eco_metal || compact_eco_metal ))
 
 # The kit's antenna deck made stricter: a diode counts only where it joins the gate's net on the layer judged,
 # not where only a higher metal joins them. It takes over half an hour on one core, so make signoff leaves it out
