@@ -23,10 +23,10 @@ gds: $(BUILD)/final/udc_remap.gds
 final-picture: $(BUILD)/final/udc_remap.png
 backend: gds final-picture
 
-$(BACKEND_STAMPS)/cts: $(BUILD)/place/udc_remap.def $(BACKEND_COMMON) flow/cts.tcl flow/hold.tcl $(CORNER_RULES) $(BACKEND_SDC) FORCE
+$(BACKEND_STAMPS)/cts: $(BUILD)/place/udc_remap.def $(BACKEND_COMMON) flow/cts.tcl flow/hold.tcl flow/reserves.tcl $(CORNER_RULES) $(BACKEND_SDC) FORCE
 	$(stamp)
 
-$(BACKEND_STAMPS)/global_route: $(BUILD)/cts/udc_remap.def $(BACKEND_COMMON) flow/global_route.tcl flow/hold.tcl $(BACKEND_SDC) FORCE
+$(BACKEND_STAMPS)/global_route: $(BUILD)/cts/udc_remap.def $(BACKEND_COMMON) flow/global_route.tcl flow/hold.tcl flow/reserves.tcl $(BACKEND_SDC) FORCE
 	$(stamp)
 
 $(BACKEND_STAMPS)/detailed_route: $(BUILD)/global_route/udc_remap.def $(BACKEND_COMMON) flow/detailed_route.tcl $(CORNER_RULES) $(BACKEND_SDC) FORCE
@@ -89,9 +89,9 @@ power-sources: $(BUILD)/final/udc_remap.def flow/power_sources.tcl
 	FLOW_BUILD=$(BUILD) SOURCES_DEF=$(BUILD)/final/udc_remap.def SOURCES=signoff/$(SIGNOFF_NAME)_sources.toml \
 	  $(VIEWER_RUN) flow/power_sources.tcl
 
-# The whole sign-off: the base and the compact outline side by side, each with the project's checks, then the base's
-# revisions on all layers and in metal only and the compact outline's in metal only, side by side. It takes about two
-# hours, so start it in the background
+# The whole sign-off: the base and the compact outline side by side, each with the project's checks, then the three
+# revisions two at a time. Three sign-offs at once ran out of the machine's 48 GB in their rule decks. It takes over
+# two hours, so start it in the background
 COMPACT_BUILD ?= $(BUILD)/compact
 COMPACT := OUTLINE=compact BUILD=$(COMPACT_BUILD)
 signoff: gds power-sources
@@ -105,8 +105,9 @@ signoff: gds power-sources
 	  $(MAKE) --no-print-directory eco eco-metal && $(MAKE) --no-print-directory eco-metal $(COMPACT); built=$$?; \
 	  $(MAKE) --no-print-directory eco-signoff SIGNOFF_ARGS="$(SIGNOFF_ARGS)" > $(LOGS)/eco_signoff.log 2>&1 & layers=$$!; \
 	  $(MAKE) --no-print-directory eco-metal-signoff SIGNOFF_ARGS="$(SIGNOFF_ARGS)" > $(LOGS)/eco_metal_signoff.log 2>&1 & metal=$$!; \
-	  $(MAKE) --no-print-directory eco-metal-signoff $(COMPACT) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" > $(LOGS)/compact_eco_metal_signoff.log 2>&1 & compact_metal=$$!; \
-	  wait $$layers; eco=$$?; wait $$metal; eco_metal=$$?; wait $$compact_metal; compact_eco_metal=$$?; \
+	  wait $$layers; eco=$$?; \
+	  $(MAKE) --no-print-directory eco-metal-signoff $(COMPACT) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" > $(LOGS)/compact_eco_metal_signoff.log 2>&1; compact_eco_metal=$$?; \
+	  wait $$metal; eco_metal=$$?; \
 	  tail -n 40 $(LOGS)/eco_signoff.log $(LOGS)/eco_metal_signoff.log $(LOGS)/compact_eco_metal_signoff.log; \
 	  exit $$(( verdict || compact_verdict || checks || compact_checks || built || eco || eco_metal || compact_eco_metal ))
 

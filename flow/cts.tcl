@@ -3,6 +3,11 @@
 set timing_corners {slow fast}
 source flow/setup.tcl
 set stage cts
+
+# Keep the reserves free through this stage's legalization too: in the compact outline the tree and repair
+# buffers otherwise took the free sites beside the normalize registers below the planned share
+set block [ord::get_db_block]
+source flow/reserves.tcl
 set_max_transition $repair_max_slew [current_design]
 
 # Put a buffer at every data port

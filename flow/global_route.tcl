@@ -4,6 +4,10 @@ set timing_corners {slow fast}
 set ::clock_tree_built 1
 source flow/setup.tcl
 set stage global_route
+
+# Keep the reserves free through this stage's legalization too
+set block [ord::get_db_block]
+source flow/reserves.tcl
 set_max_transition $repair_max_slew [current_design]
 file mkdir $build/global_route
 

@@ -6,7 +6,7 @@ VIEWS_SIGNOFF ?= $(SIGNOFF_OUT)
 VIEWS_OUT ?= $(BUILD)/views
 VIEWS_MODES ?= func shift
 VIEWS_CORNERS ?= slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-VIEWS_SOURCES ?= signoff/udc_remap_sources.toml
+VIEWS_SOURCES ?= signoff/$(SIGNOFF_NAME)_sources.toml
 
 VIEWS_WORK = $(VIEWS_OUT)/work
 VIEWS_LOGS = $(VIEWS_OUT)/logs
