@@ -42,9 +42,12 @@ foreach inst [$block getInsts] {
 }
 puts "damage: $swapped fill cells beside [llength $registers] normalize registers of lane 1 covered by $placed decaps"
 
-# Hang two more of lane 0's flops on the clock leaf of its first normalize register
+# Hang more of lane 0's flops on the clock leaf of its first normalize register, until the leaf reaches the kit's
+# fanout limit of 8 and keeps no free sink
 set register [lindex [members [dict get $reserve_groups normalize_0]] 0]
 set leaf [[$register findITerm CLK] getNet]
+set sinks [llength [lmap iterm [$leaf getITerms] { expr {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK" ? $iterm : [continue]} }]]
+set wanted [expr {max(1, 8 - $sinks)}]
 set moved 0
 foreach inst [members *u_lane_0.*] {
   set clock_pin [$inst findITerm CLK]
@@ -52,9 +55,10 @@ foreach inst [members *u_lane_0.*] {
   $clock_pin disconnect
   $clock_pin connect $leaf
   puts "damage: [$inst getName] moved onto [$leaf getName]"
-  if {[incr moved] == 2} break
+  if {[incr moved] == $wanted} break
 }
-if {$moved != 2} { error "damage: only $moved flops moved onto [$leaf getName]" }
+if {$moved != $wanted} { error "damage: only $moved of $wanted flops moved onto [$leaf getName]" }
+puts "damage: [$leaf getName] had $sinks sinks, now [expr {$sinks + $moved}]"
 
 write_def $::env(FLOW_BUILD)/damaged_eco_room.def
 puts "damage: wrote $::env(FLOW_BUILD)/damaged_eco_room.def"
