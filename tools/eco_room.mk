@@ -11,7 +11,7 @@ check-eco-room:
 	@mkdir -p $(LOGS)
 	FLOW_BUILD=$(BUILD) CHECKED_DEF=$(ROOM_DEF) SPEF=$(ROOM_SPEF) $(VIEWER_RUN) scripts/check_eco_room.tcl 2>&1 | tee $(LOGS)/check_eco_room.log
 
-# Show it failing on a copy with lane 1's reserve covered by decaps and two more flops on a clock leaf of lane 0,
+# Show it failing on a copy with lane 1's reserve covered by decaps and a clock leaf of lane 0 filled to the fanout limit,
 # whose moved pins the parasitics then miss, against slack limits beyond the clock period
 check-eco-room-bad:
 	@mkdir -p $(LOGS)
