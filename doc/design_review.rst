@@ -249,17 +249,17 @@ Id     Severity  Failing case                                Fix                
 =====  ========  ==========================================  ==========================================  ==========================================
 C1     high      A leaf built to 0.2 ns of slew at the slow  None needed: 135 ps is the base's bar, so   The clock slew check at typical of the
                  corner is about 130 ps at typical, and a    that a joined spare flop stays under the    compact base and of its revision in metal
-                 spare flop joined to it adds about 8 ps,    specification's 150 ps. The tree now        only (runs 23 and 24).
-                 so the revision would pass 135 ps.          comes to about 64 ps at typical (run 22).
+                 spare flop joined to it adds about 8 ps,    specification's 150 ps. The tree now        only (runs 25 and 27).
+                 so the revision would pass 135 ps.          comes to about 63 ps at typical (run 22).
 C2     medium    The units of the middle region need about   The plan says where the rest goes:          The placed picture, and the routed
                  0.74 mm2 of cells, and the region holds     channels A to G and the corner south of     result's timing and router check
-                 about 0.58 mm2 at the placement density,    the east column, as the placed design       (runs 19 and 23).
+                 about 0.58 mm2 at the placement density,    the east column, as the placed design       (runs 19 and 25).
                  so far more than the window's flops spill   shows.
                  into the channels.
-C3     medium    The plan gives only the global route's      The plan gives the routed setup and hold    Run 23.
+C3     medium    The plan gives only the global route's      The plan gives the routed setup and hold    Run 25.
                  +0.154 ns for the compact outline.          at sign-off.
 C4     medium    At a pitch of 0.48 um the channel holds     None: the flow lays Metal3 and Metal5       The compact outline's routing check
-                 330 tracks a layer, not 378, and the        tracks at 0.42 um. The table now counts     (run 23).
+                 330 tracks a layer, not 378, and the        tracks at 0.42 um. The table now counts     (run 25).
                  table leaves out the writes.                the writes and the channel height after
                                                              snapping (383 a layer).
 C5     medium    The change orders on all layers are not     None in this release: the derivative is     The README's list of what is not built.
@@ -267,7 +267,7 @@ C5     medium    The change orders on all layers are not     None in this releas
                  order approved before the masks takes       only.
                  them.
 C6     low       The plan puts every window flop's shift in  Restated: the loop is the sweep's hold      Slack at the line buffers' address and
-                 the one-clock loop, where the Window        decision to the read address and            enable pins in the sign-off (run 23).
+                 the one-clock loop, where the Window        decision to the read address and            enable pins in the sign-off (run 25).
                  section delays the shift through three      enables, and its wires reach about 470 um
                  stages, and the address pins lie mid-edge.  into the channels.
 C7     low       The macro stack gives channel B at 824.3    None: each macro is moved down onto the     ``make check-floorplan``: pin sides and
@@ -275,20 +275,20 @@ C7     low       The macro stack gives channel B at 824.3    None: each macro is
                                                              out; the flow measures 814.3 to 975.2 um.
 C8     low       Back-to-back gaps are 13.5 um in one        Both stated: 10.08 um set, 13.5 um once     ``make check-floorplan``: channel heights.
                  place and 10.08 um in another.              on the row grid.
-C9     low       The drop estimate scales by the die's       Re-estimated at about 0.25% from the        The sign-off's drop check (run 23).
+C9     low       The drop estimate scales by the die's       Re-estimated at about 0.25% from the        The sign-off's drop check (run 25).
                  area, where the middle region's cells are   middle region's density.
                  1.6 times as dense.
-C10    low       The port drivers, loads and the tree's      None: the limits give the drivers and       The sign-off's port budgets (run 23).
+C10    low       The port drivers, loads and the tree's      None: the limits give the drivers and       The sign-off's port budgets (run 25).
                  insertion delay are not in the plan.        loads, and the integration notes the
                                                              insertion delays.
 C11    low       Only the emitter group has a region and     None: the stream group's registers stand    ``make check-clocks`` and the sign-off's
-                 a clock buffer of its own.                  at their pins in the spine.                 port skew (run 23).
+                 a clock buffer of its own.                  at their pins in the spine.                 port skew (run 25).
 C12    high      Found at the first sign-off of the          Each scan input's buffer is kept through    The compact base's electrical and hold
-                 compact outline (run 21): repair had taken  every repair.                               checks (run 23).
+                 compact outline (run 21): repair had taken  every repair.                               checks (run 25).
                  out the buffers of three scan inputs, and
                  hold in shift missed by 0.072 ns at fast.
 C13    high      Found at the same sign-off: a clock leaf    The clock of each channel beside the        The compact base's clock slew check
-                 joined flops on both sides of a             memories is fed from a buffer at its        (run 23).
+                 joined flops on both sides of a             memories is fed from a buffer at its        (run 25).
                  coefficient memory, and its wire round the  mouth, so no leaf spans a memory.
                  memory reached 178.6 ps at typical.
 =====  ========  ==========================================  ==========================================  ==========================================

@@ -133,7 +133,7 @@ Approved                               Route                           Build
 =====================================  ==============================  ===============================
 before the base's masks are made       change on all layers: new       ``make eco``, folder
                                        cells placed in free sites      ``build/eco/REVISION``
-after the base's masks are made        change in metal only: the      ``make eco-metal``, folder
+after the base's masks are made        change in metal only: the       ``make eco-metal``, folder
                                        logic mapped onto the base's    ``build/eco_metal/REVISION``
                                        spare cells, only metal and
                                        via layers change
@@ -159,6 +159,69 @@ the metal-only orders lists what is left of each type in each island. A
 third order in metal only needs a patch in ``eco/``, its registers added
 to the change-order settings and, for a new register, the island whose
 spare flop it takes.
+
+Compact outline
+---------------
+
+``udc_remap_compact`` is the same netlist in a die 20% smaller, for the
+cost-down version of the driver IC. Its function, ports, pin edges,
+memories, clock and reset rules, port budgets, spare cells and change
+orders are those of the base, and everything in these notes holds for it
+except the figures of this section. ``make OUTLINE=compact`` builds it in
+``build/compact``, and its sign-off configurations are
+``signoff/udc_remap_compact.toml`` and
+``signoff/udc_remap_compact_metal.toml``.
+
+==========================================  ==============================  ==============================
+Figure                                      Base                            Compact outline
+==========================================  ==============================  ==============================
+die                                         2,537.76 x 1,701.00 um,         2,265.60 x 1,519.56 um,
+                                            4.3167 mm2                      3.4427 mm2
+core                                        2,517.60 x 1,678.32 um          2,245.44 x 1,496.88 um
+stream pins, west edge, Metal3              y = 905.10 to 969.78 um         y = 814.38 to 887.46 um
+emitter pins, east edge, Metal3             y = 905.10 to 1,084.86 um       y = 814.38 to 889.14 um
+APB pins, south edge, Metal2                x = 970.08 to 1,243.68 um       x = 833.76 to 1,107.36 um
+clock and reset pins, south edge            x = 1,281.12 to 1,288.80 um     x = 1,128.48 to 1,152.48 um
+scan pins, south edge                       x = 1,294.56 to 1,568.16 um     x = 1,158.24 to 1,431.84 um
+supply straps, TopMetal1                    VSS from x = 23.68 um and VDD   the same, 30 pairs and a
+                                            from x = 61.48 um, every        broken VDD strap at
+                                            75.6 um                         x = 34.44 um
+feed points (VDD, VSS)                      567, 578                        455, 450
+mean clock arrival at the port registers,   1.368, 0.874, 0.595 ns          1.444, 0.928, 0.633 ns
+``clk_pix``, slow, typ and fast             (run 26)                        (run 25)
+mean clock arrival, ``clk_apb``             0.577, 0.364, 0.246 ns          0.542, 0.342, 0.230 ns
+static drop, worst rail                     0.081% (run 26)                 0.093% (run 25)
+==========================================  ==============================  ==============================
+
+Pin positions are the placed pins' origins in the routed DEF. The clock
+arrivals of both outlines are from release 1.2's clock tree, which feeds
+each channel beside the memories from its mouth, and replace the base's
+figures of run 9 in the sections below until release 1.2's views are
+built. The chip
+grid assumed for the compact outline's drop analysis is the base's:
+TopMetal2 straps in pairs every 100.8 um, VDD at 25.2 um and VSS at
+75.6 um above the die's bottom edge.
+
+Which configuration to take
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=====================================  ============================  ============================================
+Chip and change orders                 Configuration                 Build and sign-off
+=====================================  ============================  ============================================
+full-size chip, no order approved      ``udc_remap``                 ``make gds``
+full-size chip, order approved         ``udc_remap_eco``             ``make eco``, ``make eco-signoff``
+before the masks
+full-size chip, order approved after   ``udc_remap_metal``           ``make eco-metal``,
+the masks                                                            ``make eco-metal-signoff``
+cost-down chip, no order approved      ``udc_remap_compact``         ``make gds OUTLINE=compact``
+cost-down chip, order approved at any  ``udc_remap_compact_metal``   ``make eco-metal OUTLINE=compact``,
+time                                                                 ``make eco-metal-signoff OUTLINE=compact``
+=====================================  ============================  ============================================
+
+The compact outline's change orders on all layers are not built in this
+release. A revision in metal only is also a valid set of all masks, so
+for the cost-down chip an order approved before its masks takes the
+metal-only revision as well.
 
 Hand-off views
 --------------

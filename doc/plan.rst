@@ -592,7 +592,13 @@ B: channel B 1.6 times A and C, D 0.6   3,587         340           +0.044
 Trial A's only crowded area is the east half of channel B, at the
 window's west edge. Trial B widened channel B for the window, but
 narrowing A, C and G crowded their own 128-bit reads, so A was taken.
-Its routed result has no router rule violation.
+Routed and signed off (run 25), it has +0.105 ns of setup at the slow
+corner and +0.052 ns of hold at the fast one. Its worst paths are the
+sequencer's sweep control and the line buffers' read address, which run
+from the middle region into the west column's channels. The change
+orders' reserves keep +4.42 ns of slack at the normalize stage and
++4.95 ns at the output registers, against the 1.5 ns and 0.5 ns that the
+orders need.
 
 Pins, budgets and clock entry
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

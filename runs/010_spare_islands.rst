@@ -1,5 +1,5 @@
 ECO 2 in metal only, each emit stage in its own island
-=====================================================
+======================================================
 
 In release 1.1 (run 16), ECO 2 in metal only carried the base net
 ``u_emit_1.blended[0]`` 1,492 um further than before, and with ECO 2 alone

@@ -52,8 +52,36 @@ No.  Run                     Stage      WNS ns   TNS ns    Hold ns   Overflow  D
      both orders on all
      layers
 18   ECO 2 in metal only,    sign-off   +0.107   0         +0.063    n/a       0          n/a    n/a
-     each emit stage in its  slack,
-     own island              electrical
+     each emit stage in its  (two
+     own island, slack and   groups)
+     electrical groups only
+19   Compact outline, trial  global     +0.154   0         +0.061    0         n/a        48608  1.097
+     A: two columns, equal   route
+     channels
+20   Compact outline, trial  global     +0.044   0         +0.077    340       n/a        48608  1.102
+     B: channel B widened    route
+21   Compact outline, first  sign-off   +0.239   0         -0.072    0         0          48608  1.097
+     sign-off (trial A)
+22   Base, channel clock     sign-off   +0.546   0         +0.077    0         0          48608  1.085
+     buffers, kept scan
+     input buffers
+23   Compact outline, same   sign-off   +0.152   0         +0.058    0         0          48608  1.084
+     flow as run 22
+24   Compact outline in      sign-off,  n/a      n/a       n/a       n/a       n/a        48842  n/a
+     metal only, first       stopped
+     sign-off
+25   Compact outline,        sign-off   +0.105   0         +0.052    0         0          48608  1.080
+     reserves kept through
+     the tree and routing
+26   Base, same flow as      sign-off   +0.163   0         +0.053    0         0          48608  1.082
+     run 25
+27   Compact outline in      sign-off   +0.105   0         +0.052    0         0          48842  1.080
+     metal only, both
+     orders on run 25
+28   Base in metal only,     sign-off   +0.138   0         +0.053    0         0          48842  1.082
+     both orders on run 26
+29   Base, both orders on    sign-off   +0.139   0         +0.053    0         0          48842  1.085
+     all layers on run 26
 ===  ======================  =========  =======  ========  ========  ========  =========  =====  ==========
 
 Synthesis slack is the synthesis tool's own estimate with ideal clocks and
@@ -63,9 +91,14 @@ sign-off's figures: setup at the slow corner and hold at the fast one,
 with extracted parasitics; their global routing left no edge short of
 real tracks, and their DRC column is the kit's deck on the GDS.
 Runs 7, 8 and 18 ran only the sign-off checks named in the stage column.
-``signoff.csv`` holds the main figures of run 15 (``udc_remap``), run 16
-(``udc_remap_metal``) and run 17 (``udc_remap_eco``), written by the
-sign-off command's ``--record``. The DRC column of runs 14 and 18 is the
+Runs 19 and 20 give the flow's own figures at global route, with
+estimated wires, and their overflow is the count of edges short of real
+tracks. Run 21's hold figure is in shift mode, its only miss. Run 24 was
+stopped when the machine ran out of memory.
+``signoff.csv`` holds the main figures of run 26 (``udc_remap``), run 25
+(``udc_remap_compact``), run 27 (``udc_remap_compact_metal``), run 28
+(``udc_remap_metal``) and run 29 (``udc_remap_eco``), each written by its
+sign-off's ``--record``. The DRC column of runs 14 and 18 is the
 change stage's router check. Run 14's slack is in its record, and run
 18's is the sign-off's slack group on the revision with both orders in
 metal only.
@@ -83,3 +116,4 @@ Records
 * Release 1.0: one clean ``make signoff`` of both revisions (runs 12 and 13), the release runs and the views: ``008_release.rst``
 * Release 1.1: spare cells, the trials of the metal-only stage (run 14), one clean ``make signoff`` of the base and both revisions (runs 15 to 17), the release runs and the views: ``009_spare_cells.rst``
 * ECO 2 in metal only with each emit stage's logic in its own spare island, and the wires over 300 um that remain (run 18): ``010_spare_islands.rst``
+* The compact outline: its arrangement trials (runs 19 and 20), its sign-offs and its revision in metal only (runs 21, 23 to 25 and 27), the clock tree fed at the channel mouths and the base's sign-offs (runs 22, 26, 28 and 29), and ECO 1 on all layers: ``011_compact_outline.rst``
