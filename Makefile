@@ -35,11 +35,13 @@ synth: $(BUILD)/synth/udc_remap.v
 floorplan: $(BUILD)/floorplan/udc_remap.def
 place: $(BUILD)/place/udc_remap.def
 
-# Record the content of a stage's inputs; the stamp changes only when they do
+# Record the content of a stage's inputs; the stamp changes only when they do. Each make writes its list to a file
+# of its own, since make signoff runs two makes in one build folder and one of them once read the other's half-written
+# list and placed the base again
 define stamp
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@F) changed"; fi
+	@new=$@.new.$$$$; sha256sum $(filter-out FORCE,$^) > $$new && \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "inputs of $(@F) changed"; fi
 endef
 
 $(STAMPS)/synth: $(RTL_LIST) $(RTL_FILES) tools/synth.tcl $(SDC_FILES) FORCE

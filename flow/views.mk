@@ -48,8 +48,8 @@ views-inputs: $(VIEWS_STAMP)
 $(VIEWS_STAMP): FORCE
 	@$(call views_inputs_check,$(VIEWS_FROM),$(VIEWS_SIGNOFF))
 	@mkdir -p $(@D)
-	@sha256sum $(call views_inputs,$(VIEWS_FROM),$(VIEWS_SIGNOFF)) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "views: inputs from $(VIEWS_FROM) and $(VIEWS_SIGNOFF)"; fi
+	@new=$@.new.$$$$; sha256sum $(call views_inputs,$(VIEWS_FROM),$(VIEWS_SIGNOFF)) > $$new && \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "views: inputs from $(VIEWS_FROM) and $(VIEWS_SIGNOFF)"; fi
 
 # Hand off the signed-off GDS and parasitics as they are
 $(VIEWS_OUT)/gds/udc_remap.gds: $(VIEWS_STAMP)
