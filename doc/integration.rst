@@ -22,15 +22,16 @@ generated clock.
 
 The block's clock trees start at its clock pins. Their insertion delays
 at the slow corner, with the sign-off's extracted parasitics of the
-signed-off layout (run 9 of the run table), are:
+signed-off layouts (runs 30 and 31 of the run table), are:
 
-==============  ==================  =======================================
-Clock           Sinks               Insertion delay, least / mean / most
-==============  ==================  =======================================
-``clk_pix``     8,650 flops         2.00 / 2.12 / 2.38 ns
-``clk_pix``     13 memories         1.27 / 1.62 / 1.88 ns
-``clk_apb``     315 flops           0.59 / 0.61 / 0.63 ns
-==============  ==================  =======================================
+==============  ==================  ========================  ========================
+Clock           Sinks               Base, least / mean /      Compact, least / mean /
+                                    most                      most
+==============  ==================  ========================  ========================
+``clk_pix``     8,650 flops         1.36 / 1.44 / 1.56 ns     1.46 / 1.52 / 1.61 ns
+``clk_pix``     13 memories         0.93 / 1.03 / 1.20 ns     0.97 / 1.03 / 1.14 ns
+``clk_apb``     315 flops           0.60 / 0.61 / 0.61 ns     0.56 / 0.57 / 0.58 ns
+==============  ==================  ========================  ========================
 
 Balance the chip's trees to the flops' mean. The memories are clocked
 ahead of the flops on purpose, to give their read data more of the
@@ -150,12 +151,14 @@ flops that the orders join, five with both orders, as on all layers.
 The base holds 1,356 spares in five islands (beside each lane's
 normalize registers, each emit stage's output registers and the APB
 registers) and 28 clusters of 26 across every unit (Plan of udc_remap,
-Spare cells). In run 16 both orders together use 429 of them: 342 in the lane
-islands for ECO 1 and 87 in the APB and emit islands for ECO 2, two of
-them buffers that keep two APB write-data nets within the fanout limit.
-No cluster is touched. For a third order, 199 spares stay in the islands
-and all 728 in the clusters, among them 63 free flops; the run record of
-the metal-only orders lists what is left of each type in each island. A
+Spare cells). In run 33 both orders together use 431 of them: 343 in the
+lane islands for ECO 1 and 88 in the APB and emit islands for ECO 2, one
+of them a buffer that keeps an APB write-data net within the fanout
+limit. No cluster is touched. For a third order, 197 spares stay in the
+islands and all 728 in the clusters, among them 63 free flops. The
+compact outline's revision (run 34) uses and leaves the same counts, and
+the compact outline's run record lists what is left of each type in each
+island. A
 third order in metal only needs a patch in ``eco/``, its registers added
 to the change-order settings and, for a new register, the island whose
 spare flop it takes.
@@ -180,7 +183,7 @@ die                                         2,537.76 x 1,701.00 um,         2,26
 core                                        2,517.60 x 1,678.32 um          2,245.44 x 1,496.88 um
 stream pins, west edge, Metal3              y = 905.10 to 969.78 um         y = 814.38 to 887.46 um
 emitter pins, east edge, Metal3             y = 905.10 to 1,084.86 um       y = 814.38 to 889.14 um
-APB pins, south edge, Metal2                x = 970.08 to 1,243.68 um       x = 833.76 to 1,107.36 um
+APB pins, south edge, Metal2                x = 969.12 to 1,243.68 um       x = 832.80 to 1,107.36 um
 clock and reset pins, south edge            x = 1,281.12 to 1,288.80 um     x = 1,128.48 to 1,152.48 um
 scan pins, south edge                       x = 1,294.56 to 1,568.16 um     x = 1,158.24 to 1,431.84 um
 supply straps, TopMetal1                    VSS from x = 23.68 um and VDD   the same, 30 pairs and a
@@ -188,16 +191,14 @@ supply straps, TopMetal1                    VSS from x = 23.68 um and VDD   the 
                                             75.6 um                         x = 34.44 um
 feed points (VDD, VSS)                      567, 578                        455, 450
 mean clock arrival at the port registers,   1.368, 0.874, 0.595 ns          1.444, 0.928, 0.633 ns
-``clk_pix``, slow, typ and fast             (run 26)                        (run 25)
+``clk_pix``, slow, typ and fast             (run 30)                        (run 31)
 mean clock arrival, ``clk_apb``             0.577, 0.364, 0.246 ns          0.542, 0.342, 0.230 ns
-static drop, worst rail                     0.081% (run 26)                 0.093% (run 25)
+static drop, worst rail                     0.081% (run 30)                 0.093% (run 31)
 ==========================================  ==============================  ==============================
 
 Pin positions are the placed pins' origins in the routed DEF. The clock
 arrivals of both outlines are from release 1.2's clock tree, which feeds
-each channel beside the memories from its mouth, and replace the base's
-figures of run 9 in the sections below until release 1.2's views are
-built. The chip
+each channel beside the memories from its mouth. The chip
 grid assumed for the compact outline's drop analysis is the base's:
 TopMetal2 straps in pairs every 100.8 um, VDD at 25.2 um and VSS at
 75.6 um above the die's bottom edge.
@@ -290,7 +291,7 @@ Each of these checks is also run once on a damaged input
 Pins
 ~~~~
 
-Coordinates are pin centres from the die's lower left corner, in the run 9
+Coordinates are pin centres from the die's lower left corner, in the run 30
 layout (die 2,537.76 x 1,701.00 um; the pins have not moved since run 6).
 Each pin is 0.20 um along the edge
 and 0.72 um deep.
@@ -331,7 +332,7 @@ strap heights                           VDD at 25.2 um and VSS at 75.6 um above 
                                         die's bottom edge, then every 100.8 um
 feed points                             each crossing of a chip strap with a block strap
                                         of its net: 567 for VDD and 578 for VSS
-drop, run 9                             0.077% on VDD and 0.083% on VSS
+drop, run 30                            0.076% on VDD and 0.081% on VSS
 ======================================  ================================================
 
 Every feed point lies on a supply pin of its net in the abstract, which
@@ -351,10 +352,10 @@ with the model of the mode and corner in hand:
 * Set OCV derates on cell delays, 0.95 early and 1.05 late or wider.
   The setup and hold arcs already hold the block's derates, but the
   clock-to-output and clock tree arcs are nominal. With these derates the
-  model's port slack came within 11 ps of the sign-off's at every port
-  figure that the sign-off gives, up to 11 ps more optimistic at inputs
-  and output holds (Hand-off views of run 9 and their port timing, Slack
-  beside the sign-off).
+  model's port slack of release 1.2 was at most 8 ps more optimistic than
+  the sign-off's at every port figure that the sign-off gives, in each
+  configuration, and at most 36 ps more pessimistic (Release 1.2,
+  Hand-off views).
 * ``apb_penable`` and ``apb_paddr[1:0]`` are read by nothing and have no
   arcs. ``scan_en`` and ``scan_mode`` have none in either mode, and
   ``scan_in`` has none in ``func``.
@@ -366,19 +367,24 @@ with the model of the mode and corner in hand:
 The clock tree arcs give the insertion over all sinks, memories included.
 The port budgets are counted from the mean arrival at the registers behind
 the ports (Timing budgets at the ports), which the sign-off measured as
-follows in run 9, in ``func``:
+follows in runs 30 and 31, in ``func``:
 
-===========  ======  =========  ==========  ===================
-Clock        Corner  Port       Mean        Register farthest
-                     registers  arrival     from the mean
-===========  ======  =========  ==========  ===================
-``clk_pix``  slow    200        2.023 ns    2.218 ns
-``clk_pix``  typ     200        1.279 ns    1.424 ns
-``clk_pix``  fast    200        0.859 ns    0.976 ns
-``clk_apb``  slow    135        0.583 ns    0.603 ns
-``clk_apb``  typ     135        0.369 ns    0.360 ns
-``clk_apb``  fast    135        0.246 ns    0.238 ns
-===========  ======  =========  ==========  ===================
+===========  ======  =========  ==========  ==========  ==========  ==========
+Clock        Corner  Port       Base,       Base,       Compact,    Compact,
+                     registers  mean        farthest    mean        farthest
+                                arrival     register    arrival     register
+===========  ======  =========  ==========  ==========  ==========  ==========
+``clk_pix``  slow    200        1.368 ns    1.400 ns    1.444 ns    1.514 ns
+``clk_pix``  typ     200        0.874 ns    0.900 ns    0.928 ns    0.980 ns
+``clk_pix``  fast    200        0.595 ns    0.620 ns    0.633 ns    0.668 ns
+``clk_apb``  slow    135        0.577 ns    0.568 ns    0.542 ns    0.549 ns
+``clk_apb``  typ     135        0.365 ns    0.358 ns    0.342 ns    0.334 ns
+``clk_apb``  fast    135        0.246 ns    0.240 ns    0.230 ns    0.221 ns
+===========  ======  =========  ==========  ==========  ==========  ==========
+
+The farthest register is the port register whose arrival lies farthest
+from the mean. The revisions' mean arrivals lie within 3 ps of their
+outline's.
 
 The sign-off's figures include the driver of the clock pin and the
 derates.
@@ -395,8 +401,8 @@ project's slack with all three corners loaded in one session. Both clocks
 are propagated in the files. OpenROAD and the layout tool count an output
 budget from different arrivals of the register, which moved the slack of
 an output by up to 0.13 ns in run 6. Timed as the sign-off counts them,
-the models agree with it within 11 ps (Hand-off views of run 9 and their
-port timing, How the models are timed).
+the models of release 1.2 agree with it as the timing models' list above
+gives (Release 1.2, Hand-off views).
 
 The extraction rules are nominal, and the slow and fast SPEF files scale
 every capacitance by 1.12 and 0.88 in their ``C_UNIT`` line. Read them

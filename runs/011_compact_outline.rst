@@ -304,6 +304,5 @@ with ``--record``, which wrote ``runs/signoff.csv``:
     SIGNOFF PASS udc_remap_metal: 30 passed; not applicable: rebuilt, levels, faults, record
     SIGNOFF PASS udc_remap_eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
-Not run: one ``make signoff`` of both outlines and the three revisions
-from a clean checkout, ``signoff run --release``, and ``make views`` for
-release 1.2.
+These runs were not one ``make signoff`` from a clean checkout, and had
+no release run or views. The release record (runs 30 to 34) gives them.

@@ -82,6 +82,16 @@ No.  Run                     Stage      WNS ns   TNS ns    Hold ns   Overflow  D
      both orders on run 26
 29   Base, both orders on    sign-off   +0.139   0         +0.053    0         0          48842  1.085
      all layers on run 26
+30   Release 1.2, clean      sign-off   +0.163   0         +0.053    0         0          48608  1.082
+     ``make signoff``, base
+31   Release 1.2, same run,  sign-off   +0.105   0         +0.052    0         0          48608  1.080
+     compact outline
+32   Release 1.2, same run,  sign-off   +0.139   0         +0.053    0         0          48842  1.085
+     base, all layers
+33   Release 1.2, same run,  sign-off   +0.138   0         +0.053    0         0          48842  1.082
+     base, metal only
+34   Release 1.2, same run,  sign-off   +0.105   0         +0.052    0         0          48842  1.080
+     compact, metal only
 ===  ======================  =========  =======  ========  ========  ========  =========  =====  ==========
 
 Synthesis slack is the synthesis tool's own estimate with ideal clocks and
@@ -95,10 +105,8 @@ Runs 19 and 20 give the flow's own figures at global route, with
 estimated wires, and their overflow is the count of edges short of real
 tracks. Run 21's hold figure is in shift mode, its only miss. Run 24 was
 stopped when the machine ran out of memory.
-``signoff.csv`` holds the main figures of run 26 (``udc_remap``), run 25
-(``udc_remap_compact``), run 27 (``udc_remap_compact_metal``), run 28
-(``udc_remap_metal``) and run 29 (``udc_remap_eco``), each written by its
-sign-off's ``--record``. The DRC column of runs 14 and 18 is the
+``signoff.csv`` holds the main figures of runs 30 to 34, written by
+their sign-offs' ``--record``, which equal those of runs 25 to 29. The DRC column of runs 14 and 18 is the
 change stage's router check. Run 14's slack is in its record, and run
 18's is the sign-off's slack group on the revision with both orders in
 metal only.
@@ -117,3 +125,4 @@ Records
 * Release 1.1: spare cells, the trials of the metal-only stage (run 14), one clean ``make signoff`` of the base and both revisions (runs 15 to 17), the release runs and the views: ``009_spare_cells.rst``
 * ECO 2 in metal only with each emit stage's logic in its own spare island, and the wires over 300 um that remain (run 18): ``010_spare_islands.rst``
 * The compact outline: its arrangement trials (runs 19 and 20), its sign-offs and its revision in metal only (runs 21, 23 to 25 and 27), the clock tree fed at the channel mouths and the base's sign-offs (runs 22, 26, 28 and 29), and ECO 1 on all layers: ``011_compact_outline.rst``
+* Release 1.2: one clean ``make signoff`` of both outlines and the three revisions (runs 30 to 34), the release runs and the views: ``012_release_1_2.rst``
