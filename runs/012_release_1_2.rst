@@ -180,6 +180,44 @@ The stricter antenna deck
 
 It was not run on the revisions' GDS.
 
+Trial toward ECO 2's long wires
+-------------------------------
+
+A trial outside the release took up the pending row ``eco2_metal_wires``
+on the base. The placement script added the 12 ``blended`` registers of
+each emit stage to the emitter output registers' region, a change that
+is not committed. ``make gds`` and ``make eco-metal`` at ``THREADS=4``
+then ran in a build folder of their own. The figures are the flow's and
+the change stage's, not a sign-off's.
+
+======================================  ==============  ==============
+Figure                                  Run 33          Trial
+======================================  ==============  ==============
+setup at slow, flow's final stage       +0.337 ns       +0.287 ns
+ECO 2 setup at the changed registers    +4.791 ->       +5.514 ->
+                                        +3.645 ns       +4.667 ns
+ECO 1 setup at the changed registers    +4.945 ->       +5.360 ->
+                                        +1.828 ns       +2.194 ns
+touched nets over 300 um besides        20              28
+``ctrl_expose``
+largest growth of a ``blended`` net     1,363.3 um      344.0 um
+new nets over 300 um besides            1, 451.9 um     10 of the
+``ctrl_expose``                         (synchronizer   emit_0 cone,
+                                        output)         up to 352.1 um
+APB address nets over 300 um            7, up to        7, up to
+                                        500.7 um        549.2 um
+======================================  ==============  ==============
+
+The ``blended`` nets shrank to a quarter, but the goal was not met. The
+placer put ``u_emit_0``'s ``blended`` registers at the north-west corner
+of the region (y = 1,092 to 1,108 um), while the spare step put the
+``emit_0`` island south of the stage's output registers (y = 862 to
+896 um), on the side that faces the stage's 36 source registers. The
+cone's new nets now cross those 200 um. An island placed by the order's
+own source registers, inside the region, is the next step. The APB
+address nets need the APB island or the APB registers moved to the
+pins, and were not tried.
+
 Not run or open
 ---------------
 
