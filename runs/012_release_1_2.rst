@@ -180,43 +180,59 @@ The stricter antenna deck
 
 It was not run on the revisions' GDS.
 
-Trial toward ECO 2's long wires
--------------------------------
+Trials toward ECO 2's long wires
+--------------------------------
 
-A trial outside the release took up the pending row ``eco2_metal_wires``
-on the base. The placement script added the 12 ``blended`` registers of
-each emit stage to the emitter output registers' region, a change that
-is not committed. ``make gds`` and ``make eco-metal`` at ``THREADS=4``
-then ran in a build folder of their own. The figures are the flow's and
-the change stage's, not a sign-off's.
+Three trials outside the release took up the pending row
+``eco2_metal_wires`` on the base, each ``make gds`` and ``make
+eco-metal`` at ``THREADS=4`` in a build folder of their own, from changes
+that are not committed. The figures are the flow's and the change
+stage's, not a sign-off's.
 
-======================================  ==============  ==============
-Figure                                  Run 33          Trial
-======================================  ==============  ==============
-setup at slow, flow's final stage       +0.337 ns       +0.287 ns
-ECO 2 setup at the changed registers    +4.791 ->       +5.514 ->
-                                        +3.645 ns       +4.667 ns
-ECO 1 setup at the changed registers    +4.945 ->       +5.360 ->
-                                        +1.828 ns       +2.194 ns
-touched nets over 300 um besides        20              28
+* Trial 1 added the 12 ``blended`` registers of each emit stage to the
+  emitter output registers' placement region.
+* Trial 2 also anchored each emit island on its stage's ``blended``
+  registers alone. The change stage stopped with ``eco spare cones: FAIL:
+  no island lies beside the rewired register
+  u_emit_0.emit_data[0]$_DFF_P_``, since it finds an order's island by
+  the registers that the island's patterns name.
+* Trial 3 anchored each emit island on both the output and the
+  ``blended`` registers of its stage.
+
+======================================  ==============  ==============  ==============
+Figure                                  Run 33          Trial 1         Trial 3
+======================================  ==============  ==============  ==============
+setup at slow, flow's final stage       +0.337 ns       +0.287 ns       +0.435 ns
+ECO 2 setup at the changed registers    +4.791 ->       +5.514 ->       +5.562 ->
+                                        +3.645 ns       +4.667 ns       +4.734 ns
+ECO 2 hold at the changed registers     +0.293 ->       +0.215 ->       +0.237 ->
+                                        +0.174 ns       +0.189 ns       +0.172 ns
+ECO 1 setup at the changed registers    +4.945 ->       +5.360 ->       +5.343 ->
+                                        +1.828 ns       +2.194 ns       +2.092 ns
+touched nets over 300 um besides        20              28              8
 ``ctrl_expose``
-largest growth of a ``blended`` net     1,363.3 um      344.0 um
-new nets over 300 um besides            1, 451.9 um     10 of the
-``ctrl_expose``                         (synchronizer   emit_0 cone,
-                                        output)         up to 352.1 um
-APB address nets over 300 um            7, up to        7, up to
-                                        500.7 um        549.2 um
-======================================  ==============  ==============
+``blended`` nets over 300 um            12, up to       11, up to       0
+                                        1,363.3 um      344.0 um
+new nets of the emit cones over         0               10, up to       0
+300 um                                                  352.1 um
+APB address nets over 300 um            7, up to        7, up to        7, up to
+                                        500.7 um        549.2 um        546.2 um
+synchronizer output joining the emit    451.9 um        under 300 um    468.1 um
+islands
+======================================  ==============  ==============  ==============
 
-The ``blended`` nets shrank to a quarter, but the goal was not met. The
-placer put ``u_emit_0``'s ``blended`` registers at the north-west corner
-of the region (y = 1,092 to 1,108 um), while the spare step put the
-``emit_0`` island south of the stage's output registers (y = 862 to
-896 um), on the side that faces the stage's 36 source registers. The
-cone's new nets now cross those 200 um. An island placed by the order's
-own source registers, inside the region, is the next step. The APB
-address nets need the APB island or the APB registers moved to the
-pins, and were not tried.
+In trial 1 the placer put ``u_emit_0``'s ``blended`` registers at the
+north-west corner of the region (y = 1,092 to 1,108 um), while the spare
+step put the ``emit_0`` island south of the stage's output registers
+(y = 862 to 896 um), so the cone's new nets crossed those 200 um. In
+trial 3 each emit island is placed beside both groups of its stage's
+registers (``emit_0`` west of them, ``emit_1`` south), and no net of
+either emit stage's cone is over 300 um. Trial 3 is a fix for the emit
+stages, but it changes the base of both outlines, so it needs a new
+release with all five sign-offs, and it was tried only on the base
+outline. It leaves the APB address nets, which need the APB island or
+the APB registers moved to the pins, and the synchronizer output, which
+joins the two emit islands and needs a change of the order itself.
 
 Not run or open
 ---------------
