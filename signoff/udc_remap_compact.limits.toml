@@ -84,3 +84,8 @@ max = 256
 [[goal]]
 figure = "die_area_um2"
 max = 3453000
+
+# workload power at the typical corner over the whole workload run: 20% below the base's 85.4 mW of release 1.2
+[[goal]]
+figure = "power_mw"
+max = 68.0
