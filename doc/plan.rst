@@ -420,6 +420,9 @@ routed run was made.
 Power
 -----
 
+Supply grid
+~~~~~~~~~~~
+
 The grid has Metal1 rails under the rows, Metal5 straps and TopMetal1
 straps. Every macro has Metal5 straps across its Metal4 supply pins
 (VDD!, VDDARRAY! and VSS!). The block's supply pins are its upright
@@ -444,6 +447,213 @@ chip's TopMetal2 straps (assumed)           horizontal, a VDD and VSS pair
 feed points                                 each crossing of a chip strap
                                             with a block strap of its net
 ==========================================  ==============================
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The specification's goal is 68 mW on the workload run at the typical
+corner, in both outlines. Release 1.2 measured 85.4 mW on the base (run
+30) and 87.0 mW on the compact outline (run 31). The table splits run
+30's figure by unit and by memory, and gives the same split over three
+phases of the workload run: the table load over APB up to the first
+frame's first beat (0 to 82,659 ns, reset included), the two frames
+(82,659 to 148,318 ns) and the read-back over APB after them (148,318 to
+163,487 ns). The phases come from analysis runs of the sign-off's power
+check with a window (``make power-phases``), which are not sign-off
+configurations. ``scripts/power_breakdown.py`` gives every instance to
+the unit of the floorplan picture, with the clock tree's buffers apart
+and each kind of memory apart.
+
+===============================  ==========  ==========  ==========  ==========
+Row, mW                          Whole run   Table load  Frames      Read-back
+===============================  ==========  ==========  ==========  ==========
+pixel input                      1.82        1.73        2.35        1.74
+line buffer bank, logic          2.53        1.78        4.00        1.79
+lattice sequencer, logic         9.76        9.39        11.70       9.43
+window                           15.65       8.68        26.78       8.72
+classifiers 0 and 1              3.91        2.65        6.14        2.66
+coefficient banks, logic         10.53       9.10        14.00       8.92
+kernel lanes 0 and 1             8.85        6.19        13.72       5.57
+emit stages 0 and 1              3.66        2.88        5.11        2.89
+APB registers                    0.61        0.63        0.62        0.67
+table port                       1.04        1.01        1.15        1.03
+resets and top level             0.07        0.04        0.11        0.04
+clock tree buffers               18.16       16.60       20.48       16.60
+line buffer memories (5)         5.09        0.00        26.09       0.00
+tile memories (2)                1.39        0.00        8.49        0.00
+outline memories (2)             0.00        0.00        0.00        0.00
+coefficient memories (4)         2.33        0.03        13.78       0.00
+sum, equal to power_mw           85.38       60.70       154.53      60.06
+internal                         67.52       51.03       124.45      50.36
+switching                        17.85       9.65        30.06       9.68
+leakage                          0.02        0.02        0.02        0.02
+clock                            18.21       16.63       20.57       16.63
+sequential                       51.26       43.97       68.04       43.33
+combinational                    7.10        0.06        17.56       0.09
+macro                            8.81        0.03        48.36       0.00
+===============================  ==========  ==========  ==========  ==========
+
+The compact outline (run 31) differs by at most 1.1 mW in any row: its
+clock tree takes 19.21 mW over the whole run and 17.58 mW in the table
+load, and the rest is within 0.4 mW of the base's. The frames' energy and
+the two APB phases' energies add up to 16,074 nJ, against 13,959 nJ for
+the whole run, and nearly all of the difference is in the macros' figure
+(48.36 mW in the frames against 8.81 mW over the whole run, which is
+shorter than the frames by 2.5 times); the table is taken as measured,
+and this was not analysed further.
+
+Three readings decide the plan:
+
+* For 60% of the run, the two APB phases, the datapath does nothing and
+  still takes 60 mW: 44 mW in the flip-flops and 16.6 mW in the clock
+  tree. Only the window's row and word registers (1,280 of 8,965 flops)
+  stand behind clock gates. Each of the 8,597 ``sg13g2_sdfrbpq_1`` took
+  5.6 uW on average, nearly all of it internal power at the clock pin.
+* The clock tree's buffers take 18.2 mW whatever the datapath does, and
+  are built to 61 to 67 ps of slew at typical against a limit of 135 ps.
+* The memories' accesses and the combinational logic are spent almost
+  only in the frames, and the function needs them.
+
+Clock gating
+~~~~~~~~~~~~
+
+Every register group of the datapath that holds its value while its stage
+is idle is clocked through a gate of its own, opened by the condition
+under which the group loads. A pipeline stage's data registers load
+whenever the stage before them holds a valid emitter or word, so their
+gate opens on that stage's valid. Registers that loaded on every edge
+before this release now hold their value when the gate is closed; they
+are read only with their valid, so nothing at the ports changes. The
+gates are ``clock_gate`` instances (the kit's ``sg13g2_slgcp_1``, a latch
+that holds the enable while the clock is high, and a test enable) in
+each unit's own file. A gate's enable is taken in the clock before the
+edge at which its registers load, from the same signal that marks the
+data at their inputs valid, so the gate opens for the first data's edge
+and adds no clock of latency: the first line after the table load and
+the first emitter after a gap go through exactly as before.
+
+================  ======================================  ==============================  ========
+Unit              Gated groups                            Gate opened by                  Gates
+================  ======================================  ==============================  ========
+``window``        row and word registers (as before)      the row's shift enable          16
+                  issue delay registers (read, capture,   the issue's valid in the stage  6
+                  window stages) of each lane             before
+                  block and lane registers of each lane   the lane's block or lane        4
+                                                          valid in the stage before
+``classifier``    gradients and the passed bundle         ``in_valid``                    1 each
+``coef_bank``     bundle delay stages 0 to 2 and the      ``in_valid`` and
+                  output registers                        ``valid_stage[0..2]``           4 each
+                  capture registers at the macro pins     a datapath read or a table      1 each
+                                                          read in the clock before
+``kernel_lane``   products, pair sums, kernel sum,        ``in_valid`` and
+                  normalize, and the bundle beside them   ``valid_stage[0..2]``           4 each
+``emit_stage``    gain, blend and bundle stages up to     ``in_valid`` and
+                  ``blended``                             ``valid_stage[0..2]``           4 each
+``lbuf_bank``     read data capture of each buffer        that buffer's read in the       5
+                                                          clock before
+``lattice_seq``   emitter queue entries, issue            the queue's push, shift or      about 8
+                  registers, tile and outline read        drop; the issue; each read
+                  pipelines, read data capture            pipeline's valid; a read
+``pix_in``        skid and head registers, write data     an accepted beat; a write       about 3
+================  ======================================  ==============================  ========
+
+What stays on the free clock, and why:
+
+* The memories' clock pins: a macro's enables already stop its accesses,
+  and a gate would add its delay to the read path that binds the period.
+* The table path to the memories: the table port, the APB registers, and
+  in each memory owner the registers that drive a macro pin (address,
+  enables, write data) and the table handshake. A table access over APB
+  runs while the datapath's gates are closed, and the owner's capture
+  registers open their gate on a table read as on a datapath read, so
+  the read data reaches ``TBL_RDATA`` with the gates closed.
+* Every register with a reset: the valid bits of every stage, the
+  counters and state of ``pix_in`` and ``lattice_seq``, the sweep queue,
+  ``pix_ready``. A reset then acts in its first clock whatever the
+  enables, and no gate's enable has to see a reset. The valid bits stay
+  free so that ``emit_valid`` falls in the clock after the last word
+  leaves, however the datapath goes idle.
+* The emitter output registers (``emit_valid`` and ``emit_data``, 50
+  flops): they stay on their own clock buffer and subtree, with their
+  window of 0.060 ns, and change order 2 rewires them.
+* Synchronizers and reset synchronizers, on either clock, and the whole
+  ``clk_apb`` domain (313 flops at 48 MHz, 0.6 mW).
+
+Scan: ``scan_mode`` or ``scan_en`` high opens every gate, so the gated
+flops shift, and capture on every edge in test as the free ones do. One
+OR of the two at the top drives every gate's test enable; in the
+functional mode both are held low by case analysis, and the gates'
+enables are timed.
+
+Where a gate's enable is not the very valid that its registers' readers
+use (a capture gate opened by a read in the clock before, the sequencer's
+queue), an assertion beside the gate checks, in every bench run, that the
+gate was open at the edge before each clock in which the registers are
+read. Elsewhere the bench checks every emitter word against the model,
+so a gate that opens a clock late fails it.
+
+No gate per unit sits above these. A unit's gate opened by frame and line
+activity would close only in the APB phases, where the groups' own gates
+are closed already, and would add a level of gating to every leaf; the
+groups' gates also close in the frames' idle clocks.
+
+Expected savings
+~~~~~~~~~~~~~~~~
+
+Each figure takes a row of the table above: the table load's and
+read-back's power of the unit less what stays free, over the 59.8% of the
+run that they last, and in the frames the share of clocks in which a
+stage holds no emitter (about 30% for each lane's stages on the workload).
+The ungated share is estimated from the flops that stay free at 5.6 uW
+each.
+
+==================================================================  =================  ============
+Item                                                                Row                Expected, mW
+==================================================================  =================  ============
+issue, block and lane registers of the window                       window             5 to 6
+queue, issue and read pipelines of the sequencer                    lattice sequencer  3 to 4
+stages and capture of the coefficient banks                         coefficient banks  5
+kernel lanes' stages                                                kernel lanes       4
+classifiers                                                         classifiers        1.5
+emit stages up to ``blended``                                       emit stages        1.5
+line buffer read data capture                                       line buffer bank   1
+pixel input's skid, head and write data                             pixel input        0.5
+leaf nets and buffers below closed gates                            clock tree         4 to 5
+the tree built to about 110 ps at typical, in place of 61 to 67 ps  clock tree         1 to 3
+total                                                                                  26 to 31
+==================================================================  =================  ============
+
+The total would bring the base to about 55 to 60 mW. The gates add about
+80 ``sg13g2_slgcp_1`` cells, which take their own clock pin's power on
+every edge, well under 1 mW in all.
+
+Clock tree with gated leaves
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The placer puts each gate at its registers, since its output net holds
+them all and its clock input is one pin of the high-fanout clock net. The
+tree builder takes each gate's output net as a tree of its own, with at
+most seven sinks a leaf as elsewhere, and the gate as one sink of the
+upper tree. A gate that drives hundreds of flops therefore sits ahead of
+three or four levels of buffers, so its clock arrives that much before
+its registers'. The enable reaches the gate's latch from a flop of the
+same tree through at most a few gates; the clock-gating setup at the
+gate is then about the period less the gate's lead of about 0.3 to 0.5
+ns, and its hold is met because the enable's flop is clocked no earlier
+than the gate. Both are judged at the slow and fast corners by the
+sign-off's timing, like any other check. The flops' skew stays at 0.36 ns
+or below, the memories' lead and the port groups' windows as before.
+
+The tree is built towards a slew of about 110 ps at typical, near the
+limit of 135 ps with margin, in place of the 61 to 67 ps of release 1.2,
+so that it takes fewer and smaller buffers. Clock power, buffer count,
+skew and insertion delay are recorded before and after.
+
+The change orders' flops: ECO 1 adds no register. ECO 2's two
+synchronizer flops are synchronizers and join a free leaf, and its AND
+gates sit ahead of the emitter output registers, which stay free. The
+spare flops join a free leaf as before; no new register joins a gated
+leaf, and the spare rule that takes no gated leaf stands.
 
 Clock trees
 -----------
@@ -481,9 +691,10 @@ After the floorplan every flip-flop is swapped for its scan twin. After a
 first global placement the flops are stitched by location into eight
 chains, 0 to 6 on ``clk_pix`` and 7 on ``clk_apb``, so no chain mixes
 clocks. No chain ends on a synchronizer's first stage. ``scan_en`` has
-its own buffer tree and is the test enable of every clock gate, and
-``scan_mode`` bypasses both reset synchronizers and holds the memories
-disabled.
+its own buffer tree. ``scan_mode`` or ``scan_en`` high opens every clock
+gate (one OR at the top drives their test enables), so gated flops shift
+and capture like free ones, and ``scan_mode`` bypasses both reset
+synchronizers and holds the memories disabled.
 
 Compact outline
 ---------------

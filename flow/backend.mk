@@ -13,7 +13,7 @@ SIGNOFF_OUT ?= $(BUILD)/signoff_full
 SIGNOFF_ARGS ?=
 CORNER_RULES := $(BUILD)/rules/slow.rules $(BUILD)/rules/fast.rules
 
-.PHONY: cts global-route detailed-route final gds final-picture backend signoff power-sources antenna-strict clean-backend
+.PHONY: cts global-route detailed-route final gds final-picture backend signoff power-sources antenna-strict power-phases power-breakdown power-breakdown-bad clean-backend
 
 cts: $(BUILD)/cts/udc_remap.def
 global-route: $(BUILD)/global_route/udc_remap.def
@@ -124,6 +124,38 @@ antenna-strict: $(ANTENNA_GDS)
 	  -rd report=$(ANTENNA_OUT)/antenna.lyrdb 2>&1 | tee $(ANTENNA_OUT)/antenna.log
 	test -s $(ANTENNA_OUT)/antenna.lyrdb
 	@echo "antenna-strict: $$(grep -c '<item>' $(ANTENNA_OUT)/antenna.lyrdb) markers in $(ANTENNA_OUT)/antenna.lyrdb"
+
+# Power of the workload run by phase: analysis runs of the sign-off's power check with a window, each in a
+# folder of its own, not sign-off configurations. Then the split of the whole run (SIGNOFF_OUT, from make signoff)
+# and of each phase by unit and memory
+POWER_PHASES := load frames readback
+POWER_PHASES_OUT ?= $(BUILD)/power_phases
+BREAKDOWN_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach macro,$(MACROS),$(KIT_SRAM)/lib/$(macro)_slow_1p08V_125C.lib)
+power-phases: $(BUILD)/final/udc_remap.def
+	@mkdir -p $(POWER_PHASES_OUT)
+	status=0; \
+	for phase in $(POWER_PHASES); do \
+	  signoff run signoff/phases/$(SIGNOFF_NAME)_$$phase.toml --only power -j 2 --out $(POWER_PHASES_OUT)/$$phase \
+	    > $(POWER_PHASES_OUT)/$$phase.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	tail -n 2 $(foreach phase,$(POWER_PHASES),$(POWER_PHASES_OUT)/$(phase).log); \
+	exit $$status
+
+power-breakdown:
+	python3 scripts/power_breakdown.py --netlist $(BUILD)/final/udc_remap.v $(addprefix --lib ,$(BREAKDOWN_LIBS)) \
+	  --run "whole run=$(SIGNOFF_OUT)" --run "table load=$(POWER_PHASES_OUT)/load" \
+	  --run "frames=$(POWER_PHASES_OUT)/frames" --run "read-back=$(POWER_PHASES_OUT)/readback"
+
+# Show the breakdown stopping on a power list that has lost one instance
+power-breakdown-bad:
+	rm -rf $(POWER_PHASES_OUT)/damaged && mkdir -p $(POWER_PHASES_OUT)/damaged/power
+	cp $(SIGNOFF_OUT)/report.json $(POWER_PHASES_OUT)/damaged/
+	awk 'NR != 2' $(SIGNOFF_OUT)/power/instances.tsv > $(POWER_PHASES_OUT)/damaged/power/instances.tsv
+	! python3 scripts/power_breakdown.py --netlist $(BUILD)/final/udc_remap.v $(addprefix --lib ,$(BREAKDOWN_LIBS)) \
+	  --run "damaged=$(POWER_PHASES_OUT)/damaged" > $(POWER_PHASES_OUT)/damaged.log 2>&1
+	grep -q '^power_breakdown: FAIL: damaged: 0 instances only in the power list (), 1 only in the netlist' $(POWER_PHASES_OUT)/damaged.log
+	@echo "power-breakdown-bad: $$(tail -1 $(POWER_PHASES_OUT)/damaged.log)"
 
 clean-backend:
 	rm -rf $(BUILD)/cts $(BUILD)/global_route $(BUILD)/detailed_route $(BUILD)/final $(BACKEND_STAMPS)/cts $(BACKEND_STAMPS)/global_route $(BACKEND_STAMPS)/detailed_route $(BACKEND_STAMPS)/final $(BACKEND_STAMPS)/gds
