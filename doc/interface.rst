@@ -433,7 +433,7 @@ memories are held disabled. APB transfers still complete as usual, and a
 table access is accepted and ends without reaching its memory. Table and
 line buffer contents are kept through test mode. The emitter outputs,
 TBL_RDATA and the STATUS flags are undefined from ``scan_mode`` rising
-until both domains have been reset after it falls. With ``scan_en`` high every clock gate is open
+until both domains have been reset after it falls. With ``scan_mode`` or ``scan_en`` high every clock gate is open
 and the scan chains shift from ``scan_in`` to ``scan_out`` on their
 clocks: chains 0 to 6 on ``clk_pix``, chain 7 on ``clk_apb``, both at up to
 25 MHz.

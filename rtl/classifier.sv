@@ -4,6 +4,7 @@ module classifier
   import udc_pkg::*;
 (
   input  logic                  clk,
+  input  logic                  test_en,
   input  logic                  rst_sync_n,
 
   input  logic                  in_valid,

@@ -7,6 +7,7 @@ module coef_bank
 )
 (
   input  logic                  clk,
+  input  logic                  test_en,
   input  logic                  rst_sync_n,
   input  logic                  scan_mode,
 

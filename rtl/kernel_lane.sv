@@ -4,6 +4,7 @@ module kernel_lane
   import udc_pkg::*;
 (
   input  logic                  clk,
+  input  logic                  test_en,
   input  logic                  rst_async_n,
 
   input  logic                  in_valid,

@@ -4,6 +4,7 @@ module lattice_seq
   import udc_pkg::*;
 (
   input  logic              clk,
+  input  logic              test_en,
   input  logic              rst_sync_n,
   input  logic              scan_mode,
 

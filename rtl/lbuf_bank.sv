@@ -2,6 +2,7 @@
 
 module lbuf_bank (
   input  logic             clk,
+  input  logic             test_en,
   input  logic             scan_mode,
 
   // write from the input stream

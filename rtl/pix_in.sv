@@ -2,6 +2,7 @@
 
 module pix_in (
   input  logic        clk,
+  input  logic        test_en,
   input  logic        rst_async_n,
   input  logic        rst_sync_n,
 

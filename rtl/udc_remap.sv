@@ -39,6 +39,13 @@ module udc_remap
 );
 
   // ---------------------------------------------------------------------
+  // test enable of every clock gate: open in scan shift and in test mode
+
+  logic gate_test_en;
+
+  assign gate_test_en = scan_mode | scan_en;
+
+  // ---------------------------------------------------------------------
   // resets
 
   logic rst_pix_async_n;
@@ -220,6 +227,7 @@ module udc_remap
 
   pix_in u_pix_in (
     .clk               (clk_pix),
+    .test_en           (gate_test_en),
     .rst_async_n       (rst_pix_async_n),
     .rst_sync_n        (rst_pix_sync_n),
     .pix_data          (pix_data),
@@ -254,6 +262,7 @@ module udc_remap
 
   lbuf_bank u_lbuf_bank (
     .clk       (clk_pix),
+    .test_en   (gate_test_en),
     .scan_mode (scan_mode),
     .wr_en     (wr_en),
     .wr_buffer (wr_buffer),
@@ -266,6 +275,7 @@ module udc_remap
 
   lattice_seq u_lattice_seq (
     .clk              (clk_pix),
+    .test_en          (gate_test_en),
     .rst_sync_n       (rst_pix_sync_n),
     .scan_mode        (scan_mode),
     .frame_start      (frame_start),
@@ -305,8 +315,8 @@ module udc_remap
 
   window u_window (
     .clk          (clk_pix),
+    .test_en      (gate_test_en),
     .rst_sync_n   (rst_pix_sync_n),
-    .scan_en      (scan_en),
     .rd_data      (rd_data),
     .read_strobe  (read_strobe),
     .read_map     (read_map),
@@ -337,6 +347,7 @@ module udc_remap
 
   classifier u_class_0 (
     .clk           (clk_pix),
+    .test_en       (gate_test_en),
     .rst_sync_n    (rst_pix_sync_n),
     .in_valid      (lane_valid[0]),
     .in_emitter    (lane_emitter[0]),
@@ -352,6 +363,7 @@ module udc_remap
 
   classifier u_class_1 (
     .clk           (clk_pix),
+    .test_en       (gate_test_en),
     .rst_sync_n    (rst_pix_sync_n),
     .in_valid      (lane_valid[1]),
     .in_emitter    (lane_emitter[1]),
@@ -367,6 +379,7 @@ module udc_remap
 
   coef_bank #(.LANE(0)) u_coef_bank_0 (
     .clk          (clk_pix),
+    .test_en      (gate_test_en),
     .rst_sync_n   (rst_pix_sync_n),
     .scan_mode    (scan_mode),
     .in_valid     (class_valid[0]),
@@ -390,6 +403,7 @@ module udc_remap
 
   coef_bank #(.LANE(1)) u_coef_bank_1 (
     .clk          (clk_pix),
+    .test_en      (gate_test_en),
     .rst_sync_n   (rst_pix_sync_n),
     .scan_mode    (scan_mode),
     .in_valid     (class_valid[1]),
@@ -413,6 +427,7 @@ module udc_remap
 
   kernel_lane u_lane_0 (
     .clk         (clk_pix),
+    .test_en     (gate_test_en),
     .rst_async_n (rst_pix_async_n),
     .in_valid    (coef_valid[0]),
     .in_emitter  (coef_emitter[0]),
@@ -427,6 +442,7 @@ module udc_remap
 
   kernel_lane u_lane_1 (
     .clk         (clk_pix),
+    .test_en     (gate_test_en),
     .rst_async_n (rst_pix_async_n),
     .in_valid    (coef_valid[1]),
     .in_emitter  (coef_emitter[1]),
@@ -441,6 +457,7 @@ module udc_remap
 
   emit_stage u_emit_0 (
     .clk         (clk_pix),
+    .test_en     (gate_test_en),
     .rst_async_n (rst_pix_async_n),
     .in_valid    (kernel_valid[0]),
     .in_emitter  (kernel_emitter[0]),
@@ -452,6 +469,7 @@ module udc_remap
 
   emit_stage u_emit_1 (
     .clk         (clk_pix),
+    .test_en     (gate_test_en),
     .rst_async_n (rst_pix_async_n),
     .in_valid    (kernel_valid[1]),
     .in_emitter  (kernel_emitter[1]),

@@ -5,7 +5,7 @@ module window
 (
   input  logic                          clk,
   input  logic                          rst_sync_n,
-  input  logic                          scan_en,
+  input  logic                          test_en,
 
   // captured line buffer words
   input  logic [4:0][63:0]              rd_data,
@@ -110,7 +110,7 @@ module window
       clock_gate u_gate (
         .clk       (clk),
         .enable    (shift_enable[row]),
-        .scan_en   (scan_en),
+        .test_en   (test_en),
         .gated_clk (gated_clk)
       );
 
