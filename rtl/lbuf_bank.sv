@@ -20,6 +20,7 @@ module lbuf_bank (
   logic [4:0]       write_select;
   logic [4:0][7:0]  address;
   logic [4:0][63:0] macro_rdata;
+  logic [4:0]       capture_enable;
 
   // write wins the address; the write guard keeps the two apart
   always_comb begin
@@ -79,10 +80,28 @@ module lbuf_bank (
     .rdata     (macro_rdata[4])
   );
 
-  // The macro's clock-to-output leaves no room for logic, so read data goes
-  // straight from the pins into these capture registers.
+  // The bank has no reset input, so this copy of the read enables has none.
+  // It follows rd_en, which is reset, and is known from the first reset clock.
   always_ff @(posedge clk) begin
-    rd_data <= macro_rdata;
+    capture_enable <= rd_en;
+  end
+
+  // The macro's clock-to-output leaves no room for logic, so read data goes
+  // straight from the pins into these capture registers. Each buffer's
+  // registers are clocked in the clock after its read.
+  for (genvar b = 0; b < 5; b++) begin : gen_capture
+    logic gated_clk;
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (capture_enable[b]),
+      .test_en   (test_en),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      rd_data[b] <= macro_rdata[b];
+    end
   end
 
 endmodule
