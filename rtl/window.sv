@@ -59,11 +59,46 @@ module window
   always_ff @(posedge clk) begin
     map_read <= read_map;
     map_capture <= map_read;
-    for (int lane = 0; lane < 2; lane++) begin
+  end
+
+  // issue delay, one clock gate for each stage and lane
+  for (genvar lane = 0; lane < 2; lane++) begin : gen_issue
+    logic read_clk;
+    logic capture_clk;
+    logic window_clk;
+
+    clock_gate u_gate_read (
+      .clk       (clk),
+      .enable    (issue[lane].valid),
+      .test_en   (test_en),
+      .gated_clk (read_clk)
+    );
+
+    clock_gate u_gate_capture (
+      .clk       (clk),
+      .enable    (issue_read[lane].valid),
+      .test_en   (test_en),
+      .gated_clk (capture_clk)
+    );
+
+    clock_gate u_gate_window (
+      .clk       (clk),
+      .enable    (issue_capture[lane].valid),
+      .test_en   (test_en),
+      .gated_clk (window_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
       issue_read[lane].emitter <= issue[lane].emitter;
       issue_read[lane].columns <= issue[lane].columns;
+    end
+
+    always_ff @(posedge capture_clk) begin
       issue_capture[lane].emitter <= issue_read[lane].emitter;
       issue_capture[lane].columns <= issue_read[lane].columns;
+    end
+
+    always_ff @(posedge window_clk) begin
       issue_window[lane].emitter <= issue_capture[lane].emitter;
       issue_window[lane].columns <= issue_capture[lane].columns;
     end
@@ -133,7 +168,7 @@ module window
 
   // ---------------------------------------------------------------------
   // tap select, first stage: the 4 x 4 block at the emitter's columns, in
-  // its colour
+  // its colour, one clock gate for each lane
 
   logic [1:0]                       block_valid;
   emitter_t [1:0]                   block_emitter;
@@ -158,8 +193,17 @@ module window
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 2; lane++) begin
+  for (genvar lane = 0; lane < 2; lane++) begin : gen_block
+    logic gated_clk;
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (issue_window[lane].valid),
+      .test_en   (test_en),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
       block_emitter[lane] <= issue_window[lane].emitter;
       for (int y = 0; y < 4; y++) begin
         for (int x = 0; x < 4; x++) begin
@@ -176,7 +220,8 @@ module window
   end
 
   // ---------------------------------------------------------------------
-  // second stage: taps in kernel order, luma block and nearest sample
+  // second stage: taps in kernel order, luma block and nearest sample, one
+  // clock gate for each lane
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
@@ -186,8 +231,17 @@ module window
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 2; lane++) begin
+  for (genvar lane = 0; lane < 2; lane++) begin : gen_lane
+    logic gated_clk;
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (block_valid[lane]),
+      .test_en   (test_en),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
       lane_emitter[lane] <= block_emitter[lane];
       for (int t = 0; t < TAPS; t++) begin
         lane_taps[lane][t*PIX_W +: PIX_W] <= block_pixel[lane][TAP_DY[t] + 1][TAP_DX[t] + 1];
