@@ -28,7 +28,10 @@ module lattice_seq
   output logic [3:0][2:0]   read_map,
 
   // issued emitters, one a lane
+  // verilator lint_off MULTIDRIVEN
+  // The valid bits are on the free clock and the rest on gated clocks.
   output issue_t [1:0]      issue,
+  // verilator lint_on MULTIDRIVEN
   // verilator lint_off UNUSEDSIGNAL
   // A lone emitter goes to lane 0 anyway, so lane 1's waiting is not read.
   input  logic [1:0]        coef_waiting,
@@ -155,12 +158,15 @@ module lattice_seq
   relation_t [QUEUE-1:0] relation;
   logic [3:0]            queue_count;
 
+  // verilator lint_off MULTIDRIVEN
+  // The valid bits are on the free clock and the rest on gated clocks.
   tile_read_t          tile_stage_1;
   tile_read_t          tile_stage_2;
   tile_read_t          tile_stage_3;
   outline_read_t       outline_stage_1;
   outline_read_t       outline_stage_2;
   outline_read_t       outline_stage_3;
+  // verilator lint_on MULTIDRIVEN
 
   logic                walk_active;
   logic [1:0]          walk_tag;
@@ -198,6 +204,15 @@ module lattice_seq
   logic [31:0]         outline_wdata;
   logic [1:0][31:0]    outline_macro_rdata;
   logic [1:0][31:0]    outline_rdata;
+
+  logic                access_busy;
+  logic                tile_access;
+  logic                outline_access;
+  logic                access_stage_1;
+  logic                access_stage_2;
+  logic                access_stage_4;
+  logic [2:0]          access_select;
+  logic [2:0]          access_macro;
 
   sram_256x48 u_tile_0 (
     .clk       (clk),
@@ -240,9 +255,63 @@ module lattice_seq
   );
 
   // read data straight from the pins into capture registers
-  always_ff @(posedge clk) begin
+  // A capture gate opens for the edge after a macro read, whether the read
+  // was the walk's, the outline setup's or a table read.
+  logic tile_capture_load;
+  logic outline_capture_load;
+  logic tile_capture_clk;
+  logic outline_capture_clk;
+
+  assign tile_capture_load = tile_stage_2.valid | (access_stage_2 & ~tbl_select & ~tbl_write);
+  assign outline_capture_load = outline_stage_2.valid | (access_stage_2 & tbl_select & ~tbl_write);
+
+  clock_gate u_gate_tile_capture (
+    .clk       (clk),
+    .enable    (tile_capture_load),
+    .test_en   (test_en),
+    .gated_clk (tile_capture_clk)
+  );
+
+  clock_gate u_gate_outline_capture (
+    .clk       (clk),
+    .enable    (outline_capture_load),
+    .test_en   (test_en),
+    .gated_clk (outline_capture_clk)
+  );
+
+  always_ff @(posedge tile_capture_clk) begin
     tile_rdata <= tile_macro_rdata;
+  end
+
+  always_ff @(posedge outline_capture_clk) begin
     outline_rdata <= outline_macro_rdata;
+  end
+
+  // check that each capture read follows an open gate
+  logic tile_capture_open;
+  logic outline_capture_open;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      tile_capture_open <= 1'b0;
+      outline_capture_open <= 1'b0;
+    end else begin
+      tile_capture_open <= tile_capture_load;
+      outline_capture_open <= outline_capture_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_sync_n) begin
+      if (tile_stage_3.valid || (tbl_done && !tbl_select && !tbl_write)) begin
+        assert (tile_capture_open)
+          else $error("lattice_seq: tile read data used after a closed capture gate");
+      end
+      if (outline_stage_3.valid || (tbl_done && tbl_select && !tbl_write)) begin
+        assert (outline_capture_open)
+          else $error("lattice_seq: outline read data used after a closed capture gate");
+      end
+    end
   end
 
   // ---------------------------------------------------------------------
@@ -469,19 +538,44 @@ module lattice_seq
 
   // A lone emitter goes to lane 1 while lane 0's coefficients wait for a
   // table access, so that the access finds an idle clock.
+  logic [1:0] issue_load;
+  logic       issue_0_clk;
+  logic       issue_1_clk;
+
+  assign issue_load[0] = issue_first.valid & (issue_second.valid | ~coef_waiting[0]);
+  assign issue_load[1] = issue_second.valid | (issue_first.valid & coef_waiting[0]);
+
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       issue[0].valid <= 1'b0;
       issue[1].valid <= 1'b0;
     end else begin
-      issue[0].valid <= issue_first.valid & (issue_second.valid | ~coef_waiting[0]);
-      issue[1].valid <= issue_second.valid | (issue_first.valid & coef_waiting[0]);
+      issue[0].valid <= issue_load[0];
+      issue[1].valid <= issue_load[1];
     end
   end
 
-  always_ff @(posedge clk) begin
+  // gate each lane's emitter by its valid
+  clock_gate u_gate_issue_0 (
+    .clk       (clk),
+    .enable    (issue_load[0]),
+    .test_en   (test_en),
+    .gated_clk (issue_0_clk)
+  );
+
+  clock_gate u_gate_issue_1 (
+    .clk       (clk),
+    .enable    (issue_load[1]),
+    .test_en   (test_en),
+    .gated_clk (issue_1_clk)
+  );
+
+  always_ff @(posedge issue_0_clk) begin
     issue[0].emitter <= issue_first.emitter;
     issue[0].columns <= issue_first.columns;
+  end
+
+  always_ff @(posedge issue_1_clk) begin
     if (issue_1) begin
       issue[1].emitter <= issue_second.emitter;
       issue[1].columns <= issue_second.columns;
@@ -603,27 +697,50 @@ module lattice_seq
     setup_final = (setup_base + {2'b00, setup_step}) > setup_limit;
   end
 
+  logic [3:1] outline_load;
+  logic [3:1] outline_stage_clk;
+
+  assign outline_load[1] = outline_read;
+  assign outline_load[2] = outline_stage_1.valid & ~dropped_tags[outline_stage_1.tag];
+  assign outline_load[3] = outline_stage_2.valid & ~dropped_tags[outline_stage_2.tag];
+
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       outline_stage_1.valid <= 1'b0;
       outline_stage_2.valid <= 1'b0;
       outline_stage_3.valid <= 1'b0;
     end else begin
-      outline_stage_1.valid <= outline_read;
-      outline_stage_2.valid <= outline_stage_1.valid & ~dropped_tags[outline_stage_1.tag];
-      outline_stage_3.valid <= outline_stage_2.valid & ~dropped_tags[outline_stage_2.tag];
+      outline_stage_1.valid <= outline_load[1];
+      outline_stage_2.valid <= outline_load[2];
+      outline_stage_3.valid <= outline_load[3];
     end
   end
 
-  always_ff @(posedge clk) begin
+  // gate each stage by the valid it registers
+  for (genvar stage = 1; stage <= 3; stage++) begin : gen_outline_gate
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (outline_load[stage]),
+      .test_en   (test_en),
+      .gated_clk (outline_stage_clk[stage])
+    );
+  end
+
+  always_ff @(posedge outline_stage_clk[1]) begin
     outline_stage_1.tag <= sweep[outline_slot].tag;
     outline_stage_1.macro <= sweep[outline_slot].row[8];
     outline_stage_1.beats_m1 <= sweep[outline_slot].beats_m1;
     outline_stage_1.tile_shift <= sweep[outline_slot].tile_shift;
+  end
+
+  always_ff @(posedge outline_stage_clk[2]) begin
     outline_stage_2.tag <= outline_stage_1.tag;
     outline_stage_2.macro <= outline_stage_1.macro;
     outline_stage_2.beats_m1 <= outline_stage_1.beats_m1;
     outline_stage_2.tile_shift <= outline_stage_1.tile_shift;
+  end
+
+  always_ff @(posedge outline_stage_clk[3]) begin
     outline_stage_3.tag <= outline_stage_2.tag;
     outline_stage_3.macro <= outline_stage_2.macro;
     outline_stage_3.beats_m1 <= outline_stage_2.beats_m1;
@@ -728,21 +845,38 @@ module lattice_seq
   end
 
   // tile reads in flight
+  logic [3:1] tile_load;
+  logic [3:1] tile_stage_clk;
+
+  assign tile_load[1] = walk_read;
+  assign tile_load[2] = tile_stage_1.valid & ~dropped_tags[tile_stage_1.tag]
+                      & ~(row_ended & (tile_stage_1.tag == tile_stage_3.tag));
+  assign tile_load[3] = tile_stage_2.valid & ~dropped_tags[tile_stage_2.tag]
+                      & ~(row_ended & (tile_stage_2.tag == tile_stage_3.tag));
+
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       tile_stage_1.valid <= 1'b0;
       tile_stage_2.valid <= 1'b0;
       tile_stage_3.valid <= 1'b0;
     end else begin
-      tile_stage_1.valid <= walk_read;
-      tile_stage_2.valid <= tile_stage_1.valid & ~dropped_tags[tile_stage_1.tag]
-                          & ~(row_ended & (tile_stage_1.tag == tile_stage_3.tag));
-      tile_stage_3.valid <= tile_stage_2.valid & ~dropped_tags[tile_stage_2.tag]
-                          & ~(row_ended & (tile_stage_2.tag == tile_stage_3.tag));
+      tile_stage_1.valid <= tile_load[1];
+      tile_stage_2.valid <= tile_load[2];
+      tile_stage_3.valid <= tile_load[3];
     end
   end
 
-  always_ff @(posedge clk) begin
+  // gate each stage by the valid it registers
+  for (genvar stage = 1; stage <= 3; stage++) begin : gen_tile_gate
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (tile_load[stage]),
+      .test_en   (test_en),
+      .gated_clk (tile_stage_clk[stage])
+    );
+  end
+
+  always_ff @(posedge tile_stage_clk[1]) begin
     tile_stage_1.tag <= walk_tag;
     tile_stage_1.first_read <= walk_first;
     tile_stage_1.last_read <= walk_last_read;
@@ -750,6 +884,9 @@ module lattice_seq
     tile_stage_1.first <= walk_first_column;
     tile_stage_1.limit <= walk_limit;
     tile_stage_1.beats_m1 <= walk_beats_m1;
+  end
+
+  always_ff @(posedge tile_stage_clk[2]) begin
     tile_stage_2.tag <= tile_stage_1.tag;
     tile_stage_2.first_read <= tile_stage_1.first_read;
     tile_stage_2.last_read <= tile_stage_1.last_read;
@@ -757,6 +894,9 @@ module lattice_seq
     tile_stage_2.first <= tile_stage_1.first;
     tile_stage_2.limit <= tile_stage_1.limit;
     tile_stage_2.beats_m1 <= tile_stage_1.beats_m1;
+  end
+
+  always_ff @(posedge tile_stage_clk[3]) begin
     tile_stage_3.tag <= tile_stage_2.tag;
     tile_stage_3.first_read <= tile_stage_2.first_read;
     tile_stage_3.last_read <= tile_stage_2.last_read;
@@ -936,9 +1076,53 @@ module lattice_seq
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Entries change only on an issue or a landing, and their relations also
+  // on every read advance. Entries past the count are never read, so they
+  // hold instead of taking the unkept candidates.
+  logic queue_load;
+  logic relation_load;
+  logic queue_clk;
+  logic relation_clk;
+
+  assign queue_load = issue_0 | (land_count != 2'd0);
+  assign relation_load = queue_load | advance;
+
+  clock_gate u_gate_queue (
+    .clk       (clk),
+    .enable    (queue_load),
+    .test_en   (test_en),
+    .gated_clk (queue_clk)
+  );
+
+  clock_gate u_gate_relation (
+    .clk       (clk),
+    .enable    (relation_load),
+    .test_en   (test_en),
+    .gated_clk (relation_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
     queue <= queue_next;
+  end
+
+  always_ff @(posedge relation_clk) begin
     relation <= relation_next;
+  end
+
+  // check that a closed gate keeps every entry that is still counted
+  always_ff @(posedge clk) begin
+    if (rst_sync_n) begin
+      for (int i = 0; i < QUEUE; i++) begin
+        if (4'(i) < queue_count_next && !queue_load) begin
+          assert (queue_next[i] == queue[i])
+            else $error("lattice_seq: emitter queue entry changed behind a closed gate");
+        end
+        if (4'(i) < queue_count_next && !relation_load) begin
+          assert (relation_next[i] == relation[i])
+            else $error("lattice_seq: emitter queue relation changed behind a closed gate");
+        end
+      end
+    end
   end
 
   // ---------------------------------------------------------------------
@@ -1070,15 +1254,6 @@ module lattice_seq
 
   // ---------------------------------------------------------------------
   // table access in a clock that leaves the addressed macros idle
-
-  logic        access_busy;
-  logic        tile_access;
-  logic        outline_access;
-  logic        access_stage_1;
-  logic        access_stage_2;
-  logic        access_stage_4;
-  logic [2:0]  access_select;
-  logic [2:0]  access_macro;
 
   assign access_busy = access_stage_1 | access_stage_2 | tbl_done | access_stage_4;
   assign tile_access = tbl_req & ~access_busy & ~tbl_select & ~walk_read;
