@@ -135,7 +135,10 @@ module lattice_seq
   // ---------------------------------------------------------------------
   // state
 
+  // verilator lint_off MULTIDRIVEN
+  // The valid bits are on the free clock and the rest on a gated clock.
   sweep_t [SWEEPS-1:0] sweep;
+  // verilator lint_on MULTIDRIVEN
   sweep_t [SWEEPS-1:0] sweep_next;
   logic [1:0]          next_tag;
   logic [1:0]          next_tag_next;
@@ -317,7 +320,19 @@ module lattice_seq
   // ---------------------------------------------------------------------
   // frame configuration for rows announced later
 
-  always_ff @(posedge clk) begin
+  logic config_load;
+  logic config_clk;
+
+  assign config_load = frame_start | line_start;
+
+  clock_gate u_gate_config (
+    .clk       (clk),
+    .enable    (config_load),
+    .test_en   (test_en),
+    .gated_clk (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
     if (frame_start) begin
       latched_beats_m1 <= frame_beats_m1;
       latched_lines_m1 <= frame_lines_m1;
@@ -803,7 +818,19 @@ module lattice_seq
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic walk_load;
+  logic walk_clk;
+
+  assign walk_load = walk_start | walk_read | (landing_valid & tile_stage_3.first_read);
+
+  clock_gate u_gate_walk (
+    .clk       (clk),
+    .enable    (walk_load),
+    .test_en   (test_en),
+    .gated_clk (walk_clk)
+  );
+
+  always_ff @(posedge walk_clk) begin
     if (walk_start) begin
       walk_tag <= sweep[walk_slot].tag;
       walk_first <= 1'b1;
@@ -1204,7 +1231,27 @@ module lattice_seq
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Only the valid bits have a reset. The rest of every slot, waiting or
+  // not, changes only on the events below, so it holds behind a gate.
+  logic sweep_load;
+  logic sweep_clk;
+
+  assign sweep_load = (trigger_now != '0)
+                    | outline_stage_3.valid
+                    | (landing_valid & (tile_stage_3.last_read | row_ended))
+                    | outline_read
+                    | walk_start
+                    | pop_sweep
+                    | (push_count != 2'd0);
+
+  clock_gate u_gate_sweep (
+    .clk       (clk),
+    .enable    (sweep_load),
+    .test_en   (test_en),
+    .gated_clk (sweep_clk)
+  );
+
+  always_ff @(posedge sweep_clk) begin
     for (int s = 0; s < SWEEPS; s++) begin
       sweep[s].triggered <= sweep_next[s].triggered;
       sweep[s].tag <= sweep_next[s].tag;
@@ -1225,6 +1272,16 @@ module lattice_seq
       sweep[s].base <= sweep_next[s].base;
       sweep[s].empty <= sweep_next[s].empty;
       sweep[s].final_rep <= sweep_next[s].final_rep;
+    end
+  end
+
+  // check that a closed gate keeps every slot
+  always_ff @(posedge clk) begin
+    if (rst_sync_n && !sweep_load) begin
+      for (int s = 0; s < SWEEPS; s++) begin
+        assert (sweep_next[s][$bits(sweep_t)-2:0] == sweep[s][$bits(sweep_t)-2:0])
+          else $error("lattice_seq: sweep slot changed behind a closed gate");
+      end
     end
   end
 
