@@ -61,6 +61,9 @@ set south_pin_span 600.0
 set input_channel {*u_lbuf_bank?u_lbuf_2?u_mem *u_lbuf_bank?u_lbuf_3?u_mem}
 set output_channel {*u_lattice_seq?u_outline_0?u_mem *u_lattice_seq?u_outline_1?u_mem}
 
+# APB registers: a region at the APB pins on the south edge, about twice their cells' area
+array set apb_region_size {width 320.0 height 160.0}
+
 # Power grid
 set rail_width 0.44
 set top_strap_width 2.2
@@ -123,9 +126,9 @@ set spare_masters {
 set spare_islands {
   lane_0 {*u_lane_0.out_kernel*} {inv 22 buf 4 nand 52 nor 45 xor 9 xnor 24 aoi 43 oai 33 mux 2 flop 2}
   lane_1 {*u_lane_1.out_kernel*} {inv 22 buf 4 nand 52 nor 45 xor 9 xnor 24 aoi 43 oai 33 mux 2 flop 2}
-  emit_0 {*u_emit_0.emit_data*} {inv 15 buf 4 nand 2 nor 2 xor 2 xnor 2 aoi 9 oai 8 mux 2 flop 3}
-  emit_1 {*u_emit_1.emit_data*} {inv 15 buf 4 nand 2 nor 2 xor 2 xnor 2 aoi 9 oai 8 mux 2 flop 3}
-  apb {*u_apb_regs.apb_prdata* *u_apb_regs.ctrl_*} {inv 8 buf 4 nand 12 nor 14 xor 2 xnor 2 aoi 9 oai 3 mux 2 flop 2}
+  emit_0 {*u_emit_0.emit_data* *u_emit_0.blended*} {inv 15 buf 4 nand 2 nor 2 xor 2 xnor 2 aoi 9 oai 8 mux 2 flop 3}
+  emit_1 {*u_emit_1.emit_data* *u_emit_1.blended*} {inv 15 buf 4 nand 2 nor 2 xor 2 xnor 2 aoi 9 oai 8 mux 2 flop 3}
+  apb {*u_apb_regs.apb_prdata* *u_apb_regs.ctrl_*} {inv 16 buf 4 nand 20 nor 20 xor 2 xnor 2 aoi 12 oai 8 mux 3 flop 2}
 }
 set spare_cluster {inv 4 buf 2 nand 4 nor 4 xor 2 xnor 2 aoi 2 oai 2 mux 2 flop 2}
 set spare_units {
