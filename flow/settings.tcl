@@ -160,6 +160,10 @@ set clock_leaf_sinks 7
 # Clock slew at the registers: the limit at typical is 150 ps, and the base keeps 135 ps so that the spare flops
 # that a change joins to a leaf fit under it. Slews at the slow corner run about 1.5 times those at typical
 set clock_sink_slew 0.2
+
+# Clock slew aimed at by the tree builder, at slow: about 110 ps at typical, so that the tree takes fewer and
+# smaller buffers than at its own sharper default
+set clock_slew_aim 0.17
 set emit_clock_buffer sg13g2_buf_8
 set channel_clock_buffer sg13g2_buf_8
 
