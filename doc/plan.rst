@@ -498,15 +498,15 @@ clock tree takes 19.21 mW over the whole run and 17.58 mW in the table
 load, and the rest is within 0.4 mW of the base's. The frames' energy and
 the two APB phases' energies add up to 16,074 nJ, against 13,959 nJ for
 the whole run, and nearly all of the difference is in the macros' figure
-(48.36 mW in the frames against 8.81 mW over the whole run, which is
-shorter than the frames by 2.5 times); the table is taken as measured,
-and this was not analysed further.
+(48.36 mW in the frames against 8.81 mW over the whole run, which lasts
+2.5 times as long as the frames), and the rest in the flops. The table is
+taken as measured, and the difference was not analysed further.
 
 Three readings decide the plan:
 
 * For 60% of the run, the two APB phases, the datapath does nothing and
   still takes 60 mW: 44 mW in the flip-flops and 16.6 mW in the clock
-  tree. Only the window's row and word registers (1,280 of 8,965 flops)
+  tree's buffers. Only the window's row and word registers (1,280 of 8,965 flops)
   stand behind clock gates. Each of the 8,597 ``sg13g2_sdfrbpq_1`` took
   5.6 uW on average, nearly all of it internal power at the clock pin.
 * The clock tree's buffers take 18.2 mW whatever the datapath does, and
@@ -551,10 +551,12 @@ Unit              Gated groups                            Gate opened by        
                   ``blended``                             ``valid_stage[0..2]``           4 each
 ``lbuf_bank``     read data capture of each buffer        that buffer's read in the       5
                                                           clock before
-``lattice_seq``   emitter queue entries, issue            the queue's push, shift or      about 8
-                  registers, tile and outline read        drop; the issue; each read
-                  pipelines, read data capture            pipeline's valid; a read
-``pix_in``        skid and head registers, write data     an accepted beat; a write       about 3
+``lattice_seq``   emitter queue entries and relations,    an issue or a landing; each     15
+                  issue registers, tile and outline read  lane's issue; each read
+                  pipelines, read data capture, sweep     pipeline's valid; a datapath
+                  slots but their valid bits, tile walk   or table read; the events
+                  registers, frame configuration          that change a sweep slot, the
+                                                          walk or the frame copy
 ================  ======================================  ==============================  ========
 
 What stays on the free clock, and why:
@@ -567,9 +569,9 @@ What stays on the free clock, and why:
   runs while the datapath's gates are closed, and the owner's capture
   registers open their gate on a table read as on a datapath read, so
   the read data reaches ``TBL_RDATA`` with the gates closed.
-* Every register with a reset: the valid bits of every stage, the
-  counters and state of ``pix_in`` and ``lattice_seq``, the sweep queue,
-  ``pix_ready``. A reset then acts in its first clock whatever the
+* Every register with a reset: the valid bits of every stage (the sweep
+  queue's included), the counters and state of ``pix_in`` and
+  ``lattice_seq``, ``pix_ready``. A reset then acts in its first clock whatever the
   enables, and no gate's enable has to see a reset. The valid bits stay
   free so that ``emit_valid`` falls in the clock after the last word
   leaves, however the datapath goes idle.
@@ -578,6 +580,11 @@ What stays on the free clock, and why:
   window of 0.060 ns, and change order 2 rewires them.
 * Synchronizers and reset synchronizers, on either clock, and the whole
   ``clk_apb`` domain (313 flops at 48 MHz, 0.6 mW).
+* ``pix_in`` (292 flops, 1.7 mW in the table load): its skid and head
+  registers are the stream port's registers, whose gate would be opened
+  from ``pix_valid`` within the port's input budget and would split the
+  port group's clock window, and its write data drives the line buffers'
+  pins. Gating it would save about 0.5 mW.
 
 Scan: ``scan_mode`` or ``scan_en`` high opens every gate, so the gated
 flops shift, and capture on every edge in test as the free ones do. One
@@ -585,7 +592,14 @@ OR of the two at the top drives every gate's test enable; in the
 functional mode both are held low by case analysis, and the gates'
 enables are timed.
 
-Where a gate's enable is not the very valid that its registers' readers
+Every enable comes from registers with a reset (the stage valids, the
+read strobes, the sequencer's state), or from a copy one clock behind one
+(the line buffers' capture enables). The sequencer's queue and issue
+gates take theirs from the one-clock issue decision, whose compare is the
+compact outline's worst path, and such an enable must reach its gate
+earlier than a register's data by the gate's lead. The sign-off's
+clock-gating setup at the slow corner judges it, and a miss there moves
+the enable to registered state. Where a gate's enable is not the very valid that its registers' readers
 use (a capture gate opened by a read in the clock before, the sequencer's
 queue), an assertion beside the gate checks, in every bench run, that the
 gate was open at the edge before each clock in which the registers are
@@ -617,13 +631,12 @@ kernel lanes' stages                                                kernel lanes
 classifiers                                                         classifiers        1.5
 emit stages up to ``blended``                                       emit stages        1.5
 line buffer read data capture                                       line buffer bank   1
-pixel input's skid, head and write data                             pixel input        0.5
 leaf nets and buffers below closed gates                            clock tree         4 to 5
 the tree built to about 110 ps at typical, in place of 61 to 67 ps  clock tree         1 to 3
 total                                                                                  26 to 31
 ==================================================================  =================  ============
 
-The total would bring the base to about 55 to 60 mW. The gates add about
+The total would bring the base to about 54 to 59 mW. The gates add about
 80 ``sg13g2_slgcp_1`` cells, which take their own clock pin's power on
 every edge, well under 1 mW in all.
 
@@ -639,21 +652,31 @@ three or four levels of buffers, so its clock arrives that much before
 its registers'. The enable reaches the gate's latch from a flop of the
 same tree through at most a few gates; the clock-gating setup at the
 gate is then about the period less the gate's lead of about 0.3 to 0.5
-ns, and its hold is met because the enable's flop is clocked no earlier
-than the gate. Both are judged at the slow and fast corners by the
-sign-off's timing, like any other check. The flops' skew stays at 0.36 ns
+ns at typical, more at the slow corner. The enable's flop can be clocked
+up to the tree's skew before or after the gate, so the gate's hold is not
+argued from the tree: the flow repairs it at the fast corner like any
+other hold path. Both checks are judged at the slow and fast corners by
+the sign-off's timing, like any other. The flops' skew stays at 0.36 ns
 or below, the memories' lead and the port groups' windows as before.
 
 The tree is built towards a slew of about 110 ps at typical, near the
-limit of 135 ps with margin, in place of the 61 to 67 ps of release 1.2,
+bases' limit of 135 ps with margin (the specification's 150 ps less the
+room kept for joined spares), in place of the 61 to 67 ps of release 1.2,
 so that it takes fewer and smaller buffers. Clock power, buffer count,
 skew and insertion delay are recorded before and after.
 
-The change orders' flops: ECO 1 adds no register. ECO 2's two
-synchronizer flops are synchronizers and join a free leaf, and its AND
-gates sit ahead of the emitter output registers, which stay free. The
-spare flops join a free leaf as before; no new register joins a gated
-leaf, and the spare rule that takes no gated leaf stands.
+The change orders' flops: ECO 2's two synchronizer flops are
+synchronizers and join a free leaf, and its AND gates sit ahead of the
+emitter output registers, which stay free. ECO 1 restores one flop in
+each lane, the kernel sum's bit CW - 3, which the base leaves unread and
+which sits in the gated kernel-sum group. A spare flop in metal only can
+join only a free leaf, so the patched RTL clocks that bit on the free
+clock, apart from the rest of the kernel sum. It takes the same value,
+because the pair sums that it adds hold while their gate is closed, and
+both revisions then implement the same RTL. The spare rule that takes no
+gated leaf stands. A joined spare adds up to about 16 fF to its leaf, and
+on a leaf driven by ``sg13g2_buf_2`` at the aimed slew that is about 15
+ps, so the sign-off judges every joined leaf against the limit.
 
 Clock trees
 -----------
@@ -846,7 +869,7 @@ for the base, a pair every 100.8 um with VDD 25.2 um and VSS 75.6 um from
 the die's south edge, and each crossing with a block strap of its net is
 a feed point: 455 for VDD and 450 for VSS (base 567 and 578).
 
-The workload's power is the base's, 88.5 mW, over a fifth less area and
+The workload's power is the base's (88.5 mW when this outline was planned), over a fifth less area and
 a fifth fewer feed points. The cells of the middle region stand about
 1.6 times as dense as in the base, so the static drop is expected at
 about 0.25%, against the base's 0.152% and the block's limit of 2% of
