@@ -37,6 +37,16 @@ module classifier
     end
   end
 
+  // gate for the sums and the bundle
+  logic stage_clk;
+
+  clock_gate u_gate_stage (
+    .clk       (clk),
+    .enable    (in_valid),
+    .test_en   (test_en),
+    .gated_clk (stage_clk)
+  );
+
   // gradient sums
   // An absolute difference is the difference with its bits inverted where
   // it is negative, plus one. The ones are added in the sum, which saves a
@@ -60,7 +70,7 @@ module classifier
       assign folded[p] = difference[PIX_W-1:0] ^ {PIX_W{difference[PIX_W]}};
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk) begin
       gradient[d] <= GRADIENT_W'(folded[0]) + GRADIENT_W'(folded[1])
                    + GRADIENT_W'(folded[2]) + GRADIENT_W'(folded[3])
                    + GRADIENT_W'(negative[0]) + GRADIENT_W'(negative[1])
@@ -77,7 +87,7 @@ module classifier
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     out_emitter <= in_emitter;
     out_taps <= in_taps;
     out_nearest <= in_nearest;
