@@ -43,6 +43,7 @@ module coef_bank
   logic [63:0] write_data;
   logic [63:0] read_data_low;
   logic [63:0] read_data_high;
+  logic        read_sampled;
 
   // datapath valid beside the read
   logic valid_stage [3];
@@ -63,6 +64,7 @@ module coef_bank
       read_high <= 1'b0;
       write_low <= 1'b0;
       write_high <= 1'b0;
+      read_sampled <= 1'b0;
       address <= '0;
       table_busy <= 1'b0;
       table_issued <= 1'b0;
@@ -73,6 +75,7 @@ module coef_bank
       read_high <= in_valid || (table_start && !tbl_write && tbl_select);
       write_low <= table_start && tbl_write && !tbl_select;
       write_high <= table_start && tbl_write && tbl_select;
+      read_sampled <= read_low || read_high;
       if (in_valid) begin
         address <= {in_emitter.bank, in_direction, in_emitter.phase_y, in_emitter.phase_x};
       end else begin
@@ -141,30 +144,81 @@ module coef_bank
 
   // capture at the pins
   // The read data arrives late in the cycle, so it goes into these flops
-  // with no logic in between.
+  // with no logic in between. Their gate opens on a table read as on a
+  // datapath read, so table data reaches tbl_rdata with the datapath idle.
+  logic        capture_clk;
   logic [63:0] capture_low;
   logic [63:0] capture_high;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_gate_capture (
+    .clk       (clk),
+    .enable    (read_sampled),
+    .test_en   (test_en),
+    .gated_clk (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     capture_low <= read_data_low;
     capture_high <= read_data_high;
   end
 
+  // capture loaded ahead of each datapath or table use
+  always_ff @(posedge clk) begin
+    if (rst_sync_n && (valid_stage[2] || (tbl_done && !tbl_write))) begin
+      assert ($past(read_sampled))
+        else $error("coef_bank: capture gate closed before its data was used");
+    end
+  end
+
   assign tbl_rdata = tbl_select ? capture_high : capture_low;
+
+  // stage gates
+  logic [2:0] stage_clk;
+  logic       output_clk;
+
+  clock_gate u_gate_stage_0 (
+    .clk       (clk),
+    .enable    (in_valid),
+    .test_en   (test_en),
+    .gated_clk (stage_clk[0])
+  );
+
+  clock_gate u_gate_stage_1 (
+    .clk       (clk),
+    .enable    (valid_stage[0]),
+    .test_en   (test_en),
+    .gated_clk (stage_clk[1])
+  );
+
+  clock_gate u_gate_stage_2 (
+    .clk       (clk),
+    .enable    (valid_stage[1]),
+    .test_en   (test_en),
+    .gated_clk (stage_clk[2])
+  );
+
+  clock_gate u_gate_output (
+    .clk       (clk),
+    .enable    (valid_stage[2]),
+    .test_en   (test_en),
+    .gated_clk (output_clk)
+  );
 
   // transfer to the lane
   logic [TAPS*CW-1:0] coef_word;
 
   assign coef_word = (TAPS*CW)'({capture_high, capture_low});
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge output_clk) begin
     out_coefs <= coef_word;
   end
 
   // attributes beside the read
-  emitter_t              emitter_stage [3];
-  logic [TAPS*PIX_W-1:0] taps_stage [3];
-  logic [PIX_W-1:0]      nearest_stage [3];
+  // Each stage has its own gated clock, so the arrays are split for the
+  // simulator, which would otherwise take them as driven from two clocks.
+  emitter_t              emitter_stage [3] /* verilator split_var */;
+  logic [TAPS*PIX_W-1:0] taps_stage [3] /* verilator split_var */;
+  logic [PIX_W-1:0]      nearest_stage [3] /* verilator split_var */;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
@@ -180,18 +234,27 @@ module coef_bank
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[0]) begin
     emitter_stage[0] <= in_emitter;
-    emitter_stage[1] <= emitter_stage[0];
-    emitter_stage[2] <= emitter_stage[1];
-    out_emitter <= emitter_stage[2];
     taps_stage[0] <= in_taps;
-    taps_stage[1] <= taps_stage[0];
-    taps_stage[2] <= taps_stage[1];
-    out_taps <= taps_stage[2];
     nearest_stage[0] <= in_nearest;
+  end
+
+  always_ff @(posedge stage_clk[1]) begin
+    emitter_stage[1] <= emitter_stage[0];
+    taps_stage[1] <= taps_stage[0];
     nearest_stage[1] <= nearest_stage[0];
+  end
+
+  always_ff @(posedge stage_clk[2]) begin
+    emitter_stage[2] <= emitter_stage[1];
+    taps_stage[2] <= taps_stage[1];
     nearest_stage[2] <= nearest_stage[1];
+  end
+
+  always_ff @(posedge output_clk) begin
+    out_emitter <= emitter_stage[2];
+    out_taps <= taps_stage[2];
     out_nearest <= nearest_stage[2];
   end
 
