@@ -19,6 +19,41 @@ module kernel_lane
   output logic signed [11:0]    out_kernel
 );
 
+  // stage gates
+  logic valid_stage [3];
+  logic product_clk;
+  logic pair_clk;
+  logic sum_clk;
+  logic normalize_clk;
+
+  clock_gate u_gate_product (
+    .clk       (clk),
+    .enable    (in_valid),
+    .test_en   (test_en),
+    .gated_clk (product_clk)
+  );
+
+  clock_gate u_gate_pair (
+    .clk       (clk),
+    .enable    (valid_stage[0]),
+    .test_en   (test_en),
+    .gated_clk (pair_clk)
+  );
+
+  clock_gate u_gate_sum (
+    .clk       (clk),
+    .enable    (valid_stage[1]),
+    .test_en   (test_en),
+    .gated_clk (sum_clk)
+  );
+
+  clock_gate u_gate_normalize (
+    .clk       (clk),
+    .enable    (valid_stage[2]),
+    .test_en   (test_en),
+    .gated_clk (normalize_clk)
+  );
+
   localparam int LOW_W = PIX_W / 2;
   localparam int HIGH_W = PIX_W - LOW_W;
   localparam int PARTIAL_W = CW + HIGH_W;
@@ -34,7 +69,7 @@ module kernel_lane
   logic signed [PARTIAL_W-1:0] partial_low [TAPS];
   logic signed [PARTIAL_W-1:0] partial_high [TAPS];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge product_clk) begin
     for (int t = 0; t < TAPS; t++) begin
       partial_low[t] <= $signed(in_coefs[CW*t +: CW])
                       * $signed({1'b0, in_taps[PIX_W*t +: LOW_W]});
@@ -57,7 +92,7 @@ module kernel_lane
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pair_clk) begin
     pair_sum <= pair_total;
   end
 
@@ -72,7 +107,7 @@ module kernel_lane
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sum_clk) begin
     kernel_sum <= kernel_total;
   end
 
@@ -81,7 +116,7 @@ module kernel_lane
 
   assign kernel_shifted = SHIFTED_W'(kernel_sum >>> (CW - 2));
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge normalize_clk) begin
     if (kernel_shifted > 2047) begin
       out_kernel <= 12'sd2047;
     end else if (kernel_shifted < -2048) begin
@@ -92,9 +127,10 @@ module kernel_lane
   end
 
   // attributes beside the kernel
-  logic             valid_stage [3];
-  emitter_t         emitter_stage [3];
-  logic [PIX_W-1:0] nearest_stage [3];
+  // Each stage has its own gated clock, so the arrays are split for the
+  // simulator, which would otherwise take them as driven from two clocks.
+  emitter_t         emitter_stage [3] /* verilator split_var */;
+  logic [PIX_W-1:0] nearest_stage [3] /* verilator split_var */;
 
   always_ff @(posedge clk or negedge rst_async_n) begin
     if (!rst_async_n) begin
@@ -110,14 +146,23 @@ module kernel_lane
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge product_clk) begin
     emitter_stage[0] <= in_emitter;
-    emitter_stage[1] <= emitter_stage[0];
-    emitter_stage[2] <= emitter_stage[1];
-    out_emitter <= emitter_stage[2];
     nearest_stage[0] <= in_nearest;
+  end
+
+  always_ff @(posedge pair_clk) begin
+    emitter_stage[1] <= emitter_stage[0];
     nearest_stage[1] <= nearest_stage[0];
+  end
+
+  always_ff @(posedge sum_clk) begin
+    emitter_stage[2] <= emitter_stage[1];
     nearest_stage[2] <= nearest_stage[1];
+  end
+
+  always_ff @(posedge normalize_clk) begin
+    out_emitter <= emitter_stage[2];
     out_nearest <= nearest_stage[2];
   end
 
