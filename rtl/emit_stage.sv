@@ -49,33 +49,82 @@ module emit_stage
     end
   end
 
+  // stage gates
+  // The output registers stay on the free clock, so emit_data repeats the
+  // last word while emit_valid is low.
+  logic gain_clk;
+  logic saturate_clk;
+  logic blend_clk;
+  logic blended_clk;
+
+  clock_gate u_gate_gain (
+    .clk       (clk),
+    .enable    (in_valid),
+    .test_en   (test_en),
+    .gated_clk (gain_clk)
+  );
+
+  clock_gate u_gate_saturate (
+    .clk       (clk),
+    .enable    (valid_stage[0]),
+    .test_en   (test_en),
+    .gated_clk (saturate_clk)
+  );
+
+  clock_gate u_gate_blend (
+    .clk       (clk),
+    .enable    (valid_stage[1]),
+    .test_en   (test_en),
+    .gated_clk (blend_clk)
+  );
+
+  clock_gate u_gate_blended (
+    .clk       (clk),
+    .enable    (valid_stage[2]),
+    .test_en   (test_en),
+    .gated_clk (blended_clk)
+  );
+
   // attributes beside the arithmetic
-  logic [INDEX_W-1:0]  index_stage [4];
-  logic [1:0]          colour_stage [4];
+  // Each stage has its own gated clock, so the arrays are split for the
+  // simulator, which would otherwise take them as driven from two clocks.
+  logic [INDEX_W-1:0]  index_stage [4] /* verilator split_var */;
+  logic [1:0]          colour_stage [4] /* verilator split_var */;
   logic [ALPHA_W-1:0]  alpha_stage;
-  logic [PIX_W-1:0]    nearest_stage [2];
+  logic [PIX_W-1:0]    nearest_stage [2] /* verilator split_var */;
   logic [WEIGHT_W-1:0] main_weight;
   logic [ALPHA_W-1:0]  near_weight;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gain_clk) begin
     index_stage[0] <= in_emitter.index;
     colour_stage[0] <= in_emitter.colour;
     alpha_stage <= in_emitter.alpha;
     nearest_stage[0] <= in_nearest;
-    for (int i = 1; i < 4; i++) begin
-      index_stage[i] <= index_stage[i-1];
-      colour_stage[i] <= colour_stage[i-1];
-    end
+  end
+
+  always_ff @(posedge saturate_clk) begin
+    index_stage[1] <= index_stage[0];
+    colour_stage[1] <= colour_stage[0];
     main_weight <= WEIGHT_W'(256) - WEIGHT_W'(alpha_stage);
     near_weight <= alpha_stage;
     nearest_stage[1] <= nearest_stage[0];
+  end
+
+  always_ff @(posedge blend_clk) begin
+    index_stage[2] <= index_stage[1];
+    colour_stage[2] <= colour_stage[1];
+  end
+
+  always_ff @(posedge blended_clk) begin
+    index_stage[3] <= index_stage[2];
+    colour_stage[3] <= colour_stage[2];
   end
 
   // gain partial products
   logic signed [PARTIAL_W-1:0] gain_low;
   logic signed [PARTIAL_W-1:0] gain_high;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gain_clk) begin
     gain_low <= in_kernel * $signed({1'b0, in_emitter.gain[LOW_W-1:0]});
     gain_high <= in_kernel * $signed({1'b0, in_emitter.gain[GAIN_W-1:LOW_W]});
   end
@@ -88,7 +137,7 @@ module emit_stage
   assign gain_product = (PRODUCT_W'(gain_high) <<< LOW_W) + PRODUCT_W'(gain_low);
   assign gain_scaled = SCALED_W'(gain_product >>> 8);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge saturate_clk) begin
     if (gain_scaled > 2047) begin
       gained <= 12'sd2047;
     end else if (gain_scaled < -2048) begin
@@ -106,7 +155,7 @@ module emit_stage
   logic [PIX_W+NEAR_LOW_W-1:0]       near_low;
   logic [PIX_W+NEAR_HIGH_W-1:0]      near_high;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge blend_clk) begin
     main_low <= gained * $signed({1'b0, main_weight[MAIN_LOW_W-1:0]});
     main_high <= gained * $signed({1'b0, main_weight[WEIGHT_W-1:MAIN_LOW_W]});
     near_low <= nearest_stage[1] * near_weight[NEAR_LOW_W-1:0];
@@ -121,7 +170,7 @@ module emit_stage
                    + (BLEND_W'($signed({1'b0, near_high})) <<< NEAR_LOW_W)
                    + BLEND_W'($signed({1'b0, near_low}));
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge blended_clk) begin
     blended <= 12'(blend_sum >>> 8);
   end
 
