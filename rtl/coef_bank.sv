@@ -214,11 +214,12 @@ module coef_bank
   end
 
   // attributes beside the read
-  // Each stage has its own gated clock, so the arrays are split for the
-  // simulator, which would otherwise take them as driven from two clocks.
-  emitter_t              emitter_stage [3] /* verilator split_var */;
-  logic [TAPS*PIX_W-1:0] taps_stage [3] /* verilator split_var */;
-  logic [PIX_W-1:0]      nearest_stage [3] /* verilator split_var */;
+  // The stages are packed arrays because each stage has its own gated
+  // clock. An unpacked array loaded on several clocks is taken as a memory
+  // by the mutant check's prover and as driven twice by the simulator.
+  emitter_t [2:0]              emitter_stage;
+  logic [2:0][TAPS*PIX_W-1:0]  taps_stage;
+  logic [2:0][PIX_W-1:0]       nearest_stage;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin

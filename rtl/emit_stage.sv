@@ -86,14 +86,14 @@ module emit_stage
   );
 
   // attributes beside the arithmetic
-  // Each stage has its own gated clock, so the arrays are split for the
-  // simulator, which would otherwise take them as driven from two clocks.
-  logic [INDEX_W-1:0]  index_stage [4] /* verilator split_var */;
-  logic [1:0]          colour_stage [4] /* verilator split_var */;
-  logic [ALPHA_W-1:0]  alpha_stage;
-  logic [PIX_W-1:0]    nearest_stage [2] /* verilator split_var */;
-  logic [WEIGHT_W-1:0] main_weight;
-  logic [ALPHA_W-1:0]  near_weight;
+  // The stages are packed arrays because each stage has its own gated
+  // clock, as in the coefficient bank.
+  logic [3:0][INDEX_W-1:0] index_stage;
+  logic [3:0][1:0]         colour_stage;
+  logic [ALPHA_W-1:0]      alpha_stage;
+  logic [1:0][PIX_W-1:0]   nearest_stage;
+  logic [WEIGHT_W-1:0]     main_weight;
+  logic [ALPHA_W-1:0]      near_weight;
 
   always_ff @(posedge gain_clk) begin
     index_stage[0] <= in_emitter.index;

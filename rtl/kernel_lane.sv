@@ -127,10 +127,10 @@ module kernel_lane
   end
 
   // attributes beside the kernel
-  // Each stage has its own gated clock, so the arrays are split for the
-  // simulator, which would otherwise take them as driven from two clocks.
-  emitter_t         emitter_stage [3] /* verilator split_var */;
-  logic [PIX_W-1:0] nearest_stage [3] /* verilator split_var */;
+  // The stages are packed arrays because each stage has its own gated
+  // clock, as in the coefficient bank.
+  emitter_t [2:0]        emitter_stage;
+  logic [2:0][PIX_W-1:0] nearest_stage;
 
   always_ff @(posedge clk or negedge rst_async_n) begin
     if (!rst_async_n) begin
