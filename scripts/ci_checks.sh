@@ -24,8 +24,8 @@ step() {
   fi
 }
 
-step "sign-off lock, design, bench${MUTANTS:+, mutants}" \
-  signoff run signoff/udc_remap.toml --only "lock,design,bench${MUTANTS:+,mutants}" --out "$build/ci/function"
+step "sign-off lock, design, bench, coverage${MUTANTS:+, mutants}" \
+  signoff run signoff/udc_remap.toml --only "lock,design,bench,coverage${MUTANTS:+,mutants}" --out "$build/ci/function"
 step "model examples" python3 tests/test_model.py
 step "flow through placement" make --no-print-directory place BUILD="$build" THREADS="$threads"
 step "memory reset check" make --no-print-directory check-memory-resets BUILD="$build"
