@@ -32,7 +32,9 @@ detailed_placement
 
 # Clock the sinks in each channel between two memories, or between a memory and the core edge, from one buffer
 # at the channel's mouth. The tree builder takes a clock net across a memory as a straight wire, but the router
-# takes it round the memory's end, up to six times as long, and such leaves came out up to 0.3 ns after the mean
+# takes it round the memory's end, up to six times as long, and such leaves came out up to 0.3 ns after the mean.
+# Do the same below each clock gate whose registers lie in more than one place: a gate's leaf that joined flops
+# on both sides of a coefficient memory reached 325 ps of slew at typical
 set block [ord::get_db_block]
 set memories {}
 foreach inst [$block getInsts] {
@@ -42,21 +44,19 @@ foreach inst [$block getInsts] {
 }
 set core [$block getCoreArea]
 set core_middle [expr {([$core xMin] + [$core xMax]) / 2}]
-set channels [dict create]
-foreach pin [get_pins -of_objects [get_nets -of_objects [get_ports clk_pix]] -filter "direction==input"] {
-  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-  if {[[$inst getMaster] isBlock]} continue
+
+proc channel_of {inst} {
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
 
   # Find the nearest memories above and below the sink
-  set floor [$core yMin]
-  set ceiling [$core yMax]
-  set left [$core xMin]
-  set right [$core xMax]
+  set floor [$::core yMin]
+  set ceiling [$::core yMax]
+  set left [$::core xMin]
+  set right [$::core xMax]
   set bounded 0
-  foreach memory $memories {
+  foreach memory $::memories {
     if {$x < [$memory xMin] || $x > [$memory xMax]} continue
     if {[$memory yMax] <= $y && [$memory yMax] >= $floor} {
       set floor [$memory yMax]
@@ -67,23 +67,50 @@ foreach pin [get_pins -of_objects [get_nets -of_objects [get_ports clk_pix]] -fi
       set bounded 1
     }
   }
-  if {!$bounded} continue
+  if {!$bounded} { return {} }
 
   # Take the channel's width from the memories that bound it
-  foreach memory $memories {
+  foreach memory $::memories {
     if {$x < [$memory xMin] || $x > [$memory xMax]} continue
     if {[$memory yMax] == $floor || [$memory yMin] == $ceiling} {
       set left [expr {max($left, [$memory xMin])}]
       set right [expr {min($right, [$memory xMax])}]
     }
   }
-  dict lappend channels [list $floor $ceiling $left $right] $pin
+  return [list $floor $ceiling $left $right]
+}
+
+# Sort the sinks of the clock port's net and of each gate's output by channel
+set clock_nets [list [get_nets -of_objects [get_ports clk_pix]]]
+foreach gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
+  lappend clock_nets [get_nets -of_objects [get_pins [get_full_name $gate]/GCLK]]
+}
+set channel_groups {}
+foreach clock_net $clock_nets {
+  set channels [dict create]
+  set open_sinks 0
+  foreach pin [get_pins -of_objects $clock_net -filter "direction==input"] {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {[[$inst getMaster] isBlock]} continue
+    set channel [channel_of $inst]
+    if {$channel eq {}} {
+      incr open_sinks
+    } else {
+      dict lappend channels $channel $pin
+    }
+  }
+  if {$clock_net ne [lindex $clock_nets 0] && [dict size $channels] + ($open_sinks > 0) < 2} continue
+  dict for {channel pins} $channels {
+    lappend channel_groups [list $clock_net $channel $pins]
+  }
 }
 
 # Put each channel's buffer outside its mouth, on the side towards the middle of the core
 set channel_index 0
+set channel_sinks 0
 set halo [ord::microns_to_dbu $macro_halo]
-foreach channel [dict keys $channels] {
+foreach group $channel_groups {
+  lassign $group clock_net channel pins
   lassign $channel floor ceiling left right
   if {($left + $right) / 2 > $core_middle} {
     set mouth [expr {$left - $halo}]
@@ -91,13 +118,14 @@ foreach channel [dict keys $channels] {
     set mouth [expr {$right + $halo}]
   }
   set middle [expr {($floor + $ceiling) / 2}]
-  set buffer [insert_buffer -buffer_cell $channel_clock_buffer -net [get_nets -of_objects [get_ports clk_pix]] -load_pins [dict get $channels $channel] \
+  set buffer [insert_buffer -buffer_cell $channel_clock_buffer -net $clock_net -load_pins $pins \
     -location [list [ord::dbu_to_microns $mouth] [ord::dbu_to_microns $middle]] \
     -buffer_name channel_clock_buffer_$channel_index -net_name channel_clock_$channel_index]
   set_dont_touch $buffer
   incr channel_index
+  incr channel_sinks [llength $pins]
 }
-puts "cts: [llength [concat {*}[dict values $channels]]] clock sinks in $channel_index channels beside memories behind buffers of their own"
+puts "cts: $channel_sinks clock sinks in $channel_index channel groups beside memories behind buffers of their own"
 detailed_placement
 
 # Build the trees of both clocks, the SRAMs' clock pins included. The tree builder's timing-driven skew clocks

@@ -5,6 +5,8 @@ set eco_registers {
   eco1 {
     {u_lane_[01].out_kernel[[]*}
     "normalize register of each lane: the round-half-up increment goes ahead of the truncation"
+    {u_lane_[01].kernel_round$*}
+    "new flop of the kernel sum's bit CW - 3 on the free clock, read by the increment"
   }
   eco2 {
     {u_apb_regs.ctrl_expose$*}
@@ -20,12 +22,7 @@ set eco_registers {
 
 # Registers that synthesis of the frozen RTL dropped as unread and a change order reads again; each is added
 # with its fan-in cone where the base lacks it, and left alone where the base has it
-set eco_restored {
-  eco1 {
-    {u_lane_[01].kernel_sum[[]*}
-    "low bits of the kernel sum, unread before the rounding increment"
-  }
-}
+set eco_restored {}
 
 # Repair on wires extracted as the sign-off reads the slow corner, with the flow's routed margins; it reaches only
 # the touched nets and the cells on them
@@ -39,8 +36,8 @@ set eco_spread_fanout 8
 # Islands whose spare flops take the new registers in a change in metal only. The synchronizer's stages go to the
 # first emit stage's island, on clk_pix leaves, beside the value registers that its output gates
 set eco_flop_islands {
-  {u_lane_0.kernel_sum*} lane_0
-  {u_lane_1.kernel_sum*} lane_1
+  {u_lane_0.kernel_round*} lane_0
+  {u_lane_1.kernel_round*} lane_1
   {u_apb_regs.ctrl_expose*} apb
   {u_sync_expose.*} emit_0
 }

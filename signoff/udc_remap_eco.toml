@@ -157,8 +157,8 @@ driver = "sg13g2_buf_4"
 start = "$base/udc_remap.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["TopMetal1", "TopVia1"]
-except = ["u_lane_0.kernel_sum[7]*", "u_lane_1.kernel_sum[7]*", "u_apb_regs.ctrl_expose*", "u_sync_expose.*"]
-reason = "the new flops of the change orders, the restored kernel_sum[7] of each lane, CTRL[2] and its synchronizer, each take a free sink on an existing clock leaf"
+except = ["u_lane_0.kernel_round*", "u_lane_1.kernel_round*", "u_apb_regs.ctrl_expose*", "u_sync_expose.*"]
+reason = "the new flops of the change orders, the free-clock copy of each lane's kernel sum bit 7 (kernel_round), CTRL[2] and its synchronizer, each take a free sink on an existing clock leaf"
 
 # The base of release 1.1 has 63,959 instances without fill (63,946 placed cells, 1,356 spares and 402 of their
 # ties among them, and 13 SRAMs, run 15), and the change orders may move or resize 2% of them: 1,279

@@ -160,7 +160,7 @@ start = "$base/udc_remap.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
 layers = ["TopMetal1", "TopVia1"]
 except = ["spare_lane_0_flop_0", "spare_lane_1_flop_1", "spare_apb_flop_1", "spare_emit_0_flop_0", "spare_emit_0_flop_1"]
-reason = "the spare flops that the change orders use, for the restored kernel_sum[7] of each lane, CTRL[2] and the two stages of its synchronizer, each take a free sink on an existing clock leaf"
+reason = "the spare flops that the change orders use, for the free-clock copy of each lane's kernel sum bit 7 (kernel_round), CTRL[2] and the two stages of its synchronizer, each take a free sink on an existing clock leaf"
 
 # No cell may be added, removed, moved or resized
 [[goal]]
