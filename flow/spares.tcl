@@ -58,6 +58,7 @@ proc spare_group {name x y contents} {
     incr cursor_x [expr {2 * $cell_width}]
   }
   incr ::spare_count [llength $cells]
+  set ::spare_group_cells $order
   return [llength $cells]
 }
 
@@ -136,8 +137,24 @@ foreach {island patterns contents} $spare_islands {
     if {[lindex $entry 3] <= $island_full} { set best $entry; break }
   }
   if {$best eq ""} { set best [lindex [lsort -real -index 3 $sides] 0] }
+
+  # Take the side that the settings name for an island whose registers spread far from the side facing its sources
+  if {[dict exists $spare_island_sides $island]} {
+    set best [lsearch -inline -index 0 $sides [dict get $spare_island_sides $island]]
+  }
   lassign $best side best_x best_y best_taken
   set count [spare_group $island $best_x $best_y $contents]
+
+  # Put an island that stands in a placement region into the region's group. Legalization moves every other cell
+  # out of a region, and the emit islands, left out, were spread over 125 um along the region's edge
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$best_x < [$box xMin] || $best_x > [$box xMax] || $best_y < [$box yMin] || $best_y > [$box yMax]} continue
+      set region_group [lindex [$region getGroups] 0]
+      foreach inst $::spare_group_cells { $region_group addInst $inst }
+      puts "spares: island $island in region [$region getName]"
+    }
+  }
   puts [format "spares: island %s, %d cells %s of %d registers at (%.1f, %.1f) um, facing %d source registers, %.0f%% of the box taken" \
     $island $count $side [llength $registers] [ord::dbu_to_microns $best_x] [ord::dbu_to_microns $best_y] [llength $sources] [expr {100 * $best_taken}]]
 }
