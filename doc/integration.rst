@@ -70,6 +70,29 @@ TopMetal2 belongs to the chip: run its straps across the block's TopMetal1
 straps and connect them at the crossings. The block's static IR drop is
 its share of the chip's 2% limit per rail.
 
+The block's power at the typical corner on the sustained workload (two
+frames of sixteen 512-pixel lines back to back, with the tables loaded
+over APB before them and read back after them) is given below. The
+release 1.2 figures are signed off (runs 30 and 31). The release 1.3
+figures come from the sign-off's power check on trial layouts (runs 40
+and 42) and are not signed off yet.
+
+==================  ==============  ==============  ==============  ==============
+Outline             Release 1.2,    Release 1.3,    Release 1.3,    Release 1.3,
+                    whole run       whole run       table load      frames
+==================  ==============  ==============  ==============  ==============
+base                85.4 mW         50.5 mW         10.7 mW         134.8 mW
+compact             87.0 mW         50.7 mW         not measured    not measured
+==================  ==============  ==============  ==============  ==============
+
+From release 1.3 the datapath's registers stand behind 74 clock gates,
+opened by each stage's valid, so the block's current follows the stream:
+about 11 mW while only the APB side is busy and 135 mW while frames run,
+against 61 and 155 mW in release 1.2. Size the supply's transient for a
+frame's first line after an idle period: the step of about 124 mW comes
+within a few clocks of the first beat. The memories' clocks, the APB
+side, the table port and the stream's input registers are not gated.
+
 Test
 ----
 
@@ -77,7 +100,9 @@ Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``: chains 0 to
 6 on ``clk_pix`` and chain 7 on ``clk_apb``. In test mode
 (``scan_mode`` = 1) both reset synchronizers are bypassed and the
 memories are held disabled, so memory contents are not tested by scan.
-With ``scan_en`` = 1 every clock gate is open.
+With ``scan_mode`` = 1 or ``scan_en`` = 1 every clock gate is open, so
+the gated flops shift and capture like the rest; a gate's functional
+enable is not tested by scan.
 
 Firmware sequence
 -----------------

@@ -606,6 +606,9 @@ gate was open at the edge before each clock in which the registers are
 read. Elsewhere the bench checks every emitter word against the model,
 so a gate that opens a clock late fails it.
 
+The RTL of release 1.3 is frozen at commit 21130fa. After it, an RTL
+change needs a reason from a report, a review or a failing test.
+
 No gate per unit sits above these. A unit's gate opened by frame and line
 activity would close only in the APB phases, where the groups' own gates
 are closed already, and would add a level of gating to every leaf; the
@@ -658,6 +661,13 @@ argued from the tree: the flow repairs it at the fast corner like any
 other hold path. Both checks are judged at the slow and fast corners by
 the sign-off's timing, like any other. The flops' skew stays at 0.36 ns
 or below, the memories' lead and the port groups' windows as before.
+
+Below each gate whose registers lie in more than one place (a channel
+between memories, or a channel and the open middle), each channel's
+registers hang on a buffer of their own at the channel's mouth, as the
+free clock's do. A leaf below a gate that joined flops on both sides of a
+coefficient memory reached 325 ps at typical (run 39), since the router
+took it round the memory's end.
 
 The tree is built towards a slew of about 110 ps at typical, near the
 bases' limit of 135 ps with margin (the specification's 150 ps less the
@@ -1011,8 +1021,8 @@ island ``lane_0``  22 inv, 4 buf, 52 nand, 45 nor, 9 xor, 24 xnor,      236     
 and ``lane_1``     43 aoi, 33 oai, 2 mux, 2 flop
 island ``emit_0``  15 inv, 4 buf, 9 aoi, 8 oai, 3 flop, 2 of each        49         586
 and ``emit_1``     other type
-island ``apb``     8 inv, 4 buf, 12 nand, 14 nor, 9 aoi, 3 oai,          58         599
-                   2 flop, 2 of each other type
+island ``apb``     16 inv, 4 buf, 20 nand, 20 nor, 12 aoi, 8 oai,        89         835
+                   3 mux, 2 flop, 2 of each other type
 cluster            4 inv, 4 nand, 4 nor, 2 of each other type            26         356
 =================  =================================================  =====  ==========
 
@@ -1028,9 +1038,12 @@ Unit               Clusters  Unit               Clusters
 ``u_coef_bank_0``         1  ``u_table_port``          1
 =================  ========  =================  ========
 
-The five islands and 28 clusters hold 1,356 spares (194 inv, 76 buf, 232
+The five islands and 28 clusters held 1,356 spares (194 inv, 76 buf, 232
 nand, 220 nor, 80 xor, 110 xnor, 169 aoi, 141 oai, 66 mux and 68 flops) and
-402 tie cells, 19,000 um2 in all. That is 2.0% of the 949,619 um2 of
+402 tie cells, 19,000 um2 in all, up to release 1.2. Release 1.3 adds 31
+spares to the APB island, whose cone of change order 2 took up to 27
+inverters where the island held 8 once the APB registers stood at the
+APB pins (run 36), and so holds 1,387 spares and 410 tie cells. That is 2.0% of the 949,619 um2 of
 standard cells at RTL freeze and 0.45% of the core. The spares serve no
 function of the base, so they are left out of the planned size and its
 cell counts, and the sign-off's size check, which counts the synthesized
@@ -1061,6 +1074,16 @@ no spare switches. Its clock pin is tied, so it is no clock sink and the
 tree builder does not see it. The timer lists those clock pins as
 unclocked, and the flow's constraint check excludes exactly them. Spare
 flops are in no scan chain.
+
+Release 1.3 moves three groups so that change order 2 in metal only
+grows no wire over 300 um but ``ctrl_expose``. The ``blended`` registers
+of both emit stages stand in the emitter region with the output
+registers, and each emit island is placed by both groups, on the south
+side of their box. An island whose centre falls in a placement region
+joins the region's group, since legalization otherwise moved its cells
+to the region's edge. The APB registers stand in a region of 320 x 160
+um centred on the APB pins at the south edge, and the APB island, now 89
+cells, with them (run 42).
 
 Joining a spare flop
 ~~~~~~~~~~~~~~~~~~~~

@@ -92,6 +92,27 @@ No.  Run                     Stage      WNS ns   TNS ns    Hold ns   Overflow  D
      base, metal only
 34   Release 1.2, same run,  sign-off   +0.105   0         +0.052    0         0          48842  1.080
      compact, metal only
+35   Release 1.2 by phase    power      n/a      n/a       n/a       n/a       n/a        48608  n/a
+     (runs 30 and 31)        phases
+36   Emit and APB regions,   ECO 2      n/a      n/a       n/a       n/a       0          48608  n/a
+     release 1.2 RTL         metal
+37   Tree slew aim, release  power,     +0.381   0         +0.056    n/a       n/a        48608  n/a
+     1.2 RTL                 clocks,
+                             slack
+38   Gates in window, line   power,     +0.165   0         +0.075    n/a       n/a        n/a    n/a
+     buffers, sequencer      clocks,
+                             slack
+39   All gates, RTL freeze   power,     +0.263   0         +0.044    n/a       n/a        48889  n/a
+     21130fa                 clocks,
+                             slack
+40   Channel buffers below   power,     +0.231   0         +0.053    n/a       n/a        48889  n/a
+     the gates (compact      clocks,
+     +0.193, +0.059)         slack
+41   Emit islands south      ECO 2      n/a      n/a       n/a       n/a       n/a        48889  n/a
+                             metal
+42   Islands in their        power,     +0.344   0         +0.057    n/a       n/a        48889  n/a
+     regions                 clocks,
+                             slack
 ===  ======================  =========  =======  ========  ========  ========  =========  =====  ==========
 
 Synthesis slack is the synthesis tool's own estimate with ideal clocks and
@@ -100,7 +121,7 @@ wires by fan-out. The global placer's final overflow, 0.099 in runs 3 and
 sign-off's figures: setup at the slow corner and hold at the fast one,
 with extracted parasitics; their global routing left no edge short of
 real tracks, and their DRC column is the kit's deck on the GDS.
-Runs 7, 8 and 18 ran only the sign-off checks named in the stage column.
+Runs 7, 8, 18 and 35 to 42 ran only the sign-off checks named in the stage column, and runs 36 and 41 only the change stage in metal only, whose router check gives run 36's DRC column. Runs 37 to 42 are trials on the flow's layouts toward release 1.3 and are not signed off.
 Runs 19 and 20 give the flow's own figures at global route, with
 estimated wires, and their overflow is the count of edges short of real
 tracks. Run 21's hold figure is in shift mode, its only miss. Run 24 was
@@ -126,3 +147,4 @@ Records
 * ECO 2 in metal only with each emit stage's logic in its own spare island, and the wires over 300 um that remain (run 18): ``010_spare_islands.rst``
 * The compact outline: its arrangement trials (runs 19 and 20), its sign-offs and its revision in metal only (runs 21, 23 to 25 and 27), the clock tree fed at the channel mouths and the base's sign-offs (runs 22, 26, 28 and 29), and ECO 1 on all layers: ``011_compact_outline.rst``
 * Release 1.2: one clean ``make signoff`` of both outlines and the three revisions (runs 30 to 34), the release runs and the views: ``012_release_1_2.rst``
+* Power recovery toward release 1.3: the breakdown of release 1.2 by unit and phase (run 35), the clock tree's slew aim and the clock gates (runs 37 to 40 and 42), and ECO 2's long wires in metal only (runs 36, 41 and 42): ``013_power_recovery.rst``

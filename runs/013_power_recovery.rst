@@ -1,0 +1,155 @@
+Power recovery toward release 1.3
+=================================
+
+Release 1.3 must bring the workload power at the typical corner to at
+most 68 mW in both outlines, against 85.4 mW on the base and 87.0 mW on
+the compact outline in release 1.2 (runs 30 and 31). This record keeps
+the breakdown that set the plan, the trials on the way, and what is left
+before the release run. None of the runs below is a whole sign-off: each
+ran the sign-off's power, clocks and slack groups alone on a layout of
+the flow (``signoff run ... --only power,clocks,slack``), so no figure
+here is signed off.
+
+Breakdown of release 1.2: run 35
+--------------------------------
+
+Run 35 is ``make power-phases`` on the databases of runs 30 and 31: the
+sign-off's power check over the table load, the frames and the read-back
+apart, in analysis configurations with a window (``signoff/phases``).
+``make power-breakdown`` then gives every instance to its unit. The
+table of the base is in the plan's Power section. The two APB phases,
+60% of the run, took 60.7 and 60.1 mW with the datapath idle, 44 mW of
+it in the flip-flops and 16.6 mW in the clock tree's buffers, while the
+frames took 154.5 mW. The compact outline's rows are within 1.1 mW of the
+base's.
+
+The phases' energies add up to 16,074 nJ against 13,959 nJ for the whole
+run, nearly all of the difference in the macros' figure. This was not
+analysed further.
+
+Trials
+------
+
+Each trial changed what the run before it showed, and was judged on the
+sign-off's figures of the routed layout, since the flow reaches GDS in
+about four minutes.
+
+===  =============================================  =======  ========  ========  ========  =======  =========
+Run  Change                                         Power    Clock     Setup     Hold      Skew     Slew at
+                                                    mW       mW        ns        ns        ns       typ. ps
+===  =============================================  =======  ========  ========  ========  =======  =========
+30   release 1.2 (base, sign-off)                   85.38    18.21     +0.163    +0.053    0.192    66.9
+37   tree slew aimed at 0.17 ns at slow, release    81.68    14.94     +0.381    +0.056    0.181    109.9
+     1.2's RTL
+38   gates in the window, line buffers and          65.53    12.99     +0.165    +0.075    0.302    129.7
+     sequencer
+39   gates in the lanes too (RTL freeze 21130fa)    50.15    9.49      +0.263    +0.044    0.585    325.4
+40   channel buffers below the gates                50.16    9.51      +0.231    +0.053    0.360    121.1
+40   the same, compact outline                      50.73    9.74      +0.193    +0.059    0.515    123.3
+42   spare islands in their regions (base)          50.52    10.00     +0.344    +0.057    0.254    114.1
+===  =============================================  =======  ========  ========  ========  =======  =========
+
+The tree aimed at 0.17 ns of slew at the slow corner, in place of the
+tree builder's own sharper default, took 1,658 cells in place of 1,931
+(run 37): 62 ``sg13g2_buf_8`` in place of 333, with inverters in the
+upper levels. It saved 3.3 mW of the tree's 18.2 mW.
+
+The gates of run 39 put 7,687 of the 8,972 flops behind 74 gates. In the
+table load the flops no longer switch, and the tree stops below each
+closed gate. Run 39 failed the clock slew limit at typical at 8 pins:
+one leaf below the normalize gate of lane 1 joined flops on both sides of
+the ``coef_1_lo`` memory, and the router took it round the memory's end
+(325.4 ps against 150). The flow fed the channel sinks of the free clock
+from buffers at the channel mouths already, but not those below a gate.
+Run 40 does the same below each gate whose registers lie in more than one
+place (68 channel groups), and its worst slew is 121.1 ps.
+
+The power figures of run 40 (base) break down as follows::
+
+    power_mw 50.16   internal 37.53   switching 12.61   leakage 0.02
+    clock 9.51   sequential 25.84   combinational 6.01   macro 8.80
+
+Run 42's base against release 1.2's (run 30), with its phases from ``make
+power-phases`` on run 42's layout, in mW:
+
+===============================  ==========  ==========  ==========  ==========  ==========  ==========
+Row                              Run 30,     Run 42,     Run 30,     Run 42,     Run 30,     Run 42,
+                                 whole run   whole run   table load  table load  frames      frames
+===============================  ==========  ==========  ==========  ==========  ==========  ==========
+pixel input                      1.82        1.79        1.73        1.72        2.35        2.30
+line buffer bank, logic          2.53        1.60        1.78        0.04        4.00        3.82
+lattice sequencer, logic         9.76        3.98        9.39        1.24        11.70       8.35
+window                           15.65       9.76        8.68        0.29        26.78       22.75
+classifiers 0 and 1              3.91        2.14        2.65        0.02        6.14        5.15
+coefficient banks, logic         10.53       5.05        9.10        0.89        14.00       10.77
+kernel lanes 0 and 1             8.85        4.26        6.19        0.07        13.72       10.09
+emit stages 0 and 1              3.66        1.73        2.88        0.36        5.11        3.73
+APB registers                    0.61        0.62        0.63        0.64        0.62        0.62
+table port                       1.04        1.02        1.01        1.00        1.15        1.13
+resets and top level             0.07        0.06        0.04        0.04        0.11        0.09
+clock tree buffers               18.16       9.73        16.60       4.37        20.48       17.70
+line buffer memories (5)         5.09        5.08        0.00        0.00        26.09       26.08
+tile memories (2)                1.39        1.39        0.00        0.00        8.49        8.49
+outline memories (2)             0.00        0.00        0.00        0.00        0.00        0.00
+coefficient memories (4)         2.33        2.33        0.03        0.03        13.78       13.77
+sum, equal to power_mw           85.38       50.52       60.70       10.69       154.53      134.84
+sequential                       51.26       25.83       43.97       6.05        68.04       53.80
+clock                            18.21       10.00       16.63       4.52        20.57       18.15
+combinational                    7.10        5.89        0.06        0.08        17.56       14.55
+macro                            8.81        8.80        0.03        0.03        48.36       48.34
+===============================  ==========  ==========  ==========  ==========  ==========  ==========
+
+In the table load the gated units fall from 41 mW to 2.9 mW and the tree
+from 16.6 to 4.4 mW. What is left there is the ungated part: the stream
+port's ``pix_in``, the APB side, the table port and the tree above the
+gates. The frames save 19.7 mW, from the stages' idle clocks and the
+smaller tree. The plan expected 26 to 31 mW in all; the run saves 34.9
+mW.
+
+Change order 2 in metal only
+----------------------------
+
+The pending row ``eco2_metal_wires`` asked that ECO 2 in metal only grow
+no wire over 300 um but ``ctrl_expose`` and its synchronized copy.
+
+===  =============================================  ==========================================
+Run  Change                                         Touched nets over 300 um, besides
+                                                    ``ctrl_expose``
+===  =============================================  ==========================================
+36   release 1.2's RTL: blend registers in the      first try: the change stage stopped, since
+     emitter region, each emit island placed by     no mapping of the APB island's cone fitted
+     both register groups, the APB registers in a   its spares (27 inverters needed where 8
+     region at the APB pins                         were left); with a larger APB island:
+                                                    ``u_sync_expose.q`` 393 um
+40   the gated RTL                                  five new nets from the emit_0 island to its
+                                                    output registers (304 to 352 um) and
+                                                    ``u_sync_expose.q`` 333 um
+41   each emit island on the south side of its      base: ``u_sync_expose.q`` 375 um and two
+     registers                                      island nets (328 and 342 um); compact: one
+                                                    APB net, 323 um
+42   each island that stands in a placement         none in either outline (``ctrl_expose``
+     region in the region's group                   2,083 um on the base and 1,870 um on the
+                                                    compact outline)
+===  =============================================  ==========================================
+
+In run 40 the emit_0 island stood on the west side of its registers,
+which spread over 264 um along the emitter region, so its output nets
+reached 350 um. On the south side (run 41), legalization still spread the
+island over 125 um along the region's lower edge, because the island's
+cells were not members of the region. In run 42 they are, and no ECO 2
+net but ``ctrl_expose`` is over 300 um. The same change in ECO 1 leaves
+lane 0's pair-sum nets at up to 375 um of growth, which no limit asks
+about.
+
+Not run
+-------
+
+No whole sign-off of the gated design has run, and neither have the
+release bars, the views, or the revisions' sign-offs. The sign-off's clock
+skew figure of the compact outline was 0.515 ns in run 40 against the
+plan's 0.36 ns; the base's was 0.360 ns there and 0.254 ns in run 42.
+The compact outline's skew on run 42's flow was not measured when this
+was written, and no change was made for it.
+Mutants on the gated RTL scored above their bars with five survivors,
+among them a clock gate's enable stuck at 1, which changes only power
+and which no test of the locked testbench can see.
