@@ -109,6 +109,15 @@ mW.
 Change order 2 in metal only
 ----------------------------
 
+.. image:: img/floorplan_run42.png
+   :width: 500
+
+Run 42's base, coloured by unit: the APB registers (pink) in their region
+at the APB pins on the south edge, and the emit stages' output and blend
+registers with their islands (cyan) east of the outline memories.
+``make record-floorplan-picture FLOORPLAN_RECORD=runs/img/floorplan_run42.png``
+drew it.
+
 The pending row ``eco2_metal_wires`` asked that ECO 2 in metal only grow
 no wire over 300 um but ``ctrl_expose`` and its synchronized copy.
 
