@@ -1279,7 +1279,7 @@ module lattice_seq
   always_ff @(posedge clk) begin
     if (rst_sync_n && !sweep_load) begin
       for (int s = 0; s < SWEEPS; s++) begin
-        assert (sweep_next[s][$bits(sweep_t)-2:0] == sweep[s][$bits(sweep_t)-2:0])
+        assert (sweep_next[s][$bits(sweep_t)-2:0] === sweep[s][$bits(sweep_t)-2:0])
           else $error("lattice_seq: sweep slot changed behind a closed gate");
       end
     end
