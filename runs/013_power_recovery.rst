@@ -43,7 +43,7 @@ Run  Change                                         Power    Clock     Setup    
      1.2's RTL
 38   gates in the window, line buffers and          65.53    12.99     +0.165    +0.075    0.302    129.7
      sequencer
-39   gates in the lanes too (RTL freeze 21130fa)    50.15    9.49      +0.263    +0.044    0.585    325.4
+39   gates in the lanes too (RTL 21130fa)           50.15    9.49      +0.263    +0.044    0.585    325.4
 40   channel buffers below the gates                50.16    9.51      +0.231    +0.053    0.360    121.1
 40   the same, compact outline                      50.73    9.74      +0.193    +0.059    0.515    123.3
 42   spare islands in their regions (base)          50.52    10.00     +0.344    +0.057    0.254    114.1
@@ -159,6 +159,11 @@ skew figure of the compact outline was 0.515 ns in run 40 against the
 plan's 0.36 ns; the base's was 0.360 ns there and 0.254 ns in run 42.
 The compact outline's skew on run 42's flow was not measured when this
 was written, and no change was made for it.
-Mutants on the gated RTL scored above their bars with five survivors,
+The first local CI run of the gated RTL failed its latency step: in
+the four-state simulation, the sequencer's check that a closed gate keeps
+every sweep slot fired on slots that were never written and held unknown
+values. The check now compares with case equality (commit 7fffbf0, the
+RTL freeze); the probes that made it fail on a cut-down enable were made
+before that change and were not repeated. Mutants on the gated RTL scored above their bars with five survivors,
 among them a clock gate's enable stuck at 1, which changes only power
 and which no test of the locked testbench can see.

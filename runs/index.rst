@@ -102,7 +102,7 @@ No.  Run                     Stage      WNS ns   TNS ns    Hold ns   Overflow  D
 38   Gates in window, line   power,     +0.165   0         +0.075    n/a       n/a        n/a    n/a
      buffers, sequencer      clocks,
                              slack
-39   All gates, RTL freeze   power,     +0.263   0         +0.044    n/a       n/a        48889  n/a
+39   All gates, RTL          power,     +0.263   0         +0.044    n/a       n/a        48889  n/a
      21130fa                 clocks,
                              slack
 40   Channel buffers below   power,     +0.231   0         +0.053    n/a       n/a        48889  n/a
