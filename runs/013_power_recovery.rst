@@ -47,6 +47,7 @@ Run  Change                                         Power    Clock     Setup    
 40   channel buffers below the gates                50.16    9.51      +0.231    +0.053    0.360    121.1
 40   the same, compact outline                      50.73    9.74      +0.193    +0.059    0.515    123.3
 42   spare islands in their regions (base)          50.52    10.00     +0.344    +0.057    0.254    114.1
+42   the same, compact outline                      50.92    9.98      +0.278    +0.038    0.348    119.5
 ===  =============================================  =======  ========  ========  ========  =======  =========
 
 The tree aimed at 0.17 ns of slew at the slow corner, in place of the
@@ -156,9 +157,10 @@ Not run
 No whole sign-off of the gated design has run, and neither have the
 release bars, the views, or the revisions' sign-offs. The sign-off's clock
 skew figure of the compact outline was 0.515 ns in run 40 against the
-plan's 0.36 ns; the base's was 0.360 ns there and 0.254 ns in run 42.
-The compact outline's skew on run 42's flow was not measured when this
-was written, and no change was made for it.
+plan's 0.36 ns, and 0.348 ns in run 42 with no change aimed at it; the
+base's was 0.360 ns in run 40 and 0.254 ns in run 42. Both stand close
+to the plan's figure. The compact outline's hold margin fell to +0.038
+ns at the fast corner (run 42).
 The first local CI run of the gated RTL failed its latency step: in
 the four-state simulation, the sequencer's check that a closed gate keeps
 every sweep slot fired on slots that were never written and held unknown

@@ -111,8 +111,8 @@ No.  Run                     Stage      WNS ns   TNS ns    Hold ns   Overflow  D
 41   Emit islands south      ECO 2      n/a      n/a       n/a       n/a       n/a        48889  n/a
                              metal
 42   Islands in their        power,     +0.344   0         +0.057    n/a       n/a        48889  n/a
-     regions                 clocks,
-                             slack
+     regions (compact        clocks,
+     +0.278, +0.038)         slack
 ===  ======================  =========  =======  ========  ========  ========  =========  =====  ==========
 
 Synthesis slack is the synthesis tool's own estimate with ideal clocks and
