@@ -32,7 +32,21 @@ module reset_sync (
   end
 
   // bypassed in test mode
-  assign rst_async_n = scan_mode ? rst_n : async_stage2;
-  assign rst_sync_n = scan_mode ? rst_n : sync_stage2;
+  // Instantiate each bypass as one kit mux, so that synthesis keeps it whole.
+  // Merged into the logic around it, the reset's path no longer ended at a
+  // select that the functional mode holds, and a split mux can glitch.
+  sg13g2_mux2_1 u_async_bypass (
+    .A0 (async_stage2),
+    .A1 (rst_n),
+    .S  (scan_mode),
+    .X  (rst_async_n)
+  );
+
+  sg13g2_mux2_1 u_sync_bypass (
+    .A0 (sync_stage2),
+    .A1 (rst_n),
+    .S  (scan_mode),
+    .X  (rst_sync_n)
+  );
 
 endmodule
