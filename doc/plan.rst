@@ -606,11 +606,13 @@ gate was open at the edge before each clock in which the registers are
 read. Elsewhere the bench checks every emitter word against the model,
 so a gate that opens a clock late fails it.
 
-The RTL of release 1.3 is frozen at commit 7fffbf0. After it, an RTL change
+The RTL of release 1.3 is frozen at commit abb1172. After it, an RTL change
 needs a reason from a report, a review or a failing test. The freeze
-first stood at 21130fa; the commit after it changes only an assertion,
-which fired on unknown values in the four-state simulation of the latency
-check.
+first stood at 21130fa. Two changes followed, each for a failing check:
+an assertion that fired on unknown values in the four-state simulation
+of the latency check (7fffbf0), and the reset synchronizers' bypasses as
+instantiated muxes, since synthesis had merged one into other logic and
+the sign-off's crossing check failed on it (abb1172).
 
 No gate per unit sits above these. A unit's gate opened by frame and line
 activity would close only in the APB phases, where the groups' own gates

@@ -164,8 +164,7 @@ ns at the fast corner (run 42).
 The first local CI run of the gated RTL failed its latency step: in
 the four-state simulation, the sequencer's check that a closed gate keeps
 every sweep slot fired on slots that were never written and held unknown
-values. The check now compares with case equality (commit 7fffbf0, the
-RTL freeze); the probes that made it fail on a cut-down enable were made
+values. The check now compares with case equality (commit 7fffbf0); the probes that made it fail on a cut-down enable were made
 before that change and were not repeated. Mutants on the gated RTL scored above their bars with five survivors,
 among them a clock gate's enable stuck at 1, which changes only power
 and which no test of the locked testbench can see.
