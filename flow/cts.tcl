@@ -14,6 +14,14 @@ set_max_transition $repair_max_slew [current_design]
 puts "cts: port buffers"
 buffer_ports
 
+# Keep each reset port's own buffer and its net. Timing repair otherwise hung the pixel reset's synchronizer
+# flops and bypass mux on the port itself, with no buffer between the port and the logic
+foreach port [get_ports {rst_pix_n rst_apb_n}] {
+  set port_net [get_nets -of_objects $port]
+  set_dont_touch $port_net
+  set_dont_touch [get_cells -of_objects [get_pins -of_objects $port_net -filter "direction==input"]]
+}
+
 # Buffer the scan inputs by hand: buffer_ports leaves out inputs under case analysis, and these switch in shift
 foreach port [get_ports {scan_in[*]}] {
   insert_buffer -buffer_cell $scan_in_buffer -net [get_nets -of_objects $port] -buffer_name scan_in_buffer -net_name scan_in_buffered
