@@ -107,6 +107,15 @@ gates. The frames save 19.7 mW, from the stages' idle clocks and the
 smaller tree. The plan expected 26 to 31 mW in all; the run saves 34.9
 mW.
 
+Power recovery on cells with slack: run 43
+------------------------------------------
+
+Run 43 added ``repair_timing -recover_power 50`` after the tree stage's
+setup repair, on run 42's flow. The workload power came out at 50.59 mW
+against 50.52 mW, so it saved nothing, while the sign-off's setup slack at
+the slow corner fell to -0.014 ns, against +0.344 ns in run 42. Nearly all of the power is in flops, clock pins, memories and
+the tree, which sizing does not touch. The step is not in the flow.
+
 Change order 2 in metal only
 ----------------------------
 

@@ -113,6 +113,8 @@ No.  Run                     Stage      WNS ns   TNS ns    Hold ns   Overflow  D
 42   Islands in their        power,     +0.344   0         +0.057    n/a       n/a        48889  n/a
      regions (compact        clocks,
      +0.278, +0.038)         slack
+43   Power recovery on       power,     -0.014   n/a       +0.067    n/a       n/a        48889  n/a
+     cells with slack        slack
 ===  ======================  =========  =======  ========  ========  ========  =========  =====  ==========
 
 Synthesis slack is the synthesis tool's own estimate with ideal clocks and
@@ -121,7 +123,7 @@ wires by fan-out. The global placer's final overflow, 0.099 in runs 3 and
 sign-off's figures: setup at the slow corner and hold at the fast one,
 with extracted parasitics; their global routing left no edge short of
 real tracks, and their DRC column is the kit's deck on the GDS.
-Runs 7, 8, 18 and 35 to 42 ran only the sign-off checks named in the stage column, and runs 36 and 41 only the change stage in metal only, whose router check gives run 36's DRC column. Runs 37 to 42 are trials on the flow's layouts toward release 1.3 and are not signed off.
+Runs 7, 8, 18 and 35 to 43 ran only the sign-off checks named in the stage column, and runs 36 and 41 only the change stage in metal only, whose router check gives run 36's DRC column. Runs 37 to 43 are trials on the flow's layouts toward release 1.3 and are not signed off.
 Runs 19 and 20 give the flow's own figures at global route, with
 estimated wires, and their overflow is the count of edges short of real
 tracks. Run 21's hold figure is in shift mode, its only miss. Run 24 was
@@ -147,4 +149,4 @@ Records
 * ECO 2 in metal only with each emit stage's logic in its own spare island, and the wires over 300 um that remain (run 18): ``010_spare_islands.rst``
 * The compact outline: its arrangement trials (runs 19 and 20), its sign-offs and its revision in metal only (runs 21, 23 to 25 and 27), the clock tree fed at the channel mouths and the base's sign-offs (runs 22, 26, 28 and 29), and ECO 1 on all layers: ``011_compact_outline.rst``
 * Release 1.2: one clean ``make signoff`` of both outlines and the three revisions (runs 30 to 34), the release runs and the views: ``012_release_1_2.rst``
-* Power recovery toward release 1.3: the breakdown of release 1.2 by unit and phase (run 35), the clock tree's slew aim and the clock gates (runs 37 to 40 and 42), and ECO 2's long wires in metal only (runs 36, 41 and 42): ``013_power_recovery.rst``
+* Power recovery toward release 1.3: the breakdown of release 1.2 by unit and phase (run 35), the clock tree's slew aim and the clock gates (runs 37 to 40 and 42), power recovery by sizing (run 43), and ECO 2's long wires in metal only (runs 36, 41 and 42): ``013_power_recovery.rst``
