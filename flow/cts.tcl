@@ -136,6 +136,30 @@ foreach group $channel_groups {
 puts "cts: $channel_sinks clock sinks in $channel_index channel groups beside memories behind buffers of their own"
 detailed_placement
 
+# Clock each memory from a buffer of its own just outside the halo, at the edge that holds its pins. The tree
+# builder hung two tile memories whose pins face different channels on one leaf, and the wire round the memory
+# between them gave 0.76 ns of slew at one clock pin
+set memory_index 0
+foreach pin [get_pins -of_objects [get_nets -of_objects [get_ports clk_pix]] -filter "direction==input"] {
+  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  if {![[$inst getMaster] isBlock]} continue
+  set macro_box [$inst getBBox]
+  set pin_box [[$inst findITerm [get_property $pin lib_pin_name]] getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  if {[$pin_box yMin] - [$macro_box yMin] < [$macro_box yMax] - [$pin_box yMax]} {
+    set y [expr {[$macro_box yMin] - $halo - [ord::microns_to_dbu 2.0]}]
+  } else {
+    set y [expr {[$macro_box yMax] + $halo + [ord::microns_to_dbu 2.0]}]
+  }
+  set buffer [insert_buffer -buffer_cell $memory_clock_buffer -net [get_nets -of_objects [get_ports clk_pix]] -load_pins $pin \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name memory_clock_buffer_$memory_index -net_name memory_clock_$memory_index]
+  set_dont_touch $buffer
+  incr memory_index
+}
+puts "cts: $memory_index memories behind clock buffers of their own at their pins"
+detailed_placement
+
 # Build the trees of both clocks, the SRAMs' clock pins included. The tree builder's timing-driven skew clocks
 # the SRAMs ahead of the flops: the read data, 5.4 ns after the clock, then gets more of the period, and the
 # address and enables, with some 5 ns to spare, meet the SRAMs' hold of up to 1.2 ns with fewer delay cells.

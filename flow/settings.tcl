@@ -169,6 +169,7 @@ set clock_sink_slew 0.2
 set clock_slew_aim 0.17
 set emit_clock_buffer sg13g2_buf_8
 set channel_clock_buffer sg13g2_buf_8
+set memory_clock_buffer sg13g2_buf_4
 
 # Skew of the whole tree: the SRAMs' planned lead of about 0.45 ns and the flops' own spread must fit under it
 set clock_max_skew 0.6

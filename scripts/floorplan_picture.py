@@ -35,7 +35,7 @@ MACRO_FRAME = 0x404040
 FILL_MASTERS = re.compile(r'sg13g2_(fill|decap)_\d+$')
 DIODE_MASTERS = re.compile(r'sg13g2_antennanp$')
 TIE_MASTERS = re.compile(r'sg13g2_tie(hi|lo)$')
-CLOCK_BUFFERS = re.compile(r'(clkbuf_|emit_clock_buffer|channel_clock_buffer)')
+CLOCK_BUFFERS = re.compile(r'(clkbuf_|emit_clock_buffer|channel_clock_buffer|memory_clock_buffer)')
 
 MACRO_LABELS = [
     (r'u_lbuf_bank\.u_lbuf_(\d)\.u_mem', r'line buffer \1'),

@@ -42,7 +42,7 @@ MEMORIES = [
 FILL_MASTERS = re.compile(r'sg13g2_(fill|decap)_\d+$')
 DIODE_MASTERS = re.compile(r'sg13g2_antennanp$')
 SPARE_NAMES = re.compile(r'spare_')
-CLOCK_BUFFERS = re.compile(r'(clkbuf_|emit_clock_buffer|channel_clock_buffer)')
+CLOCK_BUFFERS = re.compile(r'(clkbuf_|emit_clock_buffer|channel_clock_buffer|memory_clock_buffer)')
 # The sign-off's figures, in the order printed
 FIGURES = ['power_mw', 'internal_power_mw', 'switching_power_mw', 'leakage_power_mw', 'clock_power_mw',
            'sequential_power_mw', 'combinational_power_mw', 'macro_power_mw', 'workload_ns',
