@@ -258,7 +258,9 @@ can't change a macro's address, enable or data inside its setup and hold
 window. Pipeline data registers have no reset. Only registers outside
 that fan-in take the first: ``pix_ready``, the valid bits of
 ``kernel_lane`` and ``emit_stage``, and the APB side. With ``scan_mode`` high both outputs
-follow the reset input.
+follow the reset input, each through one instantiated kit mux, so that
+synthesis can't merge the bypass into other logic. Each reset port keeps
+its one buffer through every repair.
 
 ================================  ===============  =====================================
 Crossing                          Scheme           Detail
@@ -706,7 +708,10 @@ cells. The registers of each port group should see their clock within a
 window of 300 ps, or 2% of the period where that is more, so that the
 integrator can time each interface from one arrival.
 
-The flops in each channel between two memories, or between a memory and
+Each memory's clock pin hangs on a buffer of its own just outside the
+memory's halo at its pin edge, so that no leaf joins two memories whose
+pins face different channels (the compact outline's tile memories reached
+0.76 ns of slew at one pin so). The flops in each channel between two memories, or between a memory and
 the core edge, hang on one buffer of their own just outside the channel's
 mouth. The router takes a clock net that crosses a memory round the
 memory's end, far longer than the tree builder estimates it, so fed from

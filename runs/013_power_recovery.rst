@@ -160,6 +160,30 @@ net but ``ctrl_expose`` is over 300 um. The same change in ECO 1 leaves
 lane 0's pair-sum nets at up to 375 um of growth, which no limit asks
 about.
 
+Release run attempts
+--------------------
+
+Three clean ``make signoff`` runs of release 1.3 were stopped on a
+failure in the base's or the compact outline's sign-off, each cause was
+fixed in the commit named, and the run started again from a clean
+checkout.
+
+=======  ==================================  ======================================  ==========================
+Commit   Failure                             Cause                                   Fix
+=======  ==================================  ======================================  ==========================
+a26a9d2  crossings in both outlines:         synthesis merged the pixel reset's      abb1172: each bypass is
+         ``rst_pix_n`` reached the memory    test-mode bypass into an and-or cell,   one instantiated kit mux
+         address registers and               and the check followed the reset past
+         ``pix_reset_active`` as a first     the synchronizer; release 1.2 had a
+         synchronizer stage                  mux there
+f0a0c14  the base's electrical check: a      the tree stage's timing repair hung     b6964bf: each reset
+         port with no buffer                 the synchronizer flops and the bypass   port's net and buffer are
+         (``rst_pix_n``)                     mux straight on the port                kept from repair
+b6964bf  the compact outline's clock pin     the tree builder hung both tile         ef1386e: each memory's
+         slew (0.76 ns at slow, tile 0) and  memories on one leaf, and their pins    clock from a buffer of its
+         hold at a tile address (-0.021 ns)  face different channels                 own at its pin edge
+=======  ==================================  ======================================  ==========================
+
 Not run
 -------
 
