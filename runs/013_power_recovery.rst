@@ -184,6 +184,55 @@ b6964bf  the compact outline's clock pin     the tree builder hung both tile    
          hold at a tile address (-0.021 ns)  face different channels                 own at its pin edge
 =======  ==================================  ======================================  ==========================
 
+Release run: runs 44 to 48
+--------------------------
+
+Runs 44 to 46 come from one ``make signoff THREADS=8 SIGNOFF_ARGS=--record``
+of commit ef1386e from a clean checkout with an empty build folder, started
+at 06:47 and through its last sign-off at about 08:50::
+
+    SIGNOFF PASS udc_remap: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS udc_remap_compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS udc_remap_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF FAIL udc_remap_metal (not signed off): 29 passed; failed: frozen; not applicable: rebuilt, levels, faults, record
+
+The metal-only revision's frozen check named the spare flops that may
+join a clock leaf one by one, as release 1.2 had used them; the new
+placement gave the lane 1 and APB islands' flop 0 in place of flop 1::
+
+    fail clock_tree: 2 changes: spare_apb_flop_0 (was on spare_apb_tie_184.L_LO, is on clkbuf_leaf_29_clk_apb.X), spare_lane_1_flop_0 (was on spare_lane_1_tie_132.L_LO, is on clkbuf_leaf_1_channel_clock_5754.X)
+    fail listed: 2 frozen.except names that match no change: spare_lane_1_flop_1, spare_apb_flop_1
+
+Commit 6b9fe94 names each island's flops by pattern. The checkout was
+brought to it before the compact revision's sign-off began, so run 48 is
+that make's own sign-off, and run 47 is the base revision's sign-off made
+again alone on the same build (``--record`` too).
+
+The slowest items of the base's sign-off (run 44)::
+
+    PASS  ir           2 of 2 items passed, 656 s
+    PASS  lvs          12 of 12 items passed, 828 s
+    PASS  drc          3 of 3 items passed, 2304 s
+
+====================  ==========  ==========  ==========  ==========  ==========
+Figure                Base (44)   Compact     All layers  Metal only  Compact
+                                  (45)        (46)        (47)        metal (48)
+====================  ==========  ==========  ==========  ==========  ==========
+power_mw              49.88       50.81       50.00       METAL_P     CMETAL_P
+clock_power_mw        9.57        9.94        9.59       CLK_M       CLK_C
+setup slack, ns       +0.560      +0.081      +0.560      METAL_S     CMETAL_S
+hold slack, ns        +0.034      +0.069      +0.035      METAL_H     CMETAL_H
+clock skew, ns        0.283       0.354       0.282       METAL_K     CMETAL_K
+clock slew, ps        118.2       117.7       120.8       METAL_W     CMETAL_W
+drop, worst rail      0.106%      0.109%      0.106%      METAL_D     CMETAL_D
+====================  ==========  ==========  ==========  ==========  ==========
+
+The compact outline's setup margin fell from +0.278 ns in run 42 to
++0.081 ns here. Its worst path runs inside the table port, from
+``access_table[1]`` to ``tbl_hold_rdata[54]``, the table read data's
+select. It is the thinnest margin of the release, and its cause was not
+analysed further.
+
 Not run
 -------
 
