@@ -307,46 +307,46 @@ four-state after reset. The cases that showed no fault are not listed.
 =====  ========  ==========================================  ==========================================  ==========================================
 Id     Severity  Failing case                                Fix                                         Covered by
 =====  ========  ==========================================  ==========================================  ==========================================
-G1     high      The plan gated ``pix_in``'s head register   ``pix_in`` stays on the free clock (its     The testbench on the merged RTL, every run
-                 on an accepted beat. With the write guard   input registers are the stream port's, see  passed; ``pix_in`` is unchanged from
-                 holding a line's first beat and the next    G4). The trial that gated it opened the     release 1.2.
+G1     high      The plan gated ``pix_in``'s head register   ``pix_in`` stays on the free clock (its     The testbench on the merged RTL and on
+                 on an accepted beat. With the write guard   input registers are the stream port's, see  both netlists (runs 44 to 48); ``pix_in``
+                 holding a line's first beat and the next    G4). The trial that gated it opened the     is unchanged from release 1.2.
                  beat in the skid, the head must load from   head's gate on its real load condition.
                  the skid in a clock with no beat accepted,
                  so the first beat would be written again
                  at word 1.
-G2     high      ECO 1 restores the kernel sum's bit CW - 3  The patched RTL clocks that bit on the      ``make eco`` and ``make eco-metal`` built
-                 in each lane, inside the gated kernel-sum   free clock, apart from the gated kernel     both revisions on run 40's base. Their
-                 group, while a spare flop in metal only     sum. It takes the same value, because the   proofs (``make eco-verify``, ``make eco-
-                 can join only a free leaf. The revision's   pair sums it adds hold while their gate is  metal-verify``) have not yet run on
-                 netlist would then differ from the patched  closed.                                     release 1.3's RTL.
+G2     high      ECO 1 restores the kernel sum's bit CW - 3  The patched RTL clocks that bit on the      The sign-offs of the three revisions (runs
+                 in each lane, inside the gated kernel-sum   free clock, apart from the gated kernel     46 to 48), whose equivalence check proves
+                 group, while a spare flop in metal only     sum. It takes the same value, because the   each netlist equal to its patched RTL.
+                 can join only a free leaf. The revision's   pair sums it adds hold while their gate is
+                 netlist would then differ from the patched  closed.
                  RTL in that register's next state.
 G3     medium    The sequencer's queue and issue gates took  Enables come from registered state where    The sign-off's slack group in both
                  their enables from the one-clock issue      the loop would feed them. Where a trial     outlines, clock-gating checks included
-                 compare, the compact outline's worst path,  keeps a loop-fed enable, the sign-off's     (runs 38 to 42, passed).
+                 compare, the compact outline's worst path,  keeps a loop-fed enable, the sign-off's     (runs 44 to 48).
                  which must reach the gate earlier than a    clock-gating setup at the slow corner
                  register's data by the gate's lead.         judges it.
 G4     medium    Gating the stream's input registers would   ``pix_in`` stays free, giving up about 0.5  The sign-off's port budgets and port skew
-                 open their gate from ``pix_valid`` within   mW.                                         (runs 40 and 42, passed).
+                 open their gate from ``pix_valid`` within   mW.                                         (runs 44 to 48).
                  the port's 2.9 ns input budget and split
                  the port group's clock window.
 G5     medium    With the test enable high in shift and      None: the interface keeps every gate open   Not covered by scan. The testbench on the
-                 capture, a stuck-at-0 fault on a gate's     in test, so that gated flops shift and      RTL; its runs on the netlists have not yet
-                 functional enable cannot be tested by       capture like the rest. The functional       run on release 1.3.
+                 capture, a stuck-at-0 fault on a gate's     in test, so that gated flops shift and      RTL and on both netlists (runs 44 to 48).
+                 functional enable cannot be tested by       capture like the rest. The functional
                  scan.                                       testbench loads every gated group (a gate
                                                              that never opens fails it).
 G6     medium    The room for a joined spare's clock pin     One limit is stated: 150 ps in the          The clock slew check of the revisions in
-                 was argued for leaves driven by             specification and 135 ps in the bases, and  metal only, not yet run on release 1.3.
+                 was argued for leaves driven by             specification and 135 ps in the bases, and  metal only (runs 47 and 48).
                  ``sg13g2_buf_8`` or larger, while the tree  a joined spare adds about 15 ps on a leaf
                  is now built with smaller cells toward      driven by ``sg13g2_buf_2``. The sign-off
                  about 110 ps, and the plan named both 135   judges every joined leaf.
                  and 150 ps as the limit.
 G7     low       The hold of a gate's enable was argued      The gate's hold is repaired and judged at   The sign-off's hold check at the fast
-                 from the enable's flop being clocked no     the fast corner like any other hold path.   corner (runs 38 to 42, passed).
+                 from the enable's flop being clocked no     the fast corner like any other hold path.   corner (runs 44 to 48).
                  earlier than the gate, which the tree's
                  skew of up to 0.36 ns does not ensure.
-G8     low       Not every gate enable was traced to a       Every enable comes from registers with a    ``make check-four-state`` in CI, on the
-                 register with a reset, and in RTL           reset or from a copy one clock behind one   synthesized and placed netlists.
-                 simulation an unknown enable acts as an     (the line buffers' capture enables), and
+G8     low       Not every gate enable was traced to a       Every enable comes from registers with a    ``make check-four-state`` in CI and in the
+                 register with a reset, and in RTL           reset or from a copy one clock behind one   release run, on the synthesized and routed
+                 simulation an unknown enable acts as an     (the line buffers' capture enables), and    netlists.
                  open gate, so the testbench cannot show     the gated data registers are unknown after
                  one.                                        reset anyway.
 G9     low       Figures disagreed: the compact outline's    Corrected in the plan.                      The plan's Power section.

@@ -72,17 +72,17 @@ its share of the chip's 2% limit per rail.
 
 The block's power at the typical corner on the sustained workload (two
 frames of sixteen 512-pixel lines back to back, with the tables loaded
-over APB before them and read back after them) is given below. The
-release 1.2 figures are signed off (runs 30 and 31). The release 1.3
-figures come from the sign-off's power check on the trial layouts of
-run 42 and are not signed off yet.
+over APB before them and read back after them) is given below. The whole
+run's figures are the sign-off's (runs 30 and 31 for release 1.2, runs 44
+and 45 for release 1.3). The phases come from analysis runs of the power
+check on run 42's base layout, the last trial before the release run.
 
 ==================  ==============  ==============  ==============  ==============
 Outline             Release 1.2,    Release 1.3,    Release 1.3,    Release 1.3,
                     whole run       whole run       table load      frames
 ==================  ==============  ==============  ==============  ==============
-base                85.4 mW         50.5 mW         10.7 mW         134.8 mW
-compact             87.0 mW         50.9 mW         not measured    not measured
+base                85.4 mW         49.9 mW         10.7 mW         134.8 mW
+compact             87.0 mW         50.8 mW         not measured    not measured
 ==================  ==============  ==============  ==============  ==============
 
 From release 1.3 the datapath's registers stand behind 74 clock gates,

@@ -195,6 +195,11 @@ at 06:47 and through its last sign-off at about 08:50::
     SIGNOFF PASS udc_remap_compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS udc_remap_eco: 30 passed; not applicable: rebuilt, levels, faults, record
     SIGNOFF FAIL udc_remap_metal (not signed off): 29 passed; failed: frozen; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS udc_remap_compact_metal: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The make target returned 2, on the base revision's sign-off alone; every
+project check of each configuration passed and failed on its damaged
+input.
 
 The metal-only revision's frozen check named the spare flops that may
 join a clock leaf one by one, as release 1.2 had used them; the new
@@ -214,18 +219,17 @@ The slowest items of the base's sign-off (run 44)::
     PASS  lvs          12 of 12 items passed, 828 s
     PASS  drc          3 of 3 items passed, 2304 s
 
-====================  ==========  ==========  ==========  ==========  ==========
-Figure                Base (44)   Compact     All layers  Metal only  Compact
-                                  (45)        (46)        (47)        metal (48)
-====================  ==========  ==========  ==========  ==========  ==========
-power_mw              49.88       50.81       50.00       METAL_P     CMETAL_P
-clock_power_mw        9.57        9.94        9.59       CLK_M       CLK_C
-setup slack, ns       +0.560      +0.081      +0.560      METAL_S     CMETAL_S
-hold slack, ns        +0.034      +0.069      +0.035      METAL_H     CMETAL_H
-clock skew, ns        0.283       0.354       0.282       METAL_K     CMETAL_K
-clock slew, ps        118.2       117.7       120.8       METAL_W     CMETAL_W
-drop, worst rail      0.106%      0.109%      0.106%      METAL_D     CMETAL_D
-====================  ==========  ==========  ==========  ==========  ==========
+================  =========  ============  ===============  ===============  ==================
+Figure            Base (44)  Compact (45)  All layers (46)  Metal only (47)  Compact metal (48)
+================  =========  ============  ===============  ===============  ==================
+power_mw          49.88      50.81         50.00            50.02            50.97
+clock_power_mw    9.57       9.94          9.59             9.59             9.95
+setup slack, ns   +0.560     +0.081        +0.560           +0.560           +0.131
+hold slack, ns    +0.034     +0.069        +0.035           +0.037           +0.069
+clock skew, ns    0.283      0.354         0.282            0.281            0.354
+clock slew, ps    118.2      117.7         120.8            123.9            117.7
+drop, worst rail  0.106%     0.109%        0.106%           0.106%           0.109%
+================  =========  ============  ===============  ===============  ==================
 
 The compact outline's setup margin fell from +0.278 ns in run 42 to
 +0.081 ns here. Its worst path runs inside the table port, from
@@ -233,11 +237,27 @@ The compact outline's setup margin fell from +0.278 ns in run 42 to
 select. It is the thinnest margin of the release, and its cause was not
 analysed further.
 
+``make views views-compare THREADS=2`` on the release run's build, for
+all five configurations (the base revision in metal only from run 47's
+sign-off), passed every views check, each of which failed on its damaged
+input. The ``func`` models differ from the sign-off's port figures by
+-0.012 to +0.012 ns on the base and its metal-only revision, -0.013 to
++0.015 ns on the revision on all layers, and -0.022 to +0.018 ns on the
+compact outline and its revision (model minus sign-off, over the three
+corners).
+
+Change order 2's wires in metal only in the release run: the compact
+revision grows none over 300 um but ``ctrl_expose`` (1,947 um), but the
+base revision has two more, ``u_emit_0.blended[5]`` (318 um of growth,
+355 um long) and the new net ``eco2__037993_`` (313 um), where run 42's
+layout had none. The pending row ``eco2_metal_wires`` stays with these
+figures.
+
 Not run
 -------
 
-No whole sign-off of the gated design has run, and neither have the
-release bars, the views, or the revisions' sign-offs. The sign-off's clock
+``signoff run --release`` has not been run on release 1.3, and the
+release is not tagged. The sign-off's clock
 skew figure of the compact outline was 0.515 ns in run 40 against the
 plan's 0.36 ns, and 0.348 ns in run 42 with no change aimed at it; the
 base's was 0.360 ns in run 40 and 0.254 ns in run 42. Both stand close

@@ -115,6 +115,16 @@ No.  Run                     Stage      WNS ns   TNS ns    Hold ns   Overflow  D
      +0.278, +0.038)         slack
 43   Power recovery on       power,     -0.014   n/a       +0.067    n/a       n/a        48889  n/a
      cells with slack        slack
+44   Release 1.3, clean      sign-off   +0.560   0         +0.034    0         0          48522  1.078
+     ``make signoff``, base
+45   Release 1.3, same run,  sign-off   +0.081   0         +0.069    0         0          48522  1.088
+     compact outline
+46   Release 1.3, same run,  sign-off   +0.560   0         +0.035    0         0          48277  n/a
+     base, all layers
+47   Release 1.3, base,      sign-off   +0.560   0         +0.037    0         0          48277  n/a
+     metal only, again
+48   Release 1.3, same run   sign-off   +0.131   0         +0.069    0         0          48277  n/a
+     as 44, compact metal
 ===  ======================  =========  =======  ========  ========  ========  =========  =====  ==========
 
 Synthesis slack is the synthesis tool's own estimate with ideal clocks and
@@ -128,8 +138,8 @@ Runs 19 and 20 give the flow's own figures at global route, with
 estimated wires, and their overflow is the count of edges short of real
 tracks. Run 21's hold figure is in shift mode, its only miss. Run 24 was
 stopped when the machine ran out of memory.
-``signoff.csv`` holds the main figures of runs 30 to 34, written by
-their sign-offs' ``--record``, which equal those of runs 25 to 29. The DRC column of runs 14 and 18 is the
+``signoff.csv`` holds the main figures of runs 44 to 48, written by
+their sign-offs' ``--record``. The DRC column of runs 14 and 18 is the
 change stage's router check. Run 14's slack is in its record, and run
 18's is the sign-off's slack group on the revision with both orders in
 metal only.
@@ -149,4 +159,4 @@ Records
 * ECO 2 in metal only with each emit stage's logic in its own spare island, and the wires over 300 um that remain (run 18): ``010_spare_islands.rst``
 * The compact outline: its arrangement trials (runs 19 and 20), its sign-offs and its revision in metal only (runs 21, 23 to 25 and 27), the clock tree fed at the channel mouths and the base's sign-offs (runs 22, 26, 28 and 29), and ECO 1 on all layers: ``011_compact_outline.rst``
 * Release 1.2: one clean ``make signoff`` of both outlines and the three revisions (runs 30 to 34), the release runs and the views: ``012_release_1_2.rst``
-* Power recovery toward release 1.3: the breakdown of release 1.2 by unit and phase (run 35), the clock tree's slew aim and the clock gates (runs 37 to 40 and 42), power recovery by sizing (run 43), and ECO 2's long wires in metal only (runs 36, 41 and 42): ``013_power_recovery.rst``
+* Power recovery toward release 1.3: the breakdown of release 1.2 by unit and phase (run 35), the clock tree's slew aim and the clock gates (runs 37 to 40 and 42), power recovery by sizing (run 43), ECO 2's long wires in metal only (runs 36, 41 and 42), and release 1.3's run (runs 44 to 48): ``013_power_recovery.rst``

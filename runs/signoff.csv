@@ -1,72 +1,72 @@
 name,figure,value
 udc_remap,bench_line_cycles,256
-udc_remap,cell_area_um2,1.08181e+06
+udc_remap,cell_area_um2,1.07836e+06
 udc_remap,core_area_um2,4.22534e+06
 udc_remap,die_area_um2,4.31673e+06
-udc_remap,excepted_endpoints,1614
+udc_remap,excepted_endpoints,1618
 udc_remap,exceptions,12
-udc_remap,hold_slack_ns,0.052927
+udc_remap,hold_slack_ns,0.033712
 udc_remap,max_delays_ns,68.079
 udc_remap,period_ns,7.246
-udc_remap,power_mw,85.3829
-udc_remap,setup_slack_ns,0.163368
-udc_remap,synth_cells,48608
-udc_remap,timed_endpoints,37386
-udc_remap,wire_length_um,4.58038e+06
+udc_remap,power_mw,49.8797
+udc_remap,setup_slack_ns,0.560329
+udc_remap,synth_cells,48522
+udc_remap,timed_endpoints,37530
+udc_remap,wire_length_um,4.80576e+06
 udc_remap_compact,bench_line_cycles,256
-udc_remap_compact,cell_area_um2,1.08044e+06
+udc_remap_compact,cell_area_um2,1.08826e+06
 udc_remap_compact,core_area_um2,3.36115e+06
 udc_remap_compact,die_area_um2,3.44272e+06
-udc_remap_compact,excepted_endpoints,1614
+udc_remap_compact,excepted_endpoints,1618
 udc_remap_compact,exceptions,12
-udc_remap_compact,hold_slack_ns,0.051699
+udc_remap_compact,hold_slack_ns,0.068599
 udc_remap_compact,max_delays_ns,68.079
 udc_remap_compact,period_ns,7.246
-udc_remap_compact,power_mw,87.002
-udc_remap_compact,setup_slack_ns,0.10546
-udc_remap_compact,synth_cells,48608
-udc_remap_compact,timed_endpoints,37386
-udc_remap_compact,wire_length_um,4.68647e+06
+udc_remap_compact,power_mw,50.8102
+udc_remap_compact,setup_slack_ns,0.080973
+udc_remap_compact,synth_cells,48522
+udc_remap_compact,timed_endpoints,37530
+udc_remap_compact,wire_length_um,4.96437e+06
 udc_remap_compact_metal,bench_line_cycles,256
-udc_remap_compact_metal,cell_area_um2,1.08044e+06
+udc_remap_compact_metal,cell_area_um2,1.08826e+06
 udc_remap_compact_metal,core_area_um2,3.36115e+06
 udc_remap_compact_metal,die_area_um2,3.44272e+06
-udc_remap_compact_metal,excepted_endpoints,1620
+udc_remap_compact_metal,excepted_endpoints,1624
 udc_remap_compact_metal,exceptions,12
-udc_remap_compact_metal,hold_slack_ns,0.051699
+udc_remap_compact_metal,hold_slack_ns,0.068587
 udc_remap_compact_metal,max_delays_ns,68.079
 udc_remap_compact_metal,period_ns,7.246
-udc_remap_compact_metal,power_mw,87.2301
-udc_remap_compact_metal,setup_slack_ns,0.10536
-udc_remap_compact_metal,synth_cells,48842
-udc_remap_compact_metal,timed_endpoints,37408
-udc_remap_compact_metal,wire_length_um,4.73054e+06
+udc_remap_compact_metal,power_mw,50.9719
+udc_remap_compact_metal,setup_slack_ns,0.13145
+udc_remap_compact_metal,synth_cells,48277
+udc_remap_compact_metal,timed_endpoints,37552
+udc_remap_compact_metal,wire_length_um,5.00182e+06
 udc_remap_eco,bench_line_cycles,256
-udc_remap_eco,cell_area_um2,1.08466e+06
-udc_remap_eco,cells_disturbed,0
+udc_remap_eco,cell_area_um2,1.08097e+06
+udc_remap_eco,cells_disturbed,1
 udc_remap_eco,core_area_um2,4.22534e+06
 udc_remap_eco,die_area_um2,4.31673e+06
-udc_remap_eco,excepted_endpoints,1620
+udc_remap_eco,excepted_endpoints,1624
 udc_remap_eco,exceptions,12
-udc_remap_eco,hold_slack_ns,0.052982
+udc_remap_eco,hold_slack_ns,0.035056
 udc_remap_eco,max_delays_ns,68.079
 udc_remap_eco,period_ns,7.246
-udc_remap_eco,power_mw,85.5468
-udc_remap_eco,setup_slack_ns,0.138674
-udc_remap_eco,synth_cells,48842
-udc_remap_eco,timed_endpoints,37408
-udc_remap_eco,wire_length_um,4.60997e+06
+udc_remap_eco,power_mw,49.9956
+udc_remap_eco,setup_slack_ns,0.560329
+udc_remap_eco,synth_cells,48277
+udc_remap_eco,timed_endpoints,37552
+udc_remap_eco,wire_length_um,4.82615e+06
 udc_remap_metal,bench_line_cycles,256
-udc_remap_metal,cell_area_um2,1.08181e+06
+udc_remap_metal,cell_area_um2,1.07836e+06
 udc_remap_metal,core_area_um2,4.22534e+06
 udc_remap_metal,die_area_um2,4.31673e+06
-udc_remap_metal,excepted_endpoints,1620
+udc_remap_metal,excepted_endpoints,1624
 udc_remap_metal,exceptions,12
-udc_remap_metal,hold_slack_ns,0.053028
+udc_remap_metal,hold_slack_ns,0.03654
 udc_remap_metal,max_delays_ns,68.079
 udc_remap_metal,period_ns,7.246
-udc_remap_metal,power_mw,85.601
-udc_remap_metal,setup_slack_ns,0.137525
-udc_remap_metal,synth_cells,48842
-udc_remap_metal,timed_endpoints,37408
-udc_remap_metal,wire_length_um,4.62431e+06
+udc_remap_metal,power_mw,50.0204
+udc_remap_metal,setup_slack_ns,0.560333
+udc_remap_metal,synth_cells,48277
+udc_remap_metal,timed_endpoints,37552
+udc_remap_metal,wire_length_um,4.83732e+06
