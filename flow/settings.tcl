@@ -130,9 +130,13 @@ set spare_islands {
   emit_1 {*u_emit_1.emit_data* *u_emit_1.blended*} {inv 15 buf 4 nand 2 nor 2 xor 2 xnor 2 aoi 9 oai 8 mux 2 flop 3}
   apb {*u_apb_regs.apb_prdata* *u_apb_regs.ctrl_*} {inv 16 buf 4 nand 20 nor 20 xor 2 xnor 2 aoi 12 oai 8 mux 3 flop 2}
 }
-# Islands placed on a named side of their registers' box. Each emit stage's output registers spread over about 260
-# um along their channel, and an island on the side facing the lane stood up to 310 um from the farthest of them
-set spare_island_sides {emit_0 south emit_1 south}
+# Islands placed on a named side of their registers' box, or at its centre. Each emit stage's output registers
+# spread over about 260 um along their channel, and an island on the side facing the lane stood up to 310 um from
+# the farthest of them. South of the box, the island's centre fell just outside the emitter region, so that it
+# joined no region group and legalization left it below the region's edge, over 300 um from the emit_0 registers
+# farthest north. At the centre, the point whose farthest register is nearest, each island stands inside the
+# region, which its registers fill only thinly
+set spare_island_sides {emit_0 centre emit_1 centre}
 set spare_cluster {inv 4 buf 2 nand 4 nor 4 xor 2 xnor 2 aoi 2 oai 2 mux 2 flop 2}
 set spare_units {
   pix_in *u_pix_in.* 1

@@ -132,6 +132,15 @@ foreach {island patterns contents} $spare_islands {
     set taken [spare_taken [expr {$centre_x - $half}] [expr {$centre_y - $half}] [expr {$centre_x + $half}] [expr {$centre_y + $half}]]
     lappend sides [list $side $centre_x $centre_y $taken [expr {abs($centre_x - $source_x) + abs($centre_y - $source_y)}]]
   }
+  # The centre: the point whose farthest register is nearest, by wire length along the axes
+  set us [lmap box $boxes { expr {([$box xMin] + [$box xMax] + [$box yMin] + [$box yMax]) / 2} }]
+  set vs [lmap box $boxes { expr {([$box xMin] + [$box xMax] - [$box yMin] - [$box yMax]) / 2} }]
+  set u [expr {([tcl::mathfunc::min {*}$us] + [tcl::mathfunc::max {*}$us]) / 2}]
+  set v [expr {([tcl::mathfunc::min {*}$vs] + [tcl::mathfunc::max {*}$vs]) / 2}]
+  set centre_x [expr {($u + $v) / 2}]
+  set centre_y [expr {($u - $v) / 2}]
+  set taken [spare_taken [expr {$centre_x - $half}] [expr {$centre_y - $half}] [expr {$centre_x + $half}] [expr {$centre_y + $half}]]
+  set centre [list centre $centre_x $centre_y $taken [expr {abs($centre_x - $source_x) + abs($centre_y - $source_y)}]]
   set best ""
   foreach entry [lsort -real -index 4 $sides] {
     if {[lindex $entry 3] <= $island_full} { set best $entry; break }
@@ -140,7 +149,8 @@ foreach {island patterns contents} $spare_islands {
 
   # Take the side that the settings name for an island whose registers spread far from the side facing its sources
   if {[dict exists $spare_island_sides $island]} {
-    set best [lsearch -inline -index 0 $sides [dict get $spare_island_sides $island]]
+    set best [lsearch -inline -index 0 [concat $sides [list $centre]] [dict get $spare_island_sides $island]]
+    if {$best eq ""} { error "spares: island $island: no side [dict get $spare_island_sides $island]" }
   }
   lassign $best side best_x best_y best_taken
   set count [spare_group $island $best_x $best_y $contents]
