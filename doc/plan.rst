@@ -1088,12 +1088,18 @@ flops are in no scan chain.
 Release 1.3 moves three groups so that change order 2 in metal only
 grows no wire over 300 um but ``ctrl_expose``. The ``blended`` registers
 of both emit stages stand in the emitter region with the output
-registers, and each emit island is placed by both groups, on the south
-side of their box. An island whose centre falls in a placement region
-joins the region's group, since legalization otherwise moved its cells
-to the region's edge. The APB registers stand in a region of 320 x 160
-um centred on the APB pins at the south edge, and the APB island, now 89
-cells, with them (run 42).
+registers, and each emit island is placed by both groups. An island
+whose centre falls in a placement region joins the region's group, since
+legalization otherwise moved its cells to the region's edge. The APB
+registers stand in a region of 320 x 160 um centred on the APB pins at
+the south edge, and the APB island, now 89 cells, with them (run 42).
+Each emit island stands at the centre of its registers: the point whose
+farthest register is nearest, measured along the axes, which lies inside
+the emitter region. The emitter region is thinly filled, since only the
+output and blend registers and their islands are its members. On the
+south side of the box, the first release run's emit_0 island fell 1.4 um
+below the region's edge, joined no group, and stood up to 340 um from
+the blend registers farthest off (run 47).
 
 Joining a spare flop
 ~~~~~~~~~~~~~~~~~~~~
