@@ -6,6 +6,8 @@ FOUR_STATE_NETLISTS ?= $(BUILD)/synth/udc_remap.v $(BUILD)/place/udc_remap.v
 LATENCY_BOUND ?= 20
 SCAN_RUN ?= shift
 LATENCY_RUN ?= workload
+ACTIVITY_RUN ?= workload
+ACTIVITY_RTL ?= $(RTL_FILES)
 
 # Chains 0 to 6 shift on clk_pix and chain 7 on clk_apb (Interface of udc_remap, Test mode)
 SCAN_CLOCKS ?= clk_pix clk_pix clk_pix clk_pix clk_pix clk_pix clk_pix clk_apb
@@ -26,7 +28,8 @@ SIM_RTL = $(SIMULATOR) sim -DFUNCTIONAL -nospecify --threads $(THREADS)
 # Stop on a missing input, so that a check that can't run fails
 need = @for file in $(1); do test -f $$file || { echo "checks: $$file is missing"; exit 1; }; done
 
-.PHONY: check-scan-shift check-scan-shift-bad check-four-state check-four-state-bad check-latency check-latency-bad
+.PHONY: check-scan-shift check-scan-shift-bad check-four-state check-four-state-bad check-latency check-latency-bad \
+  check-activity check-activity-bad
 
 # Shift a sequence through every chain of a netlist
 check-scan-shift:
@@ -94,3 +97,36 @@ check-latency-bad:
 	! $(MAKE) --no-print-directory check-latency LATENCY_BOUND=17 LATENCY_RUN=bound_17
 	grep -q 'LATENCY FAIL: [0-9]* clocks over the bound of 17' $(CHECKS)/latency/bound_17.log
 	@echo "check-latency-bad: the latency check failed against a bound of 17 clocks"
+
+
+# Clock gate openings and memory strobes by phase, over the sustained workload on the RTL
+check-activity:
+	$(call need,$(ACTIVITY_RTL) $(SIM_MODELS) tests/harness/activity_probe.sv tests/cases/workload/header.hex)
+	@mkdir -p $(CHECKS)/activity
+	$(SIM_RTL) --top udc_remap_tb $(SIM_MODELS) $(ACTIVITY_RTL) tb/udc_remap_tb.sv tests/harness/activity_probe.sv \
+	  +test=workload > $(CHECKS)/activity/$(ACTIVITY_RUN).log 2>&1; status=$$?; \
+	  grep 'activity\|ACTIVITY\|BENCH' $(CHECKS)/activity/$(ACTIVITY_RUN).log; \
+	  test $$status -eq 0 && grep -q '^BENCH PASS' $(CHECKS)/activity/$(ACTIVITY_RUN).log \
+	  && grep -q '^ACTIVITY PASS' $(CHECKS)/activity/$(ACTIVITY_RUN).log
+
+# Show it failing on each surviving mutant that changes only power, at the mutated gate or memory, while the bench
+# still passes
+ACTIVITY_MUTANTS := 4:u_coef_bank_1.u_gate_capture 9:u_coef_bank_1.g_lane_1.u_coef_1_hi \
+  11:u_lattice_seq.u_outline_0 101:u_coef_bank_0.g_lane_0.u_coef_0_lo
+
+define activity_mutant
+	python3 scripts/mutate_rtl.py --mutant $(1) --out $(CHECKS)/activity/mutant_$(1)
+	rm -f $(CHECKS)/activity/mutant_$(1).log
+	! $(MAKE) --no-print-directory check-activity ACTIVITY_RUN=mutant_$(1) \
+	  ACTIVITY_RTL="$$(tr '\n' ' ' < $(CHECKS)/activity/mutant_$(1)/files.f)" > $(CHECKS)/activity/mutant_$(1).out 2>&1
+	grep '^BENCH\|ACTIVITY\|activity: ERROR' $(CHECKS)/activity/mutant_$(1).log
+	grep -q '^BENCH PASS' $(CHECKS)/activity/mutant_$(1).log
+	grep -q 'ACTIVITY FAIL: [0-9]* errors, at.* $(subst .,\.,$(2))\( \|$$\)' $(CHECKS)/activity/mutant_$(1).log
+
+endef
+
+check-activity-bad:
+	@mkdir -p $(CHECKS)/activity
+	$(foreach mutant,$(ACTIVITY_MUTANTS),$(call activity_mutant,$(word 1,$(subst :, ,$(mutant))),$(word 2,$(subst :, ,$(mutant)))))
+	@echo "check-activity-bad: the activity check failed on mutants 4, 9, 11 and 101, at the mutated gate or memory"
+
