@@ -7,7 +7,7 @@ import re
 import sys
 
 # Mutants of the sign-off's mutant check that survived the testbench, by
-# number. Each edit is made to a copy and must match exactly once. A fault
+# number, and damage for the row map check, by name. Each edit is made to a copy and must match exactly once. A fault
 # on one instance of a shared module is made on that instance alone, by the
 # module's LANE parameter or by a renamed copy of the module.
 MUTANTS = {
@@ -56,6 +56,14 @@ MUTANTS = {
             ('coef_bank.sv',
              '      read_low <= in_valid || (table_start && !tbl_write && !tbl_select);\n',
              '      read_low <= in_valid || (table_start && !tbl_write && (!tbl_select || LANE == 0));\n'),
+        ],
+    },
+    'early-map': {
+        'about': 'window takes the row map one clock early',
+        'edits': [
+            ('window.sv',
+             '    map_capture <= map_read;\n',
+             '    map_capture <= read_map;\n'),
         ],
     },
 }
