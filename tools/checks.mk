@@ -8,6 +8,9 @@ SCAN_RUN ?= shift
 LATENCY_RUN ?= workload
 ACTIVITY_RUN ?= workload
 ACTIVITY_RTL ?= $(RTL_FILES)
+READ_MAP_RUNS ?= workload tables edges resets malformed order testmode random:1 random:2
+READ_MAP_RTL ?= $(RTL_FILES)
+READ_MAP_DIR ?= $(CHECKS)/read_map
 
 # Chains 0 to 6 shift on clk_pix and chain 7 on clk_apb (Interface of udc_remap, Test mode)
 SCAN_CLOCKS ?= clk_pix clk_pix clk_pix clk_pix clk_pix clk_pix clk_pix clk_apb
@@ -29,7 +32,7 @@ SIM_RTL = $(SIMULATOR) sim -DFUNCTIONAL -nospecify --threads $(THREADS)
 need = @for file in $(1); do test -f $$file || { echo "checks: $$file is missing"; exit 1; }; done
 
 .PHONY: check-scan-shift check-scan-shift-bad check-four-state check-four-state-bad check-latency check-latency-bad \
-  check-activity check-activity-bad
+  check-activity check-activity-bad check-read-map check-read-map-bad
 
 # Shift a sequence through every chain of a netlist
 check-scan-shift:
@@ -130,3 +133,23 @@ check-activity-bad:
 	$(foreach mutant,$(ACTIVITY_MUTANTS),$(call activity_mutant,$(word 1,$(subst :, ,$(mutant))),$(word 2,$(subst :, ,$(mutant)))))
 	@echo "check-activity-bad: the activity check failed on mutants 4, 9, 11 and 101, at the mutated gate or memory"
 
+# The sequencer's row map against a copy loaded in every clock, at each window row shift, over the locked cases
+check-read-map:
+	$(call need,$(READ_MAP_RTL) $(SIM_MODELS) tests/harness/read_map_probe.sv)
+	@mkdir -p $(READ_MAP_DIR)
+	@failed=0; for run in $(READ_MAP_RUNS); do \
+	  case $$run in *:*) args="+test=$${run%%:*} +seed=$${run#*:}";; *) args="+test=$$run";; esac; \
+	  log=$(READ_MAP_DIR)/$${run/:/_}.log; echo "read map: case $$args"; \
+	  $(SIM_RTL) --top udc_remap_tb $(SIM_MODELS) $(READ_MAP_RTL) tb/udc_remap_tb.sv tests/harness/read_map_probe.sv \
+	    $$args > $$log 2>&1; status=$$?; grep 'read map:\|READ MAP\|BENCH' $$log; \
+	  test $$status -eq 0 && grep -q '^BENCH PASS' $$log && grep -q '^READ MAP PASS' $$log || failed=$$((failed + 1)); \
+	done; test $$failed -eq 0 || { echo "read map: $$failed cases failed"; exit 1; }
+
+# Show it failing on a window that takes the map one clock early
+check-read-map-bad:
+	python3 scripts/mutate_rtl.py --mutant early-map --out $(CHECKS)/read_map_bad/rtl
+	rm -f $(CHECKS)/read_map_bad/workload.log
+	! $(MAKE) --no-print-directory check-read-map READ_MAP_RUNS=workload READ_MAP_DIR=$(CHECKS)/read_map_bad \
+	  READ_MAP_RTL="$$(tr '\n' ' ' < $(CHECKS)/read_map_bad/rtl/files.f)"
+	grep -q 'READ MAP FAIL: [0-9]* row shifts took another buffer' $(CHECKS)/read_map_bad/workload.log
+	@echo "check-read-map-bad: the row map check failed on a window that takes the map one clock early"
