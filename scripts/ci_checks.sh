@@ -38,6 +38,10 @@ step "four-state outputs after reset" make --no-print-directory check-four-state
 step "four-state check on a damaged netlist" make --no-print-directory check-four-state-bad BUILD="$build" THREADS=4
 step "latency bound" make --no-print-directory check-latency BUILD="$build" THREADS=4
 step "latency check against a tighter bound" make --no-print-directory check-latency-bad BUILD="$build" THREADS=4
+step "clock gate and memory activity" make --no-print-directory check-activity BUILD="$build" THREADS=4
+step "activity check on the surviving power mutants" make --no-print-directory check-activity-bad BUILD="$build" THREADS=4
+step "row map against a copy loaded in every clock" make --no-print-directory check-read-map BUILD="$build" THREADS=4
+step "row map check on a damaged window" make --no-print-directory check-read-map-bad BUILD="$build" THREADS=4
 step "equivalence of the placed netlist" make --no-print-directory equivalence BUILD="$build" THREADS="$threads"
 step "early sign-off of the placed layout" make --no-print-directory early BUILD="$build"
 
