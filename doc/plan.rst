@@ -621,6 +621,142 @@ activity would close only in the APB phases, where the groups' own gates
 are closed already, and would add a level of gating to every leaf; the
 groups' gates also close in the frames' idle clocks.
 
+Checking the gates and strobes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A gate held open, or a memory read that nothing uses, changes nothing at
+the ports, so the testbench can't see it. ``make check-activity`` runs
+the workload case on the RTL with a probe bound into every clock gate,
+every memory macro and the top (``tests/harness/activity_probe.sv``). It
+counts each gate's gated clock pulses and each macro's reads and writes
+at its pins in three phases, and holds every count to a bound taken from
+the ports alone. A write with the read strobe high counts as a read too,
+since the macro then reads through.
+
+======  ==================================  ====================================
+Phase   From                                To
+======  ==================================  ====================================
+load    the pixel domain leaving reset      the first accepted beat
+frames  an accepted beat                    4 x LINE_BEATS + 40 clocks after the
+                                            last accepted beat
+idle    the end of the frames               the end of the run
+======  ==================================  ====================================
+
+The end of the frames is the interface's bound for a frame's last
+emitter. The probe decodes the table accesses from the APB writes to
+TBL_ADDR and TBL_CMD, and counts an access in every phase that overlaps
+the 300 clk_pix after its TBL_CMD write, which is longer than the
+interface's longest wait outside full-rate traffic. One access reads or
+writes one macro once: tile entry n is in ``u_tile_0`` for even n and in
+``u_tile_1`` for odd n, outline row r in ``u_outline_0`` below 256 and in
+``u_outline_1`` above, and a coefficient index in its lane's low or high
+macro by its half bit. A table read opens its owner's capture gate for
+one clock. A row is a line started in a frame, and LINE_BEATS is the
+largest value written to FORMAT (256 from reset).
+
+=======================================  =======================================
+Unit                                     Bound in each phase
+=======================================  =======================================
+a lane's stage gates: window issue,      the emitters on the lane
+block and lane gates, classifier,
+coefficient stages, kernel, emit stage,
+sequencer issue gate
+coefficient capture gate                 the emitters on the lane and the lane's
+                                         coefficient table reads
+line buffer capture gate                 the reads of its buffer
+window row and word gates                LINE_BEATS for each row
+sequencer tile capture gate              the reads of both tile macros
+outline capture and read stage gates     one a row and the outline table reads
+frame configuration gate                 the rows and frames
+queue gate                               two for each emitter
+relation gate                            two for each emitter and LINE_BEATS
+                                         for each row
+sweep, walk and tile read stage gates    none outside the frames
+coefficient macro                        reads: the emitters on the lane and
+                                         the table reads of its half; writes:
+                                         the table writes of it
+outline macro                            reads: its rows and the table reads of
+                                         it; writes: the table writes of it
+tile macro                               reads beyond the other tile macro's,
+                                         and all reads outside the frames: the
+                                         table reads of it; writes: the table
+                                         writes of it
+line buffer                              writes: the accepted beats; reads:
+                                         LINE_BEATS for each row
+=======================================  =======================================
+
+Every gate's enable must also be known in every clock after reset, and
+its pulses must equal the clocks in which its enable or test enable is
+high. The run fails if the probe finds other than 74 gates and 13 macros,
+a gate that matches no rule, no table access in the load or no beat.
+
+On the frozen RTL the run takes about 1 s and all 299 bounds hold
+(``make check-activity THREADS=2`` at the commit that added it). In the
+load (219 table accesses) every gate stays closed and each macro takes
+only its table writes. In the frames each stage gate of a lane opens once
+for each emitter on the lane (7,923 and 4,317), and each coefficient
+macro is read once for each emitter and once for each table read of it.
+In the idle phase (the read-back, 40 accesses) only the two coefficient
+capture gates open, for 17 and 18 clocks.
+
+``make check-activity-bad`` builds a mutated copy of the RTL in the build
+folder (``scripts/mutate_rtl.py``) for each of the four mutants that
+survived the testbench in the last release run's mutant check and change
+only power. The bench passes on each, and the activity check fails at the
+mutated unit:
+
+====  ===================================  =====================================
+No.   Mutant                               Bounds broken
+====  ===================================  =====================================
+4     lane 1 capture gate's enable stuck   ``u_coef_bank_1.u_gate_capture`` open
+      at 1                                 11,452 clocks in the load (bound 0)
+9     lane 1 high half read in every       ``u_coef_1_hi`` read 4,625 times in
+      clock after a table read of an odd   the frames (bound 4,318) and 1,036
+      index                                times in the idle phase (bound 11)
+11    ``u_outline_0`` read strobe stuck    ``u_outline_0`` read 16 times in the
+      at 1                                 load (bound 0), once for each
+                                           outline write
+101   lane 0 low half read on a table      ``u_coef_0_lo`` read 17 times in the
+      read of either half                  idle phase (bound 9) and 7,926 times
+                                           in the frames (bound 7,925)
+====  ===================================  =====================================
+
+Mutant 101 breaks the frames' bound by one read only, since a single
+high-half table read of lane 0 falls in the frames. The read-back in the
+idle phase gives it a margin of eight.
+
+Mutant 23 loads the sequencer's row map (``read_map``) in every clock
+instead of on a read advance. In functional use it is sequentially
+equivalent to the RTL, so no port or activity test can kill it. The map
+is read only by the window, which passes it through two free-clock
+stages (``map_read``, ``map_capture``) beside the two of the read strobe
+(``strobe_read``, ``shift_enable``). ``map_capture`` reaches only the data
+inputs of the newest word of each window row, whose gate opens on that
+row's ``shift_enable``. A row therefore loads only where its map was
+registered with a read strobe of 1, that is at an edge with ``advance``
+high, and at such an edge both versions register ``read_rows``. Every
+other register then holds the same value in both, and so do the outputs.
+``make check-read-map`` confirms this in simulation. It follows the
+mutant's map beside the design's on all nine locked cases and compares
+the two at every row shift (32,768 on the workload), with no difference.
+The mutant's cost is the map's toggles, 211 bits against 199 over the
+workload. With ``scan_mode`` or ``scan_en`` high every gate is open and the
+two versions load different words into the window, but at RTL
+``scan_out`` is 0 and the interface leaves the outputs undefined, so only
+a scan test of the netlist could tell them apart. ``make
+check-read-map-bad`` shows the check failing on a window that takes the
+map one clock early.
+
+The activity bounds are judged on the workload case alone. Run by hand on
+the other locked cases, they also hold on the tables, edges, malformed
+and both random cases, and break where the ports no longer give the
+demand: a pixel reset drops emitters in flight (resets), tiles that break
+the lattice rule leave emitters after the interface's frame bound
+(order), and test mode opens every gate (testmode). Tile reads and the sweep, walk and tile read
+stage gates are not bounded in the frames. Each bound is a count over a
+phase, so a gate that opens in the wrong clock, but no more often than
+its demand, passes.
+
 Expected savings
 ~~~~~~~~~~~~~~~~
 
