@@ -184,8 +184,8 @@ b6964bf  the compact outline's clock pin     the tree builder hung both tile    
          hold at a tile address (-0.021 ns)  face different channels                 own at its pin edge
 =======  ==================================  ======================================  ==========================
 
-Release run: runs 44 to 48
---------------------------
+First release run: runs 44 to 48
+--------------------------------
 
 Runs 44 to 46 come from one ``make signoff THREADS=8 SIGNOFF_ARGS=--record``
 of commit ef1386e from a clean checkout with an empty build folder, started
@@ -253,20 +253,187 @@ base revision has two more, ``u_emit_0.blended[5]`` (318 um of growth,
 layout had none. The pending row ``eco2_metal_wires`` stays with these
 figures.
 
-Not run
--------
+Emit islands at their registers' centre: run 49
+-----------------------------------------------
 
-``signoff run --release`` has not been run on release 1.3, and the
-release is not tagged. The sign-off's clock
-skew figure of the compact outline was 0.515 ns in run 40 against the
-plan's 0.36 ns, and 0.348 ns in run 42 with no change aimed at it; the
-base's was 0.360 ns in run 40 and 0.254 ns in run 42. Both stand close
-to the plan's figure. The compact outline's hold margin fell to +0.038
-ns at the fast corner (run 42).
+In run 47 the emit_0 island stood at y = 883 to 902 um, below the
+emitter region, which starts at y = 905.0 um. The placement put the
+island's centre 5 um south of its registers' box, at y = 903.6 um, just
+outside the region, so the island joined no region group, and
+legalization kept it beside the region's lower edge. The blend registers
+stand at the region's top (y = 1,094 to 1,106 um), 200 um or more away,
+and the output registers run up the region's east side. The region itself
+is nearly empty: in 40 um squares its middle rows held 0 to 24% of cells.
+
+Commit 53d449c places each emit island at its registers' centre, the
+point whose farthest register is nearest when measured along the axes
+(``spare_island_sides {emit_0 centre emit_1 centre}``). Both islands then
+stand inside the region on both outlines and join its group::
+
+    spares: island emit_0, 49 cells centre of 36 registers at (2384.6, 1071.8) um, facing 78 source registers, 0% of the box taken
+    spares: island emit_1, 49 cells centre of 36 registers at (2385.4, 913.5) um, facing 83 source registers, 39% of the box taken
+
+Run 49 is that trial, the flow from the floorplan to both revisions in
+metal only for each outline, with the sign-off's parasitics, electrical,
+slack, corners, clocks, power and placement groups on both bases. ECO 2 in
+metal only grows no wire over 300 um but ``ctrl_expose`` on either
+outline (2,232 um on the base, 2,068 um on the compact outline). The
+floorplan, clock and change-room checks passed on the base.
+
+=======================  ==========  ==========  ==========  ==========
+Figure                   Base,       Base,       Compact,    Compact,
+                         run 44      run 49      run 45      run 49
+=======================  ==========  ==========  ==========  ==========
+power_mw                 49.88       49.71       50.81       50.72
+setup slack, ns          +0.560      +0.475      +0.081      +0.304
+hold slack, ns           +0.034      +0.054      +0.069      +0.057
+ECO 2 nets over 300 um   2           0           0           0
+besides ``ctrl_expose``
+=======================  ==========  ==========  ==========  ==========
+
+Release run: runs 50 to 54
+--------------------------
+
+Runs 50 to 54 come from one ``make signoff THREADS=8 SIGNOFF_ARGS=--record``
+of commit 53d449c from a clean checkout with an empty build folder. It
+started at 09:23 and returned 0 after 6,821 s::
+
+    SIGNOFF PASS udc_remap: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS udc_remap_compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS udc_remap_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS udc_remap_metal: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS udc_remap_compact_metal: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Every project check of each configuration passed, and each failed on its
+damaged input. Both bases' DEFs equal run 49's but for their header lines.
+``runs/signoff.csv`` is this run's ``--record``. The slowest items of the
+base's sign-off (run 50)::
+
+    PASS  ir           2 of 2 items passed, 509 s
+    PASS  lvs          12 of 12 items passed, 671 s
+    PASS  drc          3 of 3 items passed, 2122 s
+
+================  =========  ============  ===============  ===============  ==================
+Figure            Base (50)  Compact (51)  All layers (52)  Metal only (53)  Compact metal (54)
+================  =========  ============  ===============  ===============  ==================
+power_mw          49.71      50.72         49.82            49.84            50.87
+clock_power_mw    9.39       9.99          9.41             9.41             10.00
+setup slack, ns   +0.475     +0.304        +0.475           +0.475           +0.161
+hold slack, ns    +0.054     +0.057        +0.054           +0.054           +0.057
+(func, fast)
+hold slack, ns    +0.073     +0.083        +0.073           +0.073           +0.083
+(shift, fast)
+clock skew, ns    0.285      0.371         0.278            0.278            0.367
+clock slew, ps    114.9      116.6         114.9            114.9            116.6
+drop, worst rail  0.068%     0.110%        0.068%           0.068%           0.110%
+cells changed     n/a        n/a           334 added, 67    0                0
+                                           removed, 1
+                                           resized
+================  =========  ============  ===============  ===============  ==================
+
+ECO 2 in metal only grows no wire over 300 um but ``ctrl_expose`` on
+either outline (2,232 um on the base, 2,068 um on the compact outline),
+so the pending row ``eco2_metal_wires`` is closed.
+
+The compact outline's clock skew, 0.371 ns, is over the plan's 0.36 ns
+(0.354 ns in run 45). At the slow corner its earliest flops are lane 0's
+``out_kernel`` registers (1.772 ns) and its latest the address and valid
+registers of coefficient bank 0 (2.142 ns). ``signoff/pending`` lists
+it as ``clock_skew_compact``. One trial after the run (run 55) built the
+compact outline's trees with a skew limit of 0.5 ns in place of 0.6 ns
+(``clock_max_skew``): the sign-off's clocks, slack and power groups gave
+a skew of 0.345 ns, but setup slack fell to +0.059 ns from +0.304 ns and
+hold to +0.048 ns (power 50.46 mW). That change was not taken into the
+release. The
+sign-off sets no limit on this figure, and its port windows passed
+(``clk_pix`` ports within 0.129 ns at slow, against 0.5).
+
+``signoff run --release`` read the same build, on the checkout brought to
+commit 84a97bd, each configuration in an ``--out`` of its own and two at
+a time::
+
+    SIGNOFF PASS udc_remap: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS udc_remap_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS udc_remap_eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS udc_remap_metal: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS udc_remap_compact_metal: 31 passed; not applicable: rebuilt, levels, faults
+
+``make views views-compare THREADS=2`` on the release build passed every
+views check on all five configurations. The ``func`` models differ from
+the sign-off's port figures by -0.005 to +0.008 ns on the base and both
+its revisions, and by -0.009 to +0.008 ns on the compact revision in
+metal only. On the compact outline the range is -0.074 to +0.008 ns: the
+model is 74 ps more pessimistic at ``apb_paddr[4]`` (setup, slow), which
+was not analysed.
+
+A picture drawn from the main checkout with the build folder named by its
+absolute path reran the base and compact stages from the floorplan to
+the final stage in the release build, because the stage stamps list
+their inputs by path. The rerun wrote DEFs and GDS equal byte for byte to
+the ones that runs 50 and 51 signed off (their checksums in the
+sign-off reports), and the release runs and views read those.
+
+Breakdown after: release 1.3
+----------------------------
+
+``make power-phases`` and ``make power-breakdown`` on the release build
+(the phases as analysis runs of the power check, each in its own
+``--out``) give, in mW, against release 1.2 (run 30):
+
+===============================  ==========  ==========  ==========  ==========  ==========  ==========
+Row                              Run 30,     Run 50,     Run 30,     Run 50,     Run 30,     Run 50,
+                                 whole run   whole run   table load  table load  frames      frames
+===============================  ==========  ==========  ==========  ==========  ==========  ==========
+pixel input                      1.82        1.81        1.73        1.71        2.35        2.37
+line buffer bank, logic          2.53        1.57        1.78        0.04        4.00        3.76
+lattice sequencer, logic         9.76        3.80        9.39        1.23        11.70       7.90
+window                           15.65       9.75        8.68        0.29        26.78       22.72
+classifiers 0 and 1              3.91        2.18        2.65        0.02        6.14        5.25
+coefficient banks, logic         10.53       5.05        9.10        0.89        14.00       10.77
+kernel lanes 0 and 1             8.85        4.27        6.19        0.07        13.72       10.12
+emit stages 0 and 1              3.66        1.69        2.88        0.36        5.11        3.62
+APB registers                    0.61        0.62        0.63        0.64        0.62        0.62
+table port                       1.04        1.01        1.01        1.00        1.15        1.10
+resets and top level             0.07        0.05        0.04        0.04        0.11        0.08
+clock tree buffers               18.16       9.11        16.60       3.94        20.48       16.82
+line buffer memories (5)         5.09        5.08        0.00        0.00        26.09       26.09
+tile memories (2)                1.39        1.39        0.00        0.00        8.49        8.49
+outline memories (2)             0.00        0.00        0.00        0.00        0.00        0.00
+coefficient memories (4)         2.33        2.32        0.03        0.03        13.78       13.77
+sum, equal to power_mw           85.38       49.71       60.70       10.24       154.53      133.46
+sequential                       51.26       25.71       43.97       6.05        68.04       53.50
+clock                            18.21       9.39        16.63       4.09        20.57       17.28
+combinational                    7.10        5.80        0.06        0.07        17.56       14.33
+macro                            8.81        8.80        0.03        0.03        48.36       48.35
+===============================  ==========  ==========  ==========  ==========  ==========  ==========
+
+The compact outline (run 51) takes 50.72 mW over the whole run, 10.53 mW
+in the table load and 135.54 mW in the frames, with 9.71 mW in the clock
+tree's buffers. The read-back takes 10.46 mW on the base and 10.75 mW on
+the compact outline.
+
+Not run and open
+----------------
+
+The compact outline's clock skew (0.371 ns, and 0.367 ns in its revision
+in metal only) is over the plan's 0.36 ns (``clock_skew_compact`` in
+``signoff/pending``). The one trial that met it (run 55) left +0.059 ns
+of setup slack and was not signed off. The compact outline's
+change orders on all layers are not built. The stricter antenna deck was
+not run on release 1.3's GDS.
 The first local CI run of the gated RTL failed its latency step: in
 the four-state simulation, the sequencer's check that a closed gate keeps
 every sweep slot fired on slots that were never written and held unknown
-values. The check now compares with case equality (commit 7fffbf0); the probes that made it fail on a cut-down enable were made
-before that change and were not repeated. Mutants on the gated RTL scored above their bars with five survivors,
-among them a clock gate's enable stuck at 1, which changes only power
-and which no test of the locked testbench can see.
+values. The check now compares with case equality (commit 7fffbf0); the
+probes that made it fail on a cut-down enable were made before that
+change and were not repeated.
+
+Mutants on the gated RTL scored above their bars (86.7% of all, 95.0% of
+the control draw, in run 50) with five survivors. Four of them change
+only power, and the activity check kills each of them (Plan of
+udc_remap, Checking the gates and strobes). The fifth, mutant 23, loads
+the sequencer's row map in every clock. It is equivalent to the design in
+functional use, which the row map check shows on all nine locked cases,
+and only a scan test of the netlist could tell it apart. The sign-off's
+mutant check still counts all five as survivors, since it runs the
+locked testbench alone.

@@ -125,6 +125,24 @@ No.  Run                     Stage      WNS ns   TNS ns    Hold ns   Overflow  D
      metal only, again
 48   Release 1.3, same run   sign-off   +0.131   0         +0.069    0         0          48277  n/a
      as 44, compact metal
+49   Emit islands at their   power,     +0.475   0         +0.054    n/a       n/a        48522  1.083
+     registers' centre       clocks,
+     (compact +0.304,        slack
+     +0.057)
+50   Release 1.3, clean      sign-off   +0.475   0         +0.054    0         0          48522  1.083
+     ``make signoff`` of
+     53d449c, base
+51   Release 1.3, same run,  sign-off   +0.304   0         +0.057    0         0          48522  1.085
+     compact outline
+52   Release 1.3, same run,  sign-off   +0.475   0         +0.054    0         0          48277  n/a
+     base, all layers
+53   Release 1.3, same run,  sign-off   +0.475   0         +0.054    0         0          48277  n/a
+     base, metal only
+54   Release 1.3, same run,  sign-off   +0.161   0         +0.057    0         0          48277  n/a
+     compact metal
+55   Compact tree to a skew  clocks,    +0.059   0         +0.048    n/a       n/a        48522  n/a
+     limit of 0.5 ns (skew   slack
+     0.345 ns)
 ===  ======================  =========  =======  ========  ========  ========  =========  =====  ==========
 
 Synthesis slack is the synthesis tool's own estimate with ideal clocks and
@@ -133,13 +151,15 @@ wires by fan-out. The global placer's final overflow, 0.099 in runs 3 and
 sign-off's figures: setup at the slow corner and hold at the fast one,
 with extracted parasitics; their global routing left no edge short of
 real tracks, and their DRC column is the kit's deck on the GDS.
-Runs 7, 8, 18 and 35 to 43 ran only the sign-off checks named in the stage column, and runs 36 and 41 only the change stage in metal only, whose router check gives run 36's DRC column. Runs 37 to 43 are trials on the flow's layouts toward release 1.3 and are not signed off.
+Runs 7, 8, 18, 35 to 43, 49 and 55 ran only the sign-off checks named in the stage column, and runs 36 and 41 only the change stage in metal only, whose router check gives run 36's DRC column. Runs 37 to 43, 49 and 55 are trials on the flow's layouts toward release 1.3 and are not signed off.
 Runs 19 and 20 give the flow's own figures at global route, with
 estimated wires, and their overflow is the count of edges short of real
 tracks. Run 21's hold figure is in shift mode, its only miss. Run 24 was
 stopped when the machine ran out of memory.
-``signoff.csv`` holds the main figures of runs 44 to 48, written by
-their sign-offs' ``--record``. The DRC column of runs 14 and 18 is the
+``signoff.csv`` holds the main figures of runs 50 to 54, written by
+their sign-offs' ``--record``. Runs 44 to 48 were the first release run
+of release 1.3, whose base revision in metal only missed ECO 2's wire
+length goal; runs 50 to 54 replace them. The DRC column of runs 14 and 18 is the
 change stage's router check. Run 14's slack is in its record, and run
 18's is the sign-off's slack group on the revision with both orders in
 metal only.
@@ -159,4 +179,4 @@ Records
 * ECO 2 in metal only with each emit stage's logic in its own spare island, and the wires over 300 um that remain (run 18): ``010_spare_islands.rst``
 * The compact outline: its arrangement trials (runs 19 and 20), its sign-offs and its revision in metal only (runs 21, 23 to 25 and 27), the clock tree fed at the channel mouths and the base's sign-offs (runs 22, 26, 28 and 29), and ECO 1 on all layers: ``011_compact_outline.rst``
 * Release 1.2: one clean ``make signoff`` of both outlines and the three revisions (runs 30 to 34), the release runs and the views: ``012_release_1_2.rst``
-* Power recovery toward release 1.3: the breakdown of release 1.2 by unit and phase (run 35), the clock tree's slew aim and the clock gates (runs 37 to 40 and 42), power recovery by sizing (run 43), ECO 2's long wires in metal only (runs 36, 41 and 42), and release 1.3's run (runs 44 to 48): ``013_power_recovery.rst``
+* Power recovery toward release 1.3: the breakdown of release 1.2 by unit and phase (run 35), the clock tree's slew aim and the clock gates (runs 37 to 40 and 42), power recovery by sizing (run 43), ECO 2's long wires in metal only (runs 36, 41 and 42), release 1.3's first run (runs 44 to 48), the emit islands at their registers' centre (run 49), release 1.3's run (runs 50 to 54) with the breakdown after, and a trial on the compact outline's skew (run 55): ``013_power_recovery.rst``
