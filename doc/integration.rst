@@ -21,21 +21,23 @@ clock trees have their roots. The block has no clock output and no
 generated clock.
 
 The block's clock trees start at its clock pins. Their insertion delays
-at the slow corner, with the sign-off's extracted parasitics of the
-signed-off layouts (runs 30 and 31 of the run table), are:
+at the slow corner, with the sign-off's extracted parasitics of release
+1.3's signed-off layouts (runs 50 and 51 of the run table), are:
 
 ==============  ==================  ========================  ========================
 Clock           Sinks               Base, least / mean /      Compact, least / mean /
                                     most                      most
 ==============  ==================  ========================  ========================
-``clk_pix``     8,650 flops         1.36 / 1.44 / 1.56 ns     1.46 / 1.52 / 1.61 ns
-``clk_pix``     13 memories         0.93 / 1.03 / 1.20 ns     0.97 / 1.03 / 1.14 ns
-``clk_apb``     315 flops           0.60 / 0.61 / 0.61 ns     0.56 / 0.57 / 0.58 ns
+``clk_pix``     8,657 flops         1.96 / 2.08 / 2.26 ns     1.86 / 2.06 / 2.25 ns
+``clk_pix``     13 memories         1.48 / 1.56 / 1.69 ns     1.45 / 1.52 / 1.55 ns
+``clk_apb``     315 flops           0.60 / 0.62 / 0.65 ns     0.61 / 0.63 / 0.65 ns
 ==============  ==================  ========================  ========================
 
 Balance the chip's trees to the flops' mean. The memories are clocked
 ahead of the flops on purpose, to give their read data more of the
-period.
+period. From release 1.3 most flops sit behind clock gates, and the
+insertion is about 0.6 ns longer than release 1.2's (1.44 ns mean on the
+base).
 
 Each reset is asserted asynchronously and released through a synchronizer
 inside the block. Hold each reset low for at least four cycles of its
@@ -73,23 +75,23 @@ its share of the chip's 2% limit per rail.
 The block's power at the typical corner on the sustained workload (two
 frames of sixteen 512-pixel lines back to back, with the tables loaded
 over APB before them and read back after them) is given below. The whole
-run's figures are the sign-off's (runs 30 and 31 for release 1.2, runs 44
-and 45 for release 1.3). The phases come from analysis runs of the power
-check on run 42's base layout, the last trial before the release run.
+run's figures are the sign-off's (runs 30 and 31 for release 1.2, runs 50
+and 51 for release 1.3). The phases come from analysis runs of the power
+check on the same layouts.
 
 ==================  ==============  ==============  ==============  ==============
 Outline             Release 1.2,    Release 1.3,    Release 1.3,    Release 1.3,
                     whole run       whole run       table load      frames
 ==================  ==============  ==============  ==============  ==============
-base                85.4 mW         49.9 mW         10.7 mW         134.8 mW
-compact             87.0 mW         50.8 mW         not measured    not measured
+base                85.4 mW         49.7 mW         10.2 mW         133.5 mW
+compact             87.0 mW         50.7 mW         10.5 mW         135.5 mW
 ==================  ==============  ==============  ==============  ==============
 
 From release 1.3 the datapath's registers stand behind 74 clock gates,
 opened by each stage's valid, so the block's current follows the stream:
-about 11 mW while only the APB side is busy and 135 mW while frames run,
+about 10 mW while only the APB side is busy and 134 mW while frames run,
 against 61 and 155 mW in release 1.2. Size the supply's transient for a
-frame's first line after an idle period: the step of about 124 mW comes
+frame's first line after an idle period: the step of about 123 mW comes
 within a few clocks of the first beat. The memories' clocks, the APB
 side, the table port and the stream's input registers are not gated.
 
@@ -183,7 +185,9 @@ limit. No cluster is touched. For a third order, 197 spares stay in the
 islands and all 728 in the clusters, among them 63 free flops. The
 compact outline's revision (run 34) uses and leaves the same counts, and
 the compact outline's run record lists what is left of each type in each
-island. A
+island. In release 1.3 the base holds 1,387 spares, and the orders in
+metal only use 395 of them on either outline (runs 53 and 54): 308 for
+ECO 1 and 87 for ECO 2. A
 third order in metal only needs a patch in ``eco/``, its registers added
 to the change-order settings and, for a new register, the island whose
 spare flop it takes.
@@ -215,15 +219,16 @@ supply straps, TopMetal1                    VSS from x = 23.68 um and VDD   the 
                                             from x = 61.48 um, every        broken VDD strap at
                                             75.6 um                         x = 34.44 um
 feed points (VDD, VSS)                      567, 578                        455, 450
-mean clock arrival at the port registers,   1.368, 0.874, 0.595 ns          1.444, 0.928, 0.633 ns
-``clk_pix``, slow, typ and fast             (run 30)                        (run 31)
-mean clock arrival, ``clk_apb``             0.577, 0.364, 0.246 ns          0.542, 0.342, 0.230 ns
-static drop, worst rail                     0.081% (run 30)                 0.093% (run 31)
+mean clock arrival at the port registers,   1.981, 1.245, 0.826 ns          1.958, 1.229, 0.814 ns
+``clk_pix``, slow, typ and fast             (run 50)                        (run 51)
+mean clock arrival, ``clk_apb``             0.594, 0.373, 0.246 ns          0.599, 0.378, 0.253 ns
+static drop, worst rail                     0.068% (run 50)                 0.110% (run 51)
 ==========================================  ==============================  ==============================
 
 Pin positions are the placed pins' origins in the routed DEF. The clock
-arrivals of both outlines are from release 1.2's clock tree, which feeds
-each channel beside the memories from its mouth. The chip
+arrivals of both outlines are from release 1.3's clock tree, which feeds
+each channel beside the memories from its mouth, and the gated leaves
+below 74 clock gates. The chip
 grid assumed for the compact outline's drop analysis is the base's:
 TopMetal2 straps in pairs every 100.8 um, VDD at 25.2 um and VSS at
 75.6 um above the die's bottom edge.
@@ -357,7 +362,7 @@ strap heights                           VDD at 25.2 um and VSS at 75.6 um above 
                                         die's bottom edge, then every 100.8 um
 feed points                             each crossing of a chip strap with a block strap
                                         of its net: 567 for VDD and 578 for VSS
-drop, run 30                            0.076% on VDD and 0.081% on VSS
+drop, run 50                            0.066% on VDD and 0.068% on VSS
 ======================================  ================================================
 
 Every feed point lies on a supply pin of its net in the abstract, which
@@ -377,10 +382,11 @@ with the model of the mode and corner in hand:
 * Set OCV derates on cell delays, 0.95 early and 1.05 late or wider.
   The setup and hold arcs already hold the block's derates, but the
   clock-to-output and clock tree arcs are nominal. With these derates the
-  model's port slack of release 1.2 was at most 8 ps more optimistic than
+  model's port slack of release 1.3 was at most 8 ps more optimistic than
   the sign-off's at every port figure that the sign-off gives, in each
-  configuration, and at most 36 ps more pessimistic (Release 1.2,
-  Hand-off views).
+  configuration, and at most 74 ps more pessimistic (``apb_paddr[4]``,
+  compact outline, setup at slow; Power recovery toward release 1.3,
+  Release run).
 * ``apb_penable`` and ``apb_paddr[1:0]`` are read by nothing and have no
   arcs. ``scan_en`` and ``scan_mode`` have none in either mode, and
   ``scan_in`` has none in ``func``.
@@ -426,8 +432,8 @@ project's slack with all three corners loaded in one session. Both clocks
 are propagated in the files. OpenROAD and the layout tool count an output
 budget from different arrivals of the register, which moved the slack of
 an output by up to 0.13 ns in run 6. Timed as the sign-off counts them,
-the models of release 1.2 agree with it as the timing models' list above
-gives (Release 1.2, Hand-off views).
+the models of release 1.3 agree with it as the timing models' list above
+gives.
 
 The extraction rules are nominal, and the slow and fast SPEF files scale
 every capacitance by 1.12 and 0.88 in their ``C_UNIT`` line. Read them
