@@ -373,6 +373,11 @@ their inputs by path. The rerun wrote DEFs and GDS equal byte for byte to
 the ones that runs 50 and 51 signed off (their checksums in the
 sign-off reports), and the release runs and views read those.
 
+``make antenna-strict`` on copies of the GDS of runs 50 and 51 found 0
+markers on each::
+
+    antenna-strict: 0 markers in /var/cache/udc_remap/strict/b/antenna_strict/antenna.lyrdb
+
 Breakdown after: release 1.3
 ----------------------------
 
@@ -419,8 +424,7 @@ The compact outline's clock skew (0.371 ns, and 0.367 ns in its revision
 in metal only) is over the plan's 0.36 ns (``clock_skew_compact`` in
 ``signoff/pending``). The one trial that met it (run 55) left +0.059 ns
 of setup slack and was not signed off. The compact outline's
-change orders on all layers are not built. The stricter antenna deck was
-not run on release 1.3's GDS.
+change orders on all layers are not built.
 The first local CI run of the gated RTL failed its latency step: in
 the four-state simulation, the sequencer's check that a closed gate keeps
 every sweep slot fired on slots that were never written and held unknown
