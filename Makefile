@@ -8,11 +8,22 @@ THREADS ?= 4
 
 # Outline: the base, or the compact derivative of the same netlist in its own build folder
 OUTLINE ?= base
+# Speed grade: the specification's 138 MHz pixel clock, or the 150 MHz grade of the base outline, built from the
+# same RTL and scripts with its own functional constraints into a build folder of its own
+SPEED ?= standard
+ifeq ($(SPEED),fast)
+override OUTLINE := base
+BUILD ?= build/fast
+FLOW_SDC ?= constraints/udc_remap_fast_func.sdc
+endif
 BUILD ?= $(if $(filter base,$(OUTLINE)),build,build/$(OUTLINE))
 export FLOW_OUTLINE := $(OUTLINE)
-OUTLINE_SETTINGS := $(filter-out flow/outline_base.tcl,flow/outline_$(OUTLINE).tcl)
+export FLOW_SPEED := $(SPEED)
+OUTLINE_SETTINGS := $(filter-out flow/outline_base.tcl,flow/outline_$(OUTLINE).tcl) $(filter-out flow/speed_standard.tcl,flow/speed_$(SPEED).tcl)
 RTL_LIST ?= rtl/files.f
 FLOW_SDC ?= constraints/udc_remap_func.sdc
+# The checks that time the design read the same functional constraints as the flow
+export FLOW_SDC
 CHECKED_DEF ?= $(BUILD)/place/udc_remap.def
 STARTING_FILE ?= $(BUILD)/floorplan/utilization.txt
 SPEF ?=

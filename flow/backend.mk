@@ -84,7 +84,7 @@ $(BUILD)/final/udc_remap.png: $(BUILD)/final/udc_remap.def flow/picture.tcl
 	FLOW_BUILD=$(BUILD) PICTURE_DEF=$(BUILD)/final/udc_remap.def PICTURE=$@ $(VIEWER_RUN) flow/picture.tcl 2>&1 | tee $(LOGS)/final_picture.log
 
 # Feed points of the static drop analysis, from the chip's TopMetal2 straps over the block's supply pins
-SIGNOFF_NAME := $(if $(filter base,$(OUTLINE)),udc_remap,udc_remap_$(OUTLINE))
+SIGNOFF_NAME := $(if $(filter fast,$(SPEED)),udc_remap_fast,$(if $(filter base,$(OUTLINE)),udc_remap,udc_remap_$(OUTLINE)))
 power-sources: $(BUILD)/final/udc_remap.def flow/power_sources.tcl
 	FLOW_BUILD=$(BUILD) SOURCES_DEF=$(BUILD)/final/udc_remap.def SOURCES=signoff/$(SIGNOFF_NAME)_sources.toml \
 	  $(VIEWER_RUN) flow/power_sources.tcl

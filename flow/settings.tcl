@@ -205,3 +205,9 @@ set outline [expr {[info exists ::env(FLOW_OUTLINE)] ? $::env(FLOW_OUTLINE) : "b
 if {$outline ne "base"} {
   source flow/outline_$outline.tcl
 }
+
+# A speed grade of the base outline replaces the settings above that differ
+set speed [expr {[info exists ::env(FLOW_SPEED)] ? $::env(FLOW_SPEED) : "standard"}]
+if {$speed ne "standard"} {
+  source flow/speed_$speed.tcl
+}

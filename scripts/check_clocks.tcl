@@ -13,7 +13,7 @@ read_def $::env(CHECKED_DEF)
 
 # Time the routed design with its trees at the slow corner
 set ::clock_tree_built 1
-read_sdc constraints/udc_remap_func.sdc
+read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {

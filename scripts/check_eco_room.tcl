@@ -26,7 +26,7 @@ set block [ord::get_db_block]
 
 # Time the routed design with its trees at the slow corner
 set ::clock_tree_built 1
-with_output_to_variable sdc_messages { read_sdc constraints/udc_remap_func.sdc }
+with_output_to_variable sdc_messages { read_sdc $::env(FLOW_SDC) }
 if {[regexp -nocase {not found|matched no|no objects|STA-} $sdc_messages]} {
   error "check_eco_room: the constraints name objects that do not exist: $sdc_messages"
 }

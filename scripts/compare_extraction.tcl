@@ -11,7 +11,7 @@ foreach library $slow_libraries {
 }
 read_def $::env(CHECKED_DEF)
 set ::clock_tree_built 1
-read_sdc constraints/udc_remap_func.sdc
+read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
 set count [expr {[info exists ::env(ENDPOINTS)] ? $::env(ENDPOINTS) : 20}]
 
