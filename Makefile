@@ -40,7 +40,7 @@ FLOW_COMMON := flow/settings.tcl $(OUTLINE_SETTINGS) flow/setup.tcl flow/supplie
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 
-.PHONY: check-supply-wiring check-supply-wiring-bad compare-extraction compare-extraction-bad synth floorplan place check-floorplan check-floorplan-bad check-memory-resets check-memory-resets-bad equivalence check-clocks check-clocks-bad signoff-checks early ci picture record-picture clean FORCE
+.PHONY: check-supply-wiring check-supply-wiring-bad compare-extraction compare-extraction-bad synth floorplan place check-floorplan check-floorplan-bad check-memory-resets check-memory-resets-bad equivalence check-clocks check-clocks-bad signoff-checks early path-groups path-groups-bad ci picture record-picture clean FORCE
 
 synth: $(BUILD)/synth/udc_remap.v
 floorplan: $(BUILD)/floorplan/udc_remap.def
@@ -147,6 +147,18 @@ signoff-checks: $(BUILD)/final/udc_remap.def
 	$(MAKE) -k --no-print-directory check-scan-shift check-scan-shift-bad NETLIST=$(BUILD)/final/udc_remap.v || status=1; \
 	$(MAKE) -k --no-print-directory check-four-state check-four-state-bad FOUR_STATE_NETLISTS="$(BUILD)/synth/udc_remap.v $(BUILD)/final/udc_remap.v" NETLIST=$(BUILD)/final/udc_remap.v || status=1; \
 	exit $$status
+
+# Setup paths within a window of slack, grouped by start and end unit, on the sign-off's slow parasitics
+PATH_GROUPS_OUT ?= $(BUILD)/path_groups.tsv
+path-groups: $(BUILD)/final/udc_remap.def
+	$(call need,$(SPEF))
+	FLOW_BUILD=$(BUILD) CHECKED_DEF=$(BUILD)/final/udc_remap.def SPEF=$(SPEF) PATH_GROUPS_OUT=$(PATH_GROUPS_OUT) \
+	  $(LAYOUT_RUN) scripts/path_groups.tcl 2>&1 | tee $(LOGS)/path_groups.log
+
+# Show the grouping stopping on parasitics that are missing
+path-groups-bad: $(BUILD)/final/udc_remap.def
+	! FLOW_BUILD=$(BUILD) CHECKED_DEF=$(BUILD)/final/udc_remap.def SPEF=$(BUILD)/missing.spef PATH_GROUPS_OUT=$(BUILD)/bad_path_groups.tsv \
+	  $(LAYOUT_RUN) scripts/path_groups.tcl
 
 # Early sign-off of constraints and placement
 early: $(BUILD)/place/udc_remap.def
