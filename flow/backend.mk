@@ -89,27 +89,36 @@ power-sources: $(BUILD)/final/udc_remap.def flow/power_sources.tcl
 	FLOW_BUILD=$(BUILD) SOURCES_DEF=$(BUILD)/final/udc_remap.def SOURCES=signoff/$(SIGNOFF_NAME)_sources.toml \
 	  $(VIEWER_RUN) flow/power_sources.tcl
 
-# The whole sign-off: the base and the compact outline side by side, each with the project's checks, then the three
-# revisions two at a time. Three sign-offs at once ran out of the machine's 48 GB in their rule decks. It takes over
-# two hours, so start it in the background
+# The whole sign-off: every configuration is built first, then signed off two at a time, since three sign-offs at
+# once ran out of the machine's 48 GB in their rule decks. Each base is followed by the project's checks on its
+# sign-off parasitics, and each revision's sign-off runs its own checks. It takes over three hours, so start it in
+# the background
 COMPACT_BUILD ?= $(BUILD)/compact
 COMPACT := OUTLINE=compact BUILD=$(COMPACT_BUILD)
+FAST_BUILD ?= $(BUILD)/fast
+FAST := SPEED=fast BUILD=$(FAST_BUILD)
+signoff_base = signoff run signoff/$(1).toml --out $(2)/signoff_full $(SIGNOFF_ARGS) > $(LOGS)/signoff_$(1).log 2>&1; \
+  verdict=$$?; tail -n 3 $(LOGS)/signoff_$(1).log; \
+  $(MAKE) --no-print-directory signoff-checks $(3) SPEF=$(2)/signoff_full/parasitics/slow_1p08V_125C.spef \
+    > $(LOGS)/checks_$(1).log 2>&1; checks=$$?; tail -n 5 $(LOGS)/checks_$(1).log; \
+  echo "signoff: $(1): sign-off $$verdict, checks $$checks"; exit $$(( verdict || checks ))
+signoff_revision = $(MAKE) --no-print-directory $(1)-signoff $(2) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" > $(LOGS)/$(3).log 2>&1; \
+  verdict=$$?; tail -n 40 $(LOGS)/$(3).log; echo "signoff: $(3): $$verdict"; exit $$verdict
 signoff: gds power-sources
 	$(MAKE) --no-print-directory gds power-sources $(COMPACT)
-	signoff run signoff/udc_remap.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(LOGS)/signoff.log 2>&1 & base=$$!; \
-	  signoff run signoff/udc_remap_compact.toml --out $(COMPACT_BUILD)/signoff_full $(SIGNOFF_ARGS) > $(LOGS)/signoff_compact.log 2>&1 & compact=$$!; \
-	  wait $$base; verdict=$$?; wait $$compact; compact_verdict=$$?; \
-	  tail -n 3 $(LOGS)/signoff.log $(LOGS)/signoff_compact.log; \
-	  $(MAKE) --no-print-directory signoff-checks SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef; checks=$$?; \
-	  $(MAKE) --no-print-directory signoff-checks $(COMPACT) SPEF=$(COMPACT_BUILD)/signoff_full/parasitics/slow_1p08V_125C.spef; compact_checks=$$?; \
-	  $(MAKE) --no-print-directory eco eco-metal && $(MAKE) --no-print-directory eco-metal $(COMPACT); built=$$?; \
-	  $(MAKE) --no-print-directory eco-signoff SIGNOFF_ARGS="$(SIGNOFF_ARGS)" > $(LOGS)/eco_signoff.log 2>&1 & layers=$$!; \
-	  $(MAKE) --no-print-directory eco-metal-signoff SIGNOFF_ARGS="$(SIGNOFF_ARGS)" > $(LOGS)/eco_metal_signoff.log 2>&1 & metal=$$!; \
-	  wait $$layers; eco=$$?; \
-	  $(MAKE) --no-print-directory eco-metal-signoff $(COMPACT) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" > $(LOGS)/compact_eco_metal_signoff.log 2>&1; compact_eco_metal=$$?; \
-	  wait $$metal; eco_metal=$$?; \
-	  tail -n 40 $(LOGS)/eco_signoff.log $(LOGS)/eco_metal_signoff.log $(LOGS)/compact_eco_metal_signoff.log; \
-	  exit $$(( verdict || compact_verdict || checks || compact_checks || built || eco || eco_metal || compact_eco_metal ))
+	$(MAKE) --no-print-directory gds power-sources $(FAST)
+	$(MAKE) --no-print-directory eco eco-metal
+	$(MAKE) --no-print-directory eco eco-metal $(COMPACT)
+	( ( $(call signoff_base,udc_remap,$(BUILD),) ); first=$$?; \
+	  ( $(call signoff_revision,eco,,udc_remap_eco) ); second=$$?; \
+	  ( $(call signoff_revision,eco-metal,,udc_remap_metal) ); third=$$?; \
+	  ( $(call signoff_revision,eco-metal,$(COMPACT),udc_remap_compact_metal) ); fourth=$$?; \
+	  exit $$(( first || second || third || fourth )) ) & chain=$$!; \
+	( ( $(call signoff_base,udc_remap_compact,$(COMPACT_BUILD),$(COMPACT)) ); first=$$?; \
+	  ( $(call signoff_base,udc_remap_fast,$(FAST_BUILD),$(FAST)) ); second=$$?; \
+	  ( $(call signoff_revision,eco,$(COMPACT),udc_remap_compact_eco) ); third=$$?; \
+	  exit $$(( first || second || third )) ); other=$$?; \
+	wait $$chain; exit $$(( $$? || other ))
 
 # The kit's antenna deck made stricter: a diode counts only where it joins the gate's net on the layer judged,
 # not where only a higher metal joins them. It takes over half an hour on one core, so make signoff leaves it out
