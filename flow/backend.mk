@@ -13,7 +13,7 @@ SIGNOFF_OUT ?= $(BUILD)/signoff_full
 SIGNOFF_ARGS ?=
 CORNER_RULES := $(BUILD)/rules/slow.rules $(BUILD)/rules/fast.rules
 
-.PHONY: cts global-route detailed-route final gds final-picture backend signoff power-sources antenna-strict power-phases power-breakdown power-breakdown-bad clean-backend
+.PHONY: cts global-route detailed-route final gds final-picture backend signoff power-sources antenna-strict power-phases power-breakdown power-breakdown-bad macro-energy macro-energy-bad clean-backend
 
 cts: $(BUILD)/cts/udc_remap.def
 global-route: $(BUILD)/global_route/udc_remap.def
@@ -156,6 +156,27 @@ power-breakdown-bad:
 	  --run "damaged=$(POWER_PHASES_OUT)/damaged" > $(POWER_PHASES_OUT)/damaged.log 2>&1
 	grep -q '^power_breakdown: FAIL: damaged: 0 instances only in the power list (), 1 only in the netlist' $(POWER_PHASES_OUT)/damaged.log
 	@echo "power-breakdown-bad: $$(tail -1 $(POWER_PHASES_OUT)/damaged.log)"
+
+# Memory clock energy of the whole run and of each phase: as the power check weighs the strobes' duty cycles,
+# with the strobes taken together, and by the activity probe's reads and writes
+MACRO_ENERGY_ARGS = $(addprefix --lib ,$(wildcard $(SIGNOFF_OUT)/power/macro*.lib)) \
+  --probe $(CHECKS)/activity/workload.log --phase "whole run=load,frames,idle" --phase "table load=load" \
+  --phase "frames=frames" --phase "read-back=idle"
+macro-energy: check-activity
+	python3 scripts/macro_energy.py $(MACRO_ENERGY_ARGS) --run "whole run=$(SIGNOFF_OUT)" \
+	  --run "table load=$(POWER_PHASES_OUT)/load" --run "frames=$(POWER_PHASES_OUT)/frames" \
+	  --run "read-back=$(POWER_PHASES_OUT)/readback"
+
+# Show it stopping on an activity file that has lost one memory's read strobe
+macro-energy-bad: check-activity
+	rm -rf $(POWER_PHASES_OUT)/damaged_energy && mkdir -p $(POWER_PHASES_OUT)/damaged_energy/power $(POWER_PHASES_OUT)/damaged_energy/activity
+	cp $(SIGNOFF_OUT)/report.json $(POWER_PHASES_OUT)/damaged_energy/
+	cp $(SIGNOFF_OUT)/power/instances.tsv $(POWER_PHASES_OUT)/damaged_energy/power/
+	grep -v 'u_tile_0.u_mem.A_REN)' $(SIGNOFF_OUT)/activity/activity.tcl > $(POWER_PHASES_OUT)/damaged_energy/activity/activity.tcl
+	! python3 scripts/macro_energy.py $(MACRO_ENERGY_ARGS) --run "damaged=$(POWER_PHASES_OUT)/damaged_energy" \
+	  > $(POWER_PHASES_OUT)/damaged_energy.log 2>&1
+	grep -q '^macro-energy: error: .*no activity of u_lattice_seq.u_tile_0.u_mem.A_REN$$' $(POWER_PHASES_OUT)/damaged_energy.log
+	@echo "macro-energy-bad: $$(tail -1 $(POWER_PHASES_OUT)/damaged_energy.log)"
 
 clean-backend:
 	rm -rf $(BUILD)/cts $(BUILD)/global_route $(BUILD)/detailed_route $(BUILD)/final $(BACKEND_STAMPS)/cts $(BACKEND_STAMPS)/global_route $(BACKEND_STAMPS)/detailed_route $(BACKEND_STAMPS)/final $(BACKEND_STAMPS)/gds
