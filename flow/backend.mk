@@ -13,7 +13,7 @@ SIGNOFF_OUT ?= $(BUILD)/signoff_full
 SIGNOFF_ARGS ?=
 CORNER_RULES := $(BUILD)/rules/slow.rules $(BUILD)/rules/fast.rules
 
-.PHONY: cts global-route detailed-route final gds final-picture backend signoff power-sources antenna-strict power-phases power-breakdown power-breakdown-bad macro-energy macro-energy-bad clean-backend
+.PHONY: cts global-route detailed-route final gds final-picture backend signoff power-sources antenna-strict power-phases power-breakdown power-breakdown-bad macro-energy macro-energy-bad path-stages path-stages-bad clean-backend
 
 cts: $(BUILD)/cts/udc_remap.def
 global-route: $(BUILD)/global_route/udc_remap.def
@@ -177,6 +177,30 @@ macro-energy-bad: check-activity
 	  > $(POWER_PHASES_OUT)/damaged_energy.log 2>&1
 	grep -q '^macro-energy: error: .*no activity of u_lattice_seq.u_tile_0.u_mem.A_REN$$' $(POWER_PHASES_OUT)/damaged_energy.log
 	@echo "macro-energy-bad: $$(tail -1 $(POWER_PHASES_OUT)/damaged_energy.log)"
+
+# Setup paths to the named registers (STAGES_ENDS) on this build's sign-off and on another's (STAGES_OTHER),
+# compared stage by stage
+STAGES_CORNER ?= slow_1p08V_125C
+STAGES_OUT ?= $(BUILD)/path_stages
+path-stages:
+	@test -n "$(STAGES_OTHER)" && test -n "$(STAGES_ENDS)" || { echo "path-stages: set STAGES_OTHER and STAGES_ENDS"; exit 1; }
+	@mkdir -p $(STAGES_OUT)
+	STAGES_SIGNOFF=$(STAGES_OTHER) STAGES_CORNER=$(STAGES_CORNER) STAGES_ENDS='$(STAGES_ENDS)' \
+	  openroad -no_splash -no_init -threads $(THREADS) -exit scripts/time_endpoints.tcl > $(STAGES_OUT)/other.rpt
+	STAGES_SIGNOFF=$(SIGNOFF_OUT) STAGES_CORNER=$(STAGES_CORNER) STAGES_ENDS='$(STAGES_ENDS)' \
+	  openroad -no_splash -no_init -threads $(THREADS) -exit scripts/time_endpoints.tcl > $(STAGES_OUT)/this.rpt
+	python3 scripts/path_stages.py --layout other $(STAGES_OUT)/other.rpt $(STAGES_OTHER)/layout/final.def \
+	  --layout this $(STAGES_OUT)/this.rpt $(SIGNOFF_OUT)/layout/final.def $(foreach end,$(STAGES_ENDS),--end '$(end)')
+
+# Show the comparison stopping on a report whose last path has lost its slack line
+path-stages-bad:
+	@test -s $(STAGES_OUT)/this.rpt || { echo "path-stages-bad: run make path-stages first"; exit 1; }
+	head -n $$(grep -n 'slack (' $(STAGES_OUT)/this.rpt | tail -1 | cut -d: -f1) $(STAGES_OUT)/this.rpt | sed '$$d' > $(STAGES_OUT)/damaged.rpt
+	! python3 scripts/path_stages.py --layout this $(STAGES_OUT)/this.rpt $(SIGNOFF_OUT)/layout/final.def \
+	  --layout damaged $(STAGES_OUT)/damaged.rpt $(SIGNOFF_OUT)/layout/final.def \
+	  $(foreach end,$(STAGES_ENDS),--end '$(end)') > $(STAGES_OUT)/damaged.log 2>&1
+	grep -q '^path-stages: error: .*damaged.rpt: last path has no slack line$$' $(STAGES_OUT)/damaged.log
+	@echo "path-stages-bad: $$(tail -1 $(STAGES_OUT)/damaged.log)"
 
 clean-backend:
 	rm -rf $(BUILD)/cts $(BUILD)/global_route $(BUILD)/detailed_route $(BUILD)/final $(BACKEND_STAMPS)/cts $(BACKEND_STAMPS)/global_route $(BACKEND_STAMPS)/detailed_route $(BACKEND_STAMPS)/final $(BACKEND_STAMPS)/gds
