@@ -65,10 +65,11 @@ $(VIEWS_LAYOUT) &: $(VIEWS_STAMP) flow/views.tcl flow/settings.tcl $(VIEWS_SOURC
 	@mkdir -p $(VIEWS_LOGS)
 	$(VIEWS_RUN) flow/views.tcl 2>&1 | tee $(VIEWS_LOGS)/abstract.log
 
-# Constraints of each mode, written with every corner loaded so that each port budget refers to one register
+# Constraints of each mode, written with every corner loaded so that each port budget refers to one register. The
+# functional mode takes the flow's constraints, which carry the speed grade's period
 $(VIEWS_OUT)/sdc/udc_remap_%.sdc: $(VIEWS_STAMP) $(VIEWS_SPEFS) $(VIEWS_CONSTRAINTS) flow/views_sdc.tcl flow/settings.tcl
 	@mkdir -p $(@D) $(VIEWS_LOGS) $(VIEWS_WORK)
-	VIEWS_MODE=$* VIEWS_SDC=constraints/udc_remap_$*.sdc VIEWS_WRITE=$@ VIEWS_SLACK=$(VIEWS_WORK)/udc_remap_$*.slack \
+	VIEWS_MODE=$* VIEWS_SDC=$(if $(filter func,$*),$(FLOW_SDC),constraints/udc_remap_$*.sdc) VIEWS_WRITE=$@ VIEWS_SLACK=$(VIEWS_WORK)/udc_remap_$*.slack \
 	  $(VIEWS_RUN) flow/views_sdc.tcl 2>&1 | tee $(VIEWS_LOGS)/sdc_$*.log
 
 $(VIEWS_WORK)/udc_remap_%.checked: $(VIEWS_OUT)/sdc/udc_remap_%.sdc

@@ -52,6 +52,13 @@ step "compact outline: floorplan and scan check" make --no-print-directory check
 step "compact outline: floorplan check on a damaged layout" make --no-print-directory check-floorplan-bad "${compact[@]}" THREADS="$threads"
 step "compact outline: early sign-off of the placed layout" make --no-print-directory early "${compact[@]}"
 
+# Synthesize and place the 150 MHz speed grade, and run the bench at its period
+fast=(SPEED=fast BUILD="$build/fast")
+step "speed grade: bench at 6.666 ns" \
+  signoff run signoff/udc_remap_fast.toml --only "lock,design,bench" --out "$build/ci/function_fast"
+step "speed grade: flow through placement" make --no-print-directory place "${fast[@]}" THREADS="$threads"
+step "speed grade: early sign-off of the placed layout" make --no-print-directory early "${fast[@]}"
+
 echo "ci: ${failures[*]:+failed: ${failures[*]}}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,6 +1,6 @@
 include = ["signoff/udc_remap_fast.limits.toml", "signoff/udc_remap_fast_sources.toml"]
 # The 150 MHz speed grade: the base outline built from the same RTL and scripts with the pixel clock at 6.666 ns
-design = "design.json"
+design = "design_fast.json"
 
 # About 64,000 cells and 158,000 fill cells on a 4.3 mm2 die: the decks and the proofs need three times the stock time-outs
 patience = 3
