@@ -16,12 +16,13 @@ foreach library $slow_libraries {
 }
 read_def $::env(CHECKED_DEF)
 
-# Time the routed design at the slow corner on the given parasitics
+# Time the routed design at the slow corner on the given parasitics. Read them ahead of the constraints, whose port
+# budgets take the register nearest the mean clock arrival as they find the tree
+puts "path_groups: parasitics from $::env(SPEF)"
+read_spef $::env(SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-puts "path_groups: parasitics from $::env(SPEF)"
-read_spef $::env(SPEF)
 
 # Name a pin's unit: the top instance below udc_remap, a port's edge, or the top level's own cells
 proc unit_of {pin} {
