@@ -40,7 +40,7 @@ FLOW_COMMON := flow/settings.tcl $(OUTLINE_SETTINGS) flow/setup.tcl flow/supplie
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 
-.PHONY: check-supply-wiring check-supply-wiring-bad compare-extraction compare-extraction-bad synth floorplan place check-floorplan check-floorplan-bad check-memory-resets check-memory-resets-bad equivalence check-clocks check-clocks-bad signoff-checks early path-groups path-groups-bad ci picture record-picture clean FORCE
+.PHONY: check-supply-wiring check-supply-wiring-bad compare-extraction compare-extraction-bad synth floorplan place check-floorplan check-floorplan-bad check-memory-resets check-memory-resets-bad equivalence check-clocks check-clocks-bad signoff-checks early path-groups path-groups-bad path-budget path-budget-bad ci picture record-picture clean FORCE
 
 synth: $(BUILD)/synth/udc_remap.v
 floorplan: $(BUILD)/floorplan/udc_remap.def
@@ -159,6 +159,25 @@ path-groups: $(BUILD)/final/udc_remap.def
 path-groups-bad: $(BUILD)/final/udc_remap.def
 	! FLOW_BUILD=$(BUILD) CHECKED_DEF=$(BUILD)/final/udc_remap.def SPEF=$(BUILD)/missing.spef PATH_GROUPS_OUT=$(BUILD)/bad_path_groups.tsv \
 	  $(LAYOUT_RUN) scripts/path_groups.tcl
+
+# Setup budget of the paths that decide the period, on the sign-off's slow parasitics and its copy of the layout
+PATH_BUDGET_OUT ?= $(BUILD)/path_budget.tsv
+BUDGET_DEF ?= $(BUILD)/final/udc_remap.def
+path-budget:
+	$(call need,$(BUDGET_DEF) $(SPEF))
+	@mkdir -p $(LOGS) $(dir $(PATH_BUDGET_OUT))
+	FLOW_BUILD=$(BUILD) CHECKED_DEF=$(BUDGET_DEF) SPEF=$(SPEF) PATH_BUDGET_OUT=$(PATH_BUDGET_OUT) \
+	  $(LAYOUT_RUN) scripts/path_budget.tcl 2>&1 | tee $(LOGS)/path_budget.log
+
+# Show the budget stopping on parasitics that are missing
+path-budget-bad:
+	$(call need,$(BUDGET_DEF))
+	@mkdir -p $(LOGS)
+	! FLOW_BUILD=$(BUILD) CHECKED_DEF=$(BUDGET_DEF) SPEF=$(BUILD)/missing.spef PATH_BUDGET_OUT=$(BUILD)/bad_path_budget.tsv \
+	  $(LAYOUT_RUN) scripts/path_budget.tcl > $(LOGS)/path_budget_bad.log 2>&1
+	grep -q 'path_budget: .*missing.spef is missing' $(LOGS)/path_budget_bad.log
+	test ! -e $(BUILD)/bad_path_budget.tsv
+	@echo "path-budget-bad: the budget stopped on the missing parasitics"
 
 # Early sign-off of constraints and placement
 early: $(BUILD)/place/udc_remap.def
