@@ -1042,6 +1042,198 @@ clusters among its own cells. The change orders in metal only therefore
 run on the compact outline's spares as on the base's. The change orders
 on all layers are not built for the compact outline.
 
+Speed grade
+-----------
+
+``udc_remap_fast`` is the base outline built from the same RTL and
+scripts with the pixel clock at 6.666 ns (150 MHz). It keeps the base's
+setup uncertainty of 0.22 ns, the sign-off's derates of 0.95 and 1.05 on
+cells and wires, and the port budgets of 2.9 ns on the west edge, 3.6 ns
+on the east edge and 10 ns on the south edge. ``make SPEED=fast`` builds
+it into ``build/fast``, with its own functional constraints
+(``constraints/udc_remap_fast_func.sdc``) and sign-off configuration.
+The 0.58 ns taken from the period falls on every register-to-register
+path alike, so the grade is decided by the paths that had the least
+slack at 138 MHz and by those whose delay is fixed by the kit.
+
+Budget of the deciding paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make path-budget`` times the routed design at the slow corner on the
+sign-off's extracted parasitics and its copy of the layout, and splits the
+worst path of each class into its parts. Give it ``SPEF`` and
+``BUDGET_DEF`` (``signoff_full/parasitics/slow_1p08V_125C.spef`` and
+``signoff_full/layout/final.def`` of the run) and, for the speed grade,
+``SPEED=fast``. It writes ``path_budget.tsv`` into the build folder and
+stops if the parts do not add up to the timer's slack. The figures below
+come from it on release 1.3's sign-off of the base (run 50, 7.246 ns) and
+on the first build of the speed grade with its sign-off of slack and
+electrical checks only (6.666 ns). Its port path matches that sign-off's
+report (+0.074 ns). The parasitics must be read ahead of the constraints,
+as the sign-off does, because the port budgets take their reference
+register from the clock arrivals at that moment. Read the other way
+round, the same path gave +0.100 ns.
+
+Every figure is in ns and already carries the derates. The launch is the
+late arrival of the launching clock pin, and for the port it is the
+reference register of the input delay. The start is the clock-to-output
+of the register or macro, or the input delay and its driver. The
+capture is the early arrival of the capturing clock pin. The derate
+column gives what the derates take from the slack, net of the
+pessimism removed on the common clock path, as found by timing the same
+start and end again without them.
+
+============================ ======= ======= ======= ======= ======= ======= ======= ======= ======= =======
+Path, build                  Period  Launch  Start   Logic   Setup   Unc.    CRPR    Capture Derate  Slack
+============================ ======= ======= ======= ======= ======= ======= ======= ======= ======= =======
+line buffer read, 1.3        7.246   1.691   5.455   0.615   0.501   0.220   0.084   1.892   0.385   +0.740
+line buffer read, fast       6.666   1.278   5.459   0.000   0.316   0.220   0.072   1.592   0.332   +1.056
+tile read, 1.3               7.246   1.486   5.571   0.000   0.309   0.220   0.102   1.788   0.328   +1.549
+tile read, fast              6.666   1.237   5.592   0.002   0.317   0.220   0.075   1.648   0.337   +1.021
+outline read, 1.3            7.246   1.544   5.421   0.489   0.470   0.220   0.104   1.939   0.353   +1.144
+outline read, fast           6.666   1.362   5.481   0.137   0.305   0.220   0.101   1.746   0.324   +1.009
+coefficient read, 1.3        7.246   1.523   5.445   0.565   0.486   0.220   0.053   1.815   0.401   +0.875
+coefficient read, fast       6.666   1.246   5.497   0.002   0.335   0.220   0.078   1.603   0.328   +1.045
+line buffer pins, 1.3        7.246   2.046   0.481   2.867   0.332   0.220   0.053   1.531   0.284   +2.884
+line buffer pins, fast       6.666   1.715   0.409   3.080   0.351   0.220   0.046   1.155   0.263   +2.093
+sequencer memory pins, 1.3   7.246   2.038   0.450   1.645   0.357   0.220   0.104   1.397   0.163   +4.037
+sequencer memory pins, fast  6.666   1.766   0.648   2.539   -0.465  0.220   0.046   1.232   0.255   +3.236
+coefficient pins, 1.3        7.246   2.038   0.497   2.164   0.483   0.220   0.053   1.378   0.243   +3.274
+coefficient pins, fast       6.666   1.842   0.416   2.583   0.346   0.220   0.046   1.165   0.246   +2.470
+window advance, 1.3          7.246   2.034   0.853   5.145   0.340   0.220   0.053   1.847   0.426   +0.554
+window advance, fast         6.666   1.712   0.830   4.943   0.409   0.220   0.046   1.599   0.395   +0.196
+sweep read registers, 1.3    7.246   2.043   0.398   4.878   0.360   0.220   0.122   1.837   0.323   +1.305
+sweep read registers, fast   6.666   1.726   0.461   4.598   0.548   0.220   0.046   1.479   0.355   +0.638
+sweep slots and state, 1.3   7.246   2.092   0.516   5.325   0.337   0.220   0.086   1.861   0.390   +0.703
+sweep slots and state, fast  6.666   1.726   0.461   5.118   0.340   0.220   0.075   1.620   0.358   +0.496
+sequencer, any, 1.3          7.246   2.095   0.776   5.256   0.352   0.220   0.053   1.875   0.432   +0.475
+sequencer, any, fast         6.666   1.861   0.352   5.020   0.331   0.220   0.075   1.551   0.351   +0.508
+table read data, 1.3         7.246   2.042   0.443   4.475   0.317   0.220   0.139   1.886   0.292   +1.775
+table read data, fast        6.666   1.751   0.670   4.709   0.332   0.220   0.097   1.635   0.329   +0.715
+west port, 1.3               7.246   2.080   2.904   1.212   0.390   0.220   0.000   1.814   0.252   +2.254
+west port, fast              6.666   1.796   2.905   2.634   0.534   0.220   0.000   1.498   0.290   +0.074
+============================ ======= ======= ======= ======= ======= ======= ======= ======= ======= =======
+
+The slack is the period plus the capture and the pessimism removed, less
+the launch, start, logic, setup and uncertainty. The worst paths were:
+
+=========================  ==================================================================
+Path                       Worst start and end (fast; 1.3 where it differs)
+=========================  ==================================================================
+line buffer read           ``u_lbuf_0`` A_DOUT[10] to ``rd_data[10]``; 1.3: ``u_lbuf_1``
+                           A_DOUT[40] to ``rd_data[104]``
+coefficient read           ``u_coef_1_hi`` A_DOUT[5] to ``capture_high[5]``; 1.3:
+                           ``u_coef_0_hi`` A_DOUT[38] to ``capture_high[38]``
+line buffer pins           ``u_pix_in.wr_buffer[0]`` to A_MEN of ``u_lbuf_1``; 1.3:
+                           ``u_pix_in.wr_en`` to A_MEN of ``u_lbuf_0``
+window advance             ``u_window.map_capture[7]`` to the newest word's luma of row 2
+sweep read registers       ``u_pix_in.current_buffer[0]`` to ``u_lattice_seq.read_map[6]``
+sweep slots and state      ``u_pix_in.current_buffer[0]`` to ``u_lattice_seq.sweep[194]``
+sequencer, any             ``tile_rdata[49]`` to ``buffer_busy[2]``; 1.3: ``tile_rdata[3]``
+                           to ``relation[21]``
+table read data            ``u_table_port.access_table[0]`` to ``tbl_hold_rdata[48]``
+west port                  ``pix_valid`` to ``u_pix_in.pix_ready``
+=========================  ==================================================================
+
+The west port limits the speed grade, at +0.074 ns, ahead of the
+window advance at +0.196 ns. Every class meets 6.666 ns at the slow
+corner in the first build, so the period could shrink by about 0.07 ns
+before the port path fails. Hold and the other corners were not part of
+that sign-off.
+
+SRAM read
+~~~~~~~~~
+
+The Liberty of the kit's macros gives the clock-to-output at the slow
+corner as a table of the clock pin's slew and the read data's load,
+5.04 to 5.46 ns over the 256x64 table. At the slews and loads in the
+reports (0.05 to 0.07 ns at A_CLK, about 5 to 9 fF on A_DOUT) the table gives
+about 5.20 ns for the 256x64 macros, and the late derate takes that to
+5.44 to 5.50 ns. For example, at 0.058 ns and 8.8 fF the rising table
+gives 5.199 ns and the timer 5.459 ns. The 256x48 tile macros are the
+slowest, at 5.57 to 5.59 ns after the derate.
+
+The memories' clock is built about 0.3 ns ahead of their capture
+registers (capture less launch: +0.31 to +0.41 ns in the speed grade,
++0.20 to +0.40 ns in release 1.3). With a capture flop at the pin, the
+line buffer read at 150 MHz is then
+
+   6.666 + 0.314 - 5.459 - 0.316 - 0.220 + 0.072 = 1.06 ns
+
+of room for logic and wire between the pin and the capture register.
+Without the memories' lead it would be about 0.74 ns.
+
+The extracted wires give the cost of distance. A macro pin drives its
+wire directly, and its Liberty table adds about 2.2 ps for each fF of
+load. The long read wires of release 1.3 carry 0.12 to 0.21 fF for each
+um of routed wire in the slow extraction, pins included, so the macro's
+own delay grows by about 0.3 to 0.5 ps/um, up to its load limit of 64 fF
+(300 um of wire or more). Beyond that a buffer is needed. Those buffered
+wires cost 0.37 to 0.64 ps/um, driver included (``rebuffer6454``,
+``sg13g2_buf_2``, 0.62 ns over 965 um). The capture
+register may therefore stand some 300 um of routed wire from the pin
+unbuffered, or about 1,500 um with one buf_2, and the logic between may
+take about 0.8 ns (four gates) if the flop is at the pin, with 0.2 ns
+kept for the slew that the logic adds to the flop's setup. In release
+1.3 the worst line buffer, outline and coefficient reads ran through a
+buffer to a capture flop 160 to 290 um away, by routes of 880 to
+1,510 um, and took 0.49 to 0.62 ns. The first build of the speed grade placed every capture flop at
+its pin (0.000 to 0.137 ns), which is why its reads gained slack although
+the period shrank.
+
+SRAM address and enables
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The Liberty setup of A_ADDR is -1.27 to +0.02 ns over its table, and
+that of the enables (A_MEN, A_REN, A_WEN) is -0.61 to +0.97 ns. Each
+grows with the pin's own slew and falls with the clock's. In the reports the
+address needs -0.47 ns and A_MEN 0.35 ns. The memories' early clock
+costs these paths what it gives the reads (capture less launch: -0.53 to
+-0.68 ns in the speed grade). A launching register with 0.41 ns of
+clock-to-output then has
+
+   6.666 - 0.560 - 0.409 - 0.351 - 0.220 + 0.046 = 5.17 ns
+
+for logic and wire to an enable pin, and about 0.8 ns more to an address
+pin. The worst such path uses 3.08 ns and keeps +2.09 ns, so at 150 MHz
+the macros' hold of up to 1.2 ns remains the harder check on these
+paths. Hold was not timed for this budget.
+
+Logic paths
+~~~~~~~~~~~
+
+The window advance is the row select of the entering word
+(``map_capture``), the 5:1 select of the captured line buffer words and
+the luma adder into the newest word. It takes 4.94 ns of logic and wire
+from a register beside the window, and keeps +0.196 ns. The sequencer's
+sweep control (the compare of the queued reads with the current read, the
+advance and the sweep slots) keeps +0.496 ns at ``sweep[194]``, reached
+from ``pix_in``'s buffer count, and +0.638 ns at the read registers that
+drive the line buffers' address and enables. Within the sequencer the
+tile data to the buffer-busy set keeps +0.508 ns. The table port's read
+data select, from the access's table to the held read data, keeps
++0.715 ns.
+
+West input port
+~~~~~~~~~~~~~~~
+
+The input delay of 2.9 ns is referred to the register whose clock
+arrival is nearest the mean of the ``clk_pix`` registers (1.711 ns,
+midway between early and late). That register's late arrival, 1.796 ns,
+launches the path. The ready registers stand in the west spine, and their
+clock arrives earlier than the mean, so the early capture of
+``pix_ready`` at 1.498 ns lies 0.298 ns before the launch. The logic from
+``pix_valid`` then has
+
+   6.666 - 2.905 - 0.298 - 0.534 - 0.220 = 2.71 ns
+
+and takes 2.634 ns. In release 1.3 the same logic took 1.212 ns. In the
+speed grade two of its nets run 789 um each between pins about 300 um
+apart, driven by ``sg13g2_buf_1`` and ``sg13g2_nor2_2``, at 0.89 and
+0.91 ns of slew, and the flop's setup grows to 0.534 ns with that slew.
+The ready logic stands away from its register, so the port's margin
+depends on where the placer puts it rather than on its depth.
+
 Change orders
 -------------
 
