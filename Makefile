@@ -105,13 +105,15 @@ check-memory-resets-bad: $(BUILD)/synth/udc_remap.v
 	python3 scripts/damage_memory_resets.py $(BUILD)/synth/udc_remap.v $(BUILD)/damaged_resets.v
 	! python3 scripts/check_memory_resets.py $(BUILD)/damaged_resets.v --lib $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
-# Clock insertion delays and the clock window of each port group's registers, on the routed design
+# Clock insertion delays and the clock window of each port group's registers, on the routed design with the
+# sign-off's slow parasitics
+CLOCKS_SPEF = $(or $(SPEF),$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef)
 check-clocks: $(BUILD)/final/udc_remap.def
-	FLOW_BUILD=$(BUILD) CHECKED_DEF=$(BUILD)/final/udc_remap.def SPEF=$(SPEF) $(VIEWER_RUN) scripts/check_clocks.tcl 2>&1 | tee $(LOGS)/check_clocks.log
+	FLOW_BUILD=$(BUILD) CHECKED_DEF=$(BUILD)/final/udc_remap.def SPEF=$(CLOCKS_SPEF) $(VIEWER_RUN) scripts/check_clocks.tcl 2>&1 | tee $(LOGS)/check_clocks.log
 
 # Show the clock check failing against a window of 10 ps
 check-clocks-bad: $(BUILD)/final/udc_remap.def
-	! FLOW_BUILD=$(BUILD) CHECKED_DEF=$(BUILD)/final/udc_remap.def SPEF=$(SPEF) PORT_SKEW_LIMIT_NS=0.01 $(VIEWER_RUN) scripts/check_clocks.tcl
+	! FLOW_BUILD=$(BUILD) CHECKED_DEF=$(BUILD)/final/udc_remap.def SPEF=$(CLOCKS_SPEF) PORT_SKEW_LIMIT_NS=0.01 $(VIEWER_RUN) scripts/check_clocks.tcl
 
 # Compare the flow's slow-corner extraction with the sign-off's parasitics on the worst setup endpoints
 compare-extraction: $(BUILD)/final/udc_remap.def

@@ -16,13 +16,13 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-  puts "check_clocks: parasitics from $::env(SPEF)"
-  read_spef $::env(SPEF)
-} else {
-  puts "check_clocks: extraction"
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# Take the sign-off's parasitics. Wires extracted in this session did not reach the timer, and the insertion
+# came out 0.8 ns short with the same figures for every layout
+if {![info exists ::env(SPEF)] || ![file exists $::env(SPEF)]} {
+  error "check_clocks: no parasitics: give SPEF, the sign-off's slow corner extraction"
 }
+puts "check_clocks: parasitics from $::env(SPEF)"
+read_spef $::env(SPEF)
 
 set failures 0
 proc judge {item passed text} {
