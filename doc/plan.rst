@@ -853,7 +853,12 @@ mouth. The router takes a clock net that crosses a memory round the
 memory's end, far longer than the tree builder estimates it, so fed from
 the mouth no tree net crosses a memory. The tree builder estimates wires
 from the slow corner's extraction rules and keeps the whole tree's skew,
-the memories' lead included, under 0.6 ns.
+the memories' lead included, under 0.6 ns. Every level of the tree but
+the leaves is routed with the spaced rule. The estimate puts a spaced
+clock wire at about three quarters of its extracted capacitance wherever
+it runs, but an unspaced one anywhere from all of it to three quarters,
+by how crowded its neighbours are, so unspaced branches through the
+crowded middle of the compact core came out late after routing.
 
 The 50 emitter output registers are placed in a region in the channel
 between the outline memories, east of them at their pins, and hang on one

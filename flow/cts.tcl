@@ -164,14 +164,14 @@ detailed_placement
 # the SRAMs ahead of the flops: the read data, 5.4 ns after the clock, then gets more of the period, and the
 # address and enables, with some 5 ns to spare, meet the SRAMs' hold of up to 1.2 ns with fewer delay cells.
 # The skew limit holds that lead and the flops' spread together, with a reserve for routing
-puts "cts: building the clock trees, $clock_leaf_sinks sinks a leaf at most, slew aimed at $clock_slew_aim ns and under $clock_sink_slew ns at slow, skew under $clock_max_skew ns"
+puts "cts: building the clock trees, $clock_leaf_sinks sinks a leaf at most, slew aimed at $clock_slew_aim ns and under $clock_sink_slew ns at slow, skew under $clock_max_skew ns, spaced rule on levels: $clock_spaced_levels"
 
 # Estimate wires from the slow corner's extraction rules. The platform's wire values make long clock wires
 # slower than extraction finds them, so the tree balanced on them had its long branches come out early
 set_extraction_rules_file $slow_extraction_rules
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $clock_leaf_sinks -max_sink_slew $clock_sink_slew -max_slew $clock_slew_aim \
-  -max_skew $clock_max_skew
+  -max_skew $clock_max_skew -apply_ndr $clock_spaced_levels
 file mkdir $build/cts
 report_cts -out_file $build/cts/tree.rpt
 

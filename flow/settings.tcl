@@ -178,6 +178,13 @@ set memory_clock_buffer sg13g2_buf_4
 # Skew of the whole tree: the SRAMs' planned lead of about 0.45 ns and the flops' own spread must fit under it
 set clock_max_skew 0.6
 
+# Tree levels routed with the spaced rule: every level but the leaves, in place of the builder's upper half. The
+# estimate puts a spaced wire at about three quarters of the capacitance that extraction finds, wherever it runs,
+# but an unspaced wire at anywhere from all of it to three quarters, by how crowded its neighbours are. On the
+# compact outline the unspaced branches through the crowded middle of the core came out up to 0.15 ns later than
+# the tree was balanced for
+set clock_spaced_levels full
+
 # Repair behind the tree; hold into the SRAMs needs the wider margin. Estimated wires can still leave a slow edge
 # on a long net, so the flow also keeps every edge under a slew of its own
 set setup_margin 0.05
