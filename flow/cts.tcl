@@ -114,6 +114,22 @@ foreach clock_net $clock_nets {
 }
 
 # Put each channel's buffer outside its mouth, on the side towards the middle of the core
+proc reserved {pins} {
+  foreach pin $pins {
+    set name [get_full_name [get_cells -of_objects $pin]]
+    foreach {group patterns} $::reserve_groups {
+      foreach pattern $patterns {
+        if {[string match $pattern $name]} { return 1 }
+      }
+    }
+  }
+  return 0
+}
+proc compare_x {first second} {
+  set first_x [[[$::block findInst [get_full_name [get_cells -of_objects $first]]] getBBox] xMin]
+  set second_x [[[$::block findInst [get_full_name [get_cells -of_objects $second]]] getBBox] xMin]
+  return [expr {$first_x < $second_x ? -1 : ($first_x > $second_x ? 1 : 0)}]
+}
 set channel_index 0
 set channel_sinks 0
 set halo [ord::microns_to_dbu $macro_halo]
@@ -126,12 +142,24 @@ foreach group $channel_groups {
     set mouth [expr {$right + $halo}]
   }
   set middle [expr {($floor + $ceiling) / 2}]
-  set buffer [insert_buffer -buffer_cell $channel_clock_buffer -net $clock_net -load_pins $pins \
-    -location [list [ord::dbu_to_microns $mouth] [ord::dbu_to_microns $middle]] \
-    -buffer_name channel_clock_buffer_$channel_index -net_name channel_clock_$channel_index]
-  set_dont_touch $buffer
-  incr channel_index
-  incr channel_sinks [llength $pins]
+
+  # Split a group of registers that the change orders may join, where it would fill a leaf to the fanout limit:
+  # the tree builder leaves such a net as it is, and a change order then finds no free sink on it. The emit_0
+  # registers of the speed grade came in a group of 8
+  set parts [list $pins]
+  if {[llength $pins] > $clock_leaf_sinks && [llength $pins] <= $clock_fanout_limit && [reserved $pins]} {
+    set sorted [lsort -command compare_x $pins]
+    set half [expr {[llength $sorted] / 2}]
+    set parts [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+  }
+  foreach part $parts {
+    set buffer [insert_buffer -buffer_cell $channel_clock_buffer -net $clock_net -load_pins $part \
+      -location [list [ord::dbu_to_microns $mouth] [ord::dbu_to_microns $middle]] \
+      -buffer_name channel_clock_buffer_$channel_index -net_name channel_clock_$channel_index]
+    set_dont_touch $buffer
+    incr channel_index
+    incr channel_sinks [llength $part]
+  }
 }
 puts "cts: $channel_sinks clock sinks in $channel_index channel groups beside memories behind buffers of their own"
 detailed_placement

@@ -24,10 +24,11 @@ set eco_registers {
 # with its fan-in cone where the base lacks it, and left alone where the base has it
 set eco_restored {}
 
-# Repair on wires extracted as the sign-off reads the slow corner, with the flow's routed margins; it reaches only
-# the touched nets and the cells on them
-set eco_setup_margin $routed_setup_margin
-set eco_hold_margin $routed_hold_margin
+# Repair on wires extracted as the sign-off reads the slow corner; it reaches only the touched nets and the cells
+# on them. The orders' cones keep over 1 ns of setup, so the repair keeps the margins of 0.05 ns that the orders
+# were closed with, and adds and resizes no more than they need
+set eco_setup_margin 0.05
+set eco_hold_margin 0.05
 set eco_antenna_rounds 3
 
 # Placement of new cells: drivers with more loads than this do not pull a new cell towards them

@@ -163,6 +163,7 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 s
 
 # Clock tree: leaves of seven sinks leave one free below the fanout limit of 8 for flops that later changes add
 set clock_leaf_sinks 7
+set clock_fanout_limit 8
 
 # Clock slew at the registers: the limit at typical is 150 ps, and the base keeps 135 ps so that the spare flops
 # that a change joins to a leaf fit under it. Slews at the slow corner run about 1.5 times those at typical
@@ -186,15 +187,20 @@ set clock_max_skew 0.6
 set clock_spaced_levels full
 
 # Repair behind the tree; hold into the SRAMs needs the wider margin. Estimated wires can still leave a slow edge
-# on a long net, so the flow also keeps every edge under a slew of its own
-set setup_margin 0.05
+# on a long net, so the flow also keeps every edge under a slew of its own. Setup is repaired to 0.3 ns: repair
+# stops at its margin, and with 0.05 ns the worst path of builds of nearly the same tree came out anywhere from
+# +0.06 to +0.30 ns on the compact outline, by the buffers that the repair happened to leave on long detours
+set setup_margin 0.3
 set hold_margin 0.1
 set repair_max_slew 1.0
 
 # Repair on extracted wires. The sign-off reads wire capacitance 12% above the extraction rules at the slow corner
 # and 12% below them at the fast one, so the routed stages extract with copies of the rules scaled the same way
-set routed_setup_margin 0.05
-set routed_hold_margin 0.05
+set routed_setup_margin 0.3
+
+# Routed hold is repaired to 0.1 ns. The flow's check on fast-corner wires read up to 36 ps more hold than the
+# sign-off on the write data into the line buffers
+set routed_hold_margin 0.1
 set slow_extraction_rules $build/rules/slow.rules
 set fast_extraction_rules $build/rules/fast.rules
 
