@@ -87,6 +87,17 @@ base                85.4 mW         49.7 mW         10.2 mW         133.5 mW
 compact             87.0 mW         50.7 mW         10.5 mW         135.5 mW
 ==================  ==============  ==============  ==============  ==============
 
+These are the sign-off's figures, and they are low. Its power check
+weighs each memory's clock-pin energy by its enable and strobes taken as
+independent, which undercounts memories that are enabled only when they
+read or write (Plan of udc_remap, Where the power goes). Counted by the
+workload's reads and writes (``make macro-energy``), the memories take
+about 16 mW more over the whole run (about 65.7 mW on the base and
+66.7 mW on the compact outline in release 1.3) and about 13 mW more in
+the frames (about 147 mW on the base). Size the supply for these. The
+table load and read-back change by under 0.2 mW. The flops' share was not
+counted again in the same way.
+
 From release 1.3 the datapath's registers stand behind 74 clock gates,
 opened by each stage's valid, so the block's current follows the stream:
 about 10 mW while only the APB side is busy and 134 mW while frames run,
@@ -201,7 +212,8 @@ memories, clock and reset rules, port budgets, spare cells and change
 orders are those of the base, and everything in these notes holds for it
 except the figures of this section. ``make OUTLINE=compact`` builds it in
 ``build/compact``, and its sign-off configurations are
-``signoff/udc_remap_compact.toml`` and
+``signoff/udc_remap_compact.toml``,
+``signoff/udc_remap_compact_eco.toml`` and
 ``signoff/udc_remap_compact_metal.toml``.
 
 ==========================================  ==============================  ==============================
@@ -245,14 +257,67 @@ before the masks
 full-size chip, order approved after   ``udc_remap_metal``           ``make eco-metal``,
 the masks                                                            ``make eco-metal-signoff``
 cost-down chip, no order approved      ``udc_remap_compact``         ``make gds OUTLINE=compact``
-cost-down chip, order approved at any  ``udc_remap_compact_metal``   ``make eco-metal OUTLINE=compact``,
-time                                                                 ``make eco-metal-signoff OUTLINE=compact``
+cost-down chip, order approved         ``udc_remap_compact_eco``     ``make eco OUTLINE=compact``,
+before the masks                                                     ``make eco-signoff OUTLINE=compact``
+cost-down chip, order approved after   ``udc_remap_compact_metal``   ``make eco-metal OUTLINE=compact``,
+the masks                                                            ``make eco-metal-signoff OUTLINE=compact``
+150 MHz chip, full size, no order      ``udc_remap_fast``            ``make gds SPEED=fast``
+approved
 =====================================  ============================  ============================================
 
-The compact outline's change orders on all layers are not built in this
-release. A revision in metal only is also a valid set of all masks, so
-for the cost-down chip an order approved before its masks takes the
-metal-only revision as well.
+A revision in metal only is also a valid set of all masks, so an order
+approved before the masks may take the metal-only revision as well. The
+speed grade's change orders are not built: an order for the 150 MHz chip
+needs its own revisions and sign-off.
+
+Speed grade
+-----------
+
+``udc_remap_fast`` is the base outline built from the same RTL and scripts
+for a driver IC that runs ``clk_pix`` at 150 MHz (6.666 ns). Its die,
+pins, supply straps, feed points, function, test and change-order rules
+are the base's, and so are the clock uncertainties, the APB clock, the
+scan shift clocks and the port budgets in ns. ``make SPEED=fast`` builds
+it into ``build/fast``.
+
+======================  ==============================================================
+Item                    Speed grade
+======================  ==============================================================
+functional constraints  ``constraints/udc_remap_fast_func.sdc``, which takes the clocks
+                        from ``constraints/clocks_fast_func.sdc`` and the rest from the
+                        files that the 138 MHz set uses
+scan shift constraints  ``constraints/udc_remap_shift.sdc``, as for the base
+sign-off configuration  ``signoff/udc_remap_fast.toml``
+views                   ``make views SPEED=fast`` into ``build/fast/views``; the
+                        functional models ``lib/udc_remap_func_CORNER.lib`` are timed
+                        at 6.666 ns
+======================  ==============================================================
+
+The figures below are the sign-off's of run 65 at the slow corner, with
+its extracted parasitics. They come from the layouts that lead to
+release 1.4, not from its release run.
+
+==========================================  ==============================
+Figure                                      Speed grade, run 65
+==========================================  ==============================
+``clk_pix`` insertion at the flops, least   1.880 / 2.024 / 2.230 ns
+/ mean / most
+``clk_pix`` insertion at the memories       1.420 / 1.492 / 1.630 ns
+``clk_apb`` insertion at the flops          0.600 / 0.626 / 0.650 ns
+mean clock arrival at the port registers,   1.927, 1.218, 0.813 ns
+``clk_pix``, slow, typ and fast
+mean clock arrival, ``clk_apb``             0.596, 0.375, 0.250 ns
+stream input registers, ``pix_ready``,      1.940 to 2.010 ns, 1.990 ns,
+emitter registers                           2.040 to 2.070 ns
+workload power at typical, 150 MHz          51.86 mW by the sign-off; about
+                                            68.7 mW with the memories
+                                            counted by access
+static drop, worst rail                     0.073%
+==========================================  ==============================
+
+The grade's workload power, counted by access, is about 0.7 mW over the
+specification's 68 mW: the run takes the base's energy in a shorter
+time. Its change orders are not built.
 
 Hand-off views
 --------------

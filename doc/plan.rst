@@ -501,8 +501,31 @@ load, and the rest is within 0.4 mW of the base's. The frames' energy and
 the two APB phases' energies add up to 16,074 nJ, against 13,959 nJ for
 the whole run, and nearly all of the difference is in the macros' figure
 (48.36 mW in the frames against 8.81 mW over the whole run, which lasts
-2.5 times as long as the frames), and the rest in the flops. The table is
-taken as measured, and the difference was not analysed further.
+2.5 times as long as the frames), and the rest in the flops.
+
+The difference comes from the sign-off's power check. It charges each
+macro's clock-pin energy, which the kit's Liberty gives for each state of
+A_MEN, A_WEN and A_REN (49.6 pJ for a read of a 256x64 macro and 63.4 pJ
+for a write), weighted by the product of the three pins' duty cycles, as
+if they were independent. A_MEN is high exactly when a read or a write is
+strobed, so the check counts a read at about its own duty cycle times its
+share. Over the whole run a macro reads in about a third of the clocks and
+loses about two thirds of its energy; in the frames it reads in most
+clocks and loses less, so the phases add up to more than the whole. ``make
+macro-energy`` counts the reads and writes with the activity probe and
+gives the memories' clock energy again: on release 1.3's base 3,898 nJ
+over the whole run against the check's 1,284 nJ, and 3,883 against
+3,022 nJ in the frames. The table above and the integration notes keep
+the sign-off's figures. Counted by accesses, release 1.3's whole run takes
+about 16 mW more in each outline (65.7 and 66.7 mW), within the 68 mW goal.
+
+The 150 MHz speed grade's run takes the same energy as the base's within
+0.3% (8,151 against 8,127 nJ, runs 59 and 50) over a shorter run
+(158.7 against 163.5 us), so its power rises with its clock alone: 51.36 mW
+by the sign-off, and about 68.2 mW with the memories counted by accesses
+(68.7 mW on the later layout of run 65), over the goal. Meeting 68 mW at
+150 MHz by that count needs fewer memory accesses or more gating in the
+RTL, which is not planned for release 1.4.
 
 Three readings decide the plan:
 
@@ -859,6 +882,12 @@ clock wire at about three quarters of its extracted capacitance wherever
 it runs, but an unspaced one anywhere from all of it to three quarters,
 by how crowded its neighbours are, so unspaced branches through the
 crowded middle of the compact core came out late after routing.
+
+A channel group of more than seven and at most eight flops that holds
+registers of an ECO reserve is split in two at the mouth, each half on a
+buffer of its own. The tree builder leaves a net of eight sinks as it is,
+so such a group would fill its leaf to the fanout limit and leave a
+change order no free sink (the speed grade's emit_0 group, run 63).
 
 The 50 emitter output registers are placed in a region in the channel
 between the outline memories, east of them at their pins, and hang on one
@@ -1238,6 +1267,31 @@ apart, driven by ``sg13g2_buf_1`` and ``sg13g2_nor2_2``, at 0.89 and
 0.91 ns of slew, and the flop's setup grows to 0.534 ns with that slew.
 The ready logic stands away from its register, so the port's margin
 depends on where the placer puts it rather than on its depth.
+
+Closure
+~~~~~~~
+
+No path of the grade needs an RTL change: each deciding group was a
+repair that stopped at its margin with a weak cell on a long wire. The
+flow therefore repairs setup to 0.3 ns and routed hold to 0.1 ns, and
+since the same swing of setup between builds was found on the compact
+outline, these margins serve every configuration. The RTL freeze stays
+at commit abb1172.
+
+=====================================  ==============  ==============
+Group, sign-off at the slow corner     First build     Closed
+=====================================  ==============  ==============
+west port to ``u_pix_in``              +0.074 ns       +0.871 ns
+``u_window`` to itself                 +0.196 ns       +0.342 ns
+sequencer to itself                    +0.508 ns       +0.400 ns
+worst setup                            +0.074 ns       +0.342 ns
+worst hold, fast corner                +0.031 ns       +0.071 ns
+=====================================  ==============  ==============
+
+The closed figures are the whole sign-off of run 59. With the spaced rule
+on the tree's inner levels (Clock trees) the grade's setup is +0.449 ns
+and its hold +0.060 ns (run 65). The grade's power is taken up under
+Where the power goes.
 
 Change orders
 -------------

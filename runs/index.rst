@@ -143,6 +143,38 @@ No.  Run                     Stage      WNS ns   TNS ns    Hold ns   Overflow  D
 55   Compact tree to a skew  clocks,    +0.059   0         +0.048    n/a       n/a        48522  n/a
      limit of 0.5 ns (skew   slack
      0.345 ns)
+56   Speed grade, first      slack      +0.074   0         +0.031    n/a       n/a        48929  1.083
+     build at 6.666 ns
+57   Speed grade, setup      slack      +0.342   0         +0.018    n/a       n/a        48929  1.085
+     repaired to 0.3 ns
+58   Speed grade, and        slack      +0.342   0         +0.071    n/a       n/a        48929  1.085
+     routed hold to 0.1 ns
+59   Speed grade, whole      sign-off   +0.342   0         +0.071    0         0          48929  1.085
+     sign-off of run 58
+60   Compact, all layers,    frozen,    +0.293   0         +0.057    n/a       n/a        48277  n/a
+     on 9c4538b's base       slack,
+                             goals
+61   Compact, spaced rule    slack,     +0.057   0         +0.046    n/a       n/a        48522  n/a
+     on inner tree levels    clocks
+     (skew 0.342 ns)
+62   Spaced rule and 0.3 ns  slack,     +0.512   0         +0.063    n/a       n/a        48522  n/a
+     setup repair, base      clocks,
+     (compact +0.375,        power
+     speed grade +0.347)
+63   Speed grade, emit_0     slack,     +0.449   0         +0.060    n/a       n/a        48929  n/a
+     clock group split       clocks,
+                             power
+64   Compact, whole          sign-off   +0.375   0         +0.044    0         0          48522  1.090
+     sign-off of bbd91b8
+65   Speed grade, whole      sign-off   +0.449   0         +0.060    0         0          48929  1.098
+     sign-off of bbd91b8
+66   Compact, all layers,    sign-off   +0.375   0         +0.044    0         0          48277  n/a
+     whole sign-off
+67   Compact, metal only,    sign-off   +0.227   0         +0.044    0         0          48277  n/a
+     whole sign-off
+68   Base revisions on run   frozen,    +0.512   0         +0.063    n/a       n/a        48277  n/a
+     62's base               slack,
+                             clocks
 ===  ======================  =========  =======  ========  ========  ========  =========  =====  ==========
 
 Synthesis slack is the synthesis tool's own estimate with ideal clocks and
@@ -151,7 +183,7 @@ wires by fan-out. The global placer's final overflow, 0.099 in runs 3 and
 sign-off's figures: setup at the slow corner and hold at the fast one,
 with extracted parasitics; their global routing left no edge short of
 real tracks, and their DRC column is the kit's deck on the GDS.
-Runs 7, 8, 18, 35 to 43, 49 and 55 ran only the sign-off checks named in the stage column, and runs 36 and 41 only the change stage in metal only, whose router check gives run 36's DRC column. Runs 37 to 43, 49 and 55 are trials on the flow's layouts toward release 1.3 and are not signed off.
+Runs 7, 8, 18, 35 to 43, 49, 55 to 58, 60 to 63 and 68 ran only the sign-off checks named in the stage column, and runs 36 and 41 only the change stage in metal only, whose router check gives run 36's DRC column. Runs 37 to 43, 49 and 55 are trials on the flow's layouts toward release 1.3, and runs 56 to 68 toward release 1.4; none of them is a release run. Runs 56 to 59, 63 and 65 are timed at the speed grade's 6.666 ns. The only failed item of runs 59, 65 and 66 is ``record``, since ``signoff.csv`` has no row of the speed grade or of the compact revision on all layers yet. Runs 56 to 58 ran the electrical checks with slack, and give the flow's cell area.
 Runs 19 and 20 give the flow's own figures at global route, with
 estimated wires, and their overflow is the count of edges short of real
 tracks. Run 21's hold figure is in shift mode, its only miss. Run 24 was
@@ -180,3 +212,4 @@ Records
 * The compact outline: its arrangement trials (runs 19 and 20), its sign-offs and its revision in metal only (runs 21, 23 to 25 and 27), the clock tree fed at the channel mouths and the base's sign-offs (runs 22, 26, 28 and 29), and ECO 1 on all layers: ``011_compact_outline.rst``
 * Release 1.2: one clean ``make signoff`` of both outlines and the three revisions (runs 30 to 34), the release runs and the views: ``012_release_1_2.rst``
 * Power recovery toward release 1.3: the breakdown of release 1.2 by unit and phase (run 35), the clock tree's slew aim and the clock gates (runs 37 to 40 and 42), power recovery by sizing (run 43), ECO 2's long wires in metal only (runs 36, 41 and 42), release 1.3's first run (runs 44 to 48), the emit islands at their registers' centre (run 49), release 1.3's run (runs 50 to 54) with the breakdown after, and a trial on the compact outline's skew (run 55): ``013_power_recovery.rst``
+* The 150 MHz speed grade: its first build and path groups (run 56), its closure (runs 57 to 59), the compact outline's change orders on all layers (runs 60 and 66), the compact outline's clock skew and the repair margins in every configuration (runs 61 to 65, 67 and 68), and the causes of release 1.3's open points: ``014_speed_grade.rst``
