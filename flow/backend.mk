@@ -97,13 +97,23 @@ COMPACT_BUILD ?= $(BUILD)/compact
 COMPACT := OUTLINE=compact BUILD=$(COMPACT_BUILD)
 FAST_BUILD ?= $(BUILD)/fast
 FAST := SPEED=fast BUILD=$(FAST_BUILD)
+# With SIGNOFF_RELEASE=1 each configuration's release run follows its sign-off in the same slot, into a folder
+# of its own, so that it judges the figures that the sign-off has just recorded
+SIGNOFF_RELEASE ?=
 signoff_base = signoff run signoff/$(1).toml --out $(2)/signoff_full $(SIGNOFF_ARGS) > $(LOGS)/signoff_$(1).log 2>&1; \
   verdict=$$?; tail -n 3 $(LOGS)/signoff_$(1).log; \
   $(MAKE) --no-print-directory signoff-checks $(3) SPEF=$(2)/signoff_full/parasitics/slow_1p08V_125C.spef \
     > $(LOGS)/checks_$(1).log 2>&1; checks=$$?; tail -n 5 $(LOGS)/checks_$(1).log; \
-  echo "signoff: $(1): sign-off $$verdict, checks $$checks"; exit $$(( verdict || checks ))
+  release=0; \
+  $(if $(SIGNOFF_RELEASE),signoff run signoff/$(1).toml --release --out $(2)/signoff_release > $(LOGS)/release_$(1).log 2>&1; \
+    release=$$?; tail -n 3 $(LOGS)/release_$(1).log;) \
+  echo "signoff: $(1): sign-off $$verdict, checks $$checks, release $$release"; exit $$(( verdict || checks || release ))
 signoff_revision = $(MAKE) --no-print-directory $(1)-signoff $(2) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" > $(LOGS)/$(3).log 2>&1; \
-  verdict=$$?; tail -n 40 $(LOGS)/$(3).log; echo "signoff: $(3): $$verdict"; exit $$verdict
+  verdict=$$?; tail -n 40 $(LOGS)/$(3).log; \
+  release=0; \
+  $(if $(SIGNOFF_RELEASE),$(MAKE) --no-print-directory $(1)-release $(2) > $(LOGS)/release_$(3).log 2>&1; \
+    release=$$?; tail -n 3 $(LOGS)/release_$(3).log;) \
+  echo "signoff: $(3): $$verdict, release $$release"; exit $$(( verdict || release ))
 signoff: gds power-sources
 	$(MAKE) --no-print-directory gds power-sources $(COMPACT)
 	$(MAKE) --no-print-directory gds power-sources $(FAST)

@@ -55,10 +55,10 @@ eco_patch = $(wildcard $(ECO_PATCHES)/$(1)_*.patch)
 eco_rtl = $(addprefix $(1)/,$(shell sed -e 's/\#.*//' $(1)/rtl/files.f))
 
 .PHONY: eco eco-gds eco-verify eco-bench eco-equivalence eco-equivalence-bad eco-prove eco-checks eco-check-scan-shift eco-check-four-state eco-check-memory-resets eco-check-latency eco-check-supply-wiring eco-signoff clean-eco
-.PHONY: eco-metal eco-metal-verify eco-metal-signoff
+.PHONY: eco-metal eco-metal-verify eco-metal-signoff eco-metal-release eco-release
 
 # The same targets for the change in metal only
-eco-metal eco-metal-verify eco-metal-signoff:
+eco-metal eco-metal-verify eco-metal-signoff eco-metal-release:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $(subst -metal,,$@) ECO_KIND=metal
 
 eco: $(ECO_FINAL)/udc_remap.gds $(ECO_BUILD)/synth/udc_remap.v $(ECO_BUILD)/design.json
@@ -225,6 +225,10 @@ eco-signoff: eco
 	signoff run $(ECO_SIGNOFF) -D revision=$(ECO_REVISION) -D build=$(BUILD) -D base=$(ECO_BASE) --out $(ECO_BUILD)/signoff $(SIGNOFF_ARGS); verdict=$$?; \
 	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory eco-checks; checks=$$?; \
 	  exit $$(( verdict || checks ))
+
+# The revision's release run, into a folder of its own
+eco-release: eco
+	signoff run $(ECO_SIGNOFF) -D revision=$(ECO_REVISION) -D build=$(BUILD) -D base=$(ECO_BASE) --release --out $(ECO_BUILD)/signoff_release
 
 clean-eco:
 	rm -rf $(ECO_BUILD)
