@@ -342,12 +342,25 @@ The speed grade's views (``make views views-compare SPEED=fast`` on run
 report, which was not analysed; the comparison's limit described above
 may account for it.
 
+Runs 69 and 70 are whole sign-offs of the base and its revision in metal
+only on the same layouts:
+
+.. code-block:: text
+
+   SIGNOFF PASS udc_remap: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS udc_remap_metal: 31 passed; not applicable: rebuilt, levels, faults
+
+The base keeps +0.512 ns of setup, +0.063 ns of hold, a skew of 0.296 ns,
+117.5 ps of clock slew at typical and 0.068% of drop, at 49.70 mW by the
+sign-off. The revision in metal only changed no cell and keeps the same
+setup and hold, at 49.84 mW. The project's checks passed on both.
+
 Not run
 -------
 
 None of these runs is release 1.4's release run: the seven
 configurations have not been signed off in one ``make signoff`` from a
 clean checkout, nor with ``--release``, and only the speed grade's views
-were built. The base and its revisions were not signed off in whole on
-commit bbd91b8 (runs 62 and 68 ran the named checks only). The stricter
+were built. The base's revision on all layers was not signed off in whole on commit
+bbd91b8 (run 68 ran the named checks only). The stricter
 antenna deck was not run on these layouts.
