@@ -11,17 +11,20 @@ OUTLINE ?= base
 # Speed grade: the specification's 138 MHz pixel clock, or the 150 MHz grade of the base outline, built from the
 # same RTL and scripts with its own functional constraints into a build folder of its own
 SPEED ?= standard
+# The functional constraints follow the speed grade in every make. They are set, not defaulted, since a make that
+# make signoff starts for the speed grade inherits the exported value of its parent's
 ifeq ($(SPEED),fast)
 override OUTLINE := base
 BUILD ?= build/fast
-FLOW_SDC ?= constraints/udc_remap_fast_func.sdc
+FLOW_SDC := constraints/udc_remap_fast_func.sdc
+else
+FLOW_SDC := constraints/udc_remap_func.sdc
 endif
 BUILD ?= $(if $(filter base,$(OUTLINE)),build,build/$(OUTLINE))
 export FLOW_OUTLINE := $(OUTLINE)
 export FLOW_SPEED := $(SPEED)
 OUTLINE_SETTINGS := $(filter-out flow/outline_base.tcl,flow/outline_$(OUTLINE).tcl) $(filter-out flow/speed_standard.tcl,flow/speed_$(SPEED).tcl)
 RTL_LIST ?= rtl/files.f
-FLOW_SDC ?= constraints/udc_remap_func.sdc
 # The checks that time the design read the same functional constraints as the flow
 export FLOW_SDC
 CHECKED_DEF ?= $(BUILD)/place/udc_remap.def
@@ -40,18 +43,18 @@ FLOW_COMMON := flow/settings.tcl $(OUTLINE_SETTINGS) flow/setup.tcl flow/supplie
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 
-.PHONY: check-supply-wiring check-supply-wiring-bad compare-extraction compare-extraction-bad synth floorplan place check-floorplan check-floorplan-bad check-memory-resets check-memory-resets-bad equivalence check-clocks check-clocks-bad signoff-checks early path-groups path-groups-bad path-budget path-budget-bad ci picture record-picture clean FORCE
+.PHONY: check-constraints check-constraints-bad check-supply-wiring check-supply-wiring-bad compare-extraction compare-extraction-bad synth floorplan place check-floorplan check-floorplan-bad check-memory-resets check-memory-resets-bad equivalence check-clocks check-clocks-bad signoff-checks early path-groups path-groups-bad path-budget path-budget-bad ci picture record-picture clean FORCE
 
 synth: $(BUILD)/synth/udc_remap.v
 floorplan: $(BUILD)/floorplan/udc_remap.def
 place: $(BUILD)/place/udc_remap.def
 
-# Record the content of a stage's inputs; the stamp changes only when they do. Each make writes its list to a file
-# of its own, since make signoff runs two makes in one build folder and one of them once read the other's half-written
-# list and placed the base again
+# Record the content of a stage's inputs, and the name of the constraints it reads; the stamp changes only when they
+# do. Each make writes its list to a file of its own, since make signoff runs two makes in one build folder and one of
+# them once read the other's half-written list and placed the base again
 define stamp
 	@mkdir -p $(@D)
-	@new=$@.new.$$$$; sha256sum $(filter-out FORCE,$^) > $$new && \
+	@new=$@.new.$$$$; { sha256sum $(filter-out FORCE,$^); echo "constraints $(FLOW_SDC)"; } > $$new && \
 	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "inputs of $(@F) changed"; fi
 endef
 
@@ -142,10 +145,30 @@ check-supply-wiring-bad:
 	grep -q '^supply wiring:   VDD + ROUTED Metal5 ' $(CHECKS)/supply_wiring_bad.log
 	@echo "check-supply-wiring-bad: the supply wiring check failed on the moved Metal5 strap of VDD"
 
+# Each stage of a build read the configuration's functional constraints: the log of the synthesis and of every layout
+# stage names them, and no other
+CONSTRAINT_STAGES ?= synth floorplan place cts global_route detailed_route final
+OTHER_SDC = $(if $(filter fast,$(SPEED)),constraints/udc_remap_func.sdc,constraints/udc_remap_fast_func.sdc)
+check-constraints:
+	@for stage in $(CONSTRAINT_STAGES); do \
+	  log=$(LOGS)/$$stage.log; \
+	  test -s $$log || { echo "check-constraints: $$log is missing"; exit 1; }; \
+	  read=$$(grep -h -E '^(setup|synthesis): constraints ' $$log | cut -d' ' -f3 | sort -u | tr '\n' ' '); \
+	  test "$$read" = "$(FLOW_SDC) " || { echo "check-constraints: $$stage read '$$read', not $(FLOW_SDC)"; exit 1; }; \
+	done
+	@echo "check-constraints: $(words $(CONSTRAINT_STAGES)) stages of $(BUILD) read $(FLOW_SDC)"
+
+# Show it failing when the other speed grade's constraints are expected
+check-constraints-bad:
+	@mkdir -p $(LOGS)
+	! $(MAKE) --no-print-directory check-constraints FLOW_SDC=$(OTHER_SDC) > $(LOGS)/check_constraints_bad.log 2>&1
+	grep -q "^check-constraints: $(firstword $(CONSTRAINT_STAGES)) read '$(FLOW_SDC) ', not $(OTHER_SDC)$$" $(LOGS)/check_constraints_bad.log
+	@echo "check-constraints-bad: $$(cat $(LOGS)/check_constraints_bad.log)"
+
 # The project's own checks of the routed design, beside the sign-off command
 signoff-checks: $(BUILD)/final/udc_remap.def
 	status=0; \
-	$(MAKE) -k --no-print-directory check-floorplan check-floorplan-bad check-memory-resets check-memory-resets-bad check-clocks check-clocks-bad check-latency check-latency-bad check-eco-room check-eco-room-bad || status=1; \
+	$(MAKE) -k --no-print-directory check-constraints check-constraints-bad check-floorplan check-floorplan-bad check-memory-resets check-memory-resets-bad check-clocks check-clocks-bad check-latency check-latency-bad check-eco-room check-eco-room-bad || status=1; \
 	$(MAKE) -k --no-print-directory check-scan-shift check-scan-shift-bad NETLIST=$(BUILD)/final/udc_remap.v || status=1; \
 	$(MAKE) -k --no-print-directory check-four-state check-four-state-bad FOUR_STATE_NETLISTS="$(BUILD)/synth/udc_remap.v $(BUILD)/final/udc_remap.v" NETLIST=$(BUILD)/final/udc_remap.v || status=1; \
 	exit $$status

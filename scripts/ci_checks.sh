@@ -57,6 +57,11 @@ fast=(SPEED=fast BUILD="$build/fast")
 step "speed grade: bench at 6.666 ns" \
   signoff run signoff/udc_remap_fast.toml --only "lock,design,bench" --out "$build/ci/function_fast"
 step "speed grade: flow through placement" make --no-print-directory place "${fast[@]}" THREADS="$threads"
+placed=(CONSTRAINT_STAGES="synth floorplan place")
+step "speed grade: each stage read the 150 MHz constraints" make --no-print-directory check-constraints "${fast[@]}" "${placed[@]}"
+step "speed grade: constraint check against the 138 MHz constraints" \
+  make --no-print-directory check-constraints-bad "${fast[@]}" "${placed[@]}"
+step "base: each stage read the 138 MHz constraints" make --no-print-directory check-constraints BUILD="$build" "${placed[@]}"
 step "speed grade: early sign-off of the placed layout" make --no-print-directory early "${fast[@]}"
 
 echo "ci: ${failures[*]:+failed: ${failures[*]}}"
