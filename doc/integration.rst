@@ -22,22 +22,23 @@ generated clock.
 
 The block's clock trees start at its clock pins. Their insertion delays
 at the slow corner, with the sign-off's extracted parasitics of release
-1.3's signed-off layouts (runs 50 and 51 of the run table), are:
+1.4's signed-off layouts (runs 71 and 72 of the run table), are:
 
 ==============  ==================  ========================  ========================
 Clock           Sinks               Base, least / mean /      Compact, least / mean /
                                     most                      most
 ==============  ==================  ========================  ========================
-``clk_pix``     8,657 flops         1.96 / 2.08 / 2.26 ns     1.86 / 2.06 / 2.25 ns
-``clk_pix``     13 memories         1.48 / 1.56 / 1.69 ns     1.45 / 1.52 / 1.55 ns
-``clk_apb``     315 flops           0.60 / 0.62 / 0.65 ns     0.61 / 0.63 / 0.65 ns
+``clk_pix``     8,657 flops         1.98 / 2.09 / 2.29 ns     1.87 / 2.05 / 2.23 ns
+``clk_pix``     13 memories         1.49 / 1.58 / 1.69 ns     1.43 / 1.52 / 1.58 ns
+``clk_apb``     315 flops           0.61 / 0.63 / 0.65 ns     0.60 / 0.62 / 0.65 ns
 ==============  ==================  ========================  ========================
 
 Balance the chip's trees to the flops' mean. The memories are clocked
 ahead of the flops on purpose, to give their read data more of the
 period. From release 1.3 most flops sit behind clock gates, and the
 insertion is about 0.6 ns longer than release 1.2's (1.44 ns mean on the
-base).
+base). Release 1.4 routes the trees' inner levels with the spaced rule;
+its insertion differs from release 1.3's by 30 ps at most.
 
 Each reset is asserted asynchronously and released through a synchronizer
 inside the block. Hold each reset low for at least four cycles of its
@@ -76,16 +77,18 @@ The block's power at the typical corner on the sustained workload (two
 frames of sixteen 512-pixel lines back to back, with the tables loaded
 over APB before them and read back after them) is given below. The whole
 run's figures are the sign-off's (runs 30 and 31 for release 1.2, runs 50
-and 51 for release 1.3). The phases come from analysis runs of the power
-check on the same layouts.
+and 51 for release 1.3, runs 71 and 72 for release 1.4). The phases come
+from analysis runs of the power check on release 1.3's layouts; they were
+not run again on release 1.4's, whose whole-run figures are within
+0.02 mW of release 1.3's.
 
-==================  ==============  ==============  ==============  ==============
-Outline             Release 1.2,    Release 1.3,    Release 1.3,    Release 1.3,
-                    whole run       whole run       table load      frames
-==================  ==============  ==============  ==============  ==============
-base                85.4 mW         49.7 mW         10.2 mW         133.5 mW
-compact             87.0 mW         50.7 mW         10.5 mW         135.5 mW
-==================  ==============  ==============  ==============  ==============
+==================  ==============  ==============  ==============  ==============  ==============
+Outline             Release 1.2,    Release 1.3,    Release 1.4,    Release 1.3,    Release 1.3,
+                    whole run       whole run       whole run       table load      frames
+==================  ==============  ==============  ==============  ==============  ==============
+base                85.4 mW         49.7 mW         49.7 mW         10.2 mW         133.5 mW
+compact             87.0 mW         50.7 mW         50.7 mW         10.5 mW         135.5 mW
+==================  ==============  ==============  ==============  ==============  ==============
 
 These are the sign-off's figures, and they are low. Its power check
 weighs each memory's clock-pin energy by its enable and strobes taken as
@@ -231,14 +234,14 @@ supply straps, TopMetal1                    VSS from x = 23.68 um and VDD   the 
                                             from x = 61.48 um, every        broken VDD strap at
                                             75.6 um                         x = 34.44 um
 feed points (VDD, VSS)                      567, 578                        455, 450
-mean clock arrival at the port registers,   1.981, 1.245, 0.826 ns          1.958, 1.229, 0.814 ns
-``clk_pix``, slow, typ and fast             (run 50)                        (run 51)
-mean clock arrival, ``clk_apb``             0.594, 0.373, 0.246 ns          0.599, 0.378, 0.253 ns
-static drop, worst rail                     0.068% (run 50)                 0.110% (run 51)
+mean clock arrival at the port registers,   1.994, 1.258, 0.840 ns          1.949, 1.223, 0.810 ns
+``clk_pix``, slow, typ and fast             (run 71)                        (run 72)
+mean clock arrival, ``clk_apb``             0.600, 0.377, 0.249 ns          0.594, 0.375, 0.252 ns
+static drop, worst rail                     0.068% (run 71)                 0.110% (run 72)
 ==========================================  ==============================  ==============================
 
 Pin positions are the placed pins' origins in the routed DEF. The clock
-arrivals of both outlines are from release 1.3's clock tree, which feeds
+arrivals of both outlines are from release 1.4's clock tree, which feeds
 each channel beside the memories from its mouth, and the gated leaves
 below 74 clock gates. The chip
 grid assumed for the compact outline's drop analysis is the base's:
@@ -293,12 +296,12 @@ views                   ``make views SPEED=fast`` into ``build/fast/views``; the
                         at 6.666 ns
 ======================  ==============================================================
 
-The figures below are the sign-off's of run 65 at the slow corner, with
-its extracted parasitics. They come from the layouts that lead to
-release 1.4, not from its release run.
+The figures below are the sign-off's of run 73, release 1.4's, at the
+slow corner, with its extracted parasitics (run 65, of the same layout,
+gave the same).
 
 ==========================================  ==============================
-Figure                                      Speed grade, run 65
+Figure                                      Speed grade, run 73
 ==========================================  ==============================
 ``clk_pix`` insertion at the flops, least   1.880 / 2.024 / 2.230 ns
 / mean / most
@@ -427,7 +430,7 @@ strap heights                           VDD at 25.2 um and VSS at 75.6 um above 
                                         die's bottom edge, then every 100.8 um
 feed points                             each crossing of a chip strap with a block strap
                                         of its net: 567 for VDD and 578 for VSS
-drop, run 50                            0.066% on VDD and 0.068% on VSS
+drop, run 71                            0.065% on VDD and 0.068% on VSS
 ======================================  ================================================
 
 Every feed point lies on a supply pin of its net in the abstract, which
@@ -447,11 +450,13 @@ with the model of the mode and corner in hand:
 * Set OCV derates on cell delays, 0.95 early and 1.05 late or wider.
   The setup and hold arcs already hold the block's derates, but the
   clock-to-output and clock tree arcs are nominal. With these derates the
-  model's port slack of release 1.3 was at most 8 ps more optimistic than
+  model's port slack of release 1.4 was at most 11 ps more optimistic than
   the sign-off's at every port figure that the sign-off gives, in each
-  configuration, and at most 74 ps more pessimistic (``apb_paddr[4]``,
-  compact outline, setup at slow; Power recovery toward release 1.3,
-  Release run).
+  configuration (the base's output hold at slow), and at most 9 ps more
+  pessimistic, but for ``apb_paddr[10]`` on the speed grade (118 ps at
+  slow), where the comparison takes a lesser path and the model is 1 ps
+  from the port's worst path (Release 1.4, The speed grade's model at
+  ``apb_paddr[10]``).
 * ``apb_penable`` and ``apb_paddr[1:0]`` are read by nothing and have no
   arcs. ``scan_en`` and ``scan_mode`` have none in either mode, and
   ``scan_in`` has none in ``func``.
@@ -463,24 +468,24 @@ with the model of the mode and corner in hand:
 The clock tree arcs give the insertion over all sinks, memories included.
 The port budgets are counted from the mean arrival at the registers behind
 the ports (Timing budgets at the ports), which the sign-off measured as
-follows in runs 30 and 31, in ``func``:
+follows in runs 71 to 73, in ``func``:
 
-===========  ======  =========  ==========  ==========  ==========  ==========
-Clock        Corner  Port       Base,       Base,       Compact,    Compact,
-                     registers  mean        farthest    mean        farthest
-                                arrival     register    arrival     register
-===========  ======  =========  ==========  ==========  ==========  ==========
-``clk_pix``  slow    200        1.368 ns    1.400 ns    1.444 ns    1.514 ns
-``clk_pix``  typ     200        0.874 ns    0.900 ns    0.928 ns    0.980 ns
-``clk_pix``  fast    200        0.595 ns    0.620 ns    0.633 ns    0.668 ns
-``clk_apb``  slow    135        0.577 ns    0.568 ns    0.542 ns    0.549 ns
-``clk_apb``  typ     135        0.365 ns    0.358 ns    0.342 ns    0.334 ns
-``clk_apb``  fast    135        0.246 ns    0.240 ns    0.230 ns    0.221 ns
-===========  ======  =========  ==========  ==========  ==========  ==========
+===========  ======  ==========  ==========  ===========
+Clock        Corner  Base        Compact     Speed grade
+===========  ======  ==========  ==========  ===========
+``clk_pix``  slow    1.994 ns    1.949 ns    1.927 ns
+``clk_pix``  typ     1.258 ns    1.223 ns    1.218 ns
+``clk_pix``  fast    0.840 ns    0.810 ns    0.813 ns
+``clk_apb``  slow    0.600 ns    0.594 ns    0.596 ns
+``clk_apb``  typ     0.377 ns    0.375 ns    0.375 ns
+``clk_apb``  fast    0.249 ns    0.252 ns    0.250 ns
+===========  ======  ==========  ==========  ===========
 
-The farthest register is the port register whose arrival lies farthest
-from the mean. The revisions' mean arrivals lie within 3 ps of their
-outline's.
+At the slow corner the project's clock check (``make check-clocks``)
+finds the registers of each port group within 0.08 ns of each other on
+the base, 0.07 ns on the speed grade and 0.20 ns on the compact outline
+(its stream input registers), against 0.3 ns. The revisions' mean
+arrivals lie within 3 ps of their outline's.
 
 The sign-off's figures include the driver of the clock pin and the
 derates.
@@ -497,12 +502,14 @@ project's slack with all three corners loaded in one session. Both clocks
 are propagated in the files. OpenROAD and the layout tool count an output
 budget from different arrivals of the register, which moved the slack of
 an output by up to 0.13 ns in run 6. Timed as the sign-off counts them,
-the models of release 1.3 agree with it as the timing models' list above
+the models of release 1.4 agree with it as the timing models' list above
 gives.
 
 The extraction rules are nominal, and the slow and fast SPEF files scale
 every capacitance by 1.12 and 0.88 in their ``C_UNIT`` line. Read them
-with a tool that honours ``C_UNIT``.
+with a tool that honours ``C_UNIT``. Their vias carry the kit's
+resistance (20 ohm a cut on Via1 to Via4), not the platform's
+correlated tenth of it.
 
 Resets and crossings at the top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

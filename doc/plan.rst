@@ -1290,7 +1290,8 @@ worst hold, fast corner                +0.031 ns       +0.071 ns
 
 The closed figures are the whole sign-off of run 59. With the spaced rule
 on the tree's inner levels (Clock trees) the grade's setup is +0.449 ns
-and its hold +0.060 ns (run 65). The grade's power is taken up under
+and its hold +0.060 ns (run 65, and release 1.4's run 73 on the same
+layout). The grade's power is taken up under
 Where the power goes.
 
 Change orders

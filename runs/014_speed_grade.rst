@@ -309,8 +309,10 @@ Runs 64 and 65 are runs 62 and 63's layouts byte for byte:
 
 The speed grade's only failure is still its missing row in
 ``runs/signoff.csv``, which the release run writes. The compact outline's
-hold fell from +0.057 to +0.044 ns although the routed hold margin rose,
-which was not analysed. With the memories counted by access, run 64 takes
+hold fell from +0.057 to +0.044 ns although the routed hold margin rose:
+the flow's extraction takes a tenth of the kit's via resistance, which
+the sign-off applies (Release 1.4, The compact outline's hold). With the
+memories counted by access, run 64 takes
 about 66.7 mW and run 65 about 68.7 mW. The base's revisions on run 62's
 base passed the frozen, slack and clocks checks (run 68): setup
 +0.512 ns on both, hold +0.063 ns. The orders on all layers added 334
@@ -339,8 +341,9 @@ The speed grade's views (``make views views-compare SPEED=fast`` on run
 65) passed their checks. Their port timing lies within -0.118 to
 +0.005 ns of the sign-off's. The -0.118 ns is at ``apb_paddr[10]``
 (setup, slow corner), against the fourth path of the sign-off's APB
-report, which was not analysed; the comparison's limit described above
-may account for it.
+report. It is the comparison's limit described above: edge for edge the
+model is 1 ps from the sign-off there (Release 1.4, The speed
+grade's model at ``apb_paddr[10]``).
 
 Runs 69 and 70 are whole sign-offs of the base and its revision in metal
 only on the same layouts:
@@ -353,14 +356,22 @@ only on the same layouts:
 The base keeps +0.512 ns of setup, +0.063 ns of hold, a skew of 0.296 ns,
 117.5 ps of clock slew at typical and 0.068% of drop, at 49.70 mW by the
 sign-off. The revision in metal only changed no cell and keeps the same
-setup and hold, at 49.84 mW. The project's checks passed on both.
+setup and hold, at 49.83 mW (49.8345). The project's checks passed on both.
 
-Not run
--------
+Release run
+-----------
 
-None of these runs is release 1.4's release run: the seven
-configurations have not been signed off in one ``make signoff`` from a
-clean checkout, nor with ``--release``, and only the speed grade's views
-were built. The base's revision on all layers was not signed off in whole on commit
-bbd91b8 (run 68 ran the named checks only). The stricter
-antenna deck was not run on these layouts.
+Release 1.4's release run (runs 71 to 77) signed off the same layouts:
+the seven DEFs of the release run equal those of runs 64 to 70 byte for
+byte, the speed grade's run 65's. Its sign-off lines, the first start
+that built the speed grade with the 138 MHz constraints, and the views
+are in the run record Release 1.4. The speed grade's lines::
+
+    SIGNOFF PASS udc_remap_fast: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS udc_remap_fast: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The first is the sign-off with ``--record`` (run 73), the second its
+release run. Setup is +0.449 ns against 6.666 ns, hold +0.060 ns, the
+clock skew 0.337 ns, the clock slew 114.8 ps at typical and the drop
+0.073%, at 51.86 mW by the sign-off, as in run 65.
+

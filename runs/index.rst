@@ -179,6 +179,21 @@ No.  Run                     Stage      WNS ns   TNS ns    Hold ns   Overflow  D
      of bbd91b8
 70   Base, metal only,       sign-off   +0.512   0         +0.063    0         0          48277  n/a
      whole sign-off
+71   Release 1.4, clean      sign-off   +0.512   0         +0.063    0         0          48522  1.091
+     ``make signoff`` of
+     1694dd5, base
+72   Release 1.4, same run,  sign-off   +0.375   0         +0.044    0         0          48522  1.090
+     compact outline
+73   Release 1.4, same run,  sign-off   +0.449   0         +0.060    0         0          48929  1.098
+     speed grade
+74   Release 1.4, same run,  sign-off   +0.512   0         +0.063    0         0          48277  n/a
+     base, all layers
+75   Release 1.4, same run,  sign-off   +0.512   0         +0.063    0         0          48277  n/a
+     base, metal only
+76   Release 1.4, same run,  sign-off   +0.375   0         +0.044    0         0          48277  n/a
+     compact, all layers
+77   Release 1.4, same run,  sign-off   +0.227   0         +0.044    0         0          48277  n/a
+     compact metal only
 ===  ======================  =========  =======  ========  ========  ========  =========  =====  ==========
 
 Synthesis slack is the synthesis tool's own estimate with ideal clocks and
@@ -187,13 +202,14 @@ wires by fan-out. The global placer's final overflow, 0.099 in runs 3 and
 sign-off's figures: setup at the slow corner and hold at the fast one,
 with extracted parasitics; their global routing left no edge short of
 real tracks, and their DRC column is the kit's deck on the GDS.
-Runs 7, 8, 18, 35 to 43, 49, 55 to 58, 60 to 63 and 68 ran only the sign-off checks named in the stage column, and runs 36 and 41 only the change stage in metal only, whose router check gives run 36's DRC column. Runs 37 to 43, 49 and 55 are trials on the flow's layouts toward release 1.3, and runs 56 to 70 toward release 1.4; none of them is a release run. Runs 56 to 59, 63 and 65 are timed at the speed grade's 6.666 ns. The only failed item of runs 59, 65 and 66 is ``record``, since ``signoff.csv`` has no row of the speed grade or of the compact revision on all layers yet. Runs 56 to 58 ran the electrical checks with slack, and give the flow's cell area.
+Runs 7, 8, 18, 35 to 43, 49, 55 to 58, 60 to 63 and 68 ran only the sign-off checks named in the stage column, and runs 36 and 41 only the change stage in metal only, whose router check gives run 36's DRC column. Runs 37 to 43, 49 and 55 are trials on the flow's layouts toward release 1.3, and runs 56 to 70 toward release 1.4; none of them is a release run. Runs 56 to 59, 63, 65 and 73 are timed at the speed grade's 6.666 ns. The only failed item of runs 59, 65 and 66 is ``record``, since ``signoff.csv`` has no row of the speed grade or of the compact revision on all layers yet. Runs 56 to 58 ran the electrical checks with slack, and give the flow's cell area.
 Runs 19 and 20 give the flow's own figures at global route, with
 estimated wires, and their overflow is the count of edges short of real
 tracks. Run 21's hold figure is in shift mode, its only miss. Run 24 was
 stopped when the machine ran out of memory.
-``signoff.csv`` holds the main figures of runs 50 to 54, written by
-their sign-offs' ``--record``. Runs 44 to 48 were the first release run
+``signoff.csv`` holds the main figures of runs 71 to 77, written by
+their sign-offs' ``--record``. Runs 71 to 77 are release 1.4's release
+run, on the same layouts as runs 64 to 70. Runs 44 to 48 were the first release run
 of release 1.3, whose base revision in metal only missed ECO 2's wire
 length goal; runs 50 to 54 replace them. The DRC column of runs 14 and 18 is the
 change stage's router check. Run 14's slack is in its record, and run
@@ -217,3 +233,4 @@ Records
 * Release 1.2: one clean ``make signoff`` of both outlines and the three revisions (runs 30 to 34), the release runs and the views: ``012_release_1_2.rst``
 * Power recovery toward release 1.3: the breakdown of release 1.2 by unit and phase (run 35), the clock tree's slew aim and the clock gates (runs 37 to 40 and 42), power recovery by sizing (run 43), ECO 2's long wires in metal only (runs 36, 41 and 42), release 1.3's first run (runs 44 to 48), the emit islands at their registers' centre (run 49), release 1.3's run (runs 50 to 54) with the breakdown after, and a trial on the compact outline's skew (run 55): ``013_power_recovery.rst``
 * The 150 MHz speed grade: its first build and path groups (run 56), its closure (runs 57 to 59), the compact outline's change orders on all layers (runs 60 and 66), the compact outline's clock skew and the repair margins in every configuration (runs 61 to 65 and 67 to 70), and the causes of release 1.3's open points: ``014_speed_grade.rst``
+* Release 1.4: one clean ``make signoff`` of the seven configurations (runs 71 to 77) with their release runs, its first start, the views, the stricter antenna deck, and the causes of the compact outline's hold and of the speed grade's model at ``apb_paddr[10]``: ``015_release_1_4.rst``
