@@ -344,6 +344,59 @@ module lattice_seq
     end
   end
 
+  // frame end rows waiting for room in the sweep queue
+  // The next frame's first line may start in the clock of the frame's end
+  // and take the latched configuration, so the waiting rows keep a copy.
+  logic        end_pending;
+  logic        end_waiting;
+  logic        end_push;
+  logic        end_copy_load;
+  logic        end_copy_clk;
+  logic [7:0]  end_beats_m1;
+  logic [8:0]  end_lines_m1;
+  logic [2:0]  end_tile_shift;
+  logic        end_bank;
+  logic [2:0]  end_buffer;
+  logic [7:0]  ending_beats_m1;
+  logic [8:0]  ending_lines_m1;
+  logic [2:0]  ending_tile_shift;
+  logic        ending_bank;
+  logic [2:0]  ending_buffer;
+
+  assign end_waiting = frame_end | end_pending;
+  assign end_copy_load = frame_end & ~end_push;
+
+  clock_gate u_gate_end_copy (
+    .clk       (clk),
+    .enable    (end_copy_load),
+    .test_en   (test_en),
+    .gated_clk (end_copy_clk)
+  );
+
+  always_ff @(posedge end_copy_clk) begin
+    end_beats_m1 <= latched_beats_m1;
+    end_lines_m1 <= latched_lines_m1;
+    end_tile_shift <= latched_tile_shift;
+    end_bank <= latched_bank;
+    end_buffer <= last_buffer;
+  end
+
+  always_comb begin
+    ending_beats_m1 = end_pending ? end_beats_m1 : latched_beats_m1;
+    ending_lines_m1 = end_pending ? end_lines_m1 : latched_lines_m1;
+    ending_tile_shift = end_pending ? end_tile_shift : latched_tile_shift;
+    ending_bank = end_pending ? end_bank : latched_bank;
+    ending_buffer = end_pending ? end_buffer : last_buffer;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      end_pending <= 1'b0;
+    end else begin
+      end_pending <= end_waiting & ~end_push;
+    end
+  end
+
   // ---------------------------------------------------------------------
   // announce and trigger
 
@@ -355,6 +408,7 @@ module lattice_seq
   sweep_t      announce_end_first;
   sweep_t      announce_end_last;
   logic        end_has_two;
+  logic [1:0]  end_count;
   logic [1:0]  push_count;
   sweep_t      push_0;
   sweep_t      push_1;
@@ -362,7 +416,8 @@ module lattice_seq
   always_comb begin
     line_announces = line_start & (line_number >= 9'd2);
     line_triggers = line_start & (line_number >= 9'd3);
-    end_has_two = latched_lines_m1 != 9'd0;
+    end_has_two = ending_lines_m1 != 9'd0;
+    end_count = end_has_two ? 2'd2 : 2'd1;
 
     announce_line = '0;
     announce_line.valid = 1'b1;
@@ -379,40 +434,29 @@ module lattice_seq
     announce_end_first = '0;
     announce_end_first.valid = 1'b1;
     announce_end_first.triggered = 1'b1;
-    announce_end_first.row = latched_lines_m1 - 9'd1;
-    announce_end_first.map[0] = (latched_lines_m1 >= 9'd2) ? buffer_back(last_buffer, 3'd2) : buffer_back(last_buffer, 3'd1);
-    announce_end_first.map[1] = buffer_back(last_buffer, 3'd1);
-    announce_end_first.map[2] = last_buffer;
-    announce_end_first.map[3] = last_buffer;
-    announce_end_first.beats_m1 = latched_beats_m1;
-    announce_end_first.tile_shift = latched_tile_shift;
-    announce_end_first.bank = latched_bank;
+    announce_end_first.row = ending_lines_m1 - 9'd1;
+    announce_end_first.map[0] = (ending_lines_m1 >= 9'd2) ? buffer_back(ending_buffer, 3'd2) : buffer_back(ending_buffer, 3'd1);
+    announce_end_first.map[1] = buffer_back(ending_buffer, 3'd1);
+    announce_end_first.map[2] = ending_buffer;
+    announce_end_first.map[3] = ending_buffer;
+    announce_end_first.beats_m1 = ending_beats_m1;
+    announce_end_first.tile_shift = ending_tile_shift;
+    announce_end_first.bank = ending_bank;
     announce_end_first.buffers = buffer_mask(announce_end_first.map);
 
     announce_end_last = '0;
     announce_end_last.valid = 1'b1;
     announce_end_last.triggered = 1'b1;
-    announce_end_last.row = latched_lines_m1;
-    announce_end_last.map[0] = end_has_two ? buffer_back(last_buffer, 3'd1) : last_buffer;
-    announce_end_last.map[1] = last_buffer;
-    announce_end_last.map[2] = last_buffer;
-    announce_end_last.map[3] = last_buffer;
-    announce_end_last.beats_m1 = latched_beats_m1;
-    announce_end_last.tile_shift = latched_tile_shift;
-    announce_end_last.bank = latched_bank;
+    announce_end_last.row = ending_lines_m1;
+    announce_end_last.map[0] = end_has_two ? buffer_back(ending_buffer, 3'd1) : ending_buffer;
+    announce_end_last.map[1] = ending_buffer;
+    announce_end_last.map[2] = ending_buffer;
+    announce_end_last.map[3] = ending_buffer;
+    announce_end_last.beats_m1 = ending_beats_m1;
+    announce_end_last.tile_shift = ending_tile_shift;
+    announce_end_last.bank = ending_bank;
     announce_end_last.buffers = buffer_mask(announce_end_last.map);
 
-    push_count = 2'd0;
-    push_0 = announce_line;
-    push_1 = announce_end_last;
-    if (frame_end) begin
-      push_count = end_has_two ? 2'd2 : 2'd1;
-      push_0 = end_has_two ? announce_end_first : announce_end_last;
-    end else if (line_announces) begin
-      push_count = 2'd1;
-    end
-    push_0.tag = next_tag;
-    push_1.tag = next_tag + 2'd1;
   end
 
   logic [SWEEPS-1:0] trigger_now;
@@ -1207,6 +1251,22 @@ module lattice_seq
         sweep_count = sweep_count + 3'd1;
       end
     end
+
+    // The frame's last rows enter only with room for both, since a frame
+    // of five lines can end with all its rows unfinished.
+    end_push = end_waiting & (sweep_count + {1'b0, end_count} <= 3'(SWEEPS));
+    push_count = 2'd0;
+    push_0 = announce_line;
+    push_1 = announce_end_last;
+    if (end_push) begin
+      push_count = end_count;
+      push_0 = end_has_two ? announce_end_first : announce_end_last;
+    end else if (line_announces) begin
+      push_count = 2'd1;
+    end
+    push_0.tag = next_tag;
+    push_1.tag = next_tag + 2'd1;
+
     if (push_count != 2'd0) begin
       sweep_next[sweep_count[1:0]] = push_0;
     end
@@ -1299,6 +1359,11 @@ module lattice_seq
         buffer_busy_next = buffer_busy_next | sweep_next[s].buffers;
       end
     end
+
+    // Hold every line start while the frame's last rows wait.
+    if (end_waiting && !end_push) begin
+      buffer_busy_next = 5'b11111;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -1384,6 +1449,8 @@ module lattice_seq
     if (rst_sync_n) begin
       assert (!(push_count != 2'd0 && sweep_count + 3'(push_count) > 3'(SWEEPS)))
         else $error("lattice_seq: sweep queue overflow");
+      assert (!(end_pending && (frame_end || line_announces)))
+        else $error("lattice_seq: frame event while the last rows wait");
       assert (queue_count_next <= 4'(QUEUE))
         else $error("lattice_seq: emitter queue overflow");
       // an emitter is at most one read old unless its sweep has held
