@@ -100,6 +100,8 @@ module lattice_seq
     logic [1:0] tag;
     logic       first_read;
     logic       last_read;
+    logic       first_rep;
+    logic [5:0] pair;
     logic [9:0] rep_base;
     logic [8:0] first;
     logic [9:0] limit;
@@ -121,6 +123,22 @@ module lattice_seq
       value = value - 4'd5;
     end
     return value[2:0];
+  endfunction
+
+  // No emitter of a row completes before the read of its FIRST column, so a
+  // new sweep runs up to that read without waiting for the tile walk.
+  function automatic logic [7:0] first_read(input sweep_t row);
+    logic [9:0] half;
+    half = ({1'b0, row.first} + 10'd2) >> 1;
+    if (half > {2'b00, row.beats_m1}) begin
+      half = {2'b00, row.beats_m1};
+    end
+    if (!row.outline_valid || half[7:0] < 8'd1) begin
+      return 8'd1;
+    end else if (row.empty) begin
+      return 8'hff;
+    end
+    return half[7:0];
   endfunction
 
   function automatic logic [4:0] buffer_mask(input logic [3:0][2:0] map);
@@ -186,11 +204,18 @@ module lattice_seq
   logic [7:0]          walk_beats_m1;
   logic                walk_offset_known;
   logic [5:0]          walk_least_offset;
+  logic                walk_first_rep;
+  logic [5:0]          walk_end_offset;
+  logic                walk_cut_found;
+  logic                walk_cut_known;
+  logic [5:0]          walk_cut_pair;
 
   logic [INDEX_W-1:0]  index_count;
   logic                landing_valid;
   logic                row_ended;
   logic                walk_row_ended;
+  logic [1:0]          entry_inside;
+  logic [1:0]          entry_outside;
 
   // ---------------------------------------------------------------------
   // memories
@@ -688,7 +713,7 @@ module lattice_seq
         current_read_plus1 <= 8'd1;
         current_read_plus2 <= 8'd2;
         held <= 1'b0;
-        last_issued_read <= 8'd1;
+        last_issued_read <= switch_sweep ? first_read(sweep[1]) : first_read(sweep[0]);
       end else if (issue_1) begin
         last_issued_read <= queue[1].read;
       end else if (issue_0) begin
@@ -846,8 +871,9 @@ module lattice_seq
     walk_read = walk_active & queue_has_room & ~frame_abort & ~walk_row_ended;
     // Offsets do not decrease, so once the row's first entry is known a
     // repetition that starts it past the row's end is not read.
-    walk_last_read = (walk_pair == walk_pairs_m1)
-                   & (walk_final_rep | (walk_offset_known & ((walk_next_base + {4'd0, walk_least_offset}) > walk_limit)));
+    walk_last_read = ((walk_pair == walk_pairs_m1)
+                      & (walk_final_rep | (walk_offset_known & ((walk_next_base + {4'd0, walk_least_offset}) > walk_limit))))
+                   | (walk_final_rep & ~walk_first_rep & walk_cut_known & walk_cut_found & (walk_pair == walk_cut_pair));
     walk_finishing = walk_read & walk_last_read;
     walk_start = walk_start & (~walk_active | walk_finishing | walk_row_ended) & ~frame_abort;
   end
@@ -865,7 +891,7 @@ module lattice_seq
   logic walk_load;
   logic walk_clk;
 
-  assign walk_load = walk_start | walk_read | (landing_valid & tile_stage_3.first_read);
+  assign walk_load = walk_start | walk_read | (landing_valid & (tile_stage_3.first_read | tile_stage_3.first_rep));
 
   clock_gate u_gate_walk (
     .clk       (clk),
@@ -889,7 +915,22 @@ module lattice_seq
       walk_limit <= sweep[walk_slot].limit;
       walk_beats_m1 <= sweep[walk_slot].beats_m1;
       walk_offset_known <= 1'b0;
+      walk_first_rep <= 1'b1;
+      walk_end_offset <= sweep[walk_slot].limit[5:0] & ~(6'h3f << sweep[walk_slot].tile_shift);
+      walk_cut_found <= 1'b0;
+      walk_cut_known <= 1'b0;
     end else begin
+      // The first repetition shows which pairs hold entries up to the
+      // final repetition's end, since every repetition has the same offsets.
+      if (landing_valid && tile_stage_3.first_rep && tile_stage_3.tag == walk_tag && !walk_cut_known) begin
+        if (entry_inside[0] || entry_inside[1]) begin
+          walk_cut_found <= 1'b1;
+          walk_cut_pair <= tile_stage_3.pair;
+        end
+        if (entry_outside[0] || entry_outside[1] || tile_stage_3.pair == walk_pairs_m1) begin
+          walk_cut_known <= 1'b1;
+        end
+      end
       // least offset of the row, from its first pair
       if (landing_valid && tile_stage_3.first_read && tile_stage_3.tag == walk_tag && !walk_offset_known) begin
         if (tile_rdata[0][11:10] != COLOUR_NONE) begin
@@ -905,6 +946,7 @@ module lattice_seq
       walk_first <= 1'b0;
       if (walk_pair == walk_pairs_m1) begin
         walk_pair <= 6'd0;
+        walk_first_rep <= 1'b0;
         walk_address <= walk_start_address;
         walk_rep_base <= walk_next_base;
         walk_final_rep <= (walk_next_base + walk_base_step) > walk_limit;
@@ -951,6 +993,8 @@ module lattice_seq
     tile_stage_1.tag <= walk_tag;
     tile_stage_1.first_read <= walk_first;
     tile_stage_1.last_read <= walk_last_read;
+    tile_stage_1.first_rep <= walk_first_rep;
+    tile_stage_1.pair <= walk_pair;
     tile_stage_1.rep_base <= walk_rep_base;
     tile_stage_1.first <= walk_first_column;
     tile_stage_1.limit <= walk_limit;
@@ -961,6 +1005,8 @@ module lattice_seq
     tile_stage_2.tag <= tile_stage_1.tag;
     tile_stage_2.first_read <= tile_stage_1.first_read;
     tile_stage_2.last_read <= tile_stage_1.last_read;
+    tile_stage_2.first_rep <= tile_stage_1.first_rep;
+    tile_stage_2.pair <= tile_stage_1.pair;
     tile_stage_2.rep_base <= tile_stage_1.rep_base;
     tile_stage_2.first <= tile_stage_1.first;
     tile_stage_2.limit <= tile_stage_1.limit;
@@ -971,6 +1017,8 @@ module lattice_seq
     tile_stage_3.tag <= tile_stage_2.tag;
     tile_stage_3.first_read <= tile_stage_2.first_read;
     tile_stage_3.last_read <= tile_stage_2.last_read;
+    tile_stage_3.first_rep <= tile_stage_2.first_rep;
+    tile_stage_3.pair <= tile_stage_2.pair;
     tile_stage_3.rep_base <= tile_stage_2.rep_base;
     tile_stage_3.first <= tile_stage_2.first;
     tile_stage_3.limit <= tile_stage_2.limit;
@@ -1048,6 +1096,11 @@ module lattice_seq
     end
 
     row_ended = |ends;
+
+    for (int e = 0; e < 2; e++) begin
+      entry_inside[e] = (tile_rdata[e][11:10] != COLOUR_NONE) & (tile_rdata[e][5:0] <= walk_end_offset);
+      entry_outside[e] = (tile_rdata[e][11:10] != COLOUR_NONE) & (tile_rdata[e][5:0] > walk_end_offset);
+    end
     candidate[0].index = index_base;
     candidate[1].index = index_base + INDEX_W'(keep[0]);
     land_count = {1'b0, keep[0]} + {1'b0, keep[1]};
