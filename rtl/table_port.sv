@@ -127,7 +127,7 @@ module table_port (
   logic        owner_done;
   logic [63:0] owner_rdata;
 
-  assign access_start = tbl_req_synced && armed && !access_loaded && !seq_tbl_req
+  assign access_start = tbl_req_synced && armed && apb_running && !access_loaded && !seq_tbl_req
                         && coef_tbl_req == 2'b00 && !tbl_ack;
 
   always_comb begin
@@ -170,7 +170,13 @@ module table_port (
 
       access_loaded <= access_start;
 
-      if (access_loaded) begin
+      // Drop a waiting access and its acknowledge on the APB reset, so that
+      // a later command is never ended by the old access. An access that its
+      // owner has already taken completes, unacknowledged.
+      if (!apb_running) begin
+        seq_tbl_req <= 1'b0;
+        coef_tbl_req <= 2'b00;
+      end else if (access_loaded) begin
         seq_tbl_req <= !access_table[1];
         coef_tbl_req[0] <= access_table == TABLE_COEF_0;
         coef_tbl_req[1] <= access_table == TABLE_COEF_1;
@@ -179,7 +185,9 @@ module table_port (
         coef_tbl_req <= 2'b00;
       end
 
-      if ((seq_tbl_req || coef_tbl_req != 2'b00) && owner_done) begin
+      if (!apb_running) begin
+        tbl_ack <= 1'b0;
+      end else if ((seq_tbl_req || coef_tbl_req != 2'b00) && owner_done) begin
         tbl_ack <= 1'b1;
       end else if (!tbl_req_synced) begin
         tbl_ack <= 1'b0;
@@ -188,11 +196,19 @@ module table_port (
   end
 
   // owner handshake checks
+  // An access taken just before the APB reset may end in the next clocks
+  // with its request already dropped.
+  logic [3:0] apb_reset_history;
+
+  always_ff @(posedge clk_pix) begin
+    apb_reset_history <= {apb_reset_history[2:0], !apb_running};
+  end
+
   always_ff @(posedge clk_pix) begin
     if (rst_sync_n) begin
       assert (!(seq_tbl_req && coef_tbl_req != 2'b00) && coef_tbl_req != 2'b11);
-      assert (!seq_tbl_done || seq_tbl_req);
-      assert ((coef_tbl_done & ~coef_tbl_req) == 2'b00);
+      assert (!seq_tbl_done || seq_tbl_req || apb_reset_history != 4'd0);
+      assert ((coef_tbl_done & ~coef_tbl_req) == 2'b00 || apb_reset_history != 4'd0);
     end
   end
 
