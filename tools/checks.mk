@@ -11,6 +11,9 @@ ACTIVITY_RTL ?= $(RTL_FILES)
 READ_MAP_RUNS ?= workload tables edges resets malformed order testmode random:1 random:2
 READ_MAP_RTL ?= $(RTL_FILES)
 READ_MAP_DIR ?= $(CHECKS)/read_map
+REPAIR_RUNS ?= sweep_queue tile_rate apb_reset_table
+REPAIR_RTL ?= $(RTL_FILES)
+REPAIR_DIR ?= $(CHECKS)/repairs
 
 # Chains 0 to 6 shift on clk_pix and chain 7 on clk_apb (Interface of udc_remap, Test mode)
 SCAN_CLOCKS ?= clk_pix clk_pix clk_pix clk_pix clk_pix clk_pix clk_pix clk_apb
@@ -32,7 +35,7 @@ SIM_RTL = $(SIMULATOR) sim -DFUNCTIONAL -nospecify --threads $(THREADS)
 need = @for file in $(1); do test -f $$file || { echo "checks: $$file is missing"; exit 1; }; done
 
 .PHONY: check-scan-shift check-scan-shift-bad check-four-state check-four-state-bad check-latency check-latency-bad \
-  check-activity check-activity-bad check-read-map check-read-map-bad
+  check-activity check-activity-bad check-read-map check-read-map-bad check-repairs check-repairs-bad
 
 # Shift a sequence through every chain of a netlist
 check-scan-shift:
@@ -153,3 +156,23 @@ check-read-map-bad:
 	  READ_MAP_RTL="$$(tr '\n' ' ' < $(CHECKS)/read_map_bad/rtl/files.f)"
 	grep -q 'READ MAP FAIL: [0-9]* row shifts took another buffer' $(CHECKS)/read_map_bad/workload.log
 	@echo "check-read-map-bad: the row map check failed on a window that takes the map one clock early"
+
+# The repair cases, each run of tests/repairs on the bench
+check-repairs:
+	$(call need,$(REPAIR_RTL) $(SIM_MODELS) $(foreach run,$(REPAIR_RUNS),tests/repairs/$(run)/header.hex))
+	@mkdir -p $(REPAIR_DIR)
+	@failed=0; for run in $(REPAIR_RUNS); do \
+	  log=$(REPAIR_DIR)/$$run.log; echo "repairs: case $$run"; \
+	  $(SIM_RTL) --top udc_remap_tb $(SIM_MODELS) $(REPAIR_RTL) tb/udc_remap_tb.sv +cases=tests/repairs +test=$$run \
+	    > $$log 2>&1; status=$$?; grep 'ERROR\|BENCH\|pix_ready low' $$log | head -20; \
+	  test $$status -eq 0 && grep -q '^BENCH PASS' $$log || failed=$$((failed + 1)); \
+	done; test $$failed -eq 0 || { echo "repairs: $$failed cases failed"; exit 1; }
+
+# Show them failing on the RTL of release 1.4, before the repairs
+check-repairs-bad:
+	rm -rf $(REPAIR_DIR)_bad && mkdir -p $(REPAIR_DIR)_bad/rtl
+	git archive 1694dd5 rtl | tar -x -C $(REPAIR_DIR)_bad
+	! $(MAKE) --no-print-directory check-repairs REPAIR_DIR=$(REPAIR_DIR)_bad/runs \
+	  REPAIR_RTL="$$(sed -e 's/#.*//' -e 's|^rtl/|$(REPAIR_DIR)_bad/rtl/|' rtl/files.f | tr '\n' ' ')" > $(REPAIR_DIR)_bad/make.log 2>&1
+	grep -q 'repairs: 3 cases failed' $(REPAIR_DIR)_bad/make.log
+	@echo "check-repairs-bad: all three repair cases failed on the RTL before the repairs"
