@@ -114,7 +114,7 @@ module activity_probe (
   import activity_probe_pkg::*;
 
   // Gates and macros of the RTL, so that one the binds miss fails the run
-  localparam int GATES_EXPECTED = 74;
+  localparam int GATES_EXPECTED = 75;
   localparam int MEMORIES_EXPECTED = 13;
 
   // An access counts in every phase that it may overlap: from its TBL_CMD
@@ -397,6 +397,8 @@ module activity_probe (
       if (name == "u_lattice_seq.u_gate_config")
         at_most(name, "clocks open", p, gate.opened[p], rows[p][0] + rows[p][1] + frames_started,
                 "line and frame starts");
+      if (name == "u_lattice_seq.u_gate_end_copy")
+        at_most(name, "clocks open", p, gate.opened[p], frames_started, "one frame end for each frame");
       if (name == "u_lattice_seq.u_gate_queue")
         at_most(name, "clocks open", p, gate.opened[p], 2 * all_emitters, "an issue and a landing for each emitter");
       if (name == "u_lattice_seq.u_gate_relation")
@@ -435,7 +437,7 @@ module activity_probe (
         || match(name, "u_lattice_seq.gen_outline_gate[") || match(name, "u_lattice_seq.gen_tile_gate[")
         || name == "u_lattice_seq.u_gate_config" || name == "u_lattice_seq.u_gate_queue"
         || name == "u_lattice_seq.u_gate_relation" || name == "u_lattice_seq.u_gate_sweep"
-        || name == "u_lattice_seq.u_gate_walk";
+        || name == "u_lattice_seq.u_gate_walk" || name == "u_lattice_seq.u_gate_end_copy";
   endfunction
 
   // Memory rules: a table access reads or writes exactly one macro once,
