@@ -106,10 +106,18 @@ row's outline word, so the last three rows of a frame run on that frame's
 configuration while the next frame starts.
 
 Sweeps are started by "previous sweep done, and the next line's first
-write or the frame's end". After a frame's last line the three remaining
-sweeps are queued at once. ``lattice_seq`` keeps the running sweep and the
-waiting ones, and gives ``pix_in`` the set of buffers that any
-of them still reads. ``pix_in`` holds a line's first beat while the
+write or the frame's end". ``lattice_seq`` keeps the running sweep and up
+to three waiting ones, and gives ``pix_in`` the set of buffers that any
+of them still reads. Line n queues row n-2, and the frame's end queues the
+last two rows together. From line 5 on, line n overwrites the buffer of
+line n-5, so it starts only after row n-4 is done, and at most rows n-3
+and n-2 wait when the frame's end adds its two. A frame of five lines is
+the exception, because its line 4 overwrites no buffer of its own rows.
+The end's two rows therefore enter only when the queue has room for both,
+and every line start is held until they do. They keep their own copy of
+the frame's configuration, since the next frame's first line may start in
+the clock of the end. A frame whose rows sweep at the line rate never
+waits there, because its row 0 is done before its end. ``pix_in`` holds a line's first beat while the
 buffer it would write is in that set. The guard acts on the beat behind
 the skid buffer, so ``pix_ready`` falls by the line's third beat. That write guard is
 the only place where the input waits.
@@ -151,10 +159,21 @@ and pair count, so the wrap back to the row's first pair is known before
 the read and costs no clock. The prefetch reads a pair every clock while
 the queue has room, stops without reading once the tile repetition's
 first column lies beyond the row's end, and discards entries that the
-filter finds skipped or past the end. Line n announces row n-2, one line
-before that row's sweep can start, and the row's outline word is read
-then. A row is marked complete at its first entry past its end, and a tile
-repetition that starts past the row's end is not read.
+filter finds skipped or past the end. Skipped entries of colour 3 thus
+cost a read like emitters, which the lattice rule counts. Line n announces
+row n-2, one line before that row's sweep can start, and the row's
+outline word is read then.
+
+No emitter of a row completes before the read of its FIRST column, so a
+new sweep reads on up to that read before the queue holds an entry of its
+row. The prefetch meanwhile reads the pairs left of FIRST. The row's first
+tile repetition has the offsets of every repetition, so its landed pairs
+give the last pair with an entry at or before the final repetition's end
+offset (LAST modulo P). The final repetition stops after that pair, and
+the next row's prefetch starts at once. A row held in one repetition is
+marked complete at its first entry past its end, three clocks after that
+entry's read, and a tile repetition that starts past the row's end is not
+read.
 
 Internal interfaces
 -------------------
@@ -691,6 +710,7 @@ window row and word gates                LINE_BEATS for each row
 sequencer tile capture gate              the reads of both tile macros
 outline capture and read stage gates     one a row and the outline table reads
 frame configuration gate                 the rows and frames
+frame end copy gate                      one for each frame
 queue gate                               two for each emitter
 relation gate                            two for each emitter and LINE_BEATS
                                          for each row
@@ -710,11 +730,11 @@ line buffer                              writes: the accepted beats; reads:
 
 Every gate's enable must also be known in every clock after reset, and
 its pulses must equal the clocks in which its enable or test enable is
-high. The run fails if the probe finds other than 74 gates and 13 macros,
+high. The run fails if the probe finds other than 75 gates and 13 macros,
 a gate that matches no rule, no table access in the load or no beat.
 
-On the frozen RTL the run takes about 1 s and all 299 bounds hold
-(``make check-activity THREADS=2`` at the commit that added it). In the
+On the RTL of release 1.5 the run takes about 1 s and all 302 bounds
+hold (``make check-activity THREADS=2``). In the
 load (219 table accesses) every gate stays closed and each macro takes
 only its table writes. In the frames each stage gate of a lane opens once
 for each emitter on the lane (7,923 and 4,317), and each coefficient
@@ -748,7 +768,7 @@ Mutant 101 breaks the frames' bound by one read only, since a single
 high-half table read of lane 0 falls in the frames. The read-back in the
 idle phase gives it a margin of eight.
 
-Mutant 23 loads the sequencer's row map (``read_map``) in every clock
+Mutant 25 loads the sequencer's row map (``read_map``) in every clock
 instead of on a read advance. In functional use it is sequentially
 equivalent to the RTL, so no port or activity test can kill it. The map
 is read only by the window, which passes it through two free-clock
@@ -769,6 +789,17 @@ two versions load different words into the window, but at RTL
 a scan test of the netlist could tell them apart. ``make
 check-read-map-bad`` shows the check failing on a window that takes the
 map one clock early.
+
+Mutant 110 sets the table port's acknowledge on an owner's done without a
+request. A done comes without a request only for an access that its owner
+took just before an APB reset, whose request the reset then dropped. The
+owner's done follows within four clk_pix. The reset is held for at least
+four clk_apb (Interface of udc_remap, Resets), so the pixel side sees it
+for at least about 14 clk_pix, and its branch clears the acknowledge
+first. At the specified clocks and reset width the mutant therefore
+changes no register. A reset shorter than one clk_apb could show it as a
+one-clock acknowledge, which reads as TBL_BUSY for a clock, and no bench
+runs that.
 
 The activity bounds are judged on the workload case alone. Run by hand on
 the other locked cases, they also hold on the tables, edges, malformed
