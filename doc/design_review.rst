@@ -358,3 +358,58 @@ G10    low       The line buffers' write data, gated in      Moot: ``pix_in`` st
                  ``pix_in``, drives macro pins, against the
                  rule that such registers stay free.
 =====  ========  ==========================================  ==========================================  ==========================================
+
+Repair cases
+------------
+
+Driving release 1.4 through its ports found three faults of the plan's
+sweep queue, tile prefetch and table handshake (P1 to P3). The repaired
+sweep queue and prefetch were then reviewed from the requirements and the
+plan alone, by working frame lengths, tile rows, windows and broken
+frames through them, which found two more (P4 and P5). Three further
+cases held no fault: a four-slot queue never takes a fifth sweep, the hold
+at a frame's end never deadlocks, and four windows completed on a row's
+last read issue at the next sweep's first read.
+
+=====  ========  ==========================================  ==========================================  ==========================================
+Id     Severity  Failing case                                Fix                                         Covered by
+=====  ========  ==========================================  ==========================================  ==========================================
+P1     high      A frame of five 4-beat lines ends while     The end's two rows enter the sweep queue    Repair run ``sweep_queue`` (4-beat lines,
+                 its row 0 still sweeps and rows 1 and 2     only when it has room for both, with their  short lines 3 and 4, a 128-entry tile
+                 wait. Its line 4 overwrites no buffer of    own copy of the frame's configuration, and  row), and the RTL's assertion on the sweep
+                 its own rows, so the write guard let it     every line start is held meanwhile.         queue.
+                 in, and the end's two rows made five
+                 sweeps for four slots, overwrote the
+                 running sweep and hung the stream.
+P2     high      A window starting off the tile grid (FIRST  A new sweep reads on to the read of its     Repair run ``tile_rate`` (FIRST 15, 7, 11
+                 15, P = 16, an emitter in every column)     FIRST column before any entry of its row    and 31, LAST 37 and 197).
+                 held each sweep at its second read while    is queued. The final repetition stops at
+                 the prefetch read the pairs left of FIRST.  the last pair that the row's first
+                 A window ending inside a tile period (LAST  repetition found at or before LAST modulo
+                 37) waited for the first entry past LAST    P.
+                 to land before the next row's prefetch
+                 began. ``pix_ready`` fell for 135 and 27
+                 clocks.
+P3     high      ``rst_apb_n`` alone while a table write     The pixel side drops a waiting access and   Repair run ``apb_reset_table`` (a write
+                 waits for the traffic. The pixel side kept  its acknowledge on the synchronized APB     and a read as the first command after the
+                 the old access, and its acknowledge ended   reset and starts none during it. An access  reset).
+                 the next command, so a write was lost and   that its owner has taken completes without
+                 a read returned a word of another memory.   an acknowledge.
+P4     medium    The prefetch reads one pair a clock,        None in the RTL. The lattice rule counts    Repair run ``tile_rate_empty``, whose tile
+                 skipped entries included, and the lattice   every entry that a row reads from its base  breaks the rule as stated and which fails
+                 rule counted emitters only. With every odd  column on, colour 3 included, except a      (245 clocks).
+                 entry of colour 3 it needs two reads for    row's one pad entry.
+                 each read of the sweep (``pix_ready`` low
+                 for 252 clocks), and entries left of FIRST
+                 cost the same (two entries at each offset
+                 0 to 61 with FIRST 62).
+P5     medium    A row held in one tile repetition (P = 64,  None in the RTL. The lattice rule also      Repair run ``tile_rate_one_repetition``,
+                 16-beat lines, LAST 31, entries after       counts, in a row held in one repetition,    whose tile breaks the rule as stated and
+                 LAST) is complete only when its first       the entries of up to four pairs after its   which fails (33 clocks).
+                 entry past LAST lands, three clocks after   last emitter.
+                 its read. Each row then costs about four
+                 prefetch reads more than its sweep has,
+                 and ``pix_ready`` fell for 33 clocks over
+                 two frames of eight lines. A queue of
+                 twelve entries gave 31.
+=====  ========  ==========================================  ==========================================  ==========================================

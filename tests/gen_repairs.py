@@ -102,10 +102,16 @@ def rate_setup(case):
     load_coefficients(case, (0,), PHASES)
 
 
-def rate_part(text, entries, shift, outline, beats, lines, count):
+def offset_tile(offsets):
+    """One emitter at each offset given."""
+    return [entry(offset, number % 3, *PHASES[number % 3], 200 + 13 * number % 120, 37 * number % 256)
+            for number, offset in enumerate(offsets)]
+
+
+def rate_part(text, entries, shift, outline, beats, lines, count, offsets=None):
     def part(case):
         case.say(f"tables: {text}", "apb")
-        write_tile(case, 0, column_tile(entries, 1 << shift))
+        write_tile(case, 0, offset_tile(offsets) if offsets else column_tile(entries, 1 << shift))
         write_outline(case, {row: outline for row in range(lines)})
         case.configure(ENABLE, format_value(beats, lines, shift))
         case.say(f"{count} frames of {lines} lines of {beats} beats back to back, pix_ready high: {text}")
@@ -123,6 +129,8 @@ OFF_GRID = [rate_part(f"16 entries, P = 16, FIRST {first}, LAST 509", 16, 4, Out
 OFF_GRID.append(rate_part("32 entries, P = 32, FIRST 31, LAST 509", 32, 5, Outline(31, 509, 0, 15), 256, 16, 2))
 INSIDE_PERIOD = [rate_part("16 entries, P = 16, FIRST 0, LAST 37", 16, 4, Outline(0, 37, 0, 7), 20, 5, 3),
                  rate_part("16 entries, P = 16, FIRST 0, LAST 197", 16, 4, Outline(0, 197, 0, 7), 100, 16, 2)]
+ONE_REPETITION = [rate_part("62 entries, P = 64, offsets 0 to 29 and 32 to 63, FIRST 0, LAST 31", 62, 6,
+                            Outline(0, 31, 0, 30), 16, 8, 2, offsets=list(range(30)) + list(range(32, 64)))]
 EMPTY_ENTRIES = [rate_part("128 entries, P = 64, every odd entry of colour 3, FIRST 0, LAST 125", 128, 6,
                            Outline(0, 125, 0, 63), 64, 4, 2)]
 
@@ -200,6 +208,7 @@ RUNS = {
     "sweep_queue": (sweep_setup, [four_beat_lines, short_lines, long_tile_row]),
     "tile_rate": (rate_setup, OFF_GRID + INSIDE_PERIOD),
     "tile_rate_empty": (rate_setup, EMPTY_ENTRIES),
+    "tile_rate_one_repetition": (rate_setup, ONE_REPETITION),
     "apb_reset_table": (table_setup, [reset_then_write, reset_then_read]),
 }
 
