@@ -101,9 +101,9 @@ the frames (about 147 mW on the base). Size the supply for these. The
 table load and read-back change by under 0.2 mW. The flops' share was not
 counted again in the same way.
 
-From release 1.3 the datapath's registers stand behind 74 clock gates,
-opened by each stage's valid, so the block's current follows the stream:
-about 10 mW while only the APB side is busy and 134 mW while frames run,
+From release 1.3 the datapath's registers stand behind clock gates (75
+from release 1.5), opened by each stage's valid, so the block's current
+follows the stream: about 10 mW while only the APB side is busy and 134 mW while frames run,
 against 61 and 155 mW in release 1.2. Size the supply's transient for a
 frame's first line after an idle period: the step of about 123 mW comes
 within a few clocks of the first beat. The memories' clocks, the APB
@@ -119,6 +119,12 @@ memories are held disabled, so memory contents are not tested by scan.
 With ``scan_mode`` = 1 or ``scan_en`` = 1 every clock gate is open, so
 the gated flops shift and capture like the rest; a gate's functional
 enable is not tested by scan.
+
+To leave test mode, the tester holds ``scan_en`` low, asserts both resets,
+gives each clock at least four cycles, and only then lowers ``scan_mode``
+and releases the resets. The memories keep their contents only when test
+mode is left so, because a write strobe left in the flops by the last
+shift would otherwise write its memory on the first ``clk_pix`` edge.
 
 Firmware sequence
 -----------------
@@ -243,7 +249,7 @@ static drop, worst rail                     0.068% (run 71)                 0.11
 Pin positions are the placed pins' origins in the routed DEF. The clock
 arrivals of both outlines are from release 1.4's clock tree, which feeds
 each channel beside the memories from its mouth, and the gated leaves
-below 74 clock gates. The chip
+below 75 clock gates. The chip
 grid assumed for the compact outline's drop analysis is the base's:
 TopMetal2 straps in pairs every 100.8 um, VDD at 25.2 um and VSS at
 75.6 um above the die's bottom edge.

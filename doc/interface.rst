@@ -58,7 +58,9 @@ Input stream
 ------------
 
 A beat is accepted in a clock in which ``pix_valid`` and ``pix_ready`` are
-both high. ``pix_sof`` and ``pix_eol`` are read only on accepted beats.
+both high. Once ``pix_valid`` is high, hold it, with the beat's data and
+flags, until the beat is accepted. ``pix_sof`` and ``pix_eol`` are read
+only on accepted beats.
 
 * A beat with ``pix_sof`` starts a frame and is the first beat of its
   line 0, wherever it comes.
@@ -70,12 +72,12 @@ both high. ``pix_sof`` and ``pix_eol`` are read only on accepted beats.
 
 ``pix_ready`` is registered. It is high in normal operation and goes low
 only within the first three beats of a line, while the line buffer that
-the line will overwrite is still needed by an unfinished row (see
-Throughput). When you
-send lines of the configured length back to back, with a tile that meets
-the lattice rule and one configuration throughout, ``pix_ready`` stays
-high and each line takes LINE_BEATS clocks, for LINE_BEATS of 16 or
-more.
+the line will overwrite is still needed by an unfinished row, or while the
+last rows of a frame whose sweeps fell behind its lines wait to be swept
+(see Throughput). When you send lines of the configured length back to
+back, with a tile that meets the lattice rule and one configuration
+throughout, ``pix_ready`` stays high and each line takes LINE_BEATS
+clocks, for LINE_BEATS of 16 or more.
 
 Malformed input is handled as follows. The sticky flags are in STATUS.
 
@@ -91,8 +93,8 @@ broken frame      ``pix_sof`` before the frame is complete: the    BROKEN_FRAME
                   partial line is dropped, rows not yet started
                   are never processed, and the beat starts a new
                   frame
-frame while       the frame is accepted and discarded              none
-disabled
+frame while       the frame is accepted and discarded and writes   none
+disabled          no line buffer
 ================  ===============================================  ============
 
 The line buffers are five, and the lines of the stream are written to them
@@ -136,7 +138,8 @@ columns. The emitters of lattice row r are generated in this order:
 ::
 
     base = FIRST with its low TILE_SHIFT bits cleared
-    for k = 0, 1, 2, ...
+    for k = 0, 1, ... while base + k * P <= LAST
+                      and base + k * P <= 2 x LINE_BEATS - 1
         for each entry e of the row, in table order
             skip e if its colour code is 3
             x = base + k * P + offset(e)
@@ -205,11 +208,12 @@ An emitter word is {index[11:0], colour[1:0], value[9:0]}. Lane 0 drives
 
 Emitters leave in the order in which they are generated, row after row.
 Read the two lanes as one stream: in each clock take lane 0's word first,
-then lane 1's. A clock may carry a word on lane 1 alone. Each emitter
-leaves at most 20 clocks after the line buffer read that completes its
-window, and the last emitter of a frame within 4 x LINE_BEATS + 40 clocks
-of the frame's last accepted beat, both with a tile that meets the
-lattice rule.
+then lane 1's. A clock may carry a word on lane 1 alone. Read j of row r
+(see Throughput) is made on the second clk_pix edge after beat j of line
+r+3 is accepted, or earlier if that line comes with gaps. Each emitter
+leaves at most 20 clocks after the read that completes its window, and
+the last emitter of a frame within 4 x LINE_BEATS + 40 clocks of the
+frame's last accepted beat, both with a tile that meets the lattice rule.
 
 Throughput
 ----------
@@ -218,21 +222,31 @@ A line of the full 256 beats takes 256 clocks and the block keeps up with
 back-to-back lines of 16 beats or more, frames included, provided the tile
 meets the lattice rule:
 
-* each source row carries at most one lattice row (this is built in), and
+* each source row carries at most one lattice row (this is built in),
 * the emitters of any lattice row complete at most four windows on any two
   consecutive line buffer reads. Read j of a row (j from 0 to
   LINE_BEATS - 1) brings columns 2j and 2j+1, and it completes the window
   of an emitter at column x when j = min(floor((x + 2) / 2),
-  LINE_BEATS - 1).
+  LINE_BEATS - 1), and
+* for this count, every entry that the row's fetch reads is taken as an
+  emitter at its column x = base + k x P + offset(e): entries left of
+  FIRST and entries of colour code 3 too, except one pad entry at the end
+  of a tile row. In a row held in one tile repetition (base + P > LAST),
+  the entries of the four pairs after its last emitter count as well.
 
 Store each tile row from an even entry with an even number of entries,
 padding a row of odd length with an entry of colour code 3. A tile that
 breaks the rule is still processed correctly and in order: the row's
 sweep waits, ``pix_ready`` then drops at a later line start, and the
 20-clock bound no longer holds. Lines of fewer than 16 beats are processed
-correctly too, but a row's tile entries take about eight clocks to fetch,
-so such lines may take up to 10 clocks each and the 20-clock bound is not
-promised for them.
+correctly too, but the fetch of a row's tile entries can set their pace.
+The fetch reads one pair of entries a clock, skipped entries included,
+and at most W = (PAIRS_M1 + 1) x n pairs for a row, where n is the number
+of values of k that the row's loop runs (Emitters of a row). With W the
+largest of the rows of the frame and of the frame before, such a line
+takes at most max(LINE_BEATS, 2 x W + 6) clocks from its first beat's
+acceptance to the next line's, and the 20-clock bound is not promised
+for it.
 
 Registers
 ---------
@@ -263,13 +277,16 @@ FRAME_LINES may be 4 to 512, LINE_BEATS 2 to 256 and TILE_SHIFT 2 to 6
 (P of 4 to 64 columns). Other values give undefined results but never
 stop the stream. Reading TBL_CMD returns 0.
 
-STATUS bits 8 to 10 are set by the pixel domain. They are cleared there
-while ``rst_pix_n`` is asserted and while the pixel domain's
-configuration has ENABLE at 0, which is from 64 clk_pix after ENABLE is
-written 0. PIX_RESET is 1 while the pixel
-domain is in reset. All STATUS bits reach the APB side through
-two-flop synchronizers, so they lag the events by up to three clk_apb
-cycles.
+STATUS bits 8 to 10 are set by the pixel domain a clk_pix after the beat
+that raises them is accepted, or later while a line's first beat waits
+for its line buffer. They are cleared there while ``rst_pix_n`` is
+asserted and while the pixel domain's configuration has ENABLE at 0,
+which is from 64 clk_pix after ENABLE is written 0. PIX_RESET is 1 while
+the pixel domain is in reset. TBL_BUSY rises at once, in time for the
+transfer after the TBL_CMD write. Its fall and the other bits reach the
+APB side through two-flop synchronizers, so they lag the events by up to
+three clk_apb cycles. TBL_ERROR stays 1 until the next accepted TBL_CMD
+write or ``rst_apb_n``.
 
 Enable and configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -286,7 +303,11 @@ is released. A write applies to every frame whose first beat is accepted
 64 clk_pix or more after the write's access phase. A frame that starts
 earlier gets the old value or the new one, never a mix of one write's
 fields. When you write FORMAT and then CTRL, a frame may start with the
-new FORMAT and the old CTRL.
+new FORMAT and the old CTRL. A CTRL or FORMAT write made while
+``rst_pix_n`` is asserted, or less than 64 clk_pix before, applies to
+every frame whose first beat is accepted 64 clk_pix or more after the
+pixel domain leaves reset. An earlier frame gets each register's old or
+new value.
 
 APB transfers
 ~~~~~~~~~~~~~
@@ -297,7 +318,8 @@ high in the clock after the setup phase. ``apb_pslverr`` is high with
 
 * an address not in the map (the write is ignored, a read returns 0);
 * a write to TBL_CMD while TBL_BUSY is 1, or while PIX_RESET is 1;
-* a write to TBL_CMD of a value other than 1 or 2.
+* a write to TBL_CMD of a value other than 1 or 2 (all 32 bits are
+  compared).
 
 A refused write changes nothing.
 
@@ -350,20 +372,22 @@ Set TBL_ADDR (and TBL_WDATA for a write), then write TBL_CMD. The
 transfer completes at once and TBL_BUSY rises. The access is carried out
 in the first pixel clock in which the datapath leaves the addressed
 memory idle, and TBL_BUSY falls when it is done. A read's data is then in
-TBL_RDATA. You may change TBL_ADDR and TBL_WDATA while TBL_BUSY is 1; the
-access uses the values of the TBL_CMD write.
+TBL_RDATA, and a write leaves TBL_RDATA as it was. You may change
+TBL_ADDR and TBL_WDATA while TBL_BUSY is 1; the access uses the values of
+the TBL_CMD write.
 
 The datapath never gives up a read for a table access, so the wait
 depends on the traffic:
 
 * in blanking, or while the addressed memory is otherwise idle, the access
-  is done within 20 clk_pix and 6 clk_apb of the TBL_CMD write;
+  is done within 20 clk_pix plus 6 clk_apb of the TBL_CMD write;
 * while a frame runs with fewer than two emitters a clock, a coefficient
   access waits for a clock with no emitter on its lane, usually a few
   clocks. The sequencer sends a lone emitter to the other lane while a
   lane has an access waiting;
-* the region outline is read once a row, and its accesses wait at most
-  one sweep (about 260 clk_pix);
+* the region outline is read once a row, in at most three consecutive
+  clocks, so its accesses are done within 23 clk_pix plus 6 clk_apb of the
+  TBL_CMD write;
 * at the full rate of two emitters every clock, coefficient and tile
   accesses wait for blanking or a row without emitters. If you can't wait,
   clear ENABLE, which idles the datapath after the current frame.
@@ -398,7 +422,10 @@ clock, with the clock running.
        ``emit_valid`` are low. The configuration copy and table contents
        are kept. After release ``pix_ready`` is high and beats are
        discarded until a beat with ``pix_sof``. The next line goes to
-       buffer 0.
+       buffer 0. Beats accepted before the reset are written to their
+       line buffer, except that the first two beats of a line that waits
+       for its buffer may be dropped. A beat offered on the first clk_pix
+       edge after ``rst_pix_n`` falls is not accepted but may be written.
      - Registers are kept and PIX_RESET is 1. A table access in progress
        ends with TBL_ERROR set (the entry then holds its old or its new
        value, never another entry's), and a TBL_CMD write is refused
@@ -411,15 +438,26 @@ clock, with the clock running.
        the fourth edge on is discarded.
      - Registers go to their reset values and ``apb_pready`` is low. A
        table access in progress is carried out with its own address and
-       data, or not at all.
+       data, or not at all. A TBL_CMD written after the release is
+       carried out with its own address and data.
 
 No port accepts a transfer while the logic behind it is in reset. A beat
 offered in the first clock after the pixel domain leaves reset is accepted
 (and discarded unless it has ``pix_sof``). A frame that starts then is
-processed on the configuration copy kept through the reset, and TBL_CMD
-may be written in the first transfer after PIX_RESET falls. An APB
-transfer in progress while ``rst_apb_n`` is asserted completes normally
-once the APB domain leaves reset.
+processed on the configuration kept through the reset (see Enable and
+configuration for CTRL and FORMAT writes made during it), and TBL_CMD may
+be written in the first transfer after PIX_RESET falls.
+
+An APB transfer held over ``rst_apb_n`` completes after the release.
+``apb_pready`` rises on the third clk_apb edge after ``rst_apb_n`` rises,
+and the transfer completes on the fourth. A write whose access phase
+``rst_apb_n`` cuts has already been taken at the end of its setup phase,
+and it is taken again when it completes after the release, so the
+register ends with the value written. A TBL_CMD write cut so starts no
+access before the reset. When it completes it is accepted like any other,
+and its access takes the reset values of TBL_ADDR and TBL_WDATA, so a
+write command writes 0 to tile entry 0 and a read command reads that
+entry.
 
 Table contents are never lost or corrupted by either reset. The
 flip-flops that drive the memories are cleared synchronously, so a reset
@@ -430,10 +468,12 @@ Test mode
 
 With ``scan_mode`` high both reset synchronizers are bypassed and the
 memories are held disabled. APB transfers still complete as usual, and a
-table access is accepted and ends without reaching its memory. Table and
-line buffer contents are kept through test mode. The emitter outputs,
-TBL_RDATA and the STATUS flags are undefined from ``scan_mode`` rising
-until both domains have been reset after it falls. With ``scan_mode`` or ``scan_en`` high every clock gate is open
-and the scan chains shift from ``scan_in`` to ``scan_out`` on their
-clocks: chains 0 to 6 on ``clk_pix``, chain 7 on ``clk_apb``, both at up to
-25 MHz.
+table access is accepted and ends without reaching its memory. To leave
+test mode, hold ``scan_en`` low, assert both resets, give each clock at
+least four cycles, then lower ``scan_mode`` and release the resets.
+Memory contents are kept only when test mode is left so. The emitter
+outputs, TBL_RDATA and the STATUS flags are undefined from ``scan_mode``
+rising until the resets are released. With ``scan_mode`` or ``scan_en``
+high every clock gate is open and the scan chains shift from ``scan_in``
+to ``scan_out`` on their clocks: chains 0 to 6 on ``clk_pix``, chain 7 on
+``clk_apb``, both at up to 25 MHz.
