@@ -650,13 +650,17 @@ gate was open at the edge before each clock in which the registers are
 read. Elsewhere the bench checks every emitter word against the model,
 so a gate that opens a clock late fails it.
 
-The RTL of release 1.3 is frozen at commit abb1172. After it, an RTL change
-needs a reason from a report, a review or a failing test. The freeze
-first stood at 21130fa. Two changes followed, each for a failing check:
-an assertion that fired on unknown values in the four-state simulation
-of the latency check (7fffbf0), and the reset synchronizers' bypasses as
-instantiated muxes, since synthesis had merged one into other logic and
-the sign-off's crossing check failed on it (abb1172).
+The RTL is frozen at commit b2f75ac. After it, an RTL change needs a
+reason from a report, a review or a failing test. The freeze first stood
+at 21130fa. Two changes followed for release 1.3, each for a failing
+check: an assertion that fired on unknown values in the four-state
+simulation of the latency check (7fffbf0), and the reset synchronizers'
+bypasses as instantiated muxes, since synthesis had merged one into
+other logic and the sign-off's crossing check failed on it (abb1172).
+Release 1.5 repairs three faults that failing tests from the ports
+showed (Design review, Repair cases P1 to P3): the sweep queue
+(1e2ff54), the tile prefetch (61f56ae) and the table port on an APB
+reset (b2f75ac).
 
 No gate per unit sits above these. A unit's gate opened by frame and line
 activity would close only in the APB phases, where the groups' own gates
@@ -1306,8 +1310,8 @@ No path of the grade needs an RTL change: each deciding group was a
 repair that stopped at its margin with a weak cell on a long wire. The
 flow therefore repairs setup to 0.3 ns and routed hold to 0.1 ns, and
 since the same swing of setup between builds was found on the compact
-outline, these margins serve every configuration. The RTL freeze stays
-at commit abb1172.
+outline, these margins serve every configuration. The RTL freeze stayed
+at commit abb1172 until release 1.5's repairs (b2f75ac).
 
 =====================================  ==============  ==============
 Group, sign-off at the slow corner     First build     Closed
