@@ -22,23 +22,22 @@ generated clock.
 
 The block's clock trees start at its clock pins. Their insertion delays
 at the slow corner, with the sign-off's extracted parasitics of release
-1.4's signed-off layouts (runs 71 and 72 of the run table), are:
+1.5's signed-off layouts (runs 78 and 79 of the run table), are:
 
 ==============  ==================  ========================  ========================
 Clock           Sinks               Base, least / mean /      Compact, least / mean /
                                     most                      most
 ==============  ==================  ========================  ========================
-``clk_pix``     8,657 flops         1.98 / 2.09 / 2.29 ns     1.87 / 2.05 / 2.23 ns
-``clk_pix``     13 memories         1.49 / 1.58 / 1.69 ns     1.43 / 1.52 / 1.58 ns
-``clk_apb``     315 flops           0.61 / 0.63 / 0.65 ns     0.60 / 0.62 / 0.65 ns
+``clk_pix``     8,718 flops         1.89 / 2.01 / 2.22 ns     1.92 / 2.05 / 2.16 ns
+``clk_pix``     13 memories         1.50 / 1.56 / 1.70 ns     1.44 / 1.59 / 1.85 ns
+``clk_apb``     315 flops           0.52 / 0.56 / 0.58 ns     0.58 / 0.61 / 0.65 ns
 ==============  ==================  ========================  ========================
 
 Balance the chip's trees to the flops' mean. The memories are clocked
 ahead of the flops on purpose, to give their read data more of the
 period. From release 1.3 most flops sit behind clock gates, and the
 insertion is about 0.6 ns longer than release 1.2's (1.44 ns mean on the
-base). Release 1.4 routes the trees' inner levels with the spaced rule;
-its insertion differs from release 1.3's by 30 ps at most.
+base). The trees' inner levels are routed with the spaced rule.
 
 Each reset is asserted asynchronously and released through a synchronizer
 inside the block. Hold each reset low for at least four cycles of its
@@ -240,14 +239,14 @@ supply straps, TopMetal1                    VSS from x = 23.68 um and VDD   the 
                                             from x = 61.48 um, every        broken VDD strap at
                                             75.6 um                         x = 34.44 um
 feed points (VDD, VSS)                      567, 578                        455, 450
-mean clock arrival at the port registers,   1.994, 1.258, 0.840 ns          1.949, 1.223, 0.810 ns
-``clk_pix``, slow, typ and fast             (run 71)                        (run 72)
-mean clock arrival, ``clk_apb``             0.600, 0.377, 0.249 ns          0.594, 0.375, 0.252 ns
-static drop, worst rail                     0.068% (run 71)                 0.110% (run 72)
+mean clock arrival at the port registers,   1.917, 1.211, 0.813 ns          1.955, 1.225, 0.812 ns
+``clk_pix``, slow, typ and fast             (run 78)                        (run 79)
+mean clock arrival, ``clk_apb``             0.529, 0.333, 0.225 ns          0.581, 0.364, 0.243 ns
+static drop, worst rail                     0.069% (run 78)                 0.073% (run 79)
 ==========================================  ==============================  ==============================
 
 Pin positions are the placed pins' origins in the routed DEF. The clock
-arrivals of both outlines are from release 1.4's clock tree, which feeds
+arrivals of both outlines are from release 1.5's clock tree, which feeds
 each channel beside the memories from its mouth, and the gated leaves
 below 75 clock gates. The chip
 grid assumed for the compact outline's drop analysis is the base's:
@@ -302,29 +301,28 @@ views                   ``make views SPEED=fast`` into ``build/fast/views``; the
                         at 6.666 ns
 ======================  ==============================================================
 
-The figures below are the sign-off's of run 73, release 1.4's, at the
-slow corner, with its extracted parasitics (run 65, of the same layout,
-gave the same).
+The figures below are the sign-off's of run 80, release 1.5's, at the
+slow corner, with its extracted parasitics.
 
 ==========================================  ==============================
-Figure                                      Speed grade, run 73
+Figure                                      Speed grade, run 80
 ==========================================  ==============================
-``clk_pix`` insertion at the flops, least   1.880 / 2.024 / 2.230 ns
+``clk_pix`` insertion at the flops, least   1.850 / 2.016 / 2.170 ns
 / mean / most
-``clk_pix`` insertion at the memories       1.420 / 1.492 / 1.630 ns
-``clk_apb`` insertion at the flops          0.600 / 0.626 / 0.650 ns
-mean clock arrival at the port registers,   1.927, 1.218, 0.813 ns
+``clk_pix`` insertion at the memories       1.490 / 1.529 / 1.570 ns
+``clk_apb`` insertion at the flops          0.540 / 0.571 / 0.590 ns
+mean clock arrival at the port registers,   1.920, 1.197, 0.788 ns
 ``clk_pix``, slow, typ and fast
-mean clock arrival, ``clk_apb``             0.596, 0.375, 0.250 ns
-stream input registers, ``pix_ready``,      1.940 to 2.010 ns, 1.990 ns,
-emitter registers                           2.040 to 2.070 ns
-workload power at typical, 150 MHz          51.86 mW by the sign-off; about
-                                            68.7 mW with the memories
+mean clock arrival, ``clk_apb``             0.544, 0.343, 0.231 ns
+stream input registers, ``pix_ready``,      1.850 to 2.040 ns, 2.010 ns,
+emitter registers                           2.080 to 2.100 ns
+workload power at typical, 150 MHz          51.55 mW by the sign-off; about
+                                            68.4 mW with the memories
                                             counted by access
-static drop, worst rail                     0.073%
+static drop, worst rail                     0.079%
 ==========================================  ==============================
 
-The grade's workload power, counted by access, is about 0.7 mW over the
+The grade's workload power, counted by access, is about 0.4 mW over the
 specification's 68 mW: the run takes the base's energy in a shorter
 time. Its change orders are not built.
 
@@ -436,7 +434,7 @@ strap heights                           VDD at 25.2 um and VSS at 75.6 um above 
                                         die's bottom edge, then every 100.8 um
 feed points                             each crossing of a chip strap with a block strap
                                         of its net: 567 for VDD and 578 for VSS
-drop, run 71                            0.065% on VDD and 0.068% on VSS
+drop, run 78                            0.057% on VDD and 0.069% on VSS
 ======================================  ================================================
 
 Every feed point lies on a supply pin of its net in the abstract, which

@@ -537,14 +537,15 @@ over the whole run against the check's 1,284 nJ, and 3,883 against
 3,022 nJ in the frames. The table above and the integration notes keep
 the sign-off's figures. Counted by accesses, release 1.3's whole run takes
 about 16 mW more in each outline (65.7 and 66.7 mW), within the 68 mW goal.
+Release 1.5's layouts give 65.9 and 67.0 mW so counted (runs 78 and 79).
 
 The 150 MHz speed grade's run takes the same energy as the base's within
 0.3% (8,151 against 8,127 nJ, runs 59 and 50) over a shorter run
 (158.7 against 163.5 us), so its power rises with its clock alone: 51.36 mW
 by the sign-off, and about 68.2 mW with the memories counted by accesses
-(68.7 mW on the later layout of run 65), over the goal. Meeting 68 mW at
-150 MHz by that count needs fewer memory accesses or more gating in the
-RTL, which is not planned for release 1.4.
+(68.7 mW on the later layout of run 65, 68.4 mW on release 1.5's run 80),
+over the goal. Meeting 68 mW at 150 MHz by that count needs fewer memory
+accesses or more gating in the RTL, which is not planned.
 
 Three readings decide the plan:
 

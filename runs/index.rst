@@ -194,6 +194,15 @@ No.  Run                     Stage      WNS ns   TNS ns    Hold ns   Overflow  D
      compact, all layers
 77   Release 1.4, same run,  sign-off   +0.227   0         +0.044    0         0          48277  n/a
      compact metal only
+78   Release 1.5, base,      sign-off   +0.737   0         +0.052    0         0          47384  1.083
+     repaired RTL b2f75ac
+79   Release 1.5, compact    sign-off   +0.301   0         +0.068    0         0          47384  1.086
+80   Release 1.5, speed      sign-off   +0.324   0         +0.083    0         0          47921  1.080
+     grade
+81   Release 1.5, all        sign-off   +0.737   0         +0.052    0         0          48809  n/a
+     layers
+82   Release 1.5, metal      sign-off   +0.737   0         +0.052    0         0          n/a    n/a
+     only
 ===  ======================  =========  =======  ========  ========  ========  =========  =====  ==========
 
 Synthesis slack is the synthesis tool's own estimate with ideal clocks and
@@ -234,3 +243,4 @@ Records
 * Power recovery toward release 1.3: the breakdown of release 1.2 by unit and phase (run 35), the clock tree's slew aim and the clock gates (runs 37 to 40 and 42), power recovery by sizing (run 43), ECO 2's long wires in metal only (runs 36, 41 and 42), release 1.3's first run (runs 44 to 48), the emit islands at their registers' centre (run 49), release 1.3's run (runs 50 to 54) with the breakdown after, and a trial on the compact outline's skew (run 55): ``013_power_recovery.rst``
 * The 150 MHz speed grade: its first build and path groups (run 56), its closure (runs 57 to 59), the compact outline's change orders on all layers (runs 60 and 66), the compact outline's clock skew and the repair margins in every configuration (runs 61 to 65 and 67 to 70), and the causes of release 1.3's open points: ``014_speed_grade.rst``
 * Release 1.4: one clean ``make signoff`` of the seven configurations (runs 71 to 77) with their release runs, its first start, the views, the stricter antenna deck, and the causes of the compact outline's hold and of the speed grade's model at ``apb_paddr[10]``: ``015_release_1_4.rst``
+* Release 1.5: the repairs of the sweep queue, the tile prefetch and the table port, the repair runs, and the sign-offs of five configurations (runs 78 to 82): ``016_release_1_5.rst``

@@ -1,32 +1,32 @@
 name,figure,value
 udc_remap,bench_line_cycles,256
-udc_remap,cell_area_um2,1.09054e+06
+udc_remap,cell_area_um2,1.08297e+06
 udc_remap,core_area_um2,4.22534e+06
 udc_remap,die_area_um2,4.31673e+06
-udc_remap,excepted_endpoints,1618
+udc_remap,excepted_endpoints,1620
 udc_remap,exceptions,12
-udc_remap,hold_slack_ns,0.062806
+udc_remap,hold_slack_ns,0.052096
 udc_remap,max_delays_ns,68.079
 udc_remap,period_ns,7.246
-udc_remap,power_mw,49.7015
-udc_remap,setup_slack_ns,0.511919
-udc_remap,synth_cells,48522
-udc_remap,timed_endpoints,37530
-udc_remap,wire_length_um,4.81346e+06
+udc_remap,power_mw,49.9377
+udc_remap,setup_slack_ns,0.736631
+udc_remap,synth_cells,47384
+udc_remap,timed_endpoints,37776
+udc_remap,wire_length_um,4.87371e+06
 udc_remap_compact,bench_line_cycles,256
-udc_remap_compact,cell_area_um2,1.09007e+06
+udc_remap_compact,cell_area_um2,1.08565e+06
 udc_remap_compact,core_area_um2,3.36115e+06
 udc_remap_compact,die_area_um2,3.44272e+06
-udc_remap_compact,excepted_endpoints,1618
+udc_remap_compact,excepted_endpoints,1620
 udc_remap_compact,exceptions,12
-udc_remap_compact,hold_slack_ns,0.044469
+udc_remap_compact,hold_slack_ns,0.068331
 udc_remap_compact,max_delays_ns,68.079
 udc_remap_compact,period_ns,7.246
-udc_remap_compact,power_mw,50.7312
-udc_remap_compact,setup_slack_ns,0.374639
-udc_remap_compact,synth_cells,48522
-udc_remap_compact,timed_endpoints,37530
-udc_remap_compact,wire_length_um,4.97432e+06
+udc_remap_compact,power_mw,51.0043
+udc_remap_compact,setup_slack_ns,0.300543
+udc_remap_compact,synth_cells,47384
+udc_remap_compact,timed_endpoints,37776
+udc_remap_compact,wire_length_um,4.92472e+06
 udc_remap_compact_eco,bench_line_cycles,256
 udc_remap_compact_eco,cell_area_um2,1.09268e+06
 udc_remap_compact_eco,cells_disturbed,0
@@ -57,45 +57,45 @@ udc_remap_compact_metal,synth_cells,48277
 udc_remap_compact_metal,timed_endpoints,37552
 udc_remap_compact_metal,wire_length_um,5.00888e+06
 udc_remap_eco,bench_line_cycles,256
-udc_remap_eco,cell_area_um2,1.09316e+06
+udc_remap_eco,cell_area_um2,1.08562e+06
 udc_remap_eco,cells_disturbed,1
 udc_remap_eco,core_area_um2,4.22534e+06
 udc_remap_eco,die_area_um2,4.31673e+06
-udc_remap_eco,excepted_endpoints,1624
+udc_remap_eco,excepted_endpoints,1626
 udc_remap_eco,exceptions,12
-udc_remap_eco,hold_slack_ns,0.063293
+udc_remap_eco,hold_slack_ns,0.05211
 udc_remap_eco,max_delays_ns,68.079
 udc_remap_eco,period_ns,7.246
-udc_remap_eco,power_mw,49.814
-udc_remap_eco,setup_slack_ns,0.51192
-udc_remap_eco,synth_cells,48277
-udc_remap_eco,timed_endpoints,37552
-udc_remap_eco,wire_length_um,4.83312e+06
+udc_remap_eco,power_mw,50.0536
+udc_remap_eco,setup_slack_ns,0.737099
+udc_remap_eco,synth_cells,48809
+udc_remap_eco,timed_endpoints,37798
+udc_remap_eco,wire_length_um,4.89571e+06
 udc_remap_fast,bench_line_cycles,256
-udc_remap_fast,cell_area_um2,1.09839e+06
+udc_remap_fast,cell_area_um2,1.07968e+06
 udc_remap_fast,core_area_um2,4.22534e+06
 udc_remap_fast,die_area_um2,4.31673e+06
-udc_remap_fast,excepted_endpoints,1618
+udc_remap_fast,excepted_endpoints,1620
 udc_remap_fast,exceptions,12
-udc_remap_fast,hold_slack_ns,0.060334
+udc_remap_fast,hold_slack_ns,0.082651
 udc_remap_fast,max_delays_ns,67.499
 udc_remap_fast,period_ns,6.666
-udc_remap_fast,power_mw,51.861
-udc_remap_fast,setup_slack_ns,0.449084
-udc_remap_fast,synth_cells,48929
-udc_remap_fast,timed_endpoints,37530
-udc_remap_fast,wire_length_um,5.02564e+06
+udc_remap_fast,power_mw,51.5457
+udc_remap_fast,setup_slack_ns,0.323887
+udc_remap_fast,synth_cells,47921
+udc_remap_fast,timed_endpoints,37776
+udc_remap_fast,wire_length_um,4.87161e+06
 udc_remap_metal,bench_line_cycles,256
-udc_remap_metal,cell_area_um2,1.09054e+06
+udc_remap_metal,cell_area_um2,1.08297e+06
 udc_remap_metal,core_area_um2,4.22534e+06
 udc_remap_metal,die_area_um2,4.31673e+06
-udc_remap_metal,excepted_endpoints,1624
+udc_remap_metal,excepted_endpoints,1626
 udc_remap_metal,exceptions,12
-udc_remap_metal,hold_slack_ns,0.063334
+udc_remap_metal,hold_slack_ns,0.052114
 udc_remap_metal,max_delays_ns,68.079
 udc_remap_metal,period_ns,7.246
-udc_remap_metal,power_mw,49.8345
-udc_remap_metal,setup_slack_ns,0.511919
-udc_remap_metal,synth_cells,48277
-udc_remap_metal,timed_endpoints,37552
-udc_remap_metal,wire_length_um,4.84112e+06
+udc_remap_metal,power_mw,50.0712
+udc_remap_metal,setup_slack_ns,0.736968
+udc_remap_metal,synth_cells,48809
+udc_remap_metal,timed_endpoints,37798
+udc_remap_metal,wire_length_um,4.90206e+06
