@@ -133,14 +133,17 @@ signoff: gds power-sources
 # The kit's antenna deck made stricter: a diode counts only where it joins the gate's net on the layer judged,
 # not where only a higher metal joins them. It takes over half an hour on one core, so make signoff leaves it out
 ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+# It judges the named GDS as it stands and builds nothing, so that a revision's or another outline's GDS can be named
+# without its build settings; ANTENNA_OUT then names a folder of its own
 ANTENNA_GDS ?= $(BUILD)/final/udc_remap.gds
-ANTENNA_OUT = $(abspath $(BUILD)/antenna_strict)
-antenna-strict: $(ANTENNA_GDS)
-	@mkdir -p $(ANTENNA_OUT)
+ANTENNA_OUT ?= $(BUILD)/antenna_strict
+antenna-strict:
+	@test -s $(ANTENNA_GDS) || { echo "antenna-strict: $(ANTENNA_GDS) is missing"; exit 1; }
+	@mkdir -p $(ANTENNA_OUT) && rm -f $(ANTENNA_OUT)/antenna.lyrdb
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
-	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_OUT)/strict.drc
-	klayout -b -r $(ANTENNA_OUT)/strict.drc -rd input=$(abspath $<) -rd topcell=udc_remap \
-	  -rd report=$(ANTENNA_OUT)/antenna.lyrdb 2>&1 | tee $(ANTENNA_OUT)/antenna.log
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(abspath $(ANTENNA_OUT))/strict.drc
+	klayout -b -r $(abspath $(ANTENNA_OUT))/strict.drc -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=udc_remap \
+	  -rd report=$(abspath $(ANTENNA_OUT))/antenna.lyrdb 2>&1 | tee $(ANTENNA_OUT)/antenna.log
 	test -s $(ANTENNA_OUT)/antenna.lyrdb
 	@echo "antenna-strict: $$(grep -c '<item>' $(ANTENNA_OUT)/antenna.lyrdb) markers in $(ANTENNA_OUT)/antenna.lyrdb"
 
