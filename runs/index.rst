@@ -201,8 +201,12 @@ No.  Run                     Stage      WNS ns   TNS ns    Hold ns   Overflow  D
      grade
 81   Release 1.5, all        sign-off   +0.737   0         +0.052    0         0          48809  n/a
      layers
-82   Release 1.5, metal      sign-off   +0.737   0         +0.052    0         0          n/a    n/a
+82   Release 1.5, metal      sign-off   +0.737   0         +0.052    0         0          48809  n/a
      only
+83   Release 1.5, compact    sign-off   +0.302   0         +0.068    0         0          48809  n/a
+     all layers
+84   Release 1.5, compact    sign-off   +0.302   0         +0.068    0         0          48809  n/a
+     metal only
 ===  ======================  =========  =======  ========  ========  ========  =========  =====  ==========
 
 Synthesis slack is the synthesis tool's own estimate with ideal clocks and
@@ -216,7 +220,7 @@ Runs 19 and 20 give the flow's own figures at global route, with
 estimated wires, and their overflow is the count of edges short of real
 tracks. Run 21's hold figure is in shift mode, its only miss. Run 24 was
 stopped when the machine ran out of memory.
-``signoff.csv`` holds the main figures of runs 71 to 77, written by
+``signoff.csv`` holds the main figures of runs 78 to 84, written by
 their sign-offs' ``--record``. Runs 71 to 77 are release 1.4's release
 run, on the same layouts as runs 64 to 70. Runs 44 to 48 were the first release run
 of release 1.3, whose base revision in metal only missed ECO 2's wire
@@ -243,4 +247,4 @@ Records
 * Power recovery toward release 1.3: the breakdown of release 1.2 by unit and phase (run 35), the clock tree's slew aim and the clock gates (runs 37 to 40 and 42), power recovery by sizing (run 43), ECO 2's long wires in metal only (runs 36, 41 and 42), release 1.3's first run (runs 44 to 48), the emit islands at their registers' centre (run 49), release 1.3's run (runs 50 to 54) with the breakdown after, and a trial on the compact outline's skew (run 55): ``013_power_recovery.rst``
 * The 150 MHz speed grade: its first build and path groups (run 56), its closure (runs 57 to 59), the compact outline's change orders on all layers (runs 60 and 66), the compact outline's clock skew and the repair margins in every configuration (runs 61 to 65 and 67 to 70), and the causes of release 1.3's open points: ``014_speed_grade.rst``
 * Release 1.4: one clean ``make signoff`` of the seven configurations (runs 71 to 77) with their release runs, its first start, the views, the stricter antenna deck, and the causes of the compact outline's hold and of the speed grade's model at ``apb_paddr[10]``: ``015_release_1_4.rst``
-* Release 1.5: the repairs of the sweep queue, the tile prefetch and the table port, the repair runs, and the sign-offs of five configurations (runs 78 to 82): ``016_release_1_5.rst``
+* Release 1.5: the repairs of the sweep queue, the tile prefetch and the table port, the repair runs, the sign-offs of the seven configurations (runs 78 to 84), the layouts rebuilt after a mistaken start of the stricter antenna deck, the views, the stricter antenna deck's results and the release runs: ``016_release_1_5.rst``

@@ -28,34 +28,34 @@ udc_remap_compact,synth_cells,47384
 udc_remap_compact,timed_endpoints,37776
 udc_remap_compact,wire_length_um,4.92472e+06
 udc_remap_compact_eco,bench_line_cycles,256
-udc_remap_compact_eco,cell_area_um2,1.09268e+06
+udc_remap_compact_eco,cell_area_um2,1.0883e+06
 udc_remap_compact_eco,cells_disturbed,0
 udc_remap_compact_eco,core_area_um2,3.36115e+06
 udc_remap_compact_eco,die_area_um2,3.44272e+06
-udc_remap_compact_eco,excepted_endpoints,1624
+udc_remap_compact_eco,excepted_endpoints,1626
 udc_remap_compact_eco,exceptions,12
-udc_remap_compact_eco,hold_slack_ns,0.043647
+udc_remap_compact_eco,hold_slack_ns,0.068479
 udc_remap_compact_eco,max_delays_ns,68.079
 udc_remap_compact_eco,period_ns,7.246
-udc_remap_compact_eco,power_mw,50.8626
-udc_remap_compact_eco,setup_slack_ns,0.374639
-udc_remap_compact_eco,synth_cells,48277
-udc_remap_compact_eco,timed_endpoints,37552
-udc_remap_compact_eco,wire_length_um,5.00083e+06
+udc_remap_compact_eco,power_mw,51.1341
+udc_remap_compact_eco,setup_slack_ns,0.301819
+udc_remap_compact_eco,synth_cells,48809
+udc_remap_compact_eco,timed_endpoints,37798
+udc_remap_compact_eco,wire_length_um,4.95049e+06
 udc_remap_compact_metal,bench_line_cycles,256
-udc_remap_compact_metal,cell_area_um2,1.09007e+06
+udc_remap_compact_metal,cell_area_um2,1.08565e+06
 udc_remap_compact_metal,core_area_um2,3.36115e+06
 udc_remap_compact_metal,die_area_um2,3.44272e+06
-udc_remap_compact_metal,excepted_endpoints,1624
+udc_remap_compact_metal,excepted_endpoints,1626
 udc_remap_compact_metal,exceptions,12
-udc_remap_compact_metal,hold_slack_ns,0.044011
+udc_remap_compact_metal,hold_slack_ns,0.068312
 udc_remap_compact_metal,max_delays_ns,68.079
 udc_remap_compact_metal,period_ns,7.246
-udc_remap_compact_metal,power_mw,50.8866
-udc_remap_compact_metal,setup_slack_ns,0.227303
-udc_remap_compact_metal,synth_cells,48277
-udc_remap_compact_metal,timed_endpoints,37552
-udc_remap_compact_metal,wire_length_um,5.00888e+06
+udc_remap_compact_metal,power_mw,51.1671
+udc_remap_compact_metal,setup_slack_ns,0.30195
+udc_remap_compact_metal,synth_cells,48809
+udc_remap_compact_metal,timed_endpoints,37798
+udc_remap_compact_metal,wire_length_um,4.961e+06
 udc_remap_eco,bench_line_cycles,256
 udc_remap_eco,cell_area_um2,1.08562e+06
 udc_remap_eco,cells_disturbed,1
