@@ -236,9 +236,7 @@ lines::
     SIGNOFF PASS udc_remap_eco: 31 passed; not applicable: rebuilt, levels, faults
     SIGNOFF PASS udc_remap_metal: 31 passed; not applicable: rebuilt, levels, faults
     SIGNOFF PASS udc_remap_compact_eco: 31 passed; not applicable: rebuilt, levels, faults
-
-The release run of ``udc_remap_compact_metal``, started last, had not
-ended when this record was written.
+    SIGNOFF PASS udc_remap_compact_metal: 31 passed; not applicable: rebuilt, levels, faults
 
 Each took 20 to 30 minutes, against 70 to 80 for the ``--record`` runs;
 the DRC item took 1,224 s in the base's release run against 4,470 s in
