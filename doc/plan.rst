@@ -23,8 +23,8 @@ Edge     Unit (module)      Work
 input    ``pix_in``         skid buffer, line and frame counts, frame copy
                             of the configuration, line buffer write,
                             protocol flags, write guard
--1       ``lattice_seq``    outline read, tile prefetch into an
-                            eight-entry queue, issue of up to two
+-1       ``lattice_seq``    outline read, tile prefetch into a
+                            sixteen-entry queue, issue of up to two
                             emitters a clock, sweep schedule, line buffer
                             read address
 0        ``lbuf_bank``      the four line buffers of the sweep sample the
@@ -135,10 +135,15 @@ clock gate for each row and word.
 j = min(floor((x + 2) / 2), LINE_BEATS - 1) when the entry enters the
 queue. In each clock it issues, in order, up to two queued emitters whose
 j is the current read or the read before. The sweep reads on while no
-emitter of an earlier read is left. Where one would be left (the lattice
-rule broken) or the queue does not yet hold the next entry, the sweep
-holds its read address and the window holds, and the emitters issue
-against the held window. In a clock with one issue the emitter goes to
+emitter of an earlier read can be left. With an entry of its row at the
+head of the queue, that entry's j must be the current read or later.
+With none queued, the last entry issued, or the last entry of the row
+that landed, skipped entries included, must complete at the current read
+or later. Offsets do not decrease, so no later entry of the row completes
+before it. Where an emitter would be left (the lattice rule broken) or
+the prefetch has not yet passed the current read, the sweep holds its
+read address and the window holds, and the emitters issue against the
+held window. In a clock with one issue the emitter goes to
 lane 0, or to lane 1 while lane 0's coefficient table has an access
 waiting.
 
@@ -163,6 +168,16 @@ filter finds skipped or past the end. Skipped entries of colour 3 thus
 cost a read like emitters, which the lattice rule counts. Line n announces
 row n-2, one line before that row's sweep can start, and the row's
 outline word is read then.
+
+A pair reaches the queue four clocks after its read, and the prefetch
+keeps room for two entries of every pair in flight. The queue holds
+sixteen entries, so the prefetch stops only while at least nine entries
+wait. By the lattice rule these complete on reads at least three ahead of
+the sweep, and at the rule's densest, one pair a read, the prefetch then
+keeps the lead it gains in sparser stretches and before a row's sweep
+starts. A row's prefetch starts in the clock after the last read of the
+row before, into the room that the older row's emitters leave as they
+issue.
 
 No emitter of a row completes before the read of its FIRST column, so a
 new sweep reads on up to that read before the queue holds an entry of its
@@ -596,12 +611,13 @@ Unit              Gated groups                            Gate opened by        
                   ``blended``                             ``valid_stage[0..2]``           4 each
 ``lbuf_bank``     read data capture of each buffer        that buffer's read in the       5
                                                           clock before
-``lattice_seq``   emitter queue entries and relations,    an issue or a landing; each     15
+``lattice_seq``   emitter queue entries and relations,    an issue or a landing; each     16
                   issue registers, tile and outline read  lane's issue; each read
                   pipelines, read data capture, sweep     pipeline's valid; a datapath
-                  slots but their valid bits, tile walk   or table read; the events
-                  registers, frame configuration          that change a sweep slot, the
-                                                          walk or the frame copy
+                  slots but their valid bits, each        or table read; the events
+                  slot's last landed read, tile walk      that change a sweep slot, a
+                  registers, frame configuration          landing, the walk or the frame
+                                                          copy
 ================  ======================================  ==============================  ========
 
 What stays on the free clock, and why:
@@ -719,7 +735,9 @@ frame end copy gate                      one for each frame
 queue gate                               two for each emitter
 relation gate                            two for each emitter and LINE_BEATS
                                          for each row
-sweep, walk and tile read stage gates    none outside the frames
+landed read gate                         the tile reads and two for each row
+sweep, walk, landed read and tile read   none outside the frames
+stage gates
 coefficient macro                        reads: the emitters on the lane and
                                          the table reads of its half; writes:
                                          the table writes of it
@@ -735,7 +753,7 @@ line buffer                              writes: the accepted beats; reads:
 
 Every gate's enable must also be known in every clock after reset, and
 its pulses must equal the clocks in which its enable or test enable is
-high. The run fails if the probe finds other than 75 gates and 13 macros,
+high. The run fails if the probe finds other than 76 gates and 13 macros,
 a gate that matches no rule, no table access in the load or no beat.
 
 On the RTL of release 1.5 the run takes about 1 s and all 302 bounds

@@ -51,7 +51,8 @@ module lattice_seq
 );
 
   localparam int SWEEPS = 4;
-  localparam int QUEUE = 8;
+  localparam int QUEUE = 16;
+  localparam int QW = $clog2(QUEUE + 1);
 
   typedef struct packed {
     logic             valid;
@@ -158,6 +159,8 @@ module lattice_seq
   sweep_t [SWEEPS-1:0] sweep;
   // verilator lint_on MULTIDRIVEN
   sweep_t [SWEEPS-1:0] sweep_next;
+  logic [SWEEPS-1:0][7:0] passed;
+  logic [SWEEPS-1:0][7:0] passed_next;
   logic [1:0]          next_tag;
   logic [1:0]          next_tag_next;
 
@@ -177,7 +180,7 @@ module lattice_seq
 
   entry_t [QUEUE-1:0]    queue;
   relation_t [QUEUE-1:0] relation;
-  logic [3:0]            queue_count;
+  logic [QW-1:0]         queue_count;
 
   // verilator lint_off MULTIDRIVEN
   // The valid bits are on the free clock and the rest on gated clocks.
@@ -544,16 +547,18 @@ module lattice_seq
   logic [7:0]  read_beats_m1;
 
   always_comb begin
-    head_0 = (queue_count >= 4'd1) & (queue[0].tag == sweep[0].tag);
-    head_1 = (queue_count >= 4'd2) & (queue[1].tag == sweep[0].tag);
-    head_2 = (queue_count >= 4'd3) & (queue[2].tag == sweep[0].tag);
+    head_0 = (queue_count >= QW'(1)) & (queue[0].tag == sweep[0].tag);
+    head_1 = (queue_count >= QW'(2)) & (queue[1].tag == sweep[0].tag);
+    head_2 = (queue_count >= QW'(3)) & (queue[2].tag == sweep[0].tag);
     row_complete = sweep[0].prefetched;
     next_ready = sweep[1].valid & (sweep[1].triggered | trigger_now[1]);
     start_ready = sweep[0].valid & (sweep[0].triggered | trigger_now[0]);
 
     // No emitter of the read before may be left behind. With none of the
-    // row queued, later ones complete no earlier than the last one issued.
-    advance_ok = head_0 ? relation[0].at_or_after : (row_complete | (last_issued_read >= current_read));
+    // row queued, later ones complete no earlier than the last one issued
+    // or the last entry landed, skipped ones included.
+    advance_ok = head_0 ? relation[0].at_or_after
+                        : (row_complete | (last_issued_read >= current_read) | (passed[0] >= current_read));
     advance_in_sweep = active & ~reads_done & advance_ok;
     switch_sweep = active & reads_done & next_ready & row_complete & ~head_2 & (~head_0 | relation[0].at_or_after);
     retire_sweep = active & reads_done & ~next_ready & row_complete & ~head_0;
@@ -839,7 +844,7 @@ module lattice_seq
   logic        walk_read;
   logic        walk_last_read;
   logic        walk_finishing;
-  logic [4:0]  room_needed;
+  logic [QW:0] room_needed;
   logic        queue_has_room;
   logic [9:0]  walk_next_base;
 
@@ -855,13 +860,13 @@ module lattice_seq
 
     // Reserve two entries for every pair in flight, so the queue can't
     // overflow whatever the filter keeps.
-    room_needed = {1'b0, queue_count}
-                + {2'b00, tile_stage_1.valid, 1'b0}
-                + {2'b00, tile_stage_2.valid, 1'b0}
-                + {2'b00, tile_stage_3.valid, 1'b0}
-                + 5'd2
-                - {3'b000, issued};
-    queue_has_room = room_needed <= 5'(QUEUE);
+    room_needed = (QW + 1)'(queue_count)
+                + (QW + 1)'({tile_stage_1.valid, 1'b0})
+                + (QW + 1)'({tile_stage_2.valid, 1'b0})
+                + (QW + 1)'({tile_stage_3.valid, 1'b0})
+                + (QW + 1)'(2)
+                - (QW + 1)'(issued);
+    queue_has_room = room_needed <= (QW + 1)'(QUEUE);
 
     walk_next_base = walk_rep_base + walk_base_step;
 
@@ -1039,6 +1044,7 @@ module lattice_seq
   relation_t            land_relation_0;
   relation_t            land_relation_1;
   logic [1:0]           land_count;
+  logic [7:0]           landed_read;
   logic [INDEX_W-1:0]   index_base;
 
   always_comb begin
@@ -1097,6 +1103,9 @@ module lattice_seq
 
     row_ended = |ends;
 
+    // completing read of the pair's later column, skipped entries included
+    landed_read = (candidate[1].read > candidate[0].read) ? candidate[1].read : candidate[0].read;
+
     for (int e = 0; e < 2; e++) begin
       entry_inside[e] = (tile_rdata[e][11:10] != COLOUR_NONE) & (tile_rdata[e][5:0] <= walk_end_offset);
       entry_outside[e] = (tile_rdata[e][11:10] != COLOUR_NONE) & (tile_rdata[e][5:0] > walk_end_offset);
@@ -1132,9 +1141,9 @@ module lattice_seq
   relation_t [QUEUE-1:0] relation_updated;
   entry_t [QUEUE-1:0]    queue_next;
   relation_t [QUEUE-1:0] relation_next;
-  logic [3:0]            kept_count;
-  logic [3:0]            queue_count_next;
-  logic [3:0]            first_dropped;
+  logic [QW-1:0]         kept_count;
+  logic [QW-1:0]         queue_count_next;
+  logic [QW-1:0]         first_dropped;
 
   always_comb begin
     for (int i = 0; i < QUEUE; i++) begin
@@ -1151,11 +1160,11 @@ module lattice_seq
       end
     end
 
-    kept_count = queue_count - {2'b00, issued};
+    kept_count = queue_count - QW'(issued);
     for (int i = 0; i < QUEUE; i++) begin
       queue_next[i] = queue[i];
       relation_next[i] = relation[i];
-      if (4'(i) < kept_count) begin
+      if (QW'(i) < kept_count) begin
         case (issued)
           2'd0: begin
             queue_next[i] = queue[i];
@@ -1170,31 +1179,31 @@ module lattice_seq
             relation_next[i] = relation_updated[(i + 2) % QUEUE];
           end
         endcase
-      end else if (4'(i) == kept_count) begin
+      end else if (QW'(i) == kept_count) begin
         queue_next[i] = land_0;
         relation_next[i] = land_relation_0;
-      end else if (4'(i) == kept_count + 4'd1) begin
+      end else if (QW'(i) == kept_count + QW'(1)) begin
         queue_next[i] = land_1;
         relation_next[i] = land_relation_1;
       end
     end
 
     // rows dropped by a broken frame sit at the tail
-    first_dropped = 4'(QUEUE);
+    first_dropped = QW'(QUEUE);
     for (int i = QUEUE - 1; i >= 0; i--) begin
-      if (4'(i) < queue_count && dropped_tags[queue[i].tag]) begin
-        first_dropped = 4'(i);
+      if (QW'(i) < queue_count && dropped_tags[queue[i].tag]) begin
+        first_dropped = QW'(i);
       end
     end
-    queue_count_next = kept_count + {2'b00, land_count};
-    if (first_dropped != 4'(QUEUE) && first_dropped - {2'b00, issued} < queue_count_next) begin
-      queue_count_next = first_dropped - {2'b00, issued};
+    queue_count_next = kept_count + QW'(land_count);
+    if (first_dropped != QW'(QUEUE) && first_dropped - QW'(issued) < queue_count_next) begin
+      queue_count_next = first_dropped - QW'(issued);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      queue_count <= 4'd0;
+      queue_count <= '0;
     end else begin
       queue_count <= queue_count_next;
     end
@@ -1237,11 +1246,11 @@ module lattice_seq
   always_ff @(posedge clk) begin
     if (rst_sync_n) begin
       for (int i = 0; i < QUEUE; i++) begin
-        if (4'(i) < queue_count_next && !queue_load) begin
+        if (QW'(i) < queue_count_next && !queue_load) begin
           assert (queue_next[i] == queue[i])
             else $error("lattice_seq: emitter queue entry changed behind a closed gate");
         end
-        if (4'(i) < queue_count_next && !relation_load) begin
+        if (QW'(i) < queue_count_next && !relation_load) begin
           assert (relation_next[i] == relation[i])
             else $error("lattice_seq: emitter queue relation changed behind a closed gate");
         end
@@ -1285,9 +1294,19 @@ module lattice_seq
       end
     end
 
+    // Offsets do not decrease, so no later entry of a row completes before
+    // the read of its last landed entry.
+    passed_next = passed;
+    for (int s = 0; s < SWEEPS; s++) begin
+      if (landing_valid && sweep[s].valid && sweep[s].tag == tile_stage_3.tag && landed_read > passed[s]) begin
+        passed_next[s] = landed_read;
+      end
+    end
+
     if (pop_sweep) begin
       for (int s = 0; s < SWEEPS - 1; s++) begin
         sweep_next[s] = sweep_next[s + 1];
+        passed_next[s] = passed_next[s + 1];
       end
       sweep_next[SWEEPS - 1].valid = 1'b0;
     end
@@ -1322,9 +1341,11 @@ module lattice_seq
 
     if (push_count != 2'd0) begin
       sweep_next[sweep_count[1:0]] = push_0;
+      passed_next[sweep_count[1:0]] = 8'd0;
     end
     if (push_count == 2'd2) begin
       sweep_next[sweep_count[1:0] + 2'd1] = push_1;
+      passed_next[sweep_count[1:0] + 2'd1] = 8'd0;
     end
 
     next_tag_next = next_tag - dropped_count + push_count;
@@ -1388,6 +1409,23 @@ module lattice_seq
     end
   end
 
+  // Each slot's last landed read changes on a landing or a queue shift.
+  logic passed_load;
+  logic passed_clk;
+
+  assign passed_load = landing_valid | pop_sweep | (push_count != 2'd0);
+
+  clock_gate u_gate_passed (
+    .clk       (clk),
+    .enable    (passed_load),
+    .test_en   (test_en),
+    .gated_clk (passed_clk)
+  );
+
+  always_ff @(posedge passed_clk) begin
+    passed <= passed_next;
+  end
+
   // check that a closed gate keeps every slot
   always_ff @(posedge clk) begin
     if (rst_sync_n && !sweep_load) begin
@@ -1395,6 +1433,10 @@ module lattice_seq
         assert (sweep_next[s][$bits(sweep_t)-2:0] === sweep[s][$bits(sweep_t)-2:0])
           else $error("lattice_seq: sweep slot changed behind a closed gate");
       end
+    end
+    if (rst_sync_n && !passed_load) begin
+      assert (passed_next === passed)
+        else $error("lattice_seq: last landed read changed behind a closed gate");
     end
   end
 
@@ -1504,7 +1546,7 @@ module lattice_seq
         else $error("lattice_seq: sweep queue overflow");
       assert (!(end_pending && (frame_end || line_announces)))
         else $error("lattice_seq: frame event while the last rows wait");
-      assert (queue_count_next <= 4'(QUEUE))
+      assert (queue_count_next <= QW'(QUEUE))
         else $error("lattice_seq: emitter queue overflow");
       // an emitter is at most one read old unless its sweep has held
       if (issue_0 && !held && !sweep_held && !switch_sweep) begin

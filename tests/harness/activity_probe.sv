@@ -114,7 +114,7 @@ module activity_probe (
   import activity_probe_pkg::*;
 
   // Gates and macros of the RTL, so that one the binds miss fails the run
-  localparam int GATES_EXPECTED = 75;
+  localparam int GATES_EXPECTED = 76;
   localparam int MEMORIES_EXPECTED = 13;
 
   // An access counts in every phase that it may overlap: from its TBL_CMD
@@ -405,8 +405,12 @@ module activity_probe (
         at_most(name, "clocks open", p, gate.opened[p],
                 2 * all_emitters + line_beats_max * (rows[p][0] + rows[p][1]),
                 "queue changes and LINE_BEATS reads for each row");
+      if (name == "u_lattice_seq.u_gate_passed")
+        at_most(name, "clocks open", p, gate.opened[p],
+                reads_of("u_lattice_seq.u_tile_0", p) + 2 * (rows[p][0] + rows[p][1]),
+                "a landing for each tile read and a row's entry and exit");
       if (name == "u_lattice_seq.u_gate_sweep" || name == "u_lattice_seq.u_gate_walk"
-          || match(name, "u_lattice_seq.gen_tile_gate[")) begin
+          || name == "u_lattice_seq.u_gate_passed" || match(name, "u_lattice_seq.gen_tile_gate[")) begin
         if (p != FRAMES)
           at_most(name, "clocks open", p, gate.opened[p], 0, "no row is swept");
       end
@@ -437,7 +441,8 @@ module activity_probe (
         || match(name, "u_lattice_seq.gen_outline_gate[") || match(name, "u_lattice_seq.gen_tile_gate[")
         || name == "u_lattice_seq.u_gate_config" || name == "u_lattice_seq.u_gate_queue"
         || name == "u_lattice_seq.u_gate_relation" || name == "u_lattice_seq.u_gate_sweep"
-        || name == "u_lattice_seq.u_gate_walk" || name == "u_lattice_seq.u_gate_end_copy";
+        || name == "u_lattice_seq.u_gate_walk" || name == "u_lattice_seq.u_gate_end_copy"
+        || name == "u_lattice_seq.u_gate_passed";
   endfunction
 
   // Memory rules: a table access reads or writes exactly one macro once,
