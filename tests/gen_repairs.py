@@ -8,8 +8,8 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import gen_cases as cases
-from gen_cases import (B, ENABLE, G, R, UNBOUNDED, Case, entry, format_value, image, load_coefficients,
-                       pack_line, pad, reference, start_case, write_outline, write_tile)
+from gen_cases import (B, BANK, ENABLE, G, NONE, R, UNBOUNDED, Case, entry, format_value, image,
+                       load_coefficients, pack_line, pad, reference, start_case, write_outline, write_tile)
 from udc_model import Outline
 
 # name this generator in the banner of the files it writes
@@ -108,19 +108,23 @@ def offset_tile(offsets):
             for number, offset in enumerate(offsets)]
 
 
+def full_rate(case, text, count, lines, beats):
+    case.say(f"{count} frames of {lines} lines of {beats} beats back to back, pix_ready high: {text}")
+    case.ready_high(True)
+    case.measure(True)
+    send(case, count, lines, beats, deadline=True)
+    case.measure(False)
+    case.ready_high(False)
+    case.drain()
+
+
 def rate_part(text, entries, shift, outline, beats, lines, count, offsets=None):
     def part(case):
         case.say(f"tables: {text}", "apb")
         write_tile(case, 0, offset_tile(offsets) if offsets else column_tile(entries, 1 << shift))
         write_outline(case, {row: outline for row in range(lines)})
         case.configure(ENABLE, format_value(beats, lines, shift))
-        case.say(f"{count} frames of {lines} lines of {beats} beats back to back, pix_ready high: {text}")
-        case.ready_high(True)
-        case.measure(True)
-        send(case, count, lines, beats, deadline=True)
-        case.measure(False)
-        case.ready_high(False)
-        case.drain()
+        full_rate(case, text, count, lines, beats)
     return part
 
 
@@ -133,6 +137,73 @@ ONE_REPETITION = [rate_part("62 entries, P = 64, offsets 0 to 29 and 32 to 63, F
                             Outline(0, 31, 0, 30), 16, 8, 2, offsets=list(range(30)) + list(range(32, 64)))]
 EMPTY_ENTRIES = [rate_part("128 entries, P = 64, every odd entry of colour 3, FIRST 0, LAST 125", 128, 6,
                            Outline(0, 125, 0, 63), 64, 4, 2)]
+
+
+# tile walk rate with colour-3 entries, dense row ends and a full emitter queue
+
+def listed_tile(offsets, colours):
+    """Entries with the offsets and colours given, colour 3 as pads."""
+    return [pad(offset) if colour == NONE else
+            entry(offset, colour, *PHASES[number % 3], 200 + 13 * number % 120, 37 * number % 256)
+            for number, (offset, colour) in enumerate(zip(offsets, colours))]
+
+
+def walk_part(text, tiles, outline, beats, lines, shift, count):
+    """tiles maps a first entry to its entries; outline gives each row's Outline."""
+    def part(case):
+        case.say(f"tables: {text}", "apb")
+        for start, entries in tiles.items():
+            write_tile(case, start, entries)
+        write_outline(case, {row: outline(row) for row in range(lines)})
+        case.configure(ENABLE, format_value(beats, lines, shift))
+        full_rate(case, text, count, lines, beats)
+
+        # A last row without emitters is still swept after the drain, so the next tables wait for it.
+        case.idle(3 * beats)
+    return part
+
+
+PLAIN_ROW = {0: listed_tile((0, 1, 2, 3), (R, G, B, NONE))}
+EMPTY_ROW = {8: listed_tile((0, 1, 2, 2), (NONE,) * 4)}
+SCATTERED_ROW = {0: listed_tile((1, 2, 2, 6, 6, 7, 8, 10, 11, 11, 14, 15, 15, 18, 21, 23),
+                                (G, B, NONE, B, B, R, R, R, NONE, B, NONE, NONE, NONE, B, G, R))}
+COLOUR_3 = [walk_part("entries 0 to 3 on even rows (LAST 509), colour-3 entries 8 to 11 on odd rows (LAST 511)",
+                      PLAIN_ROW | EMPTY_ROW,
+                      lambda row: Outline(0, 511, 4, 1) if row % 2 else Outline(0, 509, 0, 1), 256, 8, 2, 2),
+            walk_part("16 entries, P = 32, colour-3 entries between emitters, FIRST 0, LAST 19", SCATTERED_ROW,
+                      lambda row: Outline(0, 19, 0, 7), 256, 10, 5, 3)]
+
+DENSE_ROW = {0: listed_tile((0, 2, 2, 2), (R, G, B, NONE))}
+DENSE_END = [walk_part(f"offsets 0, 2, 2 and a pad at 2, P = 4, FIRST 0, LAST {last}", DENSE_ROW,
+                       lambda row, last=last: Outline(0, last, 0, 1), beats, lines, 2, count)
+             for last, beats, lines, count in ((508, 255, 16, 2), (44, 23, 4, 3), (45, 23, 4, 3))]
+
+LATE_ROW = {0: listed_tile((2, 2, 3, 3), (G, G, R, R))}
+EARLY_ROW = {8: listed_tile((0, 0, 1, 2), (R, G, B, B))}
+FULL_QUEUE = [walk_part(f"eight emitters at the end of even rows ({even_first} to {even_last}), "
+                        f"odd rows dense from column 0 to {odd_last}", LATE_ROW | EARLY_ROW,
+                        lambda row, even=(even_first, even_last), odd_last=odd_last:
+                        Outline(0, odd_last, 4, 1) if row % 2 else Outline(*even, 0, 1), beats, 8, 2, 3)
+              for even_first, even_last, odd_last, beats in ((501, 509, 506, 256), (29, 37, 34, 20))]
+
+
+# emitter latency
+
+def latency_setup(case):
+    start_case(case)
+    load_coefficients(case, (1,), PHASES)
+
+
+def late_entry(case):
+    text = "P = 8, tile rows from entries 476, 484 and 502, five rows on bank 1"
+    case.say(f"tables: {text}", "apb")
+    write_tile(case, 476, listed_tile((0, 1, 3, 3, 4, 5, 6, 7), (B, G, B, B, G, R, G, B)))
+    write_tile(case, 484, listed_tile((0, 0, 1, 4, 4, 4, 5, 7), (R, G, R, B, B, R, G, NONE)))
+    write_tile(case, 502, listed_tile((2, 3), (R, B)))
+    write_outline(case, {0: Outline(0, 14, 238, 3), 1: Outline(176, 231, 242, 3), 2: Outline(96, 391, 238, 3),
+                         3: Outline(40, 205, 238, 3), 4: Outline(376, 511, 251, 0)})
+    case.configure(ENABLE | BANK, format_value(200, 5, 3))
+    full_rate(case, text, 2, 5, 200)
 
 
 # table command after rst_apb_n
@@ -210,6 +281,10 @@ RUNS = {
     "tile_rate_empty": (rate_setup, EMPTY_ENTRIES),
     "tile_rate_one_repetition": (rate_setup, ONE_REPETITION),
     "apb_reset_table": (table_setup, [reset_then_write, reset_then_read]),
+    "tile_rate_colour3": (rate_setup, COLOUR_3),
+    "tile_rate_dense_end": (rate_setup, DENSE_END),
+    "tile_rate_after_full_queue": (rate_setup, FULL_QUEUE),
+    "emitter_latency": (latency_setup, [late_entry]),
 }
 
 

@@ -33,7 +33,18 @@ module latency_probe (
 
   // outputs
   input  logic [1:0]  emit_valid,
-  input  logic [47:0] emit_data
+  input  logic [47:0] emit_data,
+
+  // input stream at the ports
+  input  logic        pix_valid,
+  input  logic        pix_ready,
+  input  logic        pix_sof,
+  input  logic        pix_eol,
+
+  // lines and frames as the sequencer receives them
+  input  logic        line_start,
+  input  logic [8:0]  line_number,
+  input  logic        frame_end
 );
 
   localparam int SWEEPS = 4096;
@@ -44,6 +55,12 @@ module latency_probe (
     int          read;
     logic [11:0] index;
   } tracked_t;
+
+  typedef struct {
+    longint beat;
+    int     line;
+    int     number;
+  } line_head_t;
 
   int       bound = 20;
   longint   edge_number = 0;
@@ -58,10 +75,26 @@ module latency_probe (
   int       faults = 0;
   int       reads_checked = 0;
 
+  longint     accepted = 0;
+  int         port_line = -1;
+  int         port_number = -1;
+  bit         port_open = 1'b0;
+  longint     beat_edge [int][$];
+  line_head_t line_heads [$];
+  longint     matched_beat = -1;
+  int         last_number = -1;
+  int         sweeps_triggered = 0;
+  int         sweep_line [SWEEPS];
+  int         promised_measured = 0;
+  int         promised_max = -1;
+  int         promised_skipped = 0;
+  int         promised_over [int];
+
   initial begin
     void'($value$plusargs("latency_bound=%d", bound));
     foreach (histogram[i]) histogram[i] = 0;
     foreach (read_edge[s, r]) read_edge[s][r] = -1;
+    foreach (sweep_line[s]) sweep_line[s] = -1;
   end
 
   task automatic fault(input string why);
@@ -80,7 +113,55 @@ module latency_probe (
       lane_queue[1].delete();
       read_sweep = (read_sweep > issue_sweep) ? read_sweep : issue_sweep;
       issue_sweep = read_sweep;
+      sweeps_triggered = read_sweep;
+      port_open = 1'b0;
+      port_number = -1;
+      line_heads.delete();
     end else begin
+      // enter the frame's last rows without a line, since no beat times them
+      if (frame_end) begin
+        repeat (last_number + 1 < 3 ? last_number + 1 : 3) begin
+          sweeps_triggered++;
+          if (sweeps_triggered < SWEEPS) sweep_line[sweeps_triggered] = -1;
+        end
+      end
+
+      // The sequencer starts a line as its first beat leaves the input
+      // register, at most two beats after the ports accepted it, so only the
+      // last two beats can head it.
+      if (line_start) begin
+        int line;
+        line = -1;
+        foreach (line_heads[h]) begin
+          if (line < 0 && line_heads[h].beat > matched_beat && line_heads[h].beat >= accepted - 2
+              && line_heads[h].number == int'(line_number)) begin
+            line = line_heads[h].line;
+            matched_beat = line_heads[h].beat;
+          end
+        end
+        if (line < 0) fault($sformatf("line %0d started at edge %0d with no line head at the ports", line_number,
+                                      edge_number - 1));
+        last_number = int'(line_number);
+        if (line_number >= 9'd3) begin
+          sweeps_triggered++;
+          if (sweeps_triggered < SWEEPS) sweep_line[sweeps_triggered] = line;
+        end
+      end
+      while (line_heads.size() > 0 && line_heads[0].beat < accepted - 2) void'(line_heads.pop_front());
+
+      // split the beats accepted at this edge into lines, as the interface does
+      if (pix_valid && pix_ready) begin
+        if (pix_sof || !port_open) begin
+          port_line++;
+          port_number = pix_sof ? 0 : (port_number < 0 ? -1 : port_number + 1);
+          line_heads.push_back('{accepted, port_line, port_number});
+          beat_edge[port_line] = {};
+        end
+        beat_edge[port_line].push_back(edge_number);
+        port_open = !pix_eol;
+        accepted++;
+      end
+
       // reads the buffers sample at this edge
       if (read_enable != 5'd0) begin
         if (read_address == 8'd0) read_sweep++;
@@ -156,6 +237,24 @@ module latency_probe (
           if (latency > bound && histogram[latency] == 1)
             $display("latency: emitter %0d of sweep %0d left %0d clocks after read %0d", index, emitter.sweep,
                      latency, emitter.read);
+
+          // time it again from the read's promised edge, the second after its beat
+          begin
+            int line;
+            line = sweep_line[emitter.sweep];
+            if (line < 0 || !beat_edge.exists(line) || emitter.read >= beat_edge[line].size()) begin
+              promised_skipped++;
+            end else begin
+              latency = edge_number - 1 - (beat_edge[line][emitter.read] + 2);
+              promised_measured++;
+              if (latency > promised_max) promised_max = int'(latency);
+              if (latency > bound && !promised_over.exists(int'(latency))) begin
+                promised_over[int'(latency)] = 1;
+                $display("latency: emitter %0d of sweep %0d left %0d clocks after the promised time of read %0d",
+                         index, emitter.sweep, latency, emitter.read);
+              end
+            end
+          end
         end
       end
     end
@@ -169,10 +268,15 @@ module latency_probe (
     $display("latency: completing reads of %0d queued entries checked against the column rule", reads_checked);
     $display("latency: max %0d clocks over %0d emitters, bound %0d, %0d probe errors", latency_max, measured, bound,
              faults);
+    $display("latency: max %0d clocks from the beat's promised read over %0d emitters, %0d skipped %s", promised_max,
+             promised_measured, promised_skipped, "(a frame's last rows or no beat for the read)");
     if (measured == 0 || reads_checked == 0) $error("LATENCY FAIL: no emitter measured");
     else if (faults > 0) $error("LATENCY FAIL: %0d probe errors", faults);
-    else if (latency_max > bound) $error("LATENCY FAIL: %0d clocks over the bound of %0d", latency_max, bound);
-    else $display("LATENCY PASS");
+    else if (latency_max > bound || promised_max > bound) begin
+      if (latency_max > bound) $error("LATENCY FAIL: %0d clocks over the bound of %0d", latency_max, bound);
+      if (promised_max > bound)
+        $error("LATENCY FAIL: %0d clocks from the promised read, over the bound of %0d", promised_max, bound);
+    end else $display("LATENCY PASS");
   end
 
 endmodule
@@ -200,5 +304,12 @@ bind udc_remap latency_probe u_latency_probe (
   .lane_0_index     (u_lattice_seq.issue[0].emitter.index),
   .lane_1_index     (u_lattice_seq.issue[1].emitter.index),
   .emit_valid       (emit_valid),
-  .emit_data        (emit_data)
+  .emit_data        (emit_data),
+  .pix_valid        (pix_valid),
+  .pix_ready        (pix_ready),
+  .pix_sof          (pix_sof),
+  .pix_eol          (pix_eol),
+  .line_start       (line_start),
+  .line_number      (line_number),
+  .frame_end        (frame_end)
 );
