@@ -11,7 +11,11 @@ ACTIVITY_RTL ?= $(RTL_FILES)
 READ_MAP_RUNS ?= workload tables edges resets malformed order testmode random:1 random:2
 READ_MAP_RTL ?= $(RTL_FILES)
 READ_MAP_DIR ?= $(CHECKS)/read_map
-REPAIR_RUNS ?= sweep_queue tile_rate apb_reset_table
+REPAIR_RUNS ?= sweep_queue tile_rate apb_reset_table tile_rate_colour3 tile_rate_dense_end tile_rate_after_full_queue \
+  emitter_latency
+WALK_REPAIR_RUNS := tile_rate_colour3 tile_rate_dense_end tile_rate_after_full_queue emitter_latency
+# runs that the latency probe judges as well, against the 20-clock bound
+REPAIR_LATENCY_RUNS := emitter_latency
 REPAIR_RTL ?= $(RTL_FILES)
 REPAIR_DIR ?= $(CHECKS)/repairs
 
@@ -35,7 +39,7 @@ SIM_RTL = $(SIMULATOR) sim -DFUNCTIONAL -nospecify --threads $(THREADS)
 need = @for file in $(1); do test -f $$file || { echo "checks: $$file is missing"; exit 1; }; done
 
 .PHONY: check-scan-shift check-scan-shift-bad check-four-state check-four-state-bad check-latency check-latency-bad \
-  check-activity check-activity-bad check-read-map check-read-map-bad check-repairs check-repairs-bad
+  check-activity check-activity-bad check-read-map check-read-map-bad check-repairs check-repairs-bad check-walk-repairs-bad
 
 # Shift a sequence through every chain of a netlist
 check-scan-shift:
@@ -162,17 +166,29 @@ check-repairs:
 	$(call need,$(REPAIR_RTL) $(SIM_MODELS) $(foreach run,$(REPAIR_RUNS),tests/repairs/$(run)/header.hex))
 	@mkdir -p $(REPAIR_DIR)
 	@failed=0; for run in $(REPAIR_RUNS); do \
-	  log=$(REPAIR_DIR)/$$run.log; echo "repairs: case $$run"; \
-	  $(SIM_RTL) --top udc_remap_tb $(SIM_MODELS) $(REPAIR_RTL) tb/udc_remap_tb.sv +cases=tests/repairs +test=$$run \
-	    > $$log 2>&1; status=$$?; grep 'ERROR\|BENCH\|pix_ready low' $$log | head -20; \
-	  test $$status -eq 0 && grep -q '^BENCH PASS' $$log || failed=$$((failed + 1)); \
+	  log=$(REPAIR_DIR)/$$run.log; echo "repairs: case $$run"; probe=; \
+	  case " $(REPAIR_LATENCY_RUNS) " in *" $$run "*) probe="tests/harness/latency_probe.sv +latency_bound=$(LATENCY_BOUND)";; esac; \
+	  $(SIM_RTL) --top udc_remap_tb $(SIM_MODELS) $(REPAIR_RTL) tb/udc_remap_tb.sv $$probe +cases=tests/repairs +test=$$run \
+	    > $$log 2>&1; status=$$?; grep 'ERROR\|BENCH\|pix_ready low\|LATENCY\|latency: max' $$log | head -20; \
+	  test $$status -eq 0 && grep -q '^BENCH PASS' $$log \
+	    && { test -z "$$probe" || grep -q '^LATENCY PASS' $$log; } || failed=$$((failed + 1)); \
 	done; test $$failed -eq 0 || { echo "repairs: $$failed cases failed"; exit 1; }
 
 # Show them failing on the RTL of release 1.4, before the repairs
 check-repairs-bad:
 	rm -rf $(REPAIR_DIR)_bad && mkdir -p $(REPAIR_DIR)_bad/rtl
 	git archive 1694dd5 rtl | tar -x -C $(REPAIR_DIR)_bad
-	! $(MAKE) --no-print-directory check-repairs REPAIR_DIR=$(REPAIR_DIR)_bad/runs \
+	! $(MAKE) --no-print-directory check-repairs REPAIR_DIR=$(REPAIR_DIR)_bad/runs REPAIR_RUNS="sweep_queue tile_rate apb_reset_table" \
 	  REPAIR_RTL="$$(sed -e 's/#.*//' -e 's|^rtl/|$(REPAIR_DIR)_bad/rtl/|' rtl/files.f | tr '\n' ' ')" > $(REPAIR_DIR)_bad/make.log 2>&1
 	grep -q 'repairs: 3 cases failed' $(REPAIR_DIR)_bad/make.log
 	@echo "check-repairs-bad: all three repair cases failed on the RTL before the repairs"
+
+# Show the tile walk's four cases failing on the RTL of release 1.5, before the walk's repair
+check-walk-repairs-bad:
+	rm -rf $(REPAIR_DIR)_walk_bad && mkdir -p $(REPAIR_DIR)_walk_bad/rtl
+	git archive b2f75ac rtl | tar -x -C $(REPAIR_DIR)_walk_bad
+	! $(MAKE) --no-print-directory check-repairs REPAIR_DIR=$(REPAIR_DIR)_walk_bad/runs REPAIR_RUNS="$(WALK_REPAIR_RUNS)" \
+	  REPAIR_RTL="$$(sed -e 's/#.*//' -e 's|^rtl/|$(REPAIR_DIR)_walk_bad/rtl/|' rtl/files.f | tr '\n' ' ')" > $(REPAIR_DIR)_walk_bad/make.log 2>&1
+	grep -q 'repairs: 4 cases failed' $(REPAIR_DIR)_walk_bad/make.log
+	grep -q 'LATENCY FAIL: [0-9]* clocks from the promised read' $(REPAIR_DIR)_walk_bad/runs/emitter_latency.log
+	@echo "check-walk-repairs-bad: the tile walk's four cases failed on the RTL before its repair"
