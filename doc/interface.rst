@@ -231,8 +231,9 @@ meets the lattice rule:
 * for this count, every entry that the row's fetch reads is taken as an
   emitter at its column x = base + k x P + offset(e): entries left of
   FIRST and entries of colour code 3 too, except one pad entry at the end
-  of a tile row. In a row held in one tile repetition (base + P > LAST),
-  the entries of the four pairs after its last emitter count as well.
+  of a tile row. In a row held in one tile repetition (base + P > LAST
+  or base + P > 2 x LINE_BEATS - 1), the entries of the four pairs after
+  its last emitter count as well.
 
 Store each tile row from an even entry with an even number of entries,
 padding a row of odd length with an entry of colour code 3. A tile that
