@@ -52,7 +52,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "tests/repairs"
     ],
     "seconds": 40,
     "plusargs": [
@@ -64,7 +65,9 @@
       "+test=order",
       "+test=testmode",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+cases=tests/repairs +test=sweep_queue",
+      "+cases=tests/repairs +test=tile_rate_colour3"
     ]
   },
   "spec": "doc/interface.rst",

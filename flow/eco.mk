@@ -51,6 +51,9 @@ ECO_CHECKS := $(ECO_BUILD)/checks
 ECO_FLOW := flow/settings.tcl flow/setup.tcl flow/supplies.tcl flow/stage_report.tcl $(ECO_STAGE) flow/eco_procs.tcl flow/eco_settings.tcl
 ECO_SOURCES := $(shell git ls-files rtl tb model tests constraints design.json signoff tools/synth.tcl 2>/dev/null)
 ECO_SDC := $(wildcard constraints/*.sdc)
+# Repair runs that the bench takes; a copy writes them again from its own model, since the patches change the values
+ECO_BENCH_REPAIRS := $(shell sed -n 's/.*+cases=tests\/repairs +test=\([a-z0-9_]*\).*/\1/p' design.json)
+
 eco_patch = $(wildcard $(ECO_PATCHES)/$(1)_*.patch)
 eco_rtl = $(addprefix $(1)/,$(shell sed -e 's/\#.*//' $(1)/rtl/files.f))
 
@@ -76,6 +79,7 @@ $(ECO_BUILD)/$(1)/src/.patched: $(ECO_BUILD)/$(1)/stamps/src
 	rm -rf $(ECO_BUILD)/$(1)/src && mkdir -p $(ECO_BUILD)/$(1)/src
 	git ls-files -z | tar --null -T - -cf - | tar -xf - -C $(ECO_BUILD)/$(1)/src
 	for patch in $(3); do patch -p1 -s --no-backup-if-mismatch -d $(ECO_BUILD)/$(1)/src < $$$$patch || exit 1; done
+	cd $(ECO_BUILD)/$(1)/src && python3 tests/gen_repairs.py --only $(ECO_BENCH_REPAIRS) > /dev/null
 	touch $$@
 
 # Run the bench on the patched RTL, model and cases

@@ -42,8 +42,10 @@ step "clock gate and memory activity" make --no-print-directory check-activity B
 step "activity check on the surviving power mutants" make --no-print-directory check-activity-bad BUILD="$build" THREADS=4
 step "row map against a copy loaded in every clock" make --no-print-directory check-read-map BUILD="$build" THREADS=4
 step "row map check on a damaged window" make --no-print-directory check-read-map-bad BUILD="$build" THREADS=4
-step "repair cases: sweep queue, tile rate, table command after an APB reset" \
+step "repair cases: sweep queue, tile rate, table command after an APB reset, tile walk" \
   make --no-print-directory check-repairs BUILD="$build" THREADS=4
+step "tile walk's repair cases on the RTL before its repair" \
+  make --no-print-directory check-walk-repairs-bad BUILD="$build" THREADS=4
 step "equivalence of the placed netlist" make --no-print-directory equivalence BUILD="$build" THREADS="$threads"
 step "early sign-off of the placed layout" make --no-print-directory early BUILD="$build"
 

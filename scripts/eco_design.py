@@ -7,6 +7,19 @@ import os
 import sys
 
 
+def copy_cases(run, prefix, cases):
+    """Lead a run's own +cases folder into the copy, or give it the copy's default folder."""
+    words = run.split()
+    for number, word in enumerate(words):
+        if word.startswith("+cases="):
+            folder = os.path.join(prefix, word[len("+cases="):])
+            if not os.path.isdir(folder):
+                sys.exit(f"eco design: {folder} does not exist")
+            words[number] = f"+cases={folder}"
+            return " ".join(words)
+    return f"{run} +cases={cases}"
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write a design.json whose paths lead into a patched copy of the sources.")
     parser.add_argument("source", help="design.json of the patched copy")
@@ -41,8 +54,8 @@ def main():
         cases = os.path.join(prefix, "tests", "cases")
         sources = "".join(open(path).read() for path in bench["files"])
         if '$value$plusargs("cases=' in sources:
-            bench["plusargs"] = [f"{run} +cases={cases}" for run in bench["plusargs"]]
-            print(f"eco design: every bench run reads its cases from {cases}")
+            bench["plusargs"] = [copy_cases(run, prefix, cases) for run in bench["plusargs"]]
+            print(f"eco design: every bench run reads its cases from the copy, {cases} unless it names a folder")
         else:
             sys.exit(f"eco design: the bench takes no +cases plusarg, so sign-off would run it on the root's cases, not on {cases}")
     flow = design.get("flow")
