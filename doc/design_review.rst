@@ -37,7 +37,7 @@ R6     medium    A sweep started at line start meets the     The sweep starts in
                  newest buffer's last writes.                line's first write, counted from the write  and write strobes never meet, active in
                                                              path's own counter.                         every run.
 R7     medium    Tile reads two emitters ahead supply only   In-order prefetch of one pair a clock into  Bench run ``workload``: line_cycles.
-                 1.33 emitters a clock.                      an eight-entry queue.
+                 1.33 emitters a clock.                      a sixteen-entry queue.
 R8     medium    ``rst_apb_n`` after an even number of       The enable crosses by handshake as a        Bench run ``resets``: APB reset after an
                  writes is invisible to the pixel side, and  level. The pixel side clears its ENABLE on  even and an odd number of writes and
                  a reset in flight writes default data.      the synchronized APB reset. Table data is   during a table write, every table read
@@ -369,7 +369,13 @@ plan alone, by working frame lengths, tile rows, windows and broken
 frames through them, which found two more (P4 and P5). Three further
 cases held no fault: a four-slot queue never takes a fifth sweep, the hold
 at a frame's end never deadlocks, and four windows completed on a row's
-last read issue at the next sweep's first read.
+last read issue at the next sweep's first read. Release 1.5 driven the
+same way showed four faults of the tile walk and the sweep (P6 to P9).
+Their repair was reviewed from the requirements and the plan alone, by
+working rows without emitters, colour-3 runs, dense rows to the line's
+end, one-repetition rows and broken frames through it, and by driving
+the block through its ports with those cases and with 197 random tiles
+that meet the lattice rule. That review found no fault.
 
 =====  ========  ==========================================  ==========================================  ==========================================
 Id     Severity  Failing case                                Fix                                         Covered by
@@ -397,19 +403,55 @@ P3     high      ``rst_apb_n`` alone while a table write     The pixel side drop
                  a read returned a word of another memory.   an acknowledge.
 P4     medium    The prefetch reads one pair a clock,        None in the RTL. The lattice rule counts    Repair run ``tile_rate_empty``, whose tile
                  skipped entries included, and the lattice   every entry that a row reads from its base  breaks the rule as stated and which fails
-                 rule counted emitters only. With every odd  column on, colour 3 included, except a      (245 clocks).
+                 rule counted emitters only. With every odd  column on, colour 3 included, except a      (237 clocks).
                  entry of colour 3 it needs two reads for    row's one pad entry.
                  each read of the sweep (``pix_ready`` low
                  for 252 clocks), and entries left of FIRST
                  cost the same (two entries at each offset
                  0 to 61 with FIRST 62).
 P5     medium    A row held in one tile repetition (P = 64,  None in the RTL. The lattice rule also      Repair run ``tile_rate_one_repetition``,
-                 16-beat lines, LAST 31, entries after       counts, in a row held in one repetition,    whose tile breaks the rule as stated and
-                 LAST) is complete only when its first       the entries of up to four pairs after its   which fails (33 clocks).
-                 entry past LAST lands, three clocks after   last emitter.
+                 16-beat lines, LAST 31, entries after       counts, in a row held in one repetition by  whose tile breaks the rule as stated and
+                 LAST) is complete only when its first       LAST or by the line's end, the entries of   which fails (29 clocks).
+                 entry past LAST lands, three clocks after   up to four pairs after its last emitter.
                  its read. Each row then costs about four
                  prefetch reads more than its sweep has,
                  and ``pix_ready`` fell for 33 clocks over
-                 two frames of eight lines. A queue of
-                 twelve entries gave 31.
+                 two frames of eight lines. The line's end
+                 holds a row in one repetition in the same
+                 way (LAST 511).
+P6     high      A row whose tile row holds only colour-3    Each sweep slot keeps the completing read   Repair run ``tile_rate_colour3`` (odd rows
+                 entries (P = 4, 256-beat lines, FIRST 0,    of the last entry of its row that landed,   of colour 3 alone, and colour-3 runs
+                 LAST 511) queues no entry, so its sweep     skipped entries included. With no entry of  between emitters), also a bench run of the
+                 waited at its first reads until the whole   its row queued, the sweep reads on up to    sign-off.
+                 row was fetched. ``pix_ready`` fell for     that read, since offsets do not decrease.
+                 1,512 clocks over two frames. A short run
+                 of colour-3 entries between two emitters
+                 cost the same (26 clocks with P = 32).
+P7     high      A row whose fetch reads a pair for every    The emitter queue holds sixteen entries.    Repair run ``tile_rate_dense_end``
+                 read and ends inside its last tile period   The walk stops only while nine or more      (255-beat lines with LAST 508, 23-beat
+                 (255-beat lines, P = 4, offsets 0, 2, 2,    entries wait, which complete at least       lines with LAST 44 and 45).
+                 2, LAST 508) took a clock more than its     three reads ahead of the sweep, and it
+                 reads, because its last pair landed after   keeps that lead through dense rows and
+                 the sweep's last read. With six of the      into the next row.
+                 queue's eight entries kept for pairs in
+                 flight, the walk led the sweep by about
+                 one read. ``pix_ready`` fell for 28 clocks
+                 over two frames, and for 8 with 23-beat
+                 lines.
+P8     high      A dense row after a row whose eight         As P7. The dense row's walk starts in the   Repair run ``tile_rate_after_full_queue``
+                 emitters all wait at its end (FIRST 501,    clock after the older row's last read and   (256- and 20-beat lines).
+                 LAST 509). They filled the queue, the       fills the room that the older row's
+                 dense row's walk read its first pair a      emitters leave as they issue.
+                 clock or two before its sweep began, and
+                 the sweep held at its second read.
+                 ``pix_ready`` fell for 10 clocks over
+                 three frames, with 256- and 20-beat lines.
+P9     high      An emitter left 21 clocks after the         As P7.                                      Repair run ``emitter_latency`` with the
+                 promised time of the read that completes                                                latency probe, which also times every
+                 its window (row 1 completes three and four                                              emitter from its read's promised edge, two
+                 windows on alternate reads from read 89                                                 clocks after the beat, against 20 clocks.
+                 on, a pair a read). Its entry landed two
+                 clocks after the read, the sweep held, and
+                 every hold added a clock, up to 24 by read
+                 113.
 =====  ========  ==========================================  ==========================================  ==========================================
