@@ -667,7 +667,7 @@ gate was open at the edge before each clock in which the registers are
 read. Elsewhere the bench checks every emitter word against the model,
 so a gate that opens a clock late fails it.
 
-The RTL is frozen at commit b2f75ac. After it, an RTL change needs a
+The RTL is frozen at commit 21f84f0. After it, an RTL change needs a
 reason from a report, a review or a failing test. The freeze first stood
 at 21130fa. Two changes followed for release 1.3, each for a failing
 check: an assertion that fired on unknown values in the four-state
@@ -677,7 +677,9 @@ other logic and the sign-off's crossing check failed on it (abb1172).
 Release 1.5 repairs three faults that failing tests from the ports
 showed (Design review, Repair cases P1 to P3): the sweep queue
 (1e2ff54), the tile prefetch (61f56ae) and the table port on an APB
-reset (b2f75ac).
+reset (b2f75ac). Release 1.6 repairs four more of the tile walk and the
+sweep's advance (Design review, Repair cases P6 to P9) in one change
+(21f84f0).
 
 No gate per unit sits above these. A unit's gate opened by frame and line
 activity would close only in the APB phases, where the groups' own gates
@@ -756,7 +758,7 @@ its pulses must equal the clocks in which its enable or test enable is
 high. The run fails if the probe finds other than 76 gates and 13 macros,
 a gate that matches no rule, no table access in the load or no beat.
 
-On the RTL of release 1.5 the run takes about 1 s and all 302 bounds
+On the RTL of release 1.6 the run takes about 1 s and all 307 bounds
 hold (``make check-activity THREADS=2``). In the
 load (219 table accesses) every gate stays closed and each macro takes
 only its table writes. In the frames each stage gate of a lane opens once
@@ -789,7 +791,9 @@ No.   Mutant                               Bounds broken
 
 Mutant 101 breaks the frames' bound by one read only, since a single
 high-half table read of lane 0 falls in the frames. The read-back in the
-idle phase gives it a margin of eight.
+idle phase gives it a margin of eight. The numbers are the mutant
+script's. The sign-off's draw on the present RTL gives the same four as
+4, 9, 11 and 102, and the row map's mutant below as 27.
 
 Mutant 25 loads the sequencer's row map (``read_map``) in every clock
 instead of on a read advance. In functional use it is sequentially
@@ -1330,7 +1334,8 @@ repair that stopped at its margin with a weak cell on a long wire. The
 flow therefore repairs setup to 0.3 ns and routed hold to 0.1 ns, and
 since the same swing of setup between builds was found on the compact
 outline, these margins serve every configuration. The RTL freeze stayed
-at commit abb1172 until release 1.5's repairs (b2f75ac).
+at commit abb1172 until release 1.5's repairs (b2f75ac) and release
+1.6's (21f84f0).
 
 =====================================  ==============  ==============
 Group, sign-off at the slow corner     First build     Closed
