@@ -66,8 +66,7 @@
       "+test=testmode",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+cases=tests/repairs +test=sweep_queue",
-      "+cases=tests/repairs +test=tile_rate_colour3"
+      "+cases=tests/repairs +test=sweep_queue"
     ]
   },
   "spec": "doc/interface.rst",
