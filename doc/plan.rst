@@ -448,7 +448,10 @@ die, with 10.08 and 11.34 um margins        2,537.76 x 1,701.00 um,
                                             4.3167 mm2
 ==========================================  ==============================
 
-The west column's four channels are then about 206 um high between the
+Release 1.6's RTL (21f84f0) has 1,019,531 um2 of standard cells with
+scan flops, which fill 49.7% of the same core, and the floorplan check
+holds each build to that figure within half a point. The west column's
+four channels are about 206 um high between the
 macros' edges, as the floorplan check measures them. Before the freeze the flow used the first estimate of
 0.70 mm2 of cells, a core of 2,360.16 x 1,572.48 um, on which the first
 routed run was made.
@@ -995,7 +998,7 @@ core, 396 rows and 4,678 sites              2,245.44 x 1,496.88 um,
                                             3.3612 mm2, 1.500:1
 die                                         2,265.60 x 1,519.56 um,
                                             3,442,715 um2 (goal 3,453,000)
-cells with scan flops and macros at the     60.4% of the core (base 48.0%)
+cells with scan flops and macros at the     62.4% of the core (base 49.7%)
 floorplan
 placement density                           0.65 (base 0.60)
 middle region between the columns           616.1 um wide (base 888.6)

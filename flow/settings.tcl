@@ -22,8 +22,9 @@ foreach master $macro_masters {
   lappend macro_lefs [view_path lef $master.lef]
 }
 
-# Floorplan: at RTL freeze 949,619 um2 of cells with scan flops and 1,079,302 um2 of macros fill 48% of
-# this core, 444 rows high and 1.5 times as wide (Plan of udc_remap, Sizes)
+# Floorplan: at the first RTL freeze 949,619 um2 of cells with scan flops and 1,079,302 um2 of macros filled 48%
+# of this core, 444 rows high and 1.5 times as wide; the present RTL's 1,019,531 um2 of cells fill 49.7% of it
+# (Plan of udc_remap, Sizes)
 set core_width 2517.60
 set core_height 1678.32
 set core_margin_x 10.08
@@ -32,7 +33,7 @@ set spine_width 60.0
 set macro_halo 10.0
 set back_to_back_gap 10.08
 set channel_shares {1 1 1 1}
-set starting_utilization 48.0
+set starting_utilization 49.7
 
 # Macro columns, north to south: instance pattern and orientation (R0 pins south, MX pins north)
 set west_column {
