@@ -207,6 +207,9 @@ No.  Run                     Stage      WNS ns   TNS ns    Hold ns   Overflow  D
      all layers
 84   Release 1.5, compact    sign-off   +0.302   0         +0.068    0         0          48809  n/a
      metal only
+85   Release 1.6, base,      sign-off   +0.596   0         +0.063    0         0          52283  1.162
+     repaired walk 21f84f0
+86   Release 1.6, compact    sign-off   +0.318   0         +0.068    0         0          52283  1.169
 ===  ======================  =========  =======  ========  ========  ========  =========  =====  ==========
 
 Synthesis slack is the synthesis tool's own estimate with ideal clocks and
@@ -248,3 +251,4 @@ Records
 * The 150 MHz speed grade: its first build and path groups (run 56), its closure (runs 57 to 59), the compact outline's change orders on all layers (runs 60 and 66), the compact outline's clock skew and the repair margins in every configuration (runs 61 to 65 and 67 to 70), and the causes of release 1.3's open points: ``014_speed_grade.rst``
 * Release 1.4: one clean ``make signoff`` of the seven configurations (runs 71 to 77) with their release runs, its first start, the views, the stricter antenna deck, and the causes of the compact outline's hold and of the speed grade's model at ``apb_paddr[10]``: ``015_release_1_4.rst``
 * Release 1.5: the repairs of the sweep queue, the tile prefetch and the table port, the repair runs, the sign-offs of the seven configurations (runs 78 to 84), the layouts rebuilt after a mistaken start of the stricter antenna deck, the views, the stricter antenna deck's results and the release runs: ``016_release_1_5.rst``
+* Release 1.6: the tile walk's four faults and their repair, the repair runs, the rebuilt layouts and the sign-offs of the base and the compact outline (runs 85 and 86): ``017_release_1_6.rst``

@@ -1,32 +1,32 @@
 name,figure,value
 udc_remap,bench_line_cycles,256
-udc_remap,cell_area_um2,1.08297e+06
+udc_remap,cell_area_um2,1.16212e+06
 udc_remap,core_area_um2,4.22534e+06
 udc_remap,die_area_um2,4.31673e+06
-udc_remap,excepted_endpoints,1620
+udc_remap,excepted_endpoints,1622
 udc_remap,exceptions,12
-udc_remap,hold_slack_ns,0.052096
+udc_remap,hold_slack_ns,0.062994
 udc_remap,max_delays_ns,68.079
 udc_remap,period_ns,7.246
-udc_remap,power_mw,49.9377
-udc_remap,setup_slack_ns,0.736631
-udc_remap,synth_cells,47384
-udc_remap,timed_endpoints,37776
-udc_remap,wire_length_um,4.87371e+06
+udc_remap,power_mw,52.9725
+udc_remap,setup_slack_ns,0.596064
+udc_remap,synth_cells,52283
+udc_remap,timed_endpoints,39862
+udc_remap,wire_length_um,5.38536e+06
 udc_remap_compact,bench_line_cycles,256
-udc_remap_compact,cell_area_um2,1.08565e+06
+udc_remap_compact,cell_area_um2,1.16899e+06
 udc_remap_compact,core_area_um2,3.36115e+06
 udc_remap_compact,die_area_um2,3.44272e+06
-udc_remap_compact,excepted_endpoints,1620
+udc_remap_compact,excepted_endpoints,1622
 udc_remap_compact,exceptions,12
-udc_remap_compact,hold_slack_ns,0.068331
+udc_remap_compact,hold_slack_ns,0.067857
 udc_remap_compact,max_delays_ns,68.079
 udc_remap_compact,period_ns,7.246
-udc_remap_compact,power_mw,51.0043
-udc_remap_compact,setup_slack_ns,0.300543
-udc_remap_compact,synth_cells,47384
-udc_remap_compact,timed_endpoints,37776
-udc_remap_compact,wire_length_um,4.92472e+06
+udc_remap_compact,power_mw,54.6885
+udc_remap_compact,setup_slack_ns,0.31848
+udc_remap_compact,synth_cells,52283
+udc_remap_compact,timed_endpoints,39862
+udc_remap_compact,wire_length_um,5.4415e+06
 udc_remap_compact_eco,bench_line_cycles,256
 udc_remap_compact_eco,cell_area_um2,1.0883e+06
 udc_remap_compact_eco,cells_disturbed,0

@@ -1,0 +1,212 @@
+Release 1.6
+===========
+
+Release 1.6 repairs four faults of the tile walk and the sweep's advance
+that runs of the testbench through the ports showed on release 1.5, and
+rebuilds every configuration from the repaired RTL, whose freeze is now
+commit 21f84f0. The faults, their fix and the review of the repaired
+walk are rows P6 to P9 of the design review (Design review, Repair
+cases). The lattice rule's clause for a row held in one tile repetition
+now names the line's end as well as LAST (6446dbb).
+
+The faults
+----------
+
+Colour-3 entries are dropped when they land, and entries left of FIRST
+too, so they never enter the emitter queue. A sweep read past a read only
+while an entry of its row sat at the head of the queue, or after the last
+entry issued, or once its whole row had landed. A row without emitters
+therefore waited at its first reads until the walk had read all its
+pairs, one a clock, and then made its reads: ``pix_ready`` fell for 1,512
+clocks over two frames of 256-beat lines, and for 26 where a short run of
+colour-3 entries lay between two emitters.
+
+The walk keeps room in the queue for two entries of each of the three
+pairs in flight. With eight entries it could lead the sweep by about one
+read in a row that needs a pair a read, the densest that the lattice rule
+allows. A row that ended inside its last tile period then made its last
+read before its last pair landed and took a clock more than its reads
+(28 low clocks over two frames of 255-beat lines). A dense row after a
+row whose eight emitters wait at its end found the queue full, its first
+pair was read a clock or two before its sweep began, and the sweep held
+at its second read (10 low clocks). Where the sweep held every few reads,
+each hold delayed the reads after it, and an emitter left 21 to 24 clocks
+after the edge that its read's beat promises, while the latency probe,
+which timed each emitter from the read as made, gave 20.
+
+The repair
+----------
+
+Each sweep slot now keeps the completing read of the last entry of its
+row that landed, skipped entries included. With no entry of its row
+queued, the sweep reads on up to that read, since offsets do not decrease
+and no later entry of the row completes before it. The emitter queue
+holds sixteen entries, so the walk stops only while nine or more entries
+wait, which by the lattice rule complete on reads at least three ahead of
+the sweep, and it keeps its lead through dense rows and into the next.
+Both are in one commit (21f84f0). The landed reads have a clock gate of
+their own, so the design has 76 gates. Synthesis counts 52,283 cells
+against 47,384 in release 1.5, most of them the queue's eight new entries
+and their shift and compare logic.
+
+The repair runs (``make check-repairs``, and ``make
+check-walk-repairs-bad`` on the RTL of release 1.5):
+
+==============================  ============================================  ==========================
+Run                             RTL of release 1.5 (b2f75ac)                  RTL of release 1.6
+==============================  ============================================  ==========================
+``tile_rate_colour3``           ``pix_ready`` low in 1,538 clocks (1,512 and  BENCH PASS
+                                26 in its two parts)
+``tile_rate_dense_end``         low in 44 clocks (28, 8 and 8)                BENCH PASS
+``tile_rate_after_full_queue``  low in 20 clocks (10 and 10)                  BENCH PASS
+``emitter_latency``             low in 5 clocks, and an emitter 24 clocks     BENCH PASS and LATENCY
+                                after its read's promised edge (LATENCY       PASS, 19 clocks by both
+                                FAIL)                                         measures
+``sweep_queue``                 BENCH PASS                                    BENCH PASS
+``tile_rate``                   BENCH PASS                                    BENCH PASS
+``apb_reset_table``             BENCH PASS                                    BENCH PASS
+``tile_rate_empty``             low in 245 clocks                             low in 237 clocks
+``tile_rate_one_repetition``    low in 33 clocks                              low in 29 clocks
+==============================  ============================================  ==========================
+
+The last two runs have tiles that break the lattice rule (P4 and P5) and
+fail as listed misses. The latency probe now also times every emitter
+from its read's promised edge, two clocks after beat j of line r+3, and
+leaves out the frame's last rows, which have no beat to count from. On
+the workload both measures give 19 clocks at most, on both RTLs.
+
+Every locked case passes on the repaired RTL. The sign-off's mutant
+check drew a mutant of the new slot update, its condition inverted, that
+no locked case kills, because in all of them the walk leads the sweep and
+the slot's read never decides an advance. ``sweep_queue``, whose last
+part has a tile row that breaks the rule, so that the sweep waits on the
+landed read, kills it and is now a bench run of the sign-off: 26 of 30
+mutants are caught, with survivors 4, 9, 11 and 27 and control survivor
+102. The sign-off allows twelve bench runs and each change order adds
+one, so the base's bench holds one repair run only. A change order's
+copy of the sources writes that run again from its own generator and
+model, since the orders change the emitter values. ``make
+check-activity`` holds all 307 bounds, and ``make check-activity-bad``
+kills the four power mutants as before.
+
+The repaired walk and sweep were reviewed from the requirements and the
+plan alone, with about 220 runs through the ports, 197 of them random
+tiles that meet the lattice rule, and no fault was found. One case
+outside the interface's premise of one configuration throughout was
+seen and is open: with frames alternating between 128-beat lines
+(P = 64) and 16-beat lines (P = 4), FORMAT written in each frame's last
+line, the first read of a 16-beat frame's row 0 came 130 clocks after
+the edge that its beat promises. The frame before's last rows, 128 reads
+each, were most likely still being swept, but the cause was not looked
+into, and the interface's read timing is stated without that condition.
+
+The layouts
+-----------
+
+The three bases went from synthesis to GDS side by side at
+``THREADS=4``, in about seven minutes each, and the change orders of
+both outlines after them. The flow's routed figures, by its own
+extraction, were setup +0.781, +0.646 and +0.478 ns on the base, the
+compact outline and the speed grade, with hold repaired to +0.100 ns.
+
+The first CI run of the repair then failed the floorplan check's
+starting utilization: 49.67% of the base core against the 48.0% in the
+flow's settings, and 62.44% of the compact core against 60.4%, since the
+sixteen-entry queue adds 69,912 um2 of cells with scan flops. The
+figure is read by that check alone, and the outline stays frozen, so
+the settings now give 49.7% and 62.4% (3c25abb). Every stage's stamp
+lists the settings file, so make built every layout again. The compact
+outline and the speed grade were rebuilt before their sign-offs, and the
+base after its own, which had judged the first build. Each final DEF,
+netlist and database, and each revision's final DEF, equals the first
+build's byte for byte, and the base's GDS is the same apart from the
+dates that the merge writes.
+
+.. image:: img/floorplan.png
+   :width: 600
+
+The base's layout (run 85), coloured by unit. The lattice sequencer
+holds the sixteen-entry queue.
+
+Sign-offs
+---------
+
+Each sign-off ran alone with ``--record -j 12``, followed by its project
+checks (``make signoff-checks``). A whole sign-off took about 105
+minutes, most of it in the DRC deck's extra rules, one of which took
+6,384 s on the base::
+
+    PASS  rtl          7 of 7 items passed, 1564 s
+    PASS  lvs          12 of 12 items passed, 1749 s
+    PASS  ir           2 of 2 items passed, 1164 s
+    PASS  drc          3 of 3 items passed, 6384 s
+
+The sign-off lines::
+
+    SIGNOFF PASS udc_remap: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS udc_remap_compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+======================  =========  ========  =======  =======  =======  ========  ======  =======
+Configuration (run)     Period ns  Setup ns  Hold ns  Skew ns  Slew ps  Power mW  Drop %  DRC
+                                                                                          markers
+======================  =========  ========  =======  =======  =======  ========  ======  =======
+Base (85)               7.246      +0.596    +0.063   0.350    113.8    52.97     0.099   0
+Compact (86)            7.246      +0.318    +0.068   0.297    113.5    54.69     0.083   0
+Base, release 1.5 (78)  7.246      +0.737    +0.052   0.317    112.4    49.94     0.069   0
+Compact, 1.5 (79)       7.246      +0.301    +0.068   0.227    124.3    51.00     0.073   0
+======================  =========  ========  =======  =======  =======  ========  ======  =======
+
+``runs/signoff.csv`` holds the ``--record`` rows of runs 85 and 86. The
+sign-off counts 52,283 synthesized cells against 47,384 in release 1.5.
+Counted by the workload's reads and writes (``make macro-energy`` on the
+whole run), the memories take 3,898 nJ against the check's 1,284 nJ,
+16.0 mW more over the 163.5 us run, so the base takes about 69.0 mW and the compact outline about 70.7 mW, over the
+specification's 68 mW. Release 1.5's base took about 65.9 mW so counted.
+The sign-off's breakdown by unit (``make power-breakdown``, whole run)
+puts the lattice sequencer's logic at 6.41 mW against 3.80 mW in release
+1.3's breakdown (run 50), and the clock tree at 9.49 against 9.11 mW:
+the queue shifts all its entries on every issue, and its relations
+change on every read.
+
+The project's checks of the compact outline all passed, and each failed
+on its damaged input. Those of the base passed but one: the change-order
+room check (``make check-eco-room``) finds 15.8% of the 499 sites beside
+lane 0's normalize registers free, against at least 18% (20% planned).
+The change orders on all layers were built on the base regardless, and
+their project checks passed. The cause, which the larger sequencer's
+placement beside lane 0 may explain, was not looked into, and the
+layout was not changed for it. The four revisions' project checks (``make
+eco-checks``: scan shift, four-state, memory resets, latency and supply
+wiring) passed on their layouts.
+
+Views and the stricter antenna deck
+-----------------------------------
+
+``make views views-compare`` passed on the base: the models' port slack
+is within -0.001 to +0.005 ns of the sign-off's at every port figure that
+the sign-off gives. On the compact outline the views were written, but
+``views-compare`` stopped: a path of the sign-off's setup report counts
+its budget from an APB register's clock at 0.5793 ns, where the script
+takes 0.5778 ns from the sign-off's mean arrival, beyond its 1 ps
+tolerance. The cause was not looked into, so the compact outline's
+models are not compared. The speed grade's and the revisions' views
+were not made, since they wait for their sign-offs.
+
+``make antenna-strict`` found 0 markers on the final GDS of the three
+bases and of the base's revision on all layers; the base's revision in metal only and the compact outline's revisions were still being checked when this record was written.
+
+Not done
+--------
+
+* The sign-offs of the speed grade and of the four revisions, and every
+  release run. Their layouts are built; each sign-off takes about 105
+  minutes, run one at a time.
+* The base's change-order room check fails (above).
+* The compact outline's views comparison stopped (above).
+* The bases' power by access is over 68 mW (pending row
+  ``power_base``).
+* Frames that alternate configurations were seen to make a read later
+  than its promised edge (above), which was not looked into.
+* The testbench's message for a ``pix_ready`` drop still says that the
+  stream meets the lattice rule, since the model's rule check counts
+  emitters only; the two listed runs break the rule as now stated.
