@@ -22,15 +22,15 @@ generated clock.
 
 The block's clock trees start at its clock pins. Their insertion delays
 at the slow corner, with the sign-off's extracted parasitics of release
-1.5's signed-off layouts (runs 78 and 79 of the run table), are:
+1.6's signed-off layouts (runs 85 and 86 of the run table), are:
 
 ==============  ==================  ========================  ========================
 Clock           Sinks               Base, least / mean /      Compact, least / mean /
                                     most                      most
 ==============  ==================  ========================  ========================
-``clk_pix``     8,718 flops         1.89 / 2.01 / 2.22 ns     1.92 / 2.05 / 2.16 ns
-``clk_pix``     13 memories         1.50 / 1.56 / 1.70 ns     1.44 / 1.59 / 1.85 ns
-``clk_apb``     315 flops           0.52 / 0.56 / 0.58 ns     0.58 / 0.61 / 0.65 ns
+``clk_pix``     9,239 flops         1.96 / 2.13 / 2.33 ns     2.10 / 2.28 / 2.41 ns
+``clk_pix``     13 memories         1.55 / 1.67 / 1.82 ns     1.65 / 1.91 / 2.06 ns
+``clk_apb``     315 flops           0.61 / 0.63 / 0.66 ns     0.55 / 0.58 / 0.62 ns
 ==============  ==================  ========================  ========================
 
 Balance the chip's trees to the flops' mean. The memories are clocked
@@ -98,10 +98,14 @@ about 16 mW more over the whole run (about 65.7 mW on the base and
 66.7 mW on the compact outline in release 1.3) and about 13 mW more in
 the frames (about 147 mW on the base). Size the supply for these. The
 table load and read-back change by under 0.2 mW. The flops' share was not
-counted again in the same way.
+counted again in the same way. Release 1.6's sixteen-entry emitter queue
+raises the whole run to 52.97 mW on the base and 54.69 mW on the compact
+outline by the sign-off (runs 85 and 86), about 69.0 and 70.7 mW with the
+memories counted by access, over the specification's 68 mW. Its phases
+were not run again.
 
-From release 1.3 the datapath's registers stand behind clock gates (75
-from release 1.5), opened by each stage's valid, so the block's current
+From release 1.3 the datapath's registers stand behind clock gates (76
+from release 1.6), opened by each stage's valid, so the block's current
 follows the stream: about 10 mW while only the APB side is busy and 134 mW while frames run,
 against 61 and 155 mW in release 1.2. Size the supply's transient for a
 frame's first line after an idle period: the step of about 123 mW comes
@@ -239,16 +243,16 @@ supply straps, TopMetal1                    VSS from x = 23.68 um and VDD   the 
                                             from x = 61.48 um, every        broken VDD strap at
                                             75.6 um                         x = 34.44 um
 feed points (VDD, VSS)                      567, 578                        455, 450
-mean clock arrival at the port registers,   1.917, 1.211, 0.813 ns          1.955, 1.225, 0.812 ns
-``clk_pix``, slow, typ and fast             (run 78)                        (run 79)
-mean clock arrival, ``clk_apb``             0.529, 0.333, 0.225 ns          0.581, 0.364, 0.243 ns
-static drop, worst rail                     0.069% (run 78)                 0.073% (run 79)
+mean clock arrival at the port registers,   2.025, 1.251, 0.810 ns          2.172, 1.359, 0.898 ns
+``clk_pix``, slow, typ and fast             (run 85)                        (run 86)
+mean clock arrival, ``clk_apb``             0.599, 0.382, 0.260 ns          0.550, 0.352, 0.241 ns
+static drop, worst rail                     0.099% (run 85)                 0.083% (run 86)
 ==========================================  ==============================  ==============================
 
 Pin positions are the placed pins' origins in the routed DEF. The clock
-arrivals of both outlines are from release 1.5's clock tree, which feeds
+arrivals of both outlines are from release 1.6's clock tree, which feeds
 each channel beside the memories from its mouth, and the gated leaves
-below 75 clock gates. The chip
+below 76 clock gates. The chip
 grid assumed for the compact outline's drop analysis is the base's:
 TopMetal2 straps in pairs every 100.8 um, VDD at 25.2 um and VSS at
 75.6 um above the die's bottom edge.
@@ -434,7 +438,7 @@ strap heights                           VDD at 25.2 um and VSS at 75.6 um above 
                                         die's bottom edge, then every 100.8 um
 feed points                             each crossing of a chip strap with a block strap
                                         of its net: 567 for VDD and 578 for VSS
-drop, run 78                            0.057% on VDD and 0.069% on VSS
+drop, run 85                            0.067% on VDD and 0.099% on VSS
 ======================================  ================================================
 
 Every feed point lies on a supply pin of its net in the abstract, which
@@ -472,24 +476,26 @@ with the model of the mode and corner in hand:
 The clock tree arcs give the insertion over all sinks, memories included.
 The port budgets are counted from the mean arrival at the registers behind
 the ports (Timing budgets at the ports), which the sign-off measured as
-follows in runs 71 to 73, in ``func``:
+follows in runs 85 and 86, and for the speed grade in release 1.5's run
+80, in ``func``:
 
 ===========  ======  ==========  ==========  ===========
 Clock        Corner  Base        Compact     Speed grade
 ===========  ======  ==========  ==========  ===========
-``clk_pix``  slow    1.994 ns    1.949 ns    1.927 ns
-``clk_pix``  typ     1.258 ns    1.223 ns    1.218 ns
-``clk_pix``  fast    0.840 ns    0.810 ns    0.813 ns
-``clk_apb``  slow    0.600 ns    0.594 ns    0.596 ns
-``clk_apb``  typ     0.377 ns    0.375 ns    0.375 ns
-``clk_apb``  fast    0.249 ns    0.252 ns    0.250 ns
+``clk_pix``  slow    2.025 ns    2.172 ns    1.920 ns
+``clk_pix``  typ     1.251 ns    1.359 ns    1.197 ns
+``clk_pix``  fast    0.810 ns    0.898 ns    0.788 ns
+``clk_apb``  slow    0.599 ns    0.550 ns    0.544 ns
+``clk_apb``  typ     0.382 ns    0.352 ns    0.343 ns
+``clk_apb``  fast    0.260 ns    0.241 ns    0.231 ns
 ===========  ======  ==========  ==========  ===========
 
 At the slow corner the project's clock check (``make check-clocks``)
-finds the registers of each port group within 0.08 ns of each other on
-the base, 0.07 ns on the speed grade and 0.20 ns on the compact outline
-(its stream input registers), against 0.3 ns. The revisions' mean
-arrivals lie within 3 ps of their outline's.
+finds the registers of each port group within 0.26 ns of each other on
+the base and 0.15 ns on the compact outline, both at the stream input
+registers (runs 85 and 86), and 0.07 ns on release 1.5's speed grade,
+against 0.3 ns. The revisions of release 1.6 were not signed off, so
+their arrivals were not measured.
 
 The sign-off's figures include the driver of the clock pin and the
 derates.
