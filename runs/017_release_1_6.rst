@@ -156,7 +156,19 @@ Base, release 1.5 (78)  7.246      +0.737    +0.052   0.317    112.4    49.94   
 Compact, 1.5 (79)       7.246      +0.301    +0.068   0.227    124.3    51.00     0.073   0
 ======================  =========  ========  =======  =======  =======  ========  ======  =======
 
-``runs/signoff.csv`` holds the ``--record`` rows of runs 85 and 86. The
+The speed grade's sign-off (run 87) then failed on its mutant check
+alone, 25 of 30 caught, 28 items passing, with setup +0.360 ns at
+6.666 ns, hold +0.057 ns, 54.80 mW and a drop of 0.193%::
+
+    SIGNOFF FAIL udc_remap_fast (not signed off): 28 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults, record
+
+Its design description holds its own bench runs, and the repair run
+``sweep_queue``, which kills the landed-read mutant, had been added to the
+base's alone. It is now in the speed grade's too; a partial run of the
+speed grade's configuration (``--only design,bench,mutants``) then caught
+26 of 30, with the base's survivors. The
+whole sign-off was not run again, and its ``--record`` rows are not
+kept. ``runs/signoff.csv`` holds the ``--record`` rows of runs 85 and 86. The
 sign-off counts 52,283 synthesized cells against 47,384 in release 1.5.
 Counted by the workload's reads and writes (``make macro-energy`` on the
 whole run), the memories take 3,898 nJ against the check's 1,284 nJ,
@@ -192,14 +204,14 @@ tolerance. The cause was not looked into, so the compact outline's
 models are not compared. The speed grade's and the revisions' views
 were not made, since they wait for their sign-offs.
 
-``make antenna-strict`` found 0 markers on the final GDS of the three
-bases and of the base's revision on all layers; the base's revision in metal only and the compact outline's revisions were still being checked when this record was written.
+``make antenna-strict`` found 0 markers on the final GDS of all seven
+configurations, one after another on one core, about 35 minutes each.
 
 Not done
 --------
 
-* The sign-offs of the speed grade and of the four revisions, and every
-  release run. Their layouts are built; each sign-off takes about 105
+* A passing sign-off of the speed grade (run 87 failed on its mutants),
+  the sign-offs of the four revisions, and every release run. Their layouts are built; each sign-off takes about 105
   minutes, run one at a time.
 * The base's change-order room check fails (above).
 * The compact outline's views comparison stopped (above).

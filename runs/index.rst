@@ -210,6 +210,9 @@ No.  Run                     Stage      WNS ns   TNS ns    Hold ns   Overflow  D
 85   Release 1.6, base,      sign-off   +0.596   0         +0.063    0         0          52283  1.162
      repaired walk 21f84f0
 86   Release 1.6, compact    sign-off   +0.318   0         +0.068    0         0          52283  1.169
+87   Release 1.6, speed      sign-off   +0.360   0         +0.057    0         0          52999  1.168
+     grade, failed on
+     mutants only
 ===  ======================  =========  =======  ========  ========  ========  =========  =====  ==========
 
 Synthesis slack is the synthesis tool's own estimate with ideal clocks and
