@@ -130,7 +130,8 @@ views-compare:
 	@echo "views-compare: port timing of $(words $(VIEWS_CORNERS)) corners in $(VIEWS_COMPARE)/port_timing.tsv"
 
 # Show the comparison failing once on a sign-off folder without its report, on a timing report with a path cut
-# short, and on a port that the block does not have
+# short, on one in which an input path of clk_apb counts its budget from another arrival, and on a port that the
+# block does not have
 VIEWS_COMPARE_BAD = $(VIEWS_COMPARE)/bad
 VIEWS_COMPARE_CUT = $(word 2,$(VIEWS_CORNERS))
 
@@ -148,6 +149,13 @@ views-compare-bad:
 	! $(call views_compare,$(VIEWS_COMPARE_BAD)/cut,$(VIEWS_COMPARE_BAD)/signoff,$(VIEWS_COMPARE_PORTS),$(VIEWS_COMPARE_CUT)) \
 	  2>&1 | tee $(VIEWS_LOGS)/compare_bad_cut.log
 	grep -q '$(VIEWS_COMPARE_CUT)/setup.rpt, path 1 not read' $(VIEWS_LOGS)/compare_bad_cut.log
+	rm -rf $(VIEWS_COMPARE_BAD)/reference && cp -r $(VIEWS_COMPARE_BAD)/signoff $(VIEWS_COMPARE_BAD)/reference
+	cp $(VIEWS_SIGNOFF)/timing/func/$(VIEWS_COMPARE_CUT)/setup.rpt $(VIEWS_COMPARE_BAD)/reference/timing/func/$(VIEWS_COMPARE_CUT)/
+	awk '/^Path Group: / { group = $$3 } /input external delay/ && group == "clk_apb" && ++count == 2 { sub(/[0-9]+\.[0-9]+ \^/, "9.9999 ^", previous) } NR > 1 { print previous } { previous = $$0 } END { print previous }' \
+	  $(VIEWS_SIGNOFF)/timing/func/$(VIEWS_COMPARE_CUT)/setup.rpt > $(VIEWS_COMPARE_BAD)/reference/timing/func/$(VIEWS_COMPARE_CUT)/setup.rpt
+	! $(call views_compare,$(VIEWS_COMPARE_BAD)/moved,$(VIEWS_COMPARE_BAD)/reference,$(VIEWS_COMPARE_PORTS),$(VIEWS_COMPARE_CUT)) \
+	  2>&1 | tee $(VIEWS_LOGS)/compare_bad_reference.log
+	grep -q 'at 9.9999 ns, where .* counts it at' $(VIEWS_LOGS)/compare_bad_reference.log
 	! $(call views_compare,$(VIEWS_COMPARE_BAD)/port,$(VIEWS_SIGNOFF),pix_valid pix_dta[0],$(VIEWS_COMPARE_CUT)) \
 	  2>&1 | tee $(VIEWS_LOGS)/compare_bad_port.log
 	grep -q 'port pix_dta\[0\] is not in the model' $(VIEWS_LOGS)/compare_bad_port.log

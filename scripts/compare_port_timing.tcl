@@ -190,36 +190,73 @@ if {[llength $early] != 1 || [llength $late] != 1} {
 }
 puts "compare: [llength $budgets] port budgets and [llength $kept] other lines from $sdc, derates $early and $late"
 
-# Count each budget from the reference register's early or late clock arrival, as the sign-off does. Its report
-# gives the mean of the early and late arrivals over the port registers, which scales to either by the derates
-set arrivals {}
+# Take each clock's mean early and late arrival at the port registers from the sign-off's figures, scaled by the
+# derates from the mean of the two
+set means {}
 foreach clock [lsort -unique [lmap budget $budgets { lindex $budget 2 }]] {
   set figure clock_arrival_${clock}_${mode}_${corner}_ns
   if {![dict exists $report checks clocks figures $figure value]} {
     error "compare: $signoff/report.json has no figure $figure"
   }
   set mean [dict get $report checks clocks figures $figure value]
-  dict set arrivals $clock,min [expr {$mean * 2 * $early / ($early + $late)}]
-  dict set arrivals $clock,max [expr {$mean * 2 * $late / ($early + $late)}]
-  puts [format "compare: %s, mean arrival %.4f ns, early %.4f ns, late %.4f ns" $clock $mean \
-    [dict get $arrivals $clock,min] [dict get $arrivals $clock,max]]
+  dict set means $clock,min [expr {$mean * 2 * $early / ($early + $late)}]
+  dict set means $clock,max [expr {$mean * 2 * $late / ($early + $late)}]
 }
 
-# Hold each input path of the sign-off's reports to the same budget and arrival
+# Count each budget from the arrival at the one register that the sign-off's input paths of the clock refer to,
+# since the sign-off takes a register near the mean, which can lie a few ps off it
 set values {}
 foreach budget $budgets {
   lassign $budget direction value clock side port
   dict set values $port,$side $value
 }
+set arrivals {}
+set pins {}
 foreach reference $references {
   lassign $reference clock side at pin budget port number file
-  set expected [dict get $arrivals $clock,$side]
-  if {abs($at - $expected) > 0.001} {
-    error [format "compare: %s, path %d counts its budget from %s at %.4f ns, not %.4f ns" $file $number $pin $at $expected]
+  if {![dict exists $pins $clock]} {
+    dict set pins $clock $pin
+  }
+  if {![dict exists $arrivals $clock,$side]} {
+    dict set arrivals $clock,$side [list $at $number $file]
+  } elseif {abs($at - [lindex [dict get $arrivals $clock,$side] 0]) > 0.00005} {
+    lassign [dict get $arrivals $clock,$side] first first_number first_file
+    error "compare: $file, path $number counts its budget from $pin at $at ns, where $first_file, path $first_number counts it at $first ns"
   }
   if {![dict exists $values $port,$side] || abs($budget - [dict get $values $port,$side]) > 0.00005} {
     error "compare: $file, path $number gives $port a budget of $budget ns, which $sdc does not"
   }
+}
+dict for {key found} $arrivals {
+  dict set arrivals $key [lindex $found 0]
+}
+foreach key [dict keys $means] {
+  lassign [split $key ,] clock side
+  set other [expr {$side eq "min" ? "max" : "min"}]
+  set ratio [expr {$side eq "min" ? $early / $late : $late / $early}]
+  if {[dict exists $arrivals $key]} continue
+  if {[dict exists $arrivals $clock,$other]} {
+    dict set arrivals $key [expr {[dict get $arrivals $clock,$other] * $ratio}]
+  } else {
+    puts "compare: $clock has no input path in the sign-off's reports at $corner, so its budgets count from the mean arrival"
+    dict set arrivals $key [dict get $means $key]
+  }
+}
+
+# Hold the reference to within 50 ps of the mean, to catch a misread figure
+foreach clock [lsort -unique [lmap key [dict keys $means] { lindex [split $key ,] 0 }]] {
+  set pin [expr {[dict exists $pins $clock] ? [dict get $pins $clock] : "the mean"}]
+  foreach side {min max} {
+    set offset [expr {[dict get $arrivals $clock,$side] - [dict get $means $clock,$side]}]
+    if {abs($offset) > 0.050} {
+      error [format "compare: %s counts its %s budgets from %s at %.4f ns, %+.4f ns off the mean arrival" \
+        $clock $side $pin [dict get $arrivals $clock,$side] $offset]
+    }
+  }
+  puts [format "compare: %s, budgets from %s, early %.4f ns, late %.4f ns, %+.4f and %+.4f ns off the mean" $clock $pin \
+    [dict get $arrivals $clock,min] [dict get $arrivals $clock,max] \
+    [expr {[dict get $arrivals $clock,min] - [dict get $means $clock,min]}] \
+    [expr {[dict get $arrivals $clock,max] - [dict get $means $clock,max]}]]
 }
 puts "compare: [llength $references] input paths of the sign-off's reports count their budget as the top does"
 
