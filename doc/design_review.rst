@@ -375,7 +375,9 @@ Their repair was reviewed from the requirements and the plan alone, by
 working rows without emitters, colour-3 runs, dense rows to the line's
 end, one-repetition rows and broken frames through it, and by driving
 the block through its ports with those cases and with 197 random tiles
-that meet the lattice rule. That review found no fault.
+that meet the lattice rule. That review found no fault in the repair,
+and one in the interface's read time after a change of line length
+(P10).
 
 =====  ========  ==========================================  ==========================================  ==========================================
 Id     Severity  Failing case                                Fix                                         Covered by
@@ -454,4 +456,14 @@ P9     high      An emitter left 21 clocks after the         As P7.             
                  clocks after the read, the sweep held, and
                  every hold added a clock, up to 24 by read
                  113.
+P10    low       Back-to-back frames that alternate          None in the RTL, since every emitter is     The review's run with the latency probe
+                 128-beat and 16-beat lines. Row 0 of a      right and in order and leaves within 19     (five frames), and runs from 128 to 64
+                 16-beat frame is swept only after the last  clocks of its read. The interface now       beats (64 clocks late) and from 16 to 128
+                 row of the frame before, and the first two  states that the read time holds while       beats (on time). None is among the
+                 beats of its line 3 are accepted before     LINE_BEATS stays the same or grows, and     project's cases.
+                 ``pix_ready`` falls. Its reads 0 and 1      how late the reads are after a change to a
+                 were made 112 clocks after the edge that    shorter one.
+                 the interface promised, and their emitters
+                 left 130 and 131 clocks after it. Release
+                 1.5's RTL does the same.
 =====  ========  ==========================================  ==========================================  ==========================================

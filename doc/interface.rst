@@ -215,6 +215,15 @@ leaves at most 20 clocks after the read that completes its window, and
 the last emitter of a frame within 4 x LINE_BEATS + 40 clocks of the
 frame's last accepted beat, both with a tile that meets the lattice rule.
 
+The read time above holds while LINE_BEATS stays the same or grows from
+one frame to the next. After a change to a shorter LINE_BEATS, the first
+two beats of the new frame's line 3 are accepted before ``pix_ready``
+falls, and its row 0 is swept only after the last row of the frame
+before. Reads 0 and 1 of that row are then late by the old LINE_BEATS
+less the new one when the lines come back to back (112 clocks from
+128-beat to 16-beat lines). The 20-clock bound still holds from the read
+as it is made.
+
 Throughput
 ----------
 
