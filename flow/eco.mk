@@ -57,7 +57,7 @@ ECO_BENCH_REPAIRS := $(shell sed -n 's/.*+cases=tests\/repairs +test=\([a-z0-9_]
 eco_patch = $(wildcard $(ECO_PATCHES)/$(1)_*.patch)
 eco_rtl = $(addprefix $(1)/,$(shell sed -e 's/\#.*//' $(1)/rtl/files.f))
 
-.PHONY: eco eco-gds eco-verify eco-bench eco-equivalence eco-equivalence-bad eco-prove eco-checks eco-check-scan-shift eco-check-four-state eco-check-memory-resets eco-check-latency eco-check-supply-wiring eco-signoff clean-eco
+.PHONY: eco eco-gds eco-verify eco-bench eco-equivalence eco-equivalence-bad eco-prove eco-checks eco-check-scan-shift eco-check-four-state eco-check-memory-resets eco-check-latency eco-check-supply-wiring eco-check-slack eco-check-slack-bad eco-signoff clean-eco
 .PHONY: eco-metal eco-metal-verify eco-metal-signoff eco-metal-release eco-release
 
 # The same targets for the change in metal only
@@ -219,9 +219,25 @@ eco-check-supply-wiring: $(ECO_FINAL)/udc_remap.def
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-supply-wiring check-supply-wiring-bad \
 	  BASE_DEF=$(ECO_BASE)/udc_remap.def REVISION_DEF=$(ECO_FINAL)/udc_remap.def CHECKS=$(ECO_CHECKS)
 
+# The stage's own slack after each order, since the stage reports a miss and goes on
+eco-check-slack:
+	python3 scripts/check_eco_slack.py $(foreach order,$(ECOS),$(ECO_BUILD)/$(order)/eco_report.txt)
+
+# Show it failing on a copy of the last order's report with setup below 0, and on one without its hold line
+eco-check-slack-bad:
+	@mkdir -p $(ECO_CHECKS)
+	sed 's/^\(setup, slow, overall .*\) [^ ]*$$/\1 -0.100/' $(ECO_LAST)/eco_report.txt > $(ECO_CHECKS)/damaged_eco_report.txt
+	! python3 scripts/check_eco_slack.py $(ECO_CHECKS)/damaged_eco_report.txt > $(ECO_CHECKS)/check_eco_slack_bad.log 2>&1
+	grep -q '^FAIL  $(lastword $(ECOS)) setup: -0.100 ns' $(ECO_CHECKS)/check_eco_slack_bad.log
+	grep -v '^hold, fast, overall' $(ECO_LAST)/eco_report.txt > $(ECO_CHECKS)/cut_eco_report.txt
+	! python3 scripts/check_eco_slack.py $(ECO_CHECKS)/cut_eco_report.txt > $(ECO_CHECKS)/check_eco_slack_cut.log 2>&1
+	grep -q "has no line 'hold, fast, overall'" $(ECO_CHECKS)/check_eco_slack_cut.log
+	@echo "eco-check-slack-bad: the check failed on a setup miss and on a report without its hold line"
+
 eco-checks: $(ECO_FINAL)/udc_remap.def
 	status=0; \
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k --no-print-directory eco-check-scan-shift eco-check-four-state eco-check-memory-resets eco-check-latency eco-check-supply-wiring ECO_KIND=$(ECO_KIND) || status=1; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k --no-print-directory eco-check-scan-shift eco-check-four-state eco-check-memory-resets eco-check-latency eco-check-supply-wiring \
+	  eco-check-slack eco-check-slack-bad ECO_KIND=$(ECO_KIND) || status=1; \
 	exit $$status
 
 # The revision's sign-off, from the project's root, and the project's checks of its netlists
