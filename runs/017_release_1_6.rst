@@ -91,14 +91,24 @@ kills the four power mutants as before.
 
 The repaired walk and sweep were reviewed from the requirements and the
 plan alone, with about 220 runs through the ports, 197 of them random
-tiles that meet the lattice rule, and no fault was found. One case
-outside the interface's premise of one configuration throughout was
-seen and is open: with frames alternating between 128-beat lines
-(P = 64) and 16-beat lines (P = 4), FORMAT written in each frame's last
-line, the first read of a 16-beat frame's row 0 came 130 clocks after
-the edge that its beat promises. The frame before's last rows, 128 reads
-each, were most likely still being swept, but the cause was not looked
-into, and the interface's read timing is stated without that condition.
+tiles that meet the lattice rule, and no fault of the repair was found.
+One run, with frames alternating between 128-beat lines (P = 64) and
+16-beat lines (P = 4) and FORMAT written in each frame's last line, made
+the first read of a 16-beat frame's row 0 later than the interface
+promised: its emitters left 130 and 131 clocks after the edge that the
+read's beat promises. A trace then showed the cause. The 128-beat
+frame's last three rows are swept after its last line, 128 reads each.
+The 16-beat frame's lines 1 to 3 each wait for one of them to free a
+buffer, but the first two beats of line 3 are accepted into the input's
+skid stage before ``pix_ready`` falls. Line 3's first write, which starts
+row 0's sweep, comes only when the old frame's last row ends, so reads 0
+and 1 of row 0 are made 112 clocks after the promised edge, the old
+LINE_BEATS less the new. Every emitter is right, in order and within 19
+clocks of its read as made. Release 1.5's RTL gives the same 131 clocks,
+and from 128-beat to 64-beat lines the reads are 64 clocks late. With one
+configuration throughout, or from 16-beat to 128-beat lines, they are on
+time. The RTL is unchanged, and the interface now states the condition
+and the delay (0ad5bc3, Design review, P10).
 
 The layouts
 -----------
@@ -168,7 +178,8 @@ base's alone. It is now in the speed grade's too; a partial run of the
 speed grade's configuration (``--only design,bench,mutants``) then caught
 26 of 30, with the base's survivors. The
 whole sign-off was not run again, and its ``--record`` rows are not
-kept. ``runs/signoff.csv`` holds the ``--record`` rows of runs 85 and 86. The
+kept. ``runs/signoff.csv`` holds the ``--record`` rows of runs 85, 86, 88
+and 90, but not those of runs 87 and 89, which failed. The
 sign-off counts 52,283 synthesized cells against 47,384 in release 1.5.
 Counted by the workload's reads and writes (``make macro-energy`` on the
 whole run), the memories take 3,898 nJ against the check's 1,284 nJ,
@@ -185,11 +196,96 @@ on its damaged input. Those of the base passed but one: the change-order
 room check (``make check-eco-room``) finds 15.8% of the 499 sites beside
 lane 0's normalize registers free, against at least 18% (20% planned).
 The change orders on all layers were built on the base regardless, and
-their project checks passed. The cause, which the larger sequencer's
-placement beside lane 0 may explain, was not looked into, and the
+their project checks passed. The same 15.8% is found at placement, after
+the clock tree and after global and detailed routing, and no cell lies in
+any of the twelve padding windows. Four of the registers sit at the east
+end of their rows, beside the coefficient memories (0, 0, 2 and 5 sites
+from the row's end), so 29 of their 108 padding sites lie outside the
+rows, and the placer's right-hand padding keeps nothing free there. The
+check counts only row sites, so it finds 79 free sites among 499. The
 layout was not changed for it. The four revisions' project checks (``make
 eco-checks``: scan shift, four-state, memory resets, latency and supply
 wiring) passed on their layouts.
+
+Sign-offs of the revisions and the speed grade
+----------------------------------------------
+
+The base's two revisions and the speed grade were then run through the
+whole sign-off, one at a time with ``--record -j 12`` (runs 88 to 90). The
+revisions' runs gave the sign-off command the arguments that ``make
+eco-signoff`` and ``make eco-metal-signoff`` give it. The change orders'
+copies of the sources differed from the tree only in ``signoff/pending``,
+whose new row those targets take as a changed input, so they would have
+copied and synthesized both orders again for the same layouts. The
+revisions' project checks (``make eco-checks``) had passed on these
+layouts. Each run took 80 to 91 minutes, again mostly in the extra DRC
+rules (5,421 s on the revision on all layers)::
+
+    SIGNOFF PASS udc_remap_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF FAIL udc_remap_metal (not signed off): 28 passed; failed: slack, electrical; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS udc_remap_fast: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+======================  =========  ========  =======  =======  =======  ========  ======  ==========
+Configuration (run)     Period ns  Setup ns  Hold ns  Skew ns  Slew ps  Power mW  Drop %  Cells
+                                                                                          changed
+======================  =========  ========  =======  =======  =======  ========  ======  ==========
+All layers (88)         7.246      +0.239    +0.063   0.350    114.0    53.09     0.099   333/68/0/0
+Metal only (89)         7.246      -0.442    +0.063   0.350    113.8    53.14     0.099   0/0/0/0
+Speed grade (90)        6.666      +0.360    +0.057   0.280    118.6    54.80     0.193   n/a
+All layers, 1.5 (81)    7.246      +0.737    +0.052   0.317    112.4    50.05     0.069   332/67/0/1
+Metal only, 1.5 (82)    7.246      +0.737    +0.052   0.317    112.4    50.07     0.069   0/0/0/0
+Speed grade, 1.5 (80)   6.666      +0.324    +0.083   0.310    117.6    51.55     0.079   n/a
+======================  =========  ========  =======  =======  =======  ========  ======  ==========
+
+The cells changed are those added, removed, moved and resized against
+the base, and every run found 0 DRC markers. The revision on all layers
+keeps +0.239 ns of setup, against +0.596 ns on its base. Its worst path
+ends at lane 1's normalize register ``out_kernel[1]``, from the kernel
+sum, which ECO 1 changes and whose cone it maps again.
+
+The revision in metal only misses setup by 0.442 ns at lane 1's
+``out_kernel[6]``, the one endpoint that misses, and slew at 12 pins
+(2.938 ns at ``out_kernel[1]``, against 2.507 ns). In release 1.6's base
+the twelve normalize registers of lane 1 lie on both sides of lane 1's
+upper coefficient memory (y = 299 to 507 um, the memory from 328.9 to
+447.6 um), and the lane's spare island stands south of them, where the
+spares that ECO 1 uses lie (y = 219 to 291 um). The wires to and from the
+registers north of the memory run round its west end, nine of them 876
+to 967 um long, and the spare ``o21ai_1`` that drives
+``out_kernel[6]`` takes 2.17 ns into 183 fF::
+
+    2   18.9204    0.2771    0.3859    6.5028 v spare_lane_1_xor_2/X (sg13g2_xor2_1)
+    1  182.9781    2.7330    2.1686    8.6714 ^ spare_lane_1_oai_28/Y (sg13g2_o21ai_1)
+                   2.7436    0.1475    8.8190 ^ u_lane_1.out_kernel[6]$_DFF_P_/D (sg13g2_sdfrbpq_1)
+                                      -0.4419   slack (VIOLATED)
+
+The change stage's own timing had already shown it, setup -0.359 ns
+after ECO 1, but the stage does not stop on a miss, and the revision's
+project checks time nothing. ``make eco-checks`` now also runs
+``eco-check-slack``, which reads each order's report and fails on a
+figure below 0 (5827b3e). It fails on both revisions in metal only,
+passes on both on all layers, and fails on a damaged report. The
+compact outline's revision in metal only shows -0.199 ns the same way, and its sign-off was
+not run. The revisions on all layers place new cells beside the
+registers and keep +0.177 ns (base) and +0.065 ns (compact) by the same
+stage's figure. A fix needs the base's placement to keep each lane's
+normalize registers on one side of its memory, or the island beside the
+side that holds them, so the bases and all four revisions would be built
+again. Neither is done.
+
+The revisions' mutant checks catch 26 of 30, with the base's five
+survivors (the row-map mutant is numbered 28 in their draw). The speed
+grade's bench now takes ``sweep_queue``, and its mutant check catches
+26 of 30. The speed grade's project checks passed but for the change-order room
+check, which finds 17.4% of the sites beside lane 0's normalize
+registers free, against 18%: four tie cells of an outline memory's
+inputs lie in two of the padding windows.
+
+The compact outline's revisions were not run through the sign-off. The
+one on all layers did not fit in the time, and the one in metal only has
+the same miss as the base's. The project checks of both had passed on
+their layouts (above), but ``eco-check-slack`` fails on the one in metal
+only.
 
 Views and the stricter antenna deck
 -----------------------------------
@@ -197,12 +293,29 @@ Views and the stricter antenna deck
 ``make views views-compare`` passed on the base: the models' port slack
 is within -0.001 to +0.005 ns of the sign-off's at every port figure that
 the sign-off gives. On the compact outline the views were written, but
-``views-compare`` stopped: a path of the sign-off's setup report counts
+``views-compare`` stopped. A path of the sign-off's setup report counted
 its budget from an APB register's clock at 0.5793 ns, where the script
-takes 0.5778 ns from the sign-off's mean arrival, beyond its 1 ps
-tolerance. The cause was not looked into, so the compact outline's
-models are not compared. The speed grade's and the revisions' views
-were not made, since they wait for their sign-offs.
+took 0.5778 ns from the sign-off's mean arrival, beyond its 1 ps
+tolerance. The sign-off counts each clock's input budgets from one port
+register near the mean, which on the compact outline lies 1.5, 3.6 and
+8.4 ps off the mean of ``clk_apb`` at the slow, typical and fast
+corners, and within 0.5 ps on the base. The comparison now counts the
+budgets from that register's arrival in the sign-off's reports, requires
+every input path of a clock to give the same arrival, and fails on a
+report in which one path gives another (cbb7284). With it the models are
+within the ranges below of the sign-off's figures:
+
+=====================  ==========================
+Configuration (run)    Model minus sign-off, ns
+=====================  ==========================
+Base (85)              -0.001 to +0.004
+Compact (86)           -0.002 to +0.002
+All layers (88)        -0.001 to +0.004
+Speed grade (90)       -0.005 to +0.002
+=====================  ==========================
+
+The revisions in metal only and the compact outline's revision on all
+layers have no views, since they are not signed off.
 
 ``make antenna-strict`` found 0 markers on the final GDS of all seven
 configurations, one after another on one core, about 35 minutes each.
@@ -210,15 +323,24 @@ configurations, one after another on one core, about 35 minutes each.
 Not done
 --------
 
-* A passing sign-off of the speed grade (run 87 failed on its mutants),
-  the sign-offs of the four revisions, and every release run. Their layouts are built; each sign-off takes about 105
-  minutes, run one at a time.
-* The base's change-order room check fails (above).
-* The compact outline's views comparison stopped (above).
-* The bases' power by access is over 68 mW (pending row
-  ``power_base``).
-* Frames that alternate configurations were seen to make a read later
-  than its promised edge (above), which was not looked into.
+* A passing sign-off of the revisions in metal only, which miss setup
+  and slew on lane 1's normalize registers (run 89, above), the sign-off
+  of the compact outline's revision on all layers, and every release
+  run. Each whole sign-off takes about 91 to 105 minutes, run one at a
+  time.
+* The change stages still do not stop on a setup miss of their own
+  timing; ``eco-check-slack`` catches it after them.
+* The change-order room check fails on the base and on the speed grade
+  (above).
+* The bases' and the speed grade's power by access is over 68 mW
+  (pending rows ``power_base`` and ``power_fast``).
+* No project case covers the read time after a change to a shorter
+  LINE_BEATS (P10). It was seen in the review's runs alone.
+* The simulator warns that ``sweep`` in ``lattice_seq`` and
+  ``issue_read`` and ``issue_capture`` in ``window`` have a second
+  writer. Each is an array of structures whose valid bit is written under
+  the free clock with reset and whose other fields are written under a
+  gated clock, so every field has one writer. The RTL is unchanged.
 * The testbench's message for a ``pix_ready`` drop still says that the
   stream meets the lattice rule, since the model's rule check counts
   emitters only; the two listed runs break the rule as now stated.

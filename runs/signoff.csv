@@ -57,34 +57,34 @@ udc_remap_compact_metal,synth_cells,48809
 udc_remap_compact_metal,timed_endpoints,37798
 udc_remap_compact_metal,wire_length_um,4.961e+06
 udc_remap_eco,bench_line_cycles,256
-udc_remap_eco,cell_area_um2,1.08562e+06
-udc_remap_eco,cells_disturbed,1
+udc_remap_eco,cell_area_um2,1.16475e+06
+udc_remap_eco,cells_disturbed,0
 udc_remap_eco,core_area_um2,4.22534e+06
 udc_remap_eco,die_area_um2,4.31673e+06
-udc_remap_eco,excepted_endpoints,1626
+udc_remap_eco,excepted_endpoints,1628
 udc_remap_eco,exceptions,12
-udc_remap_eco,hold_slack_ns,0.05211
+udc_remap_eco,hold_slack_ns,0.06331
 udc_remap_eco,max_delays_ns,68.079
 udc_remap_eco,period_ns,7.246
-udc_remap_eco,power_mw,50.0536
-udc_remap_eco,setup_slack_ns,0.737099
-udc_remap_eco,synth_cells,48809
-udc_remap_eco,timed_endpoints,37798
-udc_remap_eco,wire_length_um,4.89571e+06
+udc_remap_eco,power_mw,53.0919
+udc_remap_eco,setup_slack_ns,0.239369
+udc_remap_eco,synth_cells,53189
+udc_remap_eco,timed_endpoints,39884
+udc_remap_eco,wire_length_um,5.41652e+06
 udc_remap_fast,bench_line_cycles,256
-udc_remap_fast,cell_area_um2,1.07968e+06
+udc_remap_fast,cell_area_um2,1.16818e+06
 udc_remap_fast,core_area_um2,4.22534e+06
 udc_remap_fast,die_area_um2,4.31673e+06
-udc_remap_fast,excepted_endpoints,1620
+udc_remap_fast,excepted_endpoints,1622
 udc_remap_fast,exceptions,12
-udc_remap_fast,hold_slack_ns,0.082651
+udc_remap_fast,hold_slack_ns,0.057072
 udc_remap_fast,max_delays_ns,67.499
 udc_remap_fast,period_ns,6.666
-udc_remap_fast,power_mw,51.5457
-udc_remap_fast,setup_slack_ns,0.323887
-udc_remap_fast,synth_cells,47921
-udc_remap_fast,timed_endpoints,37776
-udc_remap_fast,wire_length_um,4.87161e+06
+udc_remap_fast,power_mw,54.7998
+udc_remap_fast,setup_slack_ns,0.360493
+udc_remap_fast,synth_cells,52999
+udc_remap_fast,timed_endpoints,39862
+udc_remap_fast,wire_length_um,5.24683e+06
 udc_remap_metal,bench_line_cycles,256
 udc_remap_metal,cell_area_um2,1.08297e+06
 udc_remap_metal,core_area_um2,4.22534e+06
