@@ -282,6 +282,16 @@ approved before the masks may take the metal-only revision as well. The
 speed grade's change orders are not built: an order for the 150 MHz chip
 needs its own revisions and sign-off.
 
+In release 1.6 only ``udc_remap``, ``udc_remap_compact``, ``udc_remap_fast``
+and ``udc_remap_eco`` are signed off (runs 85, 86, 90 and 88). The
+revisions in metal only miss setup at lane 1's normalize registers
+(-0.442 ns on the base, run 89) and are not to be taken. Lane 1's
+normalize registers lie on both sides of its upper coefficient memory,
+and the spares that ECO 1 uses stand south of it, so the new wires run
+round the memory. ``udc_remap_compact_eco`` was not run through the
+sign-off. Release 1.5 (tag 1.5) holds signed-off revisions of all four
+kinds, on its own RTL.
+
 Speed grade
 -----------
 
@@ -305,28 +315,28 @@ views                   ``make views SPEED=fast`` into ``build/fast/views``; the
                         at 6.666 ns
 ======================  ==============================================================
 
-The figures below are the sign-off's of run 80, release 1.5's, at the
+The figures below are the sign-off's of run 90, release 1.6's, at the
 slow corner, with its extracted parasitics.
 
 ==========================================  ==============================
-Figure                                      Speed grade, run 80
+Figure                                      Speed grade, run 90
 ==========================================  ==============================
-``clk_pix`` insertion at the flops, least   1.850 / 2.016 / 2.170 ns
+``clk_pix`` insertion at the flops, least   2.040 / 2.214 / 2.340 ns
 / mean / most
-``clk_pix`` insertion at the memories       1.490 / 1.529 / 1.570 ns
-``clk_apb`` insertion at the flops          0.540 / 0.571 / 0.590 ns
-mean clock arrival at the port registers,   1.920, 1.197, 0.788 ns
+``clk_pix`` insertion at the memories       1.570 / 1.712 / 1.840 ns
+``clk_apb`` insertion at the flops          0.530 / 0.563 / 0.590 ns
+mean clock arrival at the port registers,   2.109, 1.318, 0.866 ns
 ``clk_pix``, slow, typ and fast
-mean clock arrival, ``clk_apb``             0.544, 0.343, 0.231 ns
-stream input registers, ``pix_ready``,      1.850 to 2.040 ns, 2.010 ns,
-emitter registers                           2.080 to 2.100 ns
-workload power at typical, 150 MHz          51.55 mW by the sign-off; about
-                                            68.4 mW with the memories
+mean clock arrival, ``clk_apb``             0.537, 0.346, 0.239 ns
+stream input registers, ``pix_ready``,      2.040 to 2.310 ns, 2.190 ns,
+emitter registers                           2.170 to 2.190 ns
+workload power at typical, 150 MHz          54.80 mW by the sign-off; about
+                                            71.7 mW with the memories
                                             counted by access
-static drop, worst rail                     0.079%
+static drop, worst rail                     0.193%
 ==========================================  ==============================
 
-The grade's workload power, counted by access, is about 0.4 mW over the
+The grade's workload power, counted by access, is about 71.7 mW, over the
 specification's 68 mW: the run takes the base's energy in a shorter
 time. Its change orders are not built.
 
@@ -476,26 +486,25 @@ with the model of the mode and corner in hand:
 The clock tree arcs give the insertion over all sinks, memories included.
 The port budgets are counted from the mean arrival at the registers behind
 the ports (Timing budgets at the ports), which the sign-off measured as
-follows in runs 85 and 86, and for the speed grade in release 1.5's run
-80, in ``func``:
+follows in runs 85, 86 and 90, in ``func``:
 
 ===========  ======  ==========  ==========  ===========
 Clock        Corner  Base        Compact     Speed grade
 ===========  ======  ==========  ==========  ===========
-``clk_pix``  slow    2.025 ns    2.172 ns    1.920 ns
-``clk_pix``  typ     1.251 ns    1.359 ns    1.197 ns
-``clk_pix``  fast    0.810 ns    0.898 ns    0.788 ns
-``clk_apb``  slow    0.599 ns    0.550 ns    0.544 ns
-``clk_apb``  typ     0.382 ns    0.352 ns    0.343 ns
-``clk_apb``  fast    0.260 ns    0.241 ns    0.231 ns
+``clk_pix``  slow    2.025 ns    2.172 ns    2.109 ns
+``clk_pix``  typ     1.251 ns    1.359 ns    1.318 ns
+``clk_pix``  fast    0.810 ns    0.898 ns    0.866 ns
+``clk_apb``  slow    0.599 ns    0.550 ns    0.537 ns
+``clk_apb``  typ     0.382 ns    0.352 ns    0.346 ns
+``clk_apb``  fast    0.260 ns    0.241 ns    0.239 ns
 ===========  ======  ==========  ==========  ===========
 
 At the slow corner the project's clock check (``make check-clocks``)
 finds the registers of each port group within 0.26 ns of each other on
 the base and 0.15 ns on the compact outline, both at the stream input
-registers (runs 85 and 86), and 0.07 ns on release 1.5's speed grade,
-against 0.3 ns. The revisions of release 1.6 were not signed off, so
-their arrivals were not measured.
+registers (runs 85 and 86), and 0.27 ns on the speed grade (run 90),
+against 0.3 ns. The mean arrivals of the base's revision on all layers
+(run 88) are within 0.001 ns of the base's at every corner.
 
 The sign-off's figures include the driver of the clock pin and the
 derates.
@@ -513,7 +522,12 @@ are propagated in the files. OpenROAD and the layout tool count an output
 budget from different arrivals of the register, which moved the slack of
 an output by up to 0.13 ns in run 6. Timed as the sign-off counts them,
 the models of release 1.4 agree with it as the timing models' list above
-gives.
+gives. The project's comparison (``make views-compare``) counts each
+clock's budgets from the register that the sign-off's input paths refer
+to, which lay up to 8.4 ps off the mean arrival on the compact outline
+(``clk_apb``, fast corner). So counted, the models of release 1.6 are
+within -0.005 to +0.004 ns of the sign-off's slack at every port figure that
+it gives, on the four signed-off configurations.
 
 The extraction rules are nominal, and the slow and fast SPEF files scale
 every capacitance by 1.12 and 0.88 in their ``C_UNIT`` line. Read them
