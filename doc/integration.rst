@@ -282,14 +282,14 @@ approved before the masks may take the metal-only revision as well. The
 speed grade's change orders are not built: an order for the 150 MHz chip
 needs its own revisions and sign-off.
 
-In release 1.6 only ``udc_remap``, ``udc_remap_compact``, ``udc_remap_fast``
-and ``udc_remap_eco`` are signed off (runs 85, 86, 90 and 88). The
+In release 1.6 only ``udc_remap``, ``udc_remap_compact``, ``udc_remap_fast``,
+``udc_remap_eco`` and ``udc_remap_compact_eco`` are signed off (runs 85, 86,
+90, 88 and 91). The
 revisions in metal only miss setup at lane 1's normalize registers
 (-0.442 ns on the base, run 89) and are not to be taken. Lane 1's
 normalize registers lie on both sides of its upper coefficient memory,
 and the spares that ECO 1 uses stand south of it, so the new wires run
-round the memory. ``udc_remap_compact_eco`` was not run through the
-sign-off. Release 1.5 (tag 1.5) holds signed-off revisions of all four
+round the memory. Release 1.5 (tag 1.5) holds signed-off revisions of all four
 kinds, on its own RTL.
 
 Speed grade
@@ -527,7 +527,7 @@ clock's budgets from the register that the sign-off's input paths refer
 to, which lay up to 8.4 ps off the mean arrival on the compact outline
 (``clk_apb``, fast corner). So counted, the models of release 1.6 are
 within -0.005 to +0.004 ns of the sign-off's slack at every port figure that
-it gives, on the four signed-off configurations.
+it gives, on the five signed-off configurations.
 
 The extraction rules are nominal, and the slow and fast SPEF files scale
 every capacitance by 1.12 and 0.88 in their ``C_UNIT`` line. Read them

@@ -179,7 +179,7 @@ speed grade's configuration (``--only design,bench,mutants``) then caught
 26 of 30, with the base's survivors. The
 whole sign-off was not run again, and its ``--record`` rows are not
 kept. ``runs/signoff.csv`` holds the ``--record`` rows of runs 85, 86, 88
-and 90, but not those of runs 87 and 89, which failed. The
+90 and 91, but not those of runs 87 and 89, which failed. The
 sign-off counts 52,283 synthesized cells against 47,384 in release 1.5.
 Counted by the workload's reads and writes (``make macro-energy`` on the
 whole run), the memories take 3,898 nJ against the check's 1,284 nJ,
@@ -211,19 +211,21 @@ Sign-offs of the revisions and the speed grade
 ----------------------------------------------
 
 The base's two revisions and the speed grade were then run through the
-whole sign-off, one at a time with ``--record -j 12`` (runs 88 to 90). The
+whole sign-off, one at a time with ``--record -j 12`` (runs 88 to 90), and the compact
+outline's revision on all layers after them (run 91). The
 revisions' runs gave the sign-off command the arguments that ``make
 eco-signoff`` and ``make eco-metal-signoff`` give it. The change orders'
 copies of the sources differed from the tree only in ``signoff/pending``,
 whose new row those targets take as a changed input, so they would have
 copied and synthesized both orders again for the same layouts. The
 revisions' project checks (``make eco-checks``) had passed on these
-layouts. Each run took 80 to 91 minutes, again mostly in the extra DRC
+layouts. Each run took 63 to 91 minutes, again mostly in the extra DRC
 rules (5,421 s on the revision on all layers)::
 
     SIGNOFF PASS udc_remap_eco: 30 passed; not applicable: rebuilt, levels, faults, record
     SIGNOFF FAIL udc_remap_metal (not signed off): 28 passed; failed: slack, electrical; not applicable: rebuilt, levels, faults, record
     SIGNOFF PASS udc_remap_fast: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS udc_remap_compact_eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
 ======================  =========  ========  =======  =======  =======  ========  ======  ==========
 Configuration (run)     Period ns  Setup ns  Hold ns  Skew ns  Slew ps  Power mW  Drop %  Cells
@@ -231,6 +233,7 @@ Configuration (run)     Period ns  Setup ns  Hold ns  Skew ns  Slew ps  Power mW
 ======================  =========  ========  =======  =======  =======  ========  ======  ==========
 All layers (88)         7.246      +0.239    +0.063   0.350    114.0    53.09     0.099   333/68/0/0
 Metal only (89)         7.246      -0.442    +0.063   0.350    113.8    53.14     0.099   0/0/0/0
+Compact all (91)        7.246      +0.153    +0.066   0.297    113.5    54.81     0.083   333/68/0/1
 Speed grade (90)        6.666      +0.360    +0.057   0.280    118.6    54.80     0.193   n/a
 All layers, 1.5 (81)    7.246      +0.737    +0.052   0.317    112.4    50.05     0.069   332/67/0/1
 Metal only, 1.5 (82)    7.246      +0.737    +0.052   0.317    112.4    50.07     0.069   0/0/0/0
@@ -281,9 +284,9 @@ check, which finds 17.4% of the sites beside lane 0's normalize
 registers free, against 18%: four tie cells of an outline memory's
 inputs lie in two of the padding windows.
 
-The compact outline's revisions were not run through the sign-off. The
-one on all layers did not fit in the time, and the one in metal only has
-the same miss as the base's. The project checks of both had passed on
+The compact outline's revision on all layers was signed off last (run
+91, setup +0.153 ns). Its revision in metal only was not run through the
+sign-off, since it has the same miss as the base's. The project checks of both had passed on
 their layouts (above), but ``eco-check-slack`` fails on the one in metal
 only.
 
@@ -311,11 +314,12 @@ Configuration (run)    Model minus sign-off, ns
 Base (85)              -0.001 to +0.004
 Compact (86)           -0.002 to +0.002
 All layers (88)        -0.001 to +0.004
+Compact all (91)       -0.002 to +0.002
 Speed grade (90)       -0.005 to +0.002
 =====================  ==========================
 
-The revisions in metal only and the compact outline's revision on all
-layers have no views, since they are not signed off.
+The revisions in metal only have no views, since they are not signed
+off.
 
 ``make antenna-strict`` found 0 markers on the final GDS of all seven
 configurations, one after another on one core, about 35 minutes each.
@@ -324,9 +328,8 @@ Not done
 --------
 
 * A passing sign-off of the revisions in metal only, which miss setup
-  and slew on lane 1's normalize registers (run 89, above), the sign-off
-  of the compact outline's revision on all layers, and every release
-  run. Each whole sign-off takes about 91 to 105 minutes, run one at a
+  and slew on lane 1's normalize registers (run 89, above), and every
+  release run. Each whole sign-off takes about 63 to 105 minutes, run one at a
   time.
 * The change stages still do not stop on a setup miss of their own
   timing; ``eco-check-slack`` catches it after them.

@@ -28,20 +28,20 @@ udc_remap_compact,synth_cells,52283
 udc_remap_compact,timed_endpoints,39862
 udc_remap_compact,wire_length_um,5.4415e+06
 udc_remap_compact_eco,bench_line_cycles,256
-udc_remap_compact_eco,cell_area_um2,1.0883e+06
-udc_remap_compact_eco,cells_disturbed,0
+udc_remap_compact_eco,cell_area_um2,1.17163e+06
+udc_remap_compact_eco,cells_disturbed,1
 udc_remap_compact_eco,core_area_um2,3.36115e+06
 udc_remap_compact_eco,die_area_um2,3.44272e+06
-udc_remap_compact_eco,excepted_endpoints,1626
+udc_remap_compact_eco,excepted_endpoints,1628
 udc_remap_compact_eco,exceptions,12
-udc_remap_compact_eco,hold_slack_ns,0.068479
+udc_remap_compact_eco,hold_slack_ns,0.065723
 udc_remap_compact_eco,max_delays_ns,68.079
 udc_remap_compact_eco,period_ns,7.246
-udc_remap_compact_eco,power_mw,51.1341
-udc_remap_compact_eco,setup_slack_ns,0.301819
-udc_remap_compact_eco,synth_cells,48809
-udc_remap_compact_eco,timed_endpoints,37798
-udc_remap_compact_eco,wire_length_um,4.95049e+06
+udc_remap_compact_eco,power_mw,54.8101
+udc_remap_compact_eco,setup_slack_ns,0.152712
+udc_remap_compact_eco,synth_cells,53189
+udc_remap_compact_eco,timed_endpoints,39884
+udc_remap_compact_eco,wire_length_um,5.46715e+06
 udc_remap_compact_metal,bench_line_cycles,256
 udc_remap_compact_metal,cell_area_um2,1.08565e+06
 udc_remap_compact_metal,core_area_um2,3.36115e+06
