@@ -156,6 +156,10 @@ foreach entry [lsort -real -decreasing -index 1 $detours] {
     [ord::dbu_to_microns [[$net getWire] getLength]] $length $span]
 }
 
+# Buffer the touched nets left slow or over the slew limit, and route them again
+set buffered [eco_buffer_slow_nets $block $out $eco_buffer_margin $eco_slew_limit $eco_long_wire $eco_buffer_rounds]
+eco_progress "$buffered nets buffered and routed again"
+
 # Time the touched nets
 set targets [concat [lmap rewire $eco_rewires { lindex $rewire 0 }] [lmap spare $new_flops { $spare getName }]]
 set after [eco_timing_extracted after $targets]

@@ -822,7 +822,7 @@ proc eco_spare_report {file used free_before free_after block} {
   set channel [open $file w]
   puts $channel "spares used by change order $::eco"
   set counts [dict create]
-  foreach entry [concat $used [lmap split $::eco_split_buffers { list "fanout of [lindex $split 0]" [lindex $split 1] }]] {
+  foreach entry [concat $used $::eco_split_buffers] {
     lassign $entry name inst
     dict incr counts "[eco_spare_group [$inst getName]] [[$inst getMaster] getName]"
     puts $channel "used [$inst getName] for $name"
@@ -1113,8 +1113,170 @@ proc eco_split_fanout {block limit} {
       eco_connect [$iterm getInst] [[$iterm getMTerm] getName] $output
     }
     eco_progress "$name: $loads loads, [llength $moved] of them behind [$buffer getName]"
-    lappend ::eco_split_buffers [list $name $buffer]
+    lappend ::eco_split_buffers [list "fanout of $name" $buffer]
     incr split
   }
   return $split
+}
+
+# Take the free buffer nearest to a place: one of the given group first, and else one of any island or cluster
+# within reach of the place
+proc eco_take_buffer {place group reach} {
+  set best ""
+  foreach pass {own other} {
+    dict for {key candidates} [eco_free_buffers] {
+      set index 0
+      foreach candidate $candidates {
+        lassign $candidate inst candidate_place
+        set distance [eco_distance $place $candidate_place]
+        set own [expr {[eco_spare_group [$inst getName]] eq $group}]
+        if {($pass eq "own" ? $own : !$own && $distance <= $reach) && ($best eq "" || $distance < $best_cost)} {
+          set best [list $key $index]
+          set best_cost $distance
+        }
+        incr index
+      }
+    }
+    if {$best ne ""} break
+  }
+  eco_claim $best
+}
+
+# Take the free buffer that splits a net best: the one with the least wire on both sides, by half-perimeter,
+# of those that leave the driver's side at most two thirds of the whole and the buffer's side no more than it
+proc eco_take_splitting_buffer {kept moved} {
+  set whole [eco_half_perimeter [concat $kept $moved]]
+  set best ""
+  dict for {key candidates} [eco_free_buffers] {
+    set index 0
+    foreach candidate $candidates {
+      set place [lindex $candidate 1]
+      set driver_side [eco_half_perimeter [concat $kept [list $place]]]
+      set buffer_side [eco_half_perimeter [concat $moved [list $place]]]
+      if {$driver_side <= 2.0 * $whole / 3.0 && $buffer_side <= $whole && ($best eq "" || $driver_side + $buffer_side < $best_cost)} {
+        set best [list $key $index]
+        set best_cost [expr {$driver_side + $buffer_side}]
+      }
+      incr index
+    }
+  }
+  eco_claim $best
+}
+
+proc eco_free_buffers {} {
+  set master [dict get $::spare_masters buf]
+  set buffers [dict create]
+  foreach kind {island cluster} {
+    if {[dict exists $::eco_free "$kind $master"]} { dict set buffers "$kind $master" [dict get $::eco_free "$kind $master"] }
+  }
+  return $buffers
+}
+
+# Take a free spare off the list, by its key and index there
+proc eco_claim {entry} {
+  if {$entry eq ""} { return "" }
+  lassign $entry key index
+  set candidates [dict get $::eco_free $key]
+  dict set ::eco_free $key [lreplace $candidates $index $index]
+  return [lindex $candidates $index 0]
+}
+
+proc eco_half_perimeter {points} {
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+
+# Driver, loads, routed length, worst slew and the driver's setup slack of a net, on the last extraction
+proc eco_net_timing {net} {
+  set driver ""
+  set loads {}
+  set slew 0.0
+  set slack ""
+  foreach iterm [$net getITerms] {
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin ne ""} { set slew [expr {max($slew, [get_property $pin slew_max])}] }
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+      if {$pin ne ""} { set slack [get_property $pin slack_max] }
+    } else {
+      lappend loads $iterm
+    }
+  }
+  list $driver $loads [ord::dbu_to_microns [[$net getWire] getLength]] $slew $slack
+}
+
+# Put spare buffers on the touched nets that the change leaves too slow, and route them again. The spares have the
+# smallest drive, and a net that the change stretches round a macro is too long for them or for a register of the
+# base. The first round takes the nets that a spare drives over the slew limit, and puts a buffer of the driver's
+# own group, or one within a third of the net's length, ahead of all its loads. The driver's slack is the worst
+# of every path through it, so the first round's buffers also mend most of the slack that the later rounds would
+# see. Those rounds take the long nets whose driver misses the setup margin, and put a buffer ahead of the loads
+# that the change added alone, so that a net of the base keeps its own loads on its driver
+proc eco_buffer_slow_nets {block out margin slew_limit long_wire rounds} {
+  set buffer_master [dict get $::spare_masters buf]
+  set total 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    extract_parasitics -for_timing -ext_model_file $::slow_extraction_rules
+    set slow {}
+    foreach name [dict keys $::eco_all_touched] {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net getWire] eq "NULL"} continue
+      lassign [eco_net_timing $net] driver loads length slew slack
+      if {$driver eq "" || $slack eq "" || ![llength $loads]} continue
+      set driver_inst [$driver getInst]
+      set spare_driver [string match spare_* [$driver_inst getName]]
+      if {$spare_driver && [[$driver_inst getMaster] getName] eq $buffer_master} continue
+      if {$round == 1 ? $spare_driver && $slew > $slew_limit : $slack < $margin && $length > $long_wire} {
+        lappend slow [list $name $slack $slew $length]
+      }
+    }
+    set count 0
+    foreach entry [lsort -real -index 1 $slow] {
+      lassign $entry name slack slew length
+      set net [$block findNet $name]
+      lassign [eco_net_timing $net] driver loads
+      set driver_inst [$driver getInst]
+      set origin [eco_center $driver_inst]
+      if {$round == 1} {
+        set moved $loads
+        set buffer [eco_take_buffer $origin [eco_spare_group [$driver_inst getName]] [expr {[ord::microns_to_dbu $length] / 3.0}]]
+      } else {
+        set moved {}
+        set kept [list $origin]
+        foreach iterm $loads {
+          if {[string match spare_* [$driver_inst getName]] || [string match spare_* [[$iterm getInst] getName]]} {
+            lappend moved $iterm
+          } else {
+            lappend kept [eco_center [$iterm getInst]]
+          }
+        }
+        if {![llength $moved]} continue
+        set buffer [eco_take_splitting_buffer $kept [lmap iterm $moved { eco_center [$iterm getInst] }]]
+      }
+      if {$buffer eq ""} {
+        eco_progress [format "round %d: %s: slack %.3f ns, slew %.3f ns, %.0f um, and no free buffer within reach" $round $name $slack $slew $length]
+        continue
+      }
+      set output [odb::dbNet_create $block "[$buffer getName]_out"]
+      eco_connect $buffer A $net
+      eco_connect $buffer X $output
+      foreach iterm $moved {
+        eco_connect [$iterm getInst] [[$iterm getMTerm] getName] $output
+      }
+      set distance [ord::dbu_to_microns [expr {int([eco_distance $origin [eco_center $buffer]])}]]
+      eco_progress [format "round %d: %s: slack %.3f ns, slew %.3f ns, %.0f um; %d loads behind %s, %.0f um from the driver" \
+        $round $name $slack $slew $length [llength $moved] [$buffer getName] $distance]
+      lappend ::eco_split_buffers [list "load of $name" $buffer]
+      incr count
+    }
+    eco_progress "round $round: $count nets buffered"
+    if {$count} {
+      eco_route_clean $block $out
+    } elseif {$round > 1} {
+      break
+    }
+    incr total $count
+  }
+  return $total
 }

@@ -63,6 +63,13 @@ set eco_map_trials {
   {nand oai}
 }
 
+# A change in metal only buffers a touched net whose driver has less setup slack than this, or whose pins see more
+# slew, at the slow corner after routing (ns). The kit's slew limit there is 2.507 ns. The sign-off read the worst
+# path of the base's revision 0.08 ns below the stage and its slew up to 0.04 ns above
+set eco_buffer_margin 0.15
+set eco_slew_limit 2.0
+set eco_buffer_rounds 3
+
 # A touched net routed longer than twice the half-perimeter of its pins and 100 um more is routed again alone
 set eco_detour_ratio 2.0
 set eco_detour_margin 100
