@@ -47,7 +47,8 @@ foreach name $eco_new_nets {
 
 # Give each mapped cell a free spare of its type in its own island, nearest to where its known nets lie, and each
 # new register a spare flop of the island named for it. No cell takes another island's spare. The mapping is
-# already fitted to each island's spares, and a spare far off would carry its stage's nets across the block
+# already fitted to each island's spares, and a spare far off would carry its stage's nets across the block. A new
+# register whose island has no free leaf of its clock within reach takes the nearest spare flop that has one
 set anchors [eco_anchors $block $eco_cells $eco_rewires $eco_flops]
 set islands $eco_islands
 set assigned [dict create]
@@ -63,8 +64,11 @@ foreach flop $eco_flops {
   lassign $flop name master clock connections shared
   if {![dict exists $scan_swaps $master]} { error "$eco: $name is a $master, which has no scan version" }
   set island [dict get $islands $name]
-  set spare [eco_take_spare [dict get $scan_swaps $master] [dict get $anchors $name] $island 1]
-  if {$spare eq ""} { error "$eco: no free spare flop left in island $island for $name" }
+  set spare [eco_take_flop $block [dict get $scan_swaps $master] [dict get $anchors $name] $island $clock \
+    [ord::microns_to_dbu $eco_flop_leaf_reach]]
+  if {$spare eq ""} { error "$eco: no free spare flop with a free leaf of $clock within $eco_flop_leaf_reach um for $name" }
+  eco_progress [format "%s takes %s, %.0f um from a free leaf of %s" $name [$spare getName] \
+    [ord::dbu_to_microns [expr {int([eco_leaf_distance [eco_center $spare] $clock])}]] $clock]
   dict set flop_spares $name $spare
 }
 

@@ -417,14 +417,57 @@ proc eco_input_loads {net} {
   return $loads
 }
 
-# Hang a new register on the nearest leaf of its clock that has a free sink, take its reset and scan enable
-# from the nearest register that shares them and has room on the net, and link it into the nearest chain of its clock
-proc eco_attach_flop {block inst clock shared {move 1}} {
+proc eco_find_leaves {block} {
   if {![info exists ::eco_leaves]} {
     set ::eco_leaves [eco_clock_leaves $block]
     set ::eco_flops_at_start [eco_scan_flops $block]
     eco_progress "[dict size $::eco_leaves] clock leaves, [llength $::eco_flops_at_start] scan flops"
   }
+}
+
+# Distance from a place to the nearest leaf of a clock that has a free sink
+proc eco_leaf_distance {place clock} {
+  set best ""
+  dict for {leaf entry} $::eco_leaves {
+    lassign $entry root sinks box
+    if {$root ne $clock || $sinks > $::clock_leaf_sinks} continue
+    set distance [eco_box_distance $place $box]
+    if {$best eq "" || $distance < $best} { set best $distance }
+  }
+  return $best
+}
+
+# Take a spare flop for a new register: the free one of its island nearest to its logic, unless no leaf of its
+# clock with a free sink lies within reach of it. Then take the free one nearest to its logic, of any island or
+# cluster, that has such a leaf within reach. A leaf stretched further breaks the clock slew limit
+proc eco_take_flop {block master place island clock reach} {
+  eco_find_leaves $block
+  foreach pass {own other} {
+    set best ""
+    foreach kind {island cluster} {
+      set key "$kind $master"
+      if {![dict exists $::eco_free $key]} continue
+      set index 0
+      foreach candidate [dict get $::eco_free $key] {
+        lassign $candidate inst candidate_place
+        set own [expr {[eco_spare_group [$inst getName]] eq $island}]
+        set leaf [eco_leaf_distance $candidate_place $clock]
+        if {($pass eq "own" ? $own : !$own) && $leaf ne "" && $leaf <= $reach} {
+          set distance [eco_distance $place $candidate_place]
+          if {$best eq "" || $distance < $best_distance} { set best [list $key $index]; set best_distance $distance }
+        }
+        incr index
+      }
+    }
+    if {$best ne ""} { return [eco_claim $best] }
+  }
+  return ""
+}
+
+# Hang a new register on the nearest leaf of its clock that has a free sink, take its reset and scan enable
+# from the nearest register that shares them and has room on the net, and link it into the nearest chain of its clock
+proc eco_attach_flop {block inst clock shared {move 1}} {
+  eco_find_leaves $block
   set place [eco_center $inst]
   set name [$inst getName]
 

@@ -63,6 +63,12 @@ set eco_map_trials {
   {nand oai}
 }
 
+# A new register in metal only takes a spare flop within this distance of a leaf of its clock with a free sink
+# (um). A joined spare then adds up to about 140 um of wire to the leaf. On the compact outline the nearest free
+# leaf lies about 250 um from the flops of lane 0's island, and a leaf that one joined there reached 295 ps of
+# slew at typical, against 150 ps
+set eco_flop_leaf_reach 100
+
 # A change in metal only buffers a touched net whose driver has less setup slack than this, or whose pins see more
 # slew, at the slow corner after routing (ns). The kit's slew limit there is 2.507 ns. The sign-off read the worst
 # path of the base's revision 0.08 ns below the stage and its slew up to 0.04 ns above
