@@ -1556,7 +1556,14 @@ Joining a spare flop
 
 A new register takes a free spare flop of the island that the change
 stage names for it, the one nearest to the logic it joins, and is wired in
-the metal layers alone while the clock tree stays as it is:
+the metal layers alone while the clock tree stays as it is. Where no leaf
+of its clock with a free sink lies within 100 um of that island's flops,
+it takes the free spare flop nearest to its logic, of any island or
+cluster, that has such a leaf within 100 um. On release 1.6's compact
+outline the nearest free leaf lies about 250 um from lane 0's island, and
+the leaf that its flop joined there reached 295 ps of slew at typical,
+against 150 ps. ECO 1's ``kernel_sum[7]`` of lane 0 therefore takes a flop
+of a lane 0 cluster there, about 350 um from the island.
 
 * Clock: the nearest leaf net of its clock with a free sink. A leaf counts
   only if every load on it is a flop's clock pin and it reaches the clock
@@ -1580,7 +1587,8 @@ Timing, antennas and power
 
 The change stage gives each cell of a mapped cone the free spare of its
 type nearest to where the cell's known nets lie, in the cone's own island,
-and never in another island or a cluster. An island short of a type stops
+and never in another island or a cluster. Only the buffers that it adds
+after routing (below) may come from another group. An island short of a type stops
 the stage, which the fitted mapping above prevents. Release 1.1 let a
 cell take another island's spare when its own had none left, and with
 ECO 2 alone two cells of emit stage 1 took spares of the ``emit_0``
@@ -1615,6 +1623,34 @@ routes again alone, longest first, each touched net whose wire is over
 twice the half-perimeter of its pins and 100 um more. It lists every
 touched net with over 300 um of new wire, or of growth on a wire of the
 base, in ``long_wires.txt`` in the order's folder.
+
+A net that a change stretches round a macro is too long for a spare of
+the smallest drive, or for a register of the base that now also feeds an
+island far off. After that routing, the stage therefore buffers the
+touched nets that it leaves too slow, in up to three rounds, each timed
+on freshly extracted wires at the slow corner and routed again. The first
+round takes each net that a spare drives with over 2.0 ns of slew (the
+kit's limit is 2.507 ns) and puts a buffer ahead of all its loads: one of
+the driver's own island, or where none is left, the nearest within a
+third of the net's length. The later rounds take the nets over 300 um
+whose driver has less than 0.15 ns of setup slack. A driver's slack is
+the worst of every path through it, so these rounds come after the first
+has mended the slowest nets. The buffer then goes ahead of the loads that
+the change added alone, so that a net of the base keeps its own loads on
+its driver. It is the free buffer with the least wire on both sides, by
+half-perimeter, of those that leave the driver's side at most two thirds
+of the whole and the buffer's side no longer than it.
+
+In release 1.6's base, lane 1's normalize registers lie on both sides of
+the ``coef_1_hi`` SRAM and lane 1's island south of it. Without the
+buffers, six of ECO 1's output nets ran 880 to 970 um round the SRAM's
+west end from ``o21ai_1`` spares, with up to 2.95 ns of slew and 0.442 ns
+short of setup at the sign-off (run 89). Four buffers of the island and
+two of a lane 1 cluster now drive them. On the compact outline, six of
+lane 0's ``pair_sum`` registers feed lane 0's island 700 to 1,200 um away
+beside their own adder, whose paths fell to -0.199 ns, and six buffers of
+lane 0's and ``coef_bank_0``'s clusters take those loads. A buffer taken
+from a cluster is one fewer for a third order there.
 
 The router cures antenna violations on the changed nets with metal
 bridges alone, a jump to a higher layer near the gate, and adds no diode.
