@@ -159,8 +159,8 @@ driver = "sg13g2_buf_4"
 start = "$base/udc_remap.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
 layers = ["TopMetal1", "TopVia1"]
-except = ["spare_lane_0_flop_*", "spare_lane_1_flop_*", "spare_apb_flop_*", "spare_emit_0_flop_*"]
-reason = "the spare flops that the change orders use, for the free-clock copy of each lane's kernel sum bit 7 (kernel_round), CTRL[2] and the two stages of its synchronizer, each take a free sink on an existing clock leaf; which flop of each island is used follows the placement, so each island's flops are named by pattern"
+except = ["spare_lane_0_*flop_*", "spare_lane_1_flop_*", "spare_apb_flop_*", "spare_emit_0_flop_*"]
+reason = "the spare flops that the change orders use, for the free-clock copy of each lane's kernel sum bit 7 (kernel_round), CTRL[2] and the two stages of its synchronizer, each take a free sink on an existing clock leaf; which flop of each island is used follows the placement, so each island's flops are named by pattern, and lane 0's with its clusters' flops, since no free leaf lies within reach of lane 0's island on this outline and its new register takes a cluster's flop there"
 
 # No cell may be added, removed, moved or resized
 [[goal]]
