@@ -271,10 +271,11 @@ passes on both on all layers, and fails on a damaged report. The
 compact outline's revision in metal only shows -0.199 ns the same way, and its sign-off was
 not run. The revisions on all layers place new cells beside the
 registers and keep +0.177 ns (base) and +0.065 ns (compact) by the same
-stage's figure. A fix needs the base's placement to keep each lane's
-normalize registers on one side of its memory, or the island beside the
-side that holds them, so the bases and all four revisions would be built
-again. Neither is done.
+stage's figure. A fix in the base's placement, keeping each lane's normalize registers
+on one side of its memory or the island beside the side that holds
+them, would have built the bases and all four revisions again. The
+change stage in metal only was mended instead (The revisions in metal
+only, below).
 
 The revisions' mutant checks catch 26 of 30, with the base's five
 survivors (the row-map mutant is numbered 28 in their draw). The speed
@@ -284,11 +285,116 @@ check, which finds 17.4% of the sites beside lane 0's normalize
 registers free, against 18%: four tie cells of an outline memory's
 inputs lie in two of the padding windows.
 
-The compact outline's revision on all layers was signed off last (run
+The compact outline's revision on all layers was signed off next (run
 91, setup +0.153 ns). Its revision in metal only was not run through the
-sign-off, since it has the same miss as the base's. The project checks of both had passed on
-their layouts (above), but ``eco-check-slack`` fails on the one in metal
-only.
+sign-off then, since its change stage had reported a miss of the same
+kind.
+
+The revisions in metal only
+---------------------------
+
+Both revisions in metal only missed timing because ECO 1's logic stands on
+spares of the smallest drive, far from some of the registers that it
+feeds or reads. On the base, six of lane 1's cone outputs ran 880 to
+970 um round the ``coef_1_hi`` SRAM's west end from ``o21ai_1`` spares
+(run 89, above). On the compact outline, lane 0's island stands 700 to
+1,200 um from six of lane 0's ``pair_sum`` registers, whose bits the
+restored ``kernel_sum[7]`` adds, and each of those registers drove its
+own adder and the far island on one net. The adder's path fell to
+-0.199 ns by the change stage's timing::
+
+         5    0.179    1.127    1.138    3.370 ^ u_lane_0.pair_sum[0][6]$_DFF_P_/Q (sg13g2_sdfrbpq_1)
+         3    0.113    0.369    0.680    4.050 ^ load_slew174/X (sg13g2_buf_2)
+                                         8.844   data required time
+                                        -9.043   data arrival time
+                                        -0.199   slack (VIOLATED)
+
+The change stage in metal only now buffers, after routing, the touched
+nets that it leaves too slow, in up to three rounds, each timed on
+freshly extracted wires and routed again (6769b86; Plan of udc_remap,
+Timing, antennas and power). A net that a spare drives with over 2.0 ns
+of slew gets a buffer of the driver's own island ahead of all its loads,
+or where none is left, the nearest within a third of the net's length.
+A net over 300 um whose driver has less than 0.15 ns of setup slack gets
+the buffer that splits it best, ahead of the change's loads alone. Two
+trials came first. One buffered every touched net below the margin,
+judged by the driver's slack alone. Inside a cone, every driver on the
+worst path shares its slack, so it took 21 buffers on the base, most of
+them on short nets and from clusters up to 830 um away, and left the
+revision at -7.2 ns. The other took the buffer within half the way from
+the driver to the island, found none for two of the compact outline's
+registers, and left -0.004 ns.
+
+=====================  ===========  ===========  ============  ==============
+Revision               Stage, ns    Stage, ns    Changed       Buffers,
+                       before       after        registers ns  island/cluster
+=====================  ===========  ===========  ============  ==============
+Base, metal only       -0.359       +0.563       +0.826        4/2
+Compact, metal only    -0.199       +0.122       +0.769        0/6
+=====================  ===========  ===========  ============  ==============
+
+The base's revision is then held by the base's own worst path. A first
+whole sign-off of it failed only its slack and electrical groups, on the
+two pending rows of run 89, since nothing failed under them any more
+(``nothing fails under the pending row ...: remove the row``), with setup
++0.595 ns. It was stopped in the DRC deck, and the rows were taken out
+(d1fed14).
+
+The compact outline's revision then failed its clock check (run 92,
+stopped in the DRC deck)::
+
+    fail slew/func/typ_1p20V_25C: 294.52 ps (at most 150), spare_lane_0_flop_1/CLK; 6 of 9559 pins over
+
+A new register took the spare flop of its island nearest to its logic,
+and then the nearest leaf of its clock with a free sink. On the compact
+outline, that leaf lay 279 um from lane 0's island, and its wire grew by
+941 um. A new register now takes its island's flop only where a free
+leaf of its clock lies within 100 um of it, and else the free spare flop
+nearest to its logic, of any island or cluster, that has one (ae72c46).
+Lane 0's ``kernel_sum[7]`` takes a flop of a lane 0 cluster 43 um from a
+free leaf and about 350 um from the island. The stage then reads setup
++0.109 ns and hold +0.100 ns after both orders, and +1.313 ns into the
+changed registers. The base's flops lie 0 and 51 um from free leaves and
+keep their choice: the stage, run again with the new rule, wrote the
+same DEF for ECO 1.
+
+The base's revision was then run through the whole sign-off with
+``--record -j 12`` (run 93), and the compact outline's after it (run
+94). Run 94 failed on its frozen check alone, which named lane 0's island
+flops as the only ones of lane 0 whose clock pins may change, and it was
+stopped in the DRC deck::
+
+    fail clock_tree: 1 changes: spare_lane_0_0_flop_1 (was on spare_lane_0_0_tie_336.L_LO, is on clkbuf_leaf_5_channel_clock_2896.X)
+    fail listed: 1 frozen.except names that match no change: spare_lane_0_flop_*
+
+The compact outline's exception now names lane 0's cluster flops with
+its island's, and still allows four changes (cdc8eaf). With it, run 95
+signed off the same layout. The lines of runs 93 and 95::
+
+    SIGNOFF PASS udc_remap_metal: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS udc_remap_compact_metal: 30 passed; not applicable: rebuilt, levels, faults, record
+
+======================  =========  ========  =======  =======  =======  ========  ======  ==========
+Configuration (run)     Period ns  Setup ns  Hold ns  Skew ns  Slew ps  Power mW  Drop %  Cells
+                                                                                          changed
+======================  =========  ========  =======  =======  =======  ========  ======  ==========
+Metal only (93)         7.246      +0.595    +0.063   0.350    113.8    53.14     0.099   0/0/0/0
+Compact metal (95)      7.246      +0.209    +0.068   0.297    113.5    54.86     0.083   0/0/0/0
+Metal only (89)         7.246      -0.442    +0.063   0.350    113.8    53.14     0.099   0/0/0/0
+Compact all (91)        7.246      +0.153    +0.066   0.297    113.5    54.81     0.083   333/68/0/1
+======================  =========  ========  =======  =======  =======  ========  ======  ==========
+
+Both runs found 0 DRC markers, and neither revision adds, removes,
+moves or resizes a cell. The base's revision keeps the base's setup
+within 1 ps (+0.595 ns against +0.596 ns in run 85). The compact
+outline's reads +0.209 ns, against the stage's +0.109 ns and +0.318 ns
+on its base (run 86). Run 93 took 80 minutes and run 95 75 minutes,
+most of it in the DRC deck's extra rules. Counted by the workload's
+reads and writes (``scripts/macro_energy.py`` on each run), the
+memories' clock energy is 3,898 nJ against the check's 1,284 nJ in both,
+so the revisions take about 69.1 and 70.9 mW. The project checks of both
+(``make eco-checks``, with ``eco-check-slack``) passed on their
+layouts.
 
 Views and the stricter antenna deck
 -----------------------------------
@@ -316,21 +422,20 @@ Compact (86)           -0.002 to +0.002
 All layers (88)        -0.001 to +0.004
 Compact all (91)       -0.002 to +0.002
 Speed grade (90)       -0.005 to +0.002
+Metal only (93)        -0.001 to +0.004
+Compact metal (95)     -0.002 to +0.002
 =====================  ==========================
 
-The revisions in metal only have no views, since they are not signed
-off.
-
 ``make antenna-strict`` found 0 markers on the final GDS of all seven
-configurations, one after another on one core, about 35 minutes each.
+configurations, one after another on one core, about 35 minutes each,
+and again on both revisions in metal only as signed off in runs 93 and
+95.
 
 Not done
 --------
 
-* A passing sign-off of the revisions in metal only, which miss setup
-  and slew on lane 1's normalize registers (run 89, above), and every
-  release run. Each whole sign-off takes about 63 to 105 minutes, run one at a
-  time.
+* Every release run. Each whole sign-off takes about 63 to 105 minutes,
+  run one at a time.
 * The change stages still do not stop on a setup miss of their own
   timing; ``eco-check-slack`` catches it after them.
 * The change-order room check fails on the base and on the speed grade
@@ -339,6 +444,13 @@ Not done
   (pending rows ``power_base`` and ``power_fast``).
 * No project case covers the read time after a change to a shorter
   LINE_BEATS (P10). It was seen in the review's runs alone.
+* On the compact outline's revision in metal only, two of lane 0's
+  pair-sum registers still drive lane 0's island 650 to 1,160 um away on
+  the net of their own adder, with 0.109 and 0.122 ns of setup slack by
+  the change stage, since no free buffer splits their nets within the
+  stage's limits. The stage judges a buffer's place by half-perimeter,
+  which does not see the memories, and each buffer or flop that it takes
+  from a cluster is one fewer for a third order there.
 * The simulator warns that ``sweep`` in ``lattice_seq`` and
   ``issue_read`` and ``issue_capture`` in ``window`` have a second
   writer. Each is an array of structures whose valid bit is written under

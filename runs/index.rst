@@ -222,6 +222,19 @@ No.  Run                     Stage      WNS ns   TNS ns    Hold ns   Overflow  D
      grade
 91   Release 1.6, compact    sign-off   +0.153   0         +0.066    0         0          53189  1.172
      all layers
+92   Release 1.6, compact    sign-off,  +0.213   0         n/a       0         n/a        53189  n/a
+     metal only, buffered,   stopped
+     failed on clock slew
+93   Release 1.6, metal      sign-off   +0.595   0         +0.063    0         0          53189  1.162
+     only, buffered nets
+94   Release 1.6, compact    sign-off,  n/a      0         n/a       0         n/a        53189  n/a
+     metal only, flop near   stopped
+     a free leaf, failed on
+     frozen
+95   Release 1.6, compact    sign-off   +0.209   0         +0.068    0         0          53189  1.169
+     metal only, frozen
+     exception of lane 0's
+     cluster flops
 ===  ======================  =========  =======  ========  ========  ========  =========  =====  ==========
 
 Synthesis slack is the synthesis tool's own estimate with ideal clocks and
@@ -235,8 +248,11 @@ Runs 19 and 20 give the flow's own figures at global route, with
 estimated wires, and their overflow is the count of edges short of real
 tracks. Run 21's hold figure is in shift mode, its only miss. Run 24 was
 stopped when the machine ran out of memory.
-``signoff.csv`` holds the main figures of runs 85, 86, 88, 90 and 91, and
-of release 1.5's revisions in metal only (runs 82 and 84), written by their sign-offs' ``--record``. Runs 71 to 77 are release 1.4's release
+``signoff.csv`` holds the main figures of runs 85, 86, 88, 90, 91, 93
+and 95, written by their sign-offs' ``--record``. Runs 92 and 94 were
+stopped in the DRC deck once their clock and frozen checks had failed.
+Run 92's hold column is empty, since only the functional mode's hold
+(+0.027 ns) was read from it, and run 94, on the same layout as run 95, was not read. Runs 71 to 77 are release 1.4's release
 run, on the same layouts as runs 64 to 70. Runs 44 to 48 were the first release run
 of release 1.3, whose base revision in metal only missed ECO 2's wire
 length goal; runs 50 to 54 replace them. The DRC column of runs 14 and 18 is the
@@ -263,4 +279,4 @@ Records
 * The 150 MHz speed grade: its first build and path groups (run 56), its closure (runs 57 to 59), the compact outline's change orders on all layers (runs 60 and 66), the compact outline's clock skew and the repair margins in every configuration (runs 61 to 65 and 67 to 70), and the causes of release 1.3's open points: ``014_speed_grade.rst``
 * Release 1.4: one clean ``make signoff`` of the seven configurations (runs 71 to 77) with their release runs, its first start, the views, the stricter antenna deck, and the causes of the compact outline's hold and of the speed grade's model at ``apb_paddr[10]``: ``015_release_1_4.rst``
 * Release 1.5: the repairs of the sweep queue, the tile prefetch and the table port, the repair runs, the sign-offs of the seven configurations (runs 78 to 84), the layouts rebuilt after a mistaken start of the stricter antenna deck, the views, the stricter antenna deck's results and the release runs: ``016_release_1_5.rst``
-* Release 1.6: the tile walk's four faults and their repair, the repair runs, the rebuilt layouts, the sign-offs of the base, the compact outline, the speed grade and the revisions (runs 85 to 91), the reads after a change of line length, and the views: ``017_release_1_6.rst``
+* Release 1.6: the tile walk's four faults and their repair, the repair runs, the rebuilt layouts, the sign-offs of the base, the compact outline, the speed grade and the revisions (runs 85 to 95), the change stage in metal only mended for the revisions' misses, the reads after a change of line length, and the views: ``017_release_1_6.rst``

@@ -43,19 +43,19 @@ udc_remap_compact_eco,synth_cells,53189
 udc_remap_compact_eco,timed_endpoints,39884
 udc_remap_compact_eco,wire_length_um,5.46715e+06
 udc_remap_compact_metal,bench_line_cycles,256
-udc_remap_compact_metal,cell_area_um2,1.08565e+06
+udc_remap_compact_metal,cell_area_um2,1.16899e+06
 udc_remap_compact_metal,core_area_um2,3.36115e+06
 udc_remap_compact_metal,die_area_um2,3.44272e+06
-udc_remap_compact_metal,excepted_endpoints,1626
+udc_remap_compact_metal,excepted_endpoints,1628
 udc_remap_compact_metal,exceptions,12
-udc_remap_compact_metal,hold_slack_ns,0.068312
+udc_remap_compact_metal,hold_slack_ns,0.068094
 udc_remap_compact_metal,max_delays_ns,68.079
 udc_remap_compact_metal,period_ns,7.246
-udc_remap_compact_metal,power_mw,51.1671
-udc_remap_compact_metal,setup_slack_ns,0.30195
-udc_remap_compact_metal,synth_cells,48809
-udc_remap_compact_metal,timed_endpoints,37798
-udc_remap_compact_metal,wire_length_um,4.961e+06
+udc_remap_compact_metal,power_mw,54.86
+udc_remap_compact_metal,setup_slack_ns,0.2086
+udc_remap_compact_metal,synth_cells,53189
+udc_remap_compact_metal,timed_endpoints,39884
+udc_remap_compact_metal,wire_length_um,5.48431e+06
 udc_remap_eco,bench_line_cycles,256
 udc_remap_eco,cell_area_um2,1.16475e+06
 udc_remap_eco,cells_disturbed,0
@@ -86,16 +86,16 @@ udc_remap_fast,synth_cells,52999
 udc_remap_fast,timed_endpoints,39862
 udc_remap_fast,wire_length_um,5.24683e+06
 udc_remap_metal,bench_line_cycles,256
-udc_remap_metal,cell_area_um2,1.08297e+06
+udc_remap_metal,cell_area_um2,1.16212e+06
 udc_remap_metal,core_area_um2,4.22534e+06
 udc_remap_metal,die_area_um2,4.31673e+06
-udc_remap_metal,excepted_endpoints,1626
+udc_remap_metal,excepted_endpoints,1628
 udc_remap_metal,exceptions,12
-udc_remap_metal,hold_slack_ns,0.052114
+udc_remap_metal,hold_slack_ns,0.063001
 udc_remap_metal,max_delays_ns,68.079
 udc_remap_metal,period_ns,7.246
-udc_remap_metal,power_mw,50.0712
-udc_remap_metal,setup_slack_ns,0.736968
-udc_remap_metal,synth_cells,48809
-udc_remap_metal,timed_endpoints,37798
-udc_remap_metal,wire_length_um,4.90206e+06
+udc_remap_metal,power_mw,53.1381
+udc_remap_metal,setup_slack_ns,0.594575
+udc_remap_metal,synth_cells,53189
+udc_remap_metal,timed_endpoints,39884
+udc_remap_metal,wire_length_um,5.43027e+06
