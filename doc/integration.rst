@@ -210,7 +210,13 @@ compact outline's revision (run 34) uses and leaves the same counts, and
 the compact outline's run record lists what is left of each type in each
 island. In release 1.3 the base holds 1,387 spares, and the orders in
 metal only use 395 of them on either outline (runs 53 and 54): 308 for
-ECO 1 and 87 for ECO 2. A
+ECO 1 and 87 for ECO 2. In release 1.6 they use 391 on either outline:
+305 for ECO 1 and 86 for ECO 2. Six of ECO 1's are buffers that the
+change stage puts on nets that the order stretches round a memory or to
+a far island, and some of those come from clusters: two of lane 1's on
+the base, and two of each of three clusters of lane 0 and
+``coef_bank_0`` on the compact outline, where lane 0's new register also
+takes a cluster's flop beside a free clock leaf. A
 third order in metal only needs a patch in ``eco/``, its registers added
 to the change-order settings and, for a new register, the island whose
 spare flop it takes.
@@ -282,15 +288,11 @@ approved before the masks may take the metal-only revision as well. The
 speed grade's change orders are not built: an order for the 150 MHz chip
 needs its own revisions and sign-off.
 
-In release 1.6 only ``udc_remap``, ``udc_remap_compact``, ``udc_remap_fast``,
-``udc_remap_eco`` and ``udc_remap_compact_eco`` are signed off (runs 85, 86,
-90, 88 and 91). The
-revisions in metal only miss setup at lane 1's normalize registers
-(-0.442 ns on the base, run 89) and are not to be taken. Lane 1's
-normalize registers lie on both sides of its upper coefficient memory,
-and the spares that ECO 1 uses stand south of it, so the new wires run
-round the memory. Release 1.5 (tag 1.5) holds signed-off revisions of all four
-kinds, on its own RTL.
+In release 1.6 all seven configurations are signed off (runs 85, 86,
+90, 88, 91, 93 and 95). In both revisions in metal only, ECO 1's change
+stage puts six spare buffers on nets that the order stretches round a
+coefficient memory (base) or to an island far from the pair-sum
+registers that it reads (compact outline).
 
 Speed grade
 -----------
@@ -527,7 +529,7 @@ clock's budgets from the register that the sign-off's input paths refer
 to, which lay up to 8.4 ps off the mean arrival on the compact outline
 (``clk_apb``, fast corner). So counted, the models of release 1.6 are
 within -0.005 to +0.004 ns of the sign-off's slack at every port figure that
-it gives, on the five signed-off configurations.
+it gives, on all seven configurations.
 
 The extraction rules are nominal, and the slow and fast SPEF files scale
 every capacitance by 1.12 and 0.88 in their ``C_UNIT`` line. Read them
