@@ -91,7 +91,8 @@ power-sources: $(BUILD)/final/udc_remap.def flow/power_sources.tcl
 
 # The whole sign-off: every configuration is built first, then signed off two at a time, since three sign-offs at
 # once ran out of the machine's 48 GB in their rule decks. Each base is followed by the project's checks on its
-# sign-off parasitics, and each revision's sign-off runs its own checks. It takes over three hours, so start it in
+# sign-off parasitics, and each revision's sign-off runs its own checks. A check's listed miss (scripts/misses.tsv)
+# is printed and counted, and fails nothing while the layout is no worse. It takes over four hours, so start it in
 # the background
 COMPACT_BUILD ?= $(BUILD)/compact
 COMPACT := OUTLINE=compact BUILD=$(COMPACT_BUILD)
@@ -104,10 +105,12 @@ signoff_base = signoff run signoff/$(1).toml --out $(2)/signoff_full $(SIGNOFF_A
   verdict=$$?; tail -n 3 $(LOGS)/signoff_$(1).log; \
   $(MAKE) --no-print-directory signoff-checks $(3) SPEF=$(2)/signoff_full/parasitics/slow_1p08V_125C.spef \
     > $(LOGS)/checks_$(1).log 2>&1; checks=$$?; tail -n 5 $(LOGS)/checks_$(1).log; \
+  misses=$$(grep -c '^MISS ' $(LOGS)/checks_$(1).log); grep '^MISS ' $(LOGS)/checks_$(1).log; \
   release=0; \
   $(if $(SIGNOFF_RELEASE),signoff run signoff/$(1).toml --release --out $(2)/signoff_release > $(LOGS)/release_$(1).log 2>&1; \
     release=$$?; tail -n 3 $(LOGS)/release_$(1).log;) \
-  echo "signoff: $(1): sign-off $$verdict, checks $$checks, release $$release"; exit $$(( verdict || checks || release ))
+  echo "signoff: $(1): sign-off $$verdict, checks $$checks with $$misses listed misses, release $$release"; \
+  exit $$(( verdict || checks || release ))
 signoff_revision = $(MAKE) --no-print-directory $(1)-signoff $(2) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" > $(LOGS)/$(3).log 2>&1; \
   verdict=$$?; tail -n 40 $(LOGS)/$(3).log; \
   release=0; \

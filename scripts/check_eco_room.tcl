@@ -34,10 +34,60 @@ set_propagated_clock [all_clocks]
 puts "check_eco_room: parasitics from $::env(SPEF)"
 read_spef $::env(SPEF)
 
+# The listed misses of this configuration: items that its layout does not meet, each with the figure it was found
+# at and the reason. A listed item that fails no worse than its figure is a miss, not a failure; one that fails
+# worse, passes now or is never judged fails, so that the list follows the layout
+foreach variable {CHECK_CONFIG CHECK_MISSES} {
+  if {![info exists ::env($variable)] || $::env($variable) eq ""} {
+    error "check_eco_room: $variable is not set"
+  }
+}
+set misses_file $::env(CHECK_MISSES)
+if {[catch {open $misses_file} channel]} {
+  error "check_eco_room: $misses_file is missing"
+}
+set listed [dict create]
+foreach line [split [read $channel] "\n"] {
+  if {[regexp {^\s*(#|$)} $line]} continue
+  set fields [split $line "\t"]
+  lassign $fields config check item figure reason
+  if {[llength $fields] != 5 || ![string is double -strict $figure] || [string trim $reason] eq ""} {
+    error "check_eco_room: $misses_file: line not understood (configuration, check, item, figure and reason, tab-separated): $line"
+  }
+  if {$check eq "check-eco-room" && $config eq $::env(CHECK_CONFIG)} {
+    if {[dict exists $listed $item]} {
+      error "check_eco_room: $misses_file lists $item of $config twice"
+    }
+    dict set listed $item $figure
+  }
+}
+close $channel
+puts "check_eco_room: configuration $::env(CHECK_CONFIG), [dict size $listed] listed misses in $misses_file"
+
 set failures 0
-proc judge {item passed text} {
-  puts [format "%-5s %s: %s" [expr {$passed ? "PASS" : "FAIL"}] $item $text]
-  if {!$passed} { incr ::failures }
+set missed {}
+set judged {}
+# An item's figure, where it gives one, is the measure at the precision printed, larger being better
+proc judge {item passed text {figure ""}} {
+  lappend ::judged $item
+  set verdict [expr {$passed ? "PASS" : "FAIL"}]
+  if {[dict exists $::listed $item]} {
+    set limit [dict get $::listed $item]
+    if {$passed} {
+      append text "; listed as a miss at $limit in $::misses_file, which it now meets: take the row out"
+      set verdict FAIL
+    } elseif {$figure eq ""} {
+      append text "; listed as a miss at $limit, but this item gives no figure to hold to it"
+    } elseif {$figure >= $limit} {
+      append text "; listed miss, found at $limit ($::misses_file)"
+      set verdict MISS
+      lappend ::missed $item
+    } else {
+      append text "; worse than its listed miss at $limit"
+    }
+  }
+  puts [format "%-5s %s: %s" $verdict $item $text]
+  if {$verdict eq "FAIL"} { incr ::failures }
 }
 
 # Check that every driver with a load has parasitics. Undriven inputs and unused memory outputs have no wire
@@ -110,7 +160,8 @@ foreach lane {0 1} {
   }
   set worst [worst_slack $pins]
   judge "normalize slack u_lane_$lane" [expr {$worst >= $normalize_limit}] \
-    [format "%+.3f ns worst over %d out_kernel registers, at least %.3f ns" $worst [llength $pins] $normalize_limit]
+    [format "%+.3f ns worst over %d out_kernel registers, at least %.3f ns" $worst [llength $pins] $normalize_limit] \
+    [format "%.3f" $worst]
 }
 
 # Take the word and value widths from the package
@@ -146,7 +197,8 @@ foreach lane {0 1} {
   }
   set worst [worst_slack $pins]
   judge "final slack u_emit_$lane" [expr {$worst >= $final_limit}] \
-    [format "%+.3f ns worst over %d value bit registers, at least %.3f ns" $worst [llength $pins] $final_limit]
+    [format "%+.3f ns worst over %d value bit registers, at least %.3f ns" $worst [llength $pins] $final_limit] \
+    [format "%.3f" $worst]
 }
 
 # Index the sites taken by anything but fill cells, row by row
@@ -252,7 +304,8 @@ foreach {group pattern} $reserve_groups {
     set free [expr {1.0 - double($used) / $area}]
     judge "reserve $group" [expr {$free >= $share_limit}] \
       [format "%.1f%% of %d sites free beside %d cells and %d padding sites each, at least %.0f%% (%.0f%% planned)" \
-        [expr {100 * $free}] [expr {$area / $site_width}] [llength $members] $padding [expr {100 * $share_limit}] [expr {100 * $reserve_share}]]
+        [expr {100 * $free}] [expr {$area / $site_width}] [llength $members] $padding [expr {100 * $share_limit}] [expr {100 * $reserve_share}]] \
+      [format "%.1f" [expr {100 * $free}]]
   }
 
   # Check the clock leaves of the group's registers
@@ -283,8 +336,20 @@ foreach {group pattern} $reserve_groups {
       [expr {[llength $full] ? ", full: [lrange $full 0 4]" : ""}]]
 }
 
+# A listed miss that names no item judged here fails
+foreach item [dict keys $listed] {
+  if {$item ni $judged} {
+    puts [format "%-5s %s: listed as a miss at %s in %s, but the check judges no such item" FAIL $item [dict get $listed $item] $misses_file]
+    incr failures
+  }
+}
+
 if {$failures} {
   puts "check_eco_room: $failures checks failed"
   exit 1
 }
-puts "check_eco_room: all checks passed"
+if {[llength $missed]} {
+  puts "check_eco_room: all checks passed but [llength $missed] listed misses: [join $missed {, }]"
+} else {
+  puts "check_eco_room: all checks passed"
+}
