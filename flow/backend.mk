@@ -109,7 +109,7 @@ signoff_base = signoff run signoff/$(1).toml --out $(2)/signoff_full $(SIGNOFF_A
   release=0; \
   $(if $(SIGNOFF_RELEASE),signoff run signoff/$(1).toml --release --out $(2)/signoff_release > $(LOGS)/release_$(1).log 2>&1; \
     release=$$?; tail -n 3 $(LOGS)/release_$(1).log;) \
-  echo "signoff: $(1): sign-off $$verdict, checks $$checks with $$misses listed misses, release $$release"; \
+  echo "signoff: $(1): sign-off $$verdict, checks $$checks, listed misses $$misses, release $$release"; \
   exit $$(( verdict || checks || release ))
 signoff_revision = $(MAKE) --no-print-directory $(1)-signoff $(2) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" > $(LOGS)/$(3).log 2>&1; \
   verdict=$$?; tail -n 40 $(LOGS)/$(3).log; \

@@ -62,7 +62,7 @@ foreach line [split [read $channel] "\n"] {
   }
 }
 close $channel
-puts "check_eco_room: configuration $::env(CHECK_CONFIG), [dict size $listed] listed misses in $misses_file"
+puts "check_eco_room: configuration $::env(CHECK_CONFIG), listed misses in $misses_file: [dict size $listed]"
 
 set failures 0
 set missed {}
@@ -349,7 +349,7 @@ if {$failures} {
   exit 1
 }
 if {[llength $missed]} {
-  puts "check_eco_room: all checks passed but [llength $missed] listed misses: [join $missed {, }]"
+  puts "check_eco_room: all checks passed but the listed misses ([llength $missed]): [join $missed {, }]"
 } else {
   puts "check_eco_room: all checks passed"
 }
