@@ -15,15 +15,13 @@ configurations two at a time. It exited with 0 after 155 minutes.
 The room check's listed misses
 ------------------------------
 
-``make signoff`` of release 1.6 as it stood before (ecbaf59) exits with 2
-on a clean checkout, since the project's checks of the base and of the
-speed grade fail on one item of the change-order room check (``make
-check-eco-room``): the free share of the sites beside lane 0's normalize
-registers, against at least 18% (20% planned). The layouts are frozen
-for release 1.6, so both items are now listed misses in
-``scripts/misses.tsv``, each with the figure the check finds and its
-cause, read from the final DEFs with a query of the registers' padding
-windows:
+The layouts of the base and of the speed grade do not meet one item of
+the change-order room check (``make check-eco-room``): the free share of
+the sites beside lane 0's normalize registers, at least 18% (20%
+planned). The layouts are frozen for release 1.6, so both items are
+listed misses in ``scripts/misses.tsv``, each with the figure the check
+finds and its cause, read from the final DEFs with a query of the
+registers' padding windows:
 
 * Base: four of the twelve registers stand at the east end of their
   rows beside the coefficient memories, 0, 0, 2 and 5 sites from the
@@ -37,8 +35,8 @@ windows:
 
 The check reports a listed item as ``MISS`` while it is no worse than its
 figure, and fails it if it gets worse, meets the 18% or is no longer
-judged; a row it can't read stops it. ``make check-eco-room-bad`` now
-also runs the check on the layout against a list whose row for lane 0's
+judged; a row it can't read stops it. ``make check-eco-room-bad`` also
+runs the check on the layout against a list whose row for lane 0's
 reserve asks 100.0% and whose other row names a reserve
 ``normalize_9`` that does not exist, and sees both fail. On the compact
 outline, where lane 0's reserve meets the limit, the first of these
@@ -97,8 +95,8 @@ Commit b8df69a then changed only the wording of the summary lines
 .. image:: img/floorplan.png
    :width: 600
 
-The base's layout, as drawn from run 85's: the sign-off judged the same
-layouts, so the pictures of release 1.6 stand for these runs too.
+The base's layout, drawn for run 85. These runs judged the same
+layouts, so release 1.6's pictures stand for them too.
 
 Not run: the release runs (``SIGNOFF_RELEASE=1``), the views and the
 stricter antenna deck, whose layouts are those of runs 85 to 95.
