@@ -74,6 +74,20 @@ passed it in the run. ``record`` is not applicable in a run with
 ``--record``, and ``frozen``, ``rebuilt``, ``levels`` and ``faults``
 have nothing to judge in a base, as in runs 85 to 95.
 
+Those four configurations were then signed off again on the same
+layouts, one at a time without ``--record``, each into a folder of its
+own, so that ``lock`` and ``record`` judged them too (runs 103 to 106,
+with the configuration arguments that ``make signoff`` gives; 30 to 42 minutes each):
+
+===  =====================  =======================  ========  =======  ========  ====  ======
+No.  Configuration          Verdict                  Setup ns  Hold ns  Power mW  lock  record
+===  =====================  =======================  ========  =======  ========  ====  ======
+103  ``udc_remap``          SIGNOFF PASS, 30 passed  +0.596    +0.063   52.97     pass  pass
+104  ``udc_remap_compact``  SIGNOFF PASS, 30 passed  +0.318    +0.068   54.69     pass  pass
+105  ``udc_remap_fast``     SIGNOFF PASS, 30 passed  +0.360    +0.057   54.80     pass  pass
+106  ``udc_remap_eco``      SIGNOFF PASS, 31 passed  +0.239    +0.063   53.09     pass  pass
+===  =====================  =======================  ========  =======  ========  ====  ======
+
 From the output of ``make signoff``::
 
     SIGNOFF PASS udc_remap_compact: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record

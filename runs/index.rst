@@ -248,6 +248,14 @@ No.  Run                     Stage      WNS ns   TNS ns    Hold ns   Overflow  D
      only
 102  Release 1.6, compact    sign-off   +0.209   0         +0.068    0         0          53189  1.169
      metal only
+103  Release 1.6, base,      sign-off   +0.596   0         +0.063    0         0          52283  1.162
+     lock and record
+104  Release 1.6, compact,   sign-off   +0.318   0         +0.068    0         0          52283  1.169
+     lock and record
+105  Release 1.6, speed      sign-off   +0.360   0         +0.057    0         0          52999  1.168
+     grade, lock, record
+106  Release 1.6, all        sign-off   +0.239   0         +0.063    0         0          53189  1.165
+     layers, lock, record
 ===  ======================  =========  =======  ========  ========  ========  =========  =====  ==========
 
 Synthesis slack is the synthesis tool's own estimate with ideal clocks and
@@ -293,4 +301,4 @@ Records
 * Release 1.4: one clean ``make signoff`` of the seven configurations (runs 71 to 77) with their release runs, its first start, the views, the stricter antenna deck, and the causes of the compact outline's hold and of the speed grade's model at ``apb_paddr[10]``: ``015_release_1_4.rst``
 * Release 1.5: the repairs of the sweep queue, the tile prefetch and the table port, the repair runs, the sign-offs of the seven configurations (runs 78 to 84), the layouts rebuilt after a mistaken start of the stricter antenna deck, the views, the stricter antenna deck's results and the release runs: ``016_release_1_5.rst``
 * Release 1.6: the tile walk's four faults and their repair, the repair runs, the rebuilt layouts, the sign-offs of the base, the compact outline, the speed grade and the revisions (runs 85 to 95), the change stage in metal only mended for the revisions' misses, the reads after a change of line length, and the views: ``017_release_1_6.rst``
-* Release 1.6: one ``make signoff`` of the seven configurations from an empty build folder (runs 96 to 102), and the room check's listed misses: ``018_make_signoff.rst``
+* Release 1.6: one ``make signoff`` of the seven configurations from an empty build folder (runs 96 to 102) and four of them again with their lock check (runs 103 to 106), and the room check's listed misses: ``018_make_signoff.rst``
